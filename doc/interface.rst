@@ -1,0 +1,217 @@
+RFI excision stage interface
+============================
+
+This document gives what is seen at the ports and registers of ``rfi_top``,
+fully enough to verify the block from outside. The function behind it is in
+the specification (*RFI excision stage specification*).
+
+Ports
+-----
+
+Input delays, output delays and loads are the specification's. Minimum delays
+are 0. Drivers are ``sg13g2_buf_4`` and loads 10 fF.
+
+===================== ==== ===== ======= ===============================================
+port                  dir  width clock   meaning
+===================== ==== ===== ======= ===============================================
+``clk``               in   1             core clock, 115 MHz
+``rst_n``             in   1             core reset, asynchronous, active low
+``pclk``              in   1             APB clock, 50 MHz, asynchronous to ``clk``
+``presetn``           in   1             APB reset, asynchronous, active low
+``smp_valid``         in   1     clk     sample strobe
+``smp_data``          in   16    clk     time-domain sample, signed
+``bin_in_valid``      in   1     clk     FFT bin offered
+``bin_in_index``      in   12    clk     tone index 0..2047
+``bin_in_re``         in   16    clk     real part, signed Q1.15
+``bin_in_im``         in   16    clk     imaginary part, signed Q1.15
+``bin_in_ready``      out  1     clk     bin accepted in a cycle with valid and ready high
+``bin_out_valid``     out  1     clk     corrected bin offered
+``bin_out_index``     out  12    clk     tone index 0..2047
+``bin_out_re``        out  16    clk     real part
+``bin_out_im``        out  16    clk     imaginary part
+``bin_out_erasure``   out  1     clk     the bin lies in an erased window
+``bin_out_ready``     in   1     clk     bin taken in a cycle with valid and ready high
+``apb_psel``          in   1     pclk    APB3 select
+``apb_penable``       in   1     pclk    APB3 enable
+``apb_pwrite``        in   1     pclk    APB3 write
+``apb_paddr``         in   12    pclk    byte address; bits 1:0 are ignored
+``apb_pwdata``        in   32    pclk    write data
+``apb_prdata``        out  32    pclk    read data
+``apb_pready``        out  1     pclk    transfer ends
+``apb_pslverr``       out  1     pclk    transfer failed
+``apb_irq``           out  1     pclk    interrupt, active high, level
+``scan_en``           in   1     clk     scan shift enable
+``test_mode``         in   1     clk     test mode: reset synchronizers bypassed
+``scan_in``           in   8     clk     scan chain inputs
+``scan_out``          out  8     clk     scan chain outputs
+===================== ==== ===== ======= ===============================================
+
+Samples
+~~~~~~~
+
+A sample is taken in every cycle with ``smp_valid`` high, and consecutive
+strobes are at least six cycles apart. There is no back-pressure. Samples
+are lost while the core is in reset and while ``DET_EN`` is 0 they are still
+stored but frames are not analysed.
+
+Bins in
+~~~~~~~
+
+A bin is accepted in a cycle with ``bin_in_valid`` and ``bin_in_ready`` both
+high. The source holds a bin stable until it is accepted. Bins arrive in
+ascending index order, 0 to 2,047, and symbols follow each other with no
+required gap. ``bin_in_ready`` is low during core reset and while capture
+would overwrite bins of the previous symbol that have not yet left. After a
+core reset, bins are accepted and discarded until the first bin with index 0.
+The block counts bins itself: a bin whose index is not the expected one
+raises ``SEQ_ERR`` and is stored as the expected bin.
+
+The bins must be equalized: for b bits of loading, the constellation points
+lie on the grid of the specification's slicer, within +-0.5 of full scale on
+each axis.
+
+Bins out
+~~~~~~~~
+
+A corrected bin is offered with ``bin_out_valid`` and is held until
+``bin_out_ready`` takes it. Bins leave in index order with their index.
+The last corrected bin of a symbol leaves at most 2,600 cycles after that
+symbol's last bin was accepted, as long as ``bin_out_ready`` stays high.
+With ``EXC_EN`` clear in a symbol's snapshot the symbol leaves unchanged,
+with ``bin_out_erasure`` low. ``bin_out_valid`` is low during core reset,
+and bins in flight at a core reset are dropped.
+
+APB
+~~~
+
+The port is APB3 with wait states. Every transfer ends with ``apb_pready``
+high. Accesses to configuration and status registers end in the access
+phase's first cycle. Table accesses wait until the core has done them.
+An access to a core resource (``TBL_DATA`` write, ``TBL_CMD`` write) while the
+core is in reset ends with ``apb_pslverr`` high and does nothing. An access to
+an address without a register reads 0, ignores the write and ends with
+``apb_pslverr`` high.
+
+Registers
+---------
+
+Addresses are byte offsets. Fields not listed read 0 and ignore writes.
+RW registers reset to the value given with ``presetn``.
+
+=========== =============== ==== =========== =====================================================
+offset      name            type reset       fields
+=========== =============== ==== =========== =====================================================
+0x000       ``CTRL``        RW   0x00000000  [0] ``EXC_EN``, [1] ``DET_EN``
+0x004       ``DET_CFG``     RW   0x0043A003  [2:0] ``AVG_SHIFT``, [15:8] ``THRESH``, [19:16] ``PERSIST``, [23:20] ``RELEASE``
+0x008       ``LOOP_CFG``    RW   0x00000842  [3:0] ``MU_A_SHIFT``, [7:4] ``MU_W_SHIFT``, [14:8] ``K``
+0x00C       ``ERASE_CFG``   RW   0x00040800  [15:0] ``ERR_THRESH``, [23:16] ``ERASE_AGE``
+0x010+4q    ``QUIETq``      RW   0x00000000  q = 0..3: [11:0] ``START``, [27:16] ``END``, [31] ``EN``
+0x020       ``STATUS``      RO   0x00000000  [0] ``CORE_READY``, [1] ``CFG_BUSY``, [2] ``TBL_BUSY``, [15:8] ``SLOT_ACTIVE``
+0x024       ``IRQ_STATUS``  W1C  0x00000000  [0] ``OVERRUN``, [1] ``SLOTS_CHANGED``, [2] ``CORE_RESET``, [3] ``SEQ_ERR``, [4] ``TBL_DONE``
+0x028       ``IRQ_ENABLE``  RW   0x00000000  same bits as ``IRQ_STATUS``
+0x02C       ``FFT_STAT``    RO   0x00000000  [15:0] ``FFT_MAX_CYCLES``, [31:16] ``OVERRUNS``
+0x040+4s    ``SLOTs``       RO   0x00000000  s = 0..7: [11:0] ``CENTRE``, [12] ``ACTIVE``, [13] ``TRAINED``, [14] ``ERASING``, [23:16] ``AGE``
+0x080       ``TBL_ADDR``    RW   0x00000000  [8:0] bit-loading word address
+0x084       ``TBL_DATA``    RW   0x00000000  [15:0] data; a write stores it at ``TBL_ADDR``
+0x088       ``TBL_CMD``     WO   -           [0] ``READ``: read the word at ``TBL_ADDR`` into ``TBL_DATA``
+=========== =============== ==== =========== =====================================================
+
+The reset values give ``AVG_SHIFT`` 3, ``THRESH`` 160 (10 times the local
+floor), ``PERSIST`` 3, ``RELEASE`` 4, ``MU_A_SHIFT`` 2, ``MU_W_SHIFT`` 4,
+``K`` 8, ``ERR_THRESH`` 0x0800 and ``ERASE_AGE`` 4.
+
+Configuration
+~~~~~~~~~~~~~
+
+``CTRL``, ``DET_CFG``, ``LOOP_CFG``, ``ERASE_CFG`` and ``QUIET0..3`` are the
+configuration. A write to any of them sends the whole configuration to the
+core. The core applies it at most 40 ``clk`` cycles plus 4 ``pclk`` cycles
+after the write ends, all fields in the same cycle. ``STATUS.CFG_BUSY`` is
+high from the write until the core has acknowledged the last transfer.
+Writes made while a transfer is in flight are sent in one more transfer
+after it, so the last value written always reaches the core.
+
+The excision unit uses the loop fields as they were when a symbol's bin 0
+was accepted, and the detector uses its fields as they were when a frame
+completed. A write during a symbol therefore applies from the next symbol.
+
+Resets
+~~~~~~
+
+Each reset must be held low for at least 100 ns with both clocks running.
+
+- Core reset alone: the core restarts, bins in flight are dropped,
+  ``bin_in_ready`` and ``bin_out_valid`` are low while it lasts, and the slot
+  table, histories and amplitudes are cleared. In the APB registers,
+  ``CTRL.EXC_EN`` is cleared and ``IRQ_STATUS.CORE_RESET`` is set. Every other
+  register keeps its value. When the core leaves reset the APB side sends the
+  configuration again, so the core runs with the programmed detector and loop
+  fields but with excision off. A core reset can disturb the bit-loading
+  table, so software reloads it and then sets ``EXC_EN`` again.
+  ``STATUS.CORE_READY`` is 0 from the reset until that configuration is
+  applied.
+- APB reset alone: every register returns to its reset value and pending
+  interrupts are cleared. The core keeps running on the configuration it last
+  applied. The defaults are not sent to the core until the next write to a
+  configuration register. A table access in flight is completed in the core
+  or not started, never done in part, and its result is not reported.
+- Both together: as a core reset, with the registers at their reset values.
+
+The first APB access after ``presetn`` rises may start on the next ``pclk``
+edge. A bin may be offered in the first cycle after ``rst_n`` rises but is not
+accepted until ``bin_in_ready`` rises, which takes at least two ``clk``
+cycles.
+
+Table access
+~~~~~~~~~~~~
+
+The bit-loading table has 512 words of four tones, tone x in word x >> 2 at
+bits 4(x mod 4)+3 to 4(x mod 4). A write to ``TBL_DATA`` stores the data at
+``TBL_ADDR``. A write of 1 to ``TBL_CMD.READ`` reads the word at ``TBL_ADDR``
+into ``TBL_DATA``. Either access holds ``apb_pready`` low until the core has
+done it, then ``TBL_ADDR`` increments by one (wrapping at 512) and
+``IRQ_STATUS.TBL_DONE`` is set. The table macro powers up with random
+contents and is not cleared by either reset.
+
+The excision loop reads the table during symbols. A table write waits for a
+cycle in which the loop does not read the table, at the latest until the
+loop next goes idle between symbols. Whether an operation in the same symbol
+sees the old or the new value of a changed word is not defined, so software
+changes the loading of tones inside active windows only with ``EXC_EN``
+clear, or accepts either outcome for that symbol.
+
+Interrupts
+~~~~~~~~~~
+
+``apb_irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
+``IRQ_ENABLE`` are both set. A bit of ``IRQ_STATUS`` is set by its event and
+cleared by writing 1 to it. An event that arrives in the cycle of the
+clearing write sets the bit again.
+
+================= =========================================================
+bit               event
+================= =========================================================
+``OVERRUN``       a frame was dropped because the FFT engine was busy
+``SLOTS_CHANGED`` the slot table changed after a frame
+``CORE_RESET``    the core was reset
+``SEQ_ERR``       a bin arrived with an unexpected index
+``TBL_DONE``      a table access finished
+================= =========================================================
+
+Status
+~~~~~~
+
+``STATUS.SLOT_ACTIVE``, ``FFT_STAT`` and ``SLOTs`` are a snapshot that the
+core refreshes at least every 64 ``clk`` cycles plus 8 ``pclk`` cycles.
+During a core reset they read 0. ``FFT_MAX_CYCLES`` is the largest frame time
+since the core reset, from a frame's completion to its last butterfly write.
+``SLOTs.CENTRE`` is the tone after the excision unit's centre move, or 4kb
+before it.
+
+Scan
+~~~~
+
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+25 MHz in phase. Data shifts from ``scan_in[i]`` to ``scan_out[i]`` through
+chain i. ``test_mode`` bypasses both reset synchronizers, so the reset ports
+drive the flops' resets directly.

@@ -1,0 +1,229 @@
+// RFI excision stage
+module rfi_top #(
+  parameter int SLOTS = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pclk,
+  input  logic        presetn,
+
+  input  logic        smp_valid,
+  input  logic [15:0] smp_data,
+
+  input  logic        bin_in_valid,
+  input  logic [11:0] bin_in_index,
+  input  logic [15:0] bin_in_re,
+  input  logic [15:0] bin_in_im,
+  output logic        bin_in_ready,
+
+  output logic        bin_out_valid,
+  output logic [11:0] bin_out_index,
+  output logic [15:0] bin_out_re,
+  output logic [15:0] bin_out_im,
+  output logic        bin_out_erasure,
+  input  logic        bin_out_ready,
+
+  input  logic        apb_psel,
+  input  logic        apb_penable,
+  input  logic        apb_pwrite,
+  input  logic [11:0] apb_paddr,
+  input  logic [31:0] apb_pwdata,
+  output logic [31:0] apb_prdata,
+  output logic        apb_pready,
+  output logic        apb_pslverr,
+  output logic        apb_irq,
+
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  // Resets
+  logic core_rst_n;
+  logic apb_rst_n;
+
+  rfi_reset_sync u_core_rst (
+    .clk(clk),
+    .rst_in_n(rst_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_rst_n)
+  );
+
+  rfi_reset_sync u_apb_rst (
+    .clk(pclk),
+    .rst_in_n(presetn),
+    .test_mode(test_mode),
+    .rst_out_n(apb_rst_n)
+  );
+
+  // Configuration
+  logic                  cfg_exc_en;
+  logic                  cfg_det_en;
+  logic [2:0]            cfg_avg_shift;
+  logic [7:0]            cfg_thresh;
+  logic [3:0]            cfg_persist;
+  logic [3:0]            cfg_release;
+  logic [3:0]            cfg_mu_a_shift;
+  logic [3:0]            cfg_mu_w_shift;
+  logic [6:0]            cfg_k;
+  logic [15:0]           cfg_err_thresh;
+  logic [7:0]            cfg_erase_age;
+  logic [3:0]            cfg_quiet_en;
+  logic [3:0][11:0]      cfg_quiet_start;
+  logic [3:0][11:0]      cfg_quiet_end;
+
+  // Window to FFT
+  logic                  frm_done;
+  logic                  win_rd_en;
+  logic [8:0]            win_rd_point;
+  logic                  win_rd_valid;
+  logic [15:0]           win_rd_re;
+  logic [15:0]           win_rd_im;
+
+  // FFT to detector
+  logic                  fft_done;
+  logic                  det_rd_en;
+  logic [8:0]            det_rd_bin;
+  logic                  det_rd_valid;
+  logic [15:0]           det_rd_re;
+  logic [15:0]           det_rd_im;
+  logic                  det_release;
+
+  // Slot table
+  logic [SLOTS-1:0]        slot_active;
+  logic [SLOTS-1:0][8:0]   slot_bin;
+  logic [SLOTS-1:0]        slot_gen;
+
+  // Status and events
+  logic                    ev_overrun;
+  logic                    ev_slots;
+  logic                    ev_seq_err;
+  logic [15:0]             fft_max_cycles;
+  logic [15:0]             overrun_count;
+  logic [SLOTS-1:0][11:0]  slot_centre;
+  logic [SLOTS-1:0][7:0]   slot_age;
+  logic [SLOTS-1:0]        slot_trained;
+  logic [SLOTS-1:0]        slot_erasing;
+
+  // Bit-loading table access
+  logic                  tbl_req;
+  logic                  tbl_we;
+  logic [8:0]            tbl_addr;
+  logic [15:0]           tbl_wdata;
+  logic                  tbl_ack;
+  logic [15:0]           tbl_rdata;
+
+  win_ovl u_win (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .smp_valid(smp_valid),
+    .smp_data(smp_data),
+    .frm_done(frm_done),
+    .win_rd_en(win_rd_en),
+    .win_rd_point(win_rd_point),
+    .win_rd_valid(win_rd_valid),
+    .win_rd_re(win_rd_re),
+    .win_rd_im(win_rd_im)
+  );
+
+  fft_eng u_fft (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .cfg_det_en(cfg_det_en),
+    .frm_done(frm_done),
+    .win_rd_en(win_rd_en),
+    .win_rd_point(win_rd_point),
+    .win_rd_valid(win_rd_valid),
+    .win_rd_re(win_rd_re),
+    .win_rd_im(win_rd_im),
+    .fft_done(fft_done),
+    .det_rd_en(det_rd_en),
+    .det_rd_bin(det_rd_bin),
+    .det_rd_valid(det_rd_valid),
+    .det_rd_re(det_rd_re),
+    .det_rd_im(det_rd_im),
+    .det_release(det_release),
+    .ev_overrun(ev_overrun),
+    .fft_max_cycles(fft_max_cycles),
+    .overrun_count(overrun_count)
+  );
+
+  tone_det #(.SLOTS(SLOTS)) u_det (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .cfg_det_en(cfg_det_en),
+    .cfg_avg_shift(cfg_avg_shift),
+    .cfg_thresh(cfg_thresh),
+    .cfg_persist(cfg_persist),
+    .cfg_release(cfg_release),
+    .fft_done(fft_done),
+    .det_rd_en(det_rd_en),
+    .det_rd_bin(det_rd_bin),
+    .det_rd_valid(det_rd_valid),
+    .det_rd_re(det_rd_re),
+    .det_rd_im(det_rd_im),
+    .det_release(det_release),
+    .slot_active(slot_active),
+    .slot_bin(slot_bin),
+    .slot_gen(slot_gen),
+    .ev_slots(ev_slots)
+  );
+
+  // Excision loop: exc_unit and dfb_unit
+  // LOOP BEGIN
+  // LOOP END
+
+  apb_regs #(.SLOTS(SLOTS)) u_apb (
+    .pclk(pclk),
+    .apb_rst_n(apb_rst_n),
+    .clk(clk),
+    .core_rst_n(core_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .cfg_exc_en(cfg_exc_en),
+    .cfg_det_en(cfg_det_en),
+    .cfg_avg_shift(cfg_avg_shift),
+    .cfg_thresh(cfg_thresh),
+    .cfg_persist(cfg_persist),
+    .cfg_release(cfg_release),
+    .cfg_mu_a_shift(cfg_mu_a_shift),
+    .cfg_mu_w_shift(cfg_mu_w_shift),
+    .cfg_k(cfg_k),
+    .cfg_err_thresh(cfg_err_thresh),
+    .cfg_erase_age(cfg_erase_age),
+    .cfg_quiet_en(cfg_quiet_en),
+    .cfg_quiet_start(cfg_quiet_start),
+    .cfg_quiet_end(cfg_quiet_end),
+    .ev_overrun(ev_overrun),
+    .ev_slots(ev_slots),
+    .ev_seq_err(ev_seq_err),
+    .fft_max_cycles(fft_max_cycles),
+    .overrun_count(overrun_count),
+    .slot_active(slot_active),
+    .slot_centre(slot_centre),
+    .slot_age(slot_age),
+    .slot_trained(slot_trained),
+    .slot_erasing(slot_erasing),
+    .tbl_req(tbl_req),
+    .tbl_we(tbl_we),
+    .tbl_addr(tbl_addr),
+    .tbl_wdata(tbl_wdata),
+    .tbl_ack(tbl_ack),
+    .tbl_rdata(tbl_rdata)
+  );
+
+  // Scan chains are stitched after placement
+  assign scan_out = '0;
+
+endmodule
