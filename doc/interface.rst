@@ -79,7 +79,10 @@ The last corrected bin of a symbol leaves at most 2,600 cycles after that
 symbol's last bin was accepted, as long as ``bin_out_ready`` stays high.
 With ``EXC_EN`` clear in a symbol's snapshot the symbol leaves unchanged,
 with ``bin_out_erasure`` low. ``bin_out_valid`` is low during core reset,
-and bins in flight at a core reset are dropped.
+and bins in flight at a core reset are dropped. While ``bin_out_valid`` is
+low, ``bin_out_index``, ``bin_out_re``, ``bin_out_im`` and
+``bin_out_erasure`` hold the values of the last bin taken, and they are 0
+after a core reset.
 
 APB
 ~~~
@@ -90,7 +93,9 @@ phase's first cycle. Table accesses wait until the core has done them.
 An access to a core resource (``TBL_DATA`` write, ``TBL_CMD`` write) while the
 core is in reset ends with ``apb_pslverr`` high and does nothing. An access to
 an address without a register reads 0, ignores the write and ends with
-``apb_pslverr`` high.
+``apb_pslverr`` high. ``apb_prdata`` is 0 except in the access phase of a
+read, ``apb_pslverr`` is 0 except in the last cycle of a failing transfer,
+and ``apb_pready`` is high outside transfers.
 
 Registers
 ---------
