@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed by engineers who had no part in it and were given only
+the requirements and the plan. They worked concrete cases through it and
+reported faults that they could show. Each finding below gives the failing
+case, its severity, the fix taken into the specification, and the test or
+run that covers it. Findings R1 to R12 come from the first review and S1 to
+S6 from a second one. Cases named in the last column are the verification
+plan's (*Verification plan*, section Cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A carrier at 999 kHz (tone 231.65) turns 270 degrees between symbols.
+       Sweeping upward with the previous symbol's amplitude leaves tones 200
+       to 231 23 dB above the signal.
+     - high
+     - Up to eight acquisition operations on the tones nearest the centre
+       update A before the sweep and write nothing back.
+     - case ``phase_step``; the model's residual check on both halves
+   * - R2
+     - A spectrum flat to detector bin 127 and 40 dB down at bin 511 puts the
+       global mean at -4.8 dB, so a 7.1 MHz carrier must stand 25 to 31 dB
+       above its local signal.
+     - high
+     - Candidates are judged against the local floor of bins k-12 to k-4 and
+       k+4 to k+12.
+     - case ``sloped``
+   * - R3
+     - A 40 m carrier at tone 1,646.4 sits in a notch with b = 0 on tones
+       1,624 to 1,669. The loaded tones left are 36 to 39 dB below its peak,
+       so A never converges.
+     - high
+     - Up to four quiet bands, inside which b = 0 tones slice to D = 0 and
+       update A.
+     - case ``quiet_band``
+   * - R4
+     - Stations 20.9 tones apart got one slot between them. Centres 64 apart
+       at the band edges still share 22 to 30 clamped bins.
+     - high
+     - Centres at least 8 tones apart, overlapping windows corrected in
+       descending order of centre, a held word not read by another slot.
+     - cases ``cluster`` and ``band_edges``
+   * - R5
+     - Detector bin k was mapped to tones 4k to 4k+3 instead of 4k-2 to
+       4k+1, so a kernel centred two tones off removed almost nothing.
+     - medium
+     - Mapping corrected, and a new slot's centre moves in its first symbol
+       to the strongest tone of the span.
+     - case ``bin_edge``
+   * - R6
+     - The plan's 26 real multipliers came to about 22,000 cells alone,
+       for 38,000 to 42,000 in all.
+     - high
+     - Fifteen multipliers, three-multiply complex products, shared detector
+       multipliers, weight update at half rate.
+     - cell count by unit at the first synthesis, in the run records
+   * - R7
+     - Slot 7 ends a weight-update symbol at tone 2,046 and moves to tone 32
+       for the next, back-to-back symbol. Latency reached about 2,000 cycles
+       and back-pressure let capture overwrite unsent bins.
+     - medium
+     - A slot snapshot per symbol, K of at least 2, ``bin_in_ready`` low
+       while capture would reach unsent bins, a budget of 1,800 cycles.
+     - case ``workload``; back-pressure run
+   * - R8
+     - Yosys's ``clockgate`` ties the gate's scan enable low, so gated
+       registers lose their data in shift.
+     - medium
+     - Fine gates get ``SCE`` tied to ``scan_en`` by a script right after
+       synthesis.
+     - scan shift simulation through every chain
+   * - R9
+     - A core reset alone left the core on defaults. An APB reset inside the
+       core's load window gave a mix of old and default bits.
+     - medium
+     - A holding register that ``presetn`` does not clear, and the whole
+       configuration sent again when the core leaves reset.
+     - reset runs: APB reset in each cycle of a transfer, core reset alone
+   * - R10
+     - The history macro powers up random, so slots go to noise for about
+       70 frames and X reaches ``bin_out_erasure``.
+     - medium
+     - The detector clears all 512 history words after every core reset.
+     - case ``no_carrier``; gate-level runs from random starts; four-state
+       simulation
+   * - R11
+     - A net repaired to 1.0 ns passes A0 and fails B0's 0.8 ns, and about
+       560 near-zero hold endpoints could push B0 past 3% of instances.
+     - medium
+     - A0 repairs to 0.9 ns with 10 ps of hold margin, and B0's edit count is
+       estimated from the A0 database at the first full pass.
+     - the estimate in the first full pass's run record
+   * - R12
+     - The two-port macro takes 6.56 to 6.86 ns at the slow corner, not at
+       most 6.6 ns.
+     - low
+     - Figure corrected, and each read-data flop sits on its macro's clock
+       leaf.
+     - placed timing report of every macro read path
+   * - S1
+     - The tones nearest an AM carrier at 1,026 kHz have b = 0 outside any
+       quiet band. Every acquisition operation skips the update, A keeps the
+       last symbol's phase, 180 degrees off, and the correction doubles the
+       leakage.
+     - high
+     - Acquisition slices every b = 0 tone to D = 0 and updates A.
+     - case ``unloaded_centre``
+   * - S2
+     - The slicer has no gain or phase per tone, so raw bins at a 30 dB
+       weaker tone give large errors, while equalized bins make a fixed
+       kernel wrong for a new slot.
+     - medium
+     - Bins arrive equalized on the slicer's grid, and a new slot's window
+       stays erased until its weights have been trained.
+     - every case (equalized stimulus); erasure of untrained slots in
+       ``phase_step``
+   * - S3
+     - A core reset in mid-symbol followed by bin 1,000 of the next symbol
+       splices two symbols together, and every later symbol the same way.
+     - medium
+     - After a core reset, bins are discarded until index 0 arrives.
+     - core reset run with a source that carries on through the reset
+   * - S4
+     - With centres 400 and 408, which slot corrects a shared bin first
+       depended on the input's pacing, so outputs differed for the same data.
+     - medium
+     - Overlapping slots run in descending order of centre, enforced by the
+       interlock, independent of pacing.
+     - cases ``overlap_gap1``, ``overlap_gap3`` and ``overlap_gap14``, with
+       one expected output
+   * - S5
+     - A core reset during a loop read can disturb the bit-loading table, and
+       the resent configuration restarted excision on it.
+     - medium
+     - A core reset clears ``CTRL.EXC_EN``, so software reloads the table and
+       enables excision again.
+     - core reset run: ``EXC_EN`` reads 0 and the symbol passes unchanged
+   * - S6
+     - An APB reset cleared the core-side handshake flops asynchronously,
+       so a load in flight reached only some register groups.
+     - medium
+     - Each reset is synchronized into the other domain and used there only
+       as a synchronous clear of the handshake.
+     - APB reset in each cycle of a transfer; crossing check
