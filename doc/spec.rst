@@ -168,7 +168,7 @@ Zm = Z[(512-k) mod 512]::
     T   = (c[k]*D.r + s[k]*D.i,  c[k]*D.i - s[k]*D.r)  (W1024^k * D, exact)
     Tq  = (rnd(T.r, 15), rnd(T.i, 15))
     X   = (sat16(rnd(S.r + Tq.i, 1)), sat16(rnd(S.i - Tq.r, 1)))
-    p   = X.r^2 + X.i^2                                (31-bit)
+    p   = X.r^2 + X.i^2                                (32-bit, up to 2^31)
     p24 = min(p >> 7, 2^24 - 1)
 
 with ``c[k] = round(32767 * cos(pi k / 512))`` and
@@ -192,12 +192,14 @@ Candidates
 ~~~~~~~~~~
 
 After pass A the detector reads the new averages in ascending order (pass B)
-and judges each bin k in 12..499. Bins below 12 and above 499 are never
-candidates. With the local floor sum
-``F(k) = sum over j = 4..12 of (a[k-j] + a[k+j])`` (18 bins)::
+and judges each bin k in 1..510. Bins 0 and 511 are never candidates. The
+local floor is taken on each side, ``FL(k) = sum over j = 4..12 of a[k-j]``
+for k >= 12 and ``FH(k) = sum over j = 4..12 of a[k+j]`` for k <= 499, and
+F(k) is twice the smaller of the two, or twice the one that exists near the
+band edges::
 
     peak    = a[k] > a[k-1] and a[k] >= a[k+1]
-    level   = 288 * a[k] > THRESH * F(k)
+    level   = 288 * a[k] > THRESH * F(k) and a[k] > 16 * MIN_POWER
     cond    = peak and level
     c[k]    = cond ? min(c[k] + 1, 255) : 0          (written back)
     cand(k) = cond and c[k] >= max(PERSIST, 1)
@@ -205,7 +207,11 @@ candidates. With the local floor sum
 So a bin qualifies when its average exceeds THRESH/16 times the floor's mean
 for PERSIST frames in a row. A global mean is not used, because line
 attenuation makes the upper band 30 dB or more quieter than the lower one.
-Two candidates are at least two bins apart because both must be peaks.
+The smaller side is used because a second carrier 4 to 12 bins away (69 to
+207 kHz) would otherwise raise the floor and hide the weaker of the two.
+``MIN_POWER`` keeps isolated small averages out of quiet stretches, where
+the floor rounds to zero. Two candidates are at least two bins apart because
+both must be peaks.
 
 Slot manager
 ~~~~~~~~~~~~
@@ -268,7 +274,9 @@ keeps it until N's last operation, so back-to-back symbols each have their
 own. Configuration written later applies from the next symbol.
 
 A slot is new in symbol N when it is active in the snapshot and was inactive,
-or had another generation bit, in the previous processed symbol's snapshot. A
+or had another generation bit or another bin, in the previous processed
+symbol's snapshot. A kept slot never changes its bin, so a slot released and
+given to a new tone twice between two snapshots is still seen as new. A
 new slot starts with A = 0, age 0 and ``trained`` clear, and its centre is
 moved as described below.
 
@@ -294,11 +302,15 @@ the window covers tones ws..ws+63. Weights live in ``u_wgt_mem`` at
 s * 64 + (x - ws). A slot that is not ``trained`` uses the leakage kernel in
 place of the weight bank::
 
-    KERNEL(x) = (round(32767 * sinc(x - c - 0.25)), 0)   if 0 <= x - c + 32 <= 63
+    KERNEL(x) = (round(32767 * sinc(x - c - 0.5)), 0)    if 0 <= x - c + 32 <= 63
               = (0, 0)                                    otherwise
 
 with sinc(t) = sin(pi t)/(pi t). The unit holds the 64 values as a constant
-table.
+table. The kernel is the leakage of a carrier halfway between tones c and
+c+1 into a receive FFT whose phase reference is the middle of the block,
+which gives the alternating signs of its tails. The centre move below puts
+every carrier between c and c+1, so the signs are right for any carrier in
+that span.
 
 The slicer maps Z to the nearest point of the b-bit grid, with bx = ceil(b/2)
 bits on the real axis and by = floor(b/2) bits on the imaginary axis::
@@ -313,9 +325,14 @@ table, four bits a tone, tone x in word x >> 2 at bits 4(x mod 4)+3..4(x mod 4).
 
 In each symbol, an active slot runs, in this order:
 
-1. Centre move, new slots only: c is set to the tone of 4kb-2..4kb+1 (within
-   0..2047) with the largest |Y.r| + |Y.i|, the lowest tone on a tie. The
-   window follows the new centre.
+1. Centre move, new slots only: for each tone x of 4kb-2..4kb+2 (within
+   0..2047) the unit measures m(x) = |E.r| + |E.i|, with E = Y - slice(Y, b)
+   where b > 0 and E = Y where b = 0. c is set to the x of 4kb-2..4kb+1 with
+   the largest m(x) + m(x+1), the lowest on a tie, so the carrier lies
+   between c and c+1. The data on loaded tones count only by their distance
+   from the grid, and the window follows the new centre. A new slot has
+   A = 0, so these five probes run through the loop as operations with Z = Y
+   that update nothing.
 2. Acquisition: the tones c, c+1, c-1, c+2, c-2, c+3, c-3, c+4, those inside
    the window, in that order. Each computes Z, D and E as below with
    D = 0 wherever b = 0, and updates A. It writes nothing back, updates no
@@ -539,7 +556,7 @@ signal              width        from -> to                meaning
 
 The configuration outputs of ``apb_regs`` are ``cfg_exc_en``, ``cfg_det_en``,
 ``cfg_avg_shift`` (3), ``cfg_thresh`` (8), ``cfg_persist`` (4),
-``cfg_release`` (4), ``cfg_mu_a_shift`` (4), ``cfg_mu_w_shift`` (4),
+``cfg_release`` (4), ``cfg_min_power`` (8), ``cfg_mu_a_shift`` (4), ``cfg_mu_w_shift`` (4),
 ``cfg_k`` (7), ``cfg_err_thresh`` (16), ``cfg_erase_age`` (8),
 ``cfg_quiet_en`` (4), ``cfg_quiet_start`` (12 x 4) and ``cfg_quiet_end``
 (12 x 4). They change only in the cycle in which a transfer is loaded, all
