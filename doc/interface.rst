@@ -108,8 +108,8 @@ offset      name            type reset       fields
 =========== =============== ==== =========== =====================================================
 0x000       ``CTRL``        RW   0x00000000  [0] ``EXC_EN``, [1] ``DET_EN``
 0x004       ``DET_CFG``     RW   0x0443A003  [2:0] ``AVG_SHIFT``, [15:8] ``THRESH``, [19:16] ``PERSIST``, [23:20] ``RELEASE``, [31:24] ``MIN_POWER``
-0x008       ``LOOP_CFG``    RW   0x00000821  [3:0] ``MU_A_SHIFT``, [7:4] ``MU_W_SHIFT``, [14:8] ``K``
-0x00C       ``ERASE_CFG``   RW   0x00040800  [15:0] ``ERR_THRESH``, [23:16] ``ERASE_AGE``
+0x008       ``LOOP_CFG``    RW   0x00000800  [3:0] ``MU_A_SHIFT``, [7:4] ``MU_W_SHIFT``, [14:8] ``K``
+0x00C       ``ERASE_CFG``   RW   0x00040010  [15:0] ``ERR_THRESH``, [23:16] ``ERASE_AGE``
 0x010+4q    ``QUIETq``      RW   0x00000000  q = 0..3: [11:0] ``START``, [27:16] ``END``, [31] ``EN``
 0x020       ``STATUS``      RO   0x00000000  [0] ``CORE_READY``, [1] ``CFG_BUSY``, [2] ``TBL_BUSY``, [15:8] ``SLOT_ACTIVE``
 0x024       ``IRQ_STATUS``  W1C  0x00000000  [0] ``OVERRUN``, [1] ``SLOTS_CHANGED``, [2] ``CORE_RESET``, [3] ``SEQ_ERR``, [4] ``TBL_DONE``
@@ -122,8 +122,10 @@ offset      name            type reset       fields
 =========== =============== ==== =========== =====================================================
 
 The reset values give ``AVG_SHIFT`` 3, ``THRESH`` 160 (10 times the local
-floor), ``PERSIST`` 3, ``RELEASE`` 4, ``MIN_POWER`` 4, ``MU_A_SHIFT`` 1,
-``MU_W_SHIFT`` 2, ``K`` 8, ``ERR_THRESH`` 0x0800 and ``ERASE_AGE`` 4.
+floor), ``PERSIST`` 3, ``RELEASE`` 4, ``MIN_POWER`` 4, ``MU_A_SHIFT`` 0,
+``MU_W_SHIFT`` 0, ``K`` 8, ``ERR_THRESH`` 16 and ``ERASE_AGE`` 4. An
+``ERR_THRESH`` of 16 erases a window whose mean error exceeds about a
+quarter of the grid spacing at 10 bits.
 
 Configuration
 ~~~~~~~~~~~~~

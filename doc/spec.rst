@@ -234,8 +234,10 @@ end of pass B:
 Centres of different slots are therefore at least 8 main tones apart before
 the excision unit refines them, and at least 5 after.
 
-The table for frame f is committed between 4,000 and 6,000 cycles after that
-frame's ``frm_done``, when the frame was not dropped. Stimulus that needs a
+The table for frame f is committed between 4,500 and 5,100 cycles after that
+frame's ``frm_done``, when the frame was not dropped and its stage 2 did not
+wait for the detector. The FFT takes 2,616 cycles of it, and passes A and B
+about 1,030 each. Stimulus that needs a
 known table for a symbol keeps the symbol's first bin out of that window.
 
 Excision and decision feedback
@@ -417,6 +419,21 @@ then takes 72 x 8 = 576 cycles, and every bin of N+1 waits behind bin 0. Its
 output starts about 1,700 cycles after N's last bin and takes 2,048 cycles,
 so its last bin leaves about 1,700 cycles after N+1's last bin arrived. With
 pipeline and lost output cycles the budget is 1,800 cycles.
+
+Known limits of the method
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fixed kernel takes every carrier halfway between two tones. The model
+shows at least 7 dB of improvement on both halves of a window for carriers
+between a quarter and three quarters of a tone above the centre, but a
+carrier within about a quarter tone of a main tone can be made worse, by up
+to 18 dB in the first symbols, because the kernel then injects about 3,000
+LSB of false correction that the weight update, limited by the slicer's
+half spacing, cannot learn away. The two tones beside the carrier carry the
+largest weights and usually have no bits, so the sweep does not update A
+from them, and a matched carrier gains only 10 to 16 dB. Tones 2,046 and
+2,047 lie beyond detector bin 511, so a carrier above about tone 2,043 gets
+no slot and the highest centre is 2,041.
 
 Clocks, resets and modes
 ------------------------

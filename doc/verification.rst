@@ -51,7 +51,7 @@ later bin of the symbol a bin gap after the previous one's acceptance.
 
 The model computes the slot table after every frame and knows which frames
 change it. A case places each symbol's bin 0 at least 200 cycles outside the
-specification's commit window, 4,000 to 6,000 cycles after the completion of
+specification's commit window, 4,500 to 5,100 cycles after the completion of
 a frame that changes the table, so the table that a symbol uses is known.
 Frame f completes with sample 512f + 1023.
 

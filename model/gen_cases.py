@@ -1,0 +1,608 @@
+"""Writes the directed cases to tests/cases/ (python3 model/gen_cases.py [NAME ...])."""
+
+import math
+import os
+import sys
+
+sys.dont_write_bytecode = True
+
+import numpy as np
+
+import rfi_model as model
+
+SAMPLE_RATE = 17.664e6
+TONE_HZ = 4312.5
+SYMBOL_SECONDS = 250e-6
+CYCLES_PER_SAMPLE = 6.5
+DIRICHLET_POINTS = 4096
+SETTLE_CYCLES = 40000
+GENERATOR = "python3 model/gen_cases.py"
+CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+
+
+class Carrier:
+    """An AM carrier as it appears in the samples and, after equalization, in the main bins."""
+
+    def __init__(self, freq, samples_level, bins_level, phase=0.0, depth=0.3, audio=1000.0,
+                 start=None, stop=None):
+        self.freq = freq
+        self.samples_level = samples_level
+        self.bins_level = bins_level
+        self.phase = phase
+        self.depth = depth
+        self.audio = audio
+        self.start = start
+        self.stop = stop
+
+    def on(self, sample):
+        return (self.start is None or sample >= self.start) and (self.stop is None or sample < self.stop)
+
+    def components(self):
+        side = self.depth / 2
+        return [(self.freq, 1.0, self.phase),
+                (self.freq + self.audio, side, self.phase + 0.7),
+                (self.freq - self.audio, side, self.phase - 0.7)]
+
+
+# Stimulus synthesis
+
+def background(count, rms, slope_db, floor_rms, rng):
+    """Data-like signal, flat to a quarter of the band and then falling by slope_db, over a white floor."""
+    noise = rng.normal(0.0, rms, count)
+    if slope_db:
+        spectrum = np.fft.rfft(noise)
+        position = np.linspace(0.0, 1.0, len(spectrum))
+        fall = np.clip((position - 0.25) / 0.75, 0.0, 1.0)
+        noise = np.fft.irfft(spectrum * 10 ** (-slope_db * fall / 20), count)
+    if floor_rms:
+        noise += rng.normal(0.0, floor_rms, count)
+    return noise
+
+
+def make_samples(count, carriers, rms, slope_db, floor_rms, rng):
+    signal = background(count, rms, slope_db, floor_rms, rng)
+    t = np.arange(count) / SAMPLE_RATE
+    index = np.arange(count)
+    for carrier in carriers:
+        gate = np.ones(count)
+        if carrier.start is not None:
+            gate *= np.clip((index - carrier.start) / 64.0, 0.0, 1.0)
+        if carrier.stop is not None:
+            gate *= np.clip((carrier.stop - index) / 64.0, 0.0, 1.0)
+        envelope = carrier.samples_level * (1 + carrier.depth * np.cos(2 * np.pi * carrier.audio * t))
+        signal += gate * envelope * np.cos(2 * np.pi * carrier.freq * t + carrier.phase)
+    return [int(v) for v in np.clip(np.round(signal), -32768, 32767)]
+
+
+def dirichlet(delta):
+    delta = np.asarray(delta, dtype=float)
+    small = np.abs(delta) < 1e-9
+    safe = np.where(small, 1.0, delta)
+    value = np.sin(np.pi * safe) / (DIRICHLET_POINTS * np.sin(np.pi * safe / DIRICHLET_POINTS))
+    return np.where(small, 1.0, value)
+
+
+TONES = np.arange(model.SYMBOL_BINS)
+
+
+def leakage(carriers, symbol, sample):
+    """Complex leakage of every carrier that is on at the symbol's time into the 2,048 tones."""
+    total = np.zeros(model.SYMBOL_BINS, dtype=complex)
+    for carrier in carriers:
+        if not carrier.on(sample):
+            continue
+        for freq, weight, phase in carrier.components():
+            angle = phase + 2 * np.pi * freq * SYMBOL_SECONDS * symbol
+            total += carrier.bins_level * weight * np.exp(1j * angle) * dirichlet(TONES - freq / TONE_HZ)
+    return total
+
+
+def leakage_envelope(carriers):
+    total = np.zeros(model.SYMBOL_BINS)
+    for carrier in carriers:
+        for freq, weight, _ in carrier.components():
+            total += carrier.bins_level * weight * np.abs(dirichlet(TONES - freq / TONE_HZ))
+    return total
+
+
+def half_spacing(b):
+    return 1 << (14 - (b + 1) // 2)
+
+
+def bin_noise(line_bits):
+    return half_spacing(max(line_bits, 1)) / 10.0
+
+
+def bit_loading(line_bits, carriers):
+    """Largest load per tone whose decision distance still covers twice the uncorrected leakage."""
+    envelope = leakage_envelope(carriers)
+    loads = []
+    for x in range(model.SYMBOL_BINS):
+        need = 2 * envelope[x] + 4 * bin_noise(line_bits[x])
+        b = line_bits[x]
+        while b > 0 and half_spacing(b) < need:
+            b -= 1
+        loads.append(b)
+    return loads
+
+
+def make_symbol(loads, line_bits, carriers, symbol, sample, rng):
+    clean = np.zeros(model.SYMBOL_BINS, dtype=complex)
+    for x in range(model.SYMBOL_BINS):
+        b = loads[x]
+        if b == 0:
+            continue
+        bx = (b + 1) // 2
+        by = b // 2
+        re = model.level(int(rng.integers(0, 1 << bx)) * (1 << (15 - bx)) - 16384, bx)
+        im = model.level(int(rng.integers(0, 1 << by)) * (1 << (15 - by)) - 16384, by) if by else 0
+        clean[x] = complex(re, im)
+    sigma = np.array([bin_noise(b) for b in line_bits])
+    clean += sigma * (rng.normal(size=model.SYMBOL_BINS) + 1j * rng.normal(size=model.SYMBOL_BINS)) / math.sqrt(2)
+    interference = leakage(carriers, symbol, sample)
+    total = clean + interference
+    bins = [(model.sat16(int(round(v.real))), model.sat16(int(round(v.imag)))) for v in total]
+    return bins, clean, interference
+
+
+# Configuration
+
+def det_cfg(avg_shift, thresh, persist, release, min_power=4):
+    return avg_shift | (thresh << 8) | (persist << 16) | (release << 20) | (min_power << 24)
+
+
+def loop_cfg(mu_a_shift, mu_w_shift, k):
+    return mu_a_shift | (mu_w_shift << 4) | (k << 8)
+
+
+def erase_cfg(err_thresh, erase_age):
+    return err_thresh | (erase_age << 16)
+
+
+def config_writes(det, loop, erase, loads, quiet=()):
+    writes = [(0x004, det), (0x008, loop), (0x00C, erase)]
+    for q, (start, end) in enumerate(quiet):
+        writes.append((0x010 + 4 * q, start | (end << 16) | (1 << 31)))
+    writes.append((0x080, 0))
+    writes += [(0x084, word) for word in model.bits_to_words(loads)]
+    writes.append((0x000, 0x3))
+    return writes
+
+
+def config_cycles(writes):
+    """Room left for the writes: a table write waits for the core, a register write does not."""
+    return 400 + sum(40 if address in (0x084, 0x088) else 20 for address, _ in writes)
+
+
+# Scheduling
+
+def frame_changes(samples, writes, first):
+    registers = model.Registers()
+    for address, data in writes:
+        registers.write(address, data)
+    detector = model.Detector()
+    changes = []
+    frame = 0
+    while 512 * frame + 1023 < len(samples):
+        points = model.window_frame(samples[512 * frame:512 * frame + 1024])
+        changed = detector.frame(model.fft512(points), registers.config)
+        done = model.sample_cycle(first, 512 * frame + 1023)
+        if changed:
+            changes.append(done)
+        frame += 1
+    return changes
+
+
+def forbidden(changes):
+    return [model.placement_window(done) for done in changes]
+
+
+def settled(changes):
+    return (model.placement_window(changes[-1])[1] + 1) if changes else 0
+
+
+def schedule(plan, start, gap, windows, backpressure=False):
+    """Places symbols: 'b2b' follows the previous one at once, an integer is idle cycles after the
+    previous one has surely left, ('at', cycle) is a fixed cycle."""
+    latency = model.LATENCY_LIMIT if not backpressure else 4 * model.LATENCY_LIMIT // 3 + 400
+    cycles = []
+    for step in plan:
+        if isinstance(step, tuple):
+            candidate = step[1]
+        elif not cycles:
+            candidate = start
+        elif step == "b2b":
+            candidate = cycles[-1] + 1
+        else:
+            late = model.symbol_timing({"bin_gap": gap, "sym_cycles": cycles, "backpressure": backpressure})[-1][1]
+            candidate = late + (model.SYMBOL_BINS - 1) * gap + latency + step
+        while True:
+            early, late = model.symbol_timing({"bin_gap": gap, "sym_cycles": cycles + [candidate],
+                                               "backpressure": backpressure})[-1]
+            clash = [w for w in windows if early <= w[1] and late >= w[0]]
+            if not clash:
+                break
+            if isinstance(step, tuple):
+                raise RuntimeError("fixed symbol at %d meets a commit window" % candidate)
+            candidate = max(w[1] for w in clash) + 1
+        cycles.append(candidate)
+    return cycles
+
+
+class Case:
+    def __init__(self, name, summary):
+        self.name = name
+        self.summary = summary
+        self.gap = 1
+        self.backpressure = 0
+        self.clean = []
+        self.interference = []
+        self.notes = []
+
+
+def build(name, carriers, line_bits, plan, seed, rms=3000.0, slope_db=0.0, floor_rms=0.0,
+          det=None, loop=None, erase=None, quiet=(), gap=1, backpressure=0, loads=None,
+          extra_samples=0, length_gap=None, summary=""):
+    rng = np.random.default_rng(seed)
+    symbol_rng = np.random.default_rng(seed + 7919)
+    if loads is None:
+        loads = bit_loading(line_bits, carriers)
+    det = det if det is not None else det_cfg(3, 192, 2, 2)
+    loop = loop if loop is not None else loop_cfg(0, 0, 2)
+    erase = erase if erase is not None else erase_cfg(0x0800, 2)
+    writes = config_writes(det, loop, erase, loads, quiet)
+    first = config_cycles(writes)
+
+    # Samples long enough for the plan, then trimmed
+    estimate = 60000 + (16 if callable(plan) else len(plan)) * (model.SYMBOL_BINS * (length_gap or gap) + 6000)
+    estimate += extra_samples
+    count = int(estimate / CYCLES_PER_SAMPLE)
+    samples = make_samples(count, carriers, rms, slope_db, floor_rms, rng)
+    changes = frame_changes(samples, writes, first)
+    windows = forbidden(changes)
+
+    # First symbol once the table of the first frames is committed
+    start = max(settled([c for c in changes if c < first + SETTLE_CYCLES]),
+                model.placement_window(model.sample_cycle(first, 1535))[1] + 1)
+    if callable(plan):
+        plan = plan(changes, start)
+    cycles = schedule(plan, start, gap, windows, bool(backpressure))
+
+    timing = model.symbol_timing({"bin_gap": gap, "sym_cycles": cycles, "backpressure": bool(backpressure)})
+    end = timing[-1][1] + model.SYMBOL_BINS * gap + model.LATENCY_LIMIT
+    needed = int((end - first) / CYCLES_PER_SAMPLE) + 1
+    samples = samples[:needed]
+
+    case = Case(name, summary)
+    case.gap = gap
+    case.backpressure = backpressure
+    case.loads = loads
+    case.line_bits = line_bits
+    case.carriers = carriers
+    bins = []
+    for n, cycle in enumerate(cycles):
+        sample = int((cycle - first) / CYCLES_PER_SAMPLE)
+        symbol_bins, clean, interference = make_symbol(loads, line_bits, carriers, n, sample, symbol_rng)
+        bins.append(symbol_bins)
+        case.clean.append(clean)
+        case.interference.append(interference)
+    case.data = {"cfg": writes, "samples": samples, "first_sample_cycle": first, "sym_cycles": cycles,
+                 "bins": bins, "bin_gap": gap, "backpressure": backpressure}
+    return case
+
+
+# Case files
+
+def write_case(case, expected):
+    directory = os.path.join(CASE_ROOT, case.name)
+    os.makedirs(directory, exist_ok=True)
+    header = "// generated by %s %s\n" % (GENERATOR, case.name)
+    data = case.data
+
+    def emit(filename, lines):
+        with open(os.path.join(directory, filename), "w") as handle:
+            handle.write(header)
+            for line in lines:
+                handle.write(line + "\n")
+
+    params = [len(data["samples"]), len(data["sym_cycles"]), data["bin_gap"], len(data["cfg"]),
+              data["first_sample_cycle"], data["backpressure"], len(expected)]
+    emit("params.hex", ["%08x" % v for v in params])
+    emit("cfg.hex", ["%03x%08x" % (a, d) for a, d in data["cfg"]])
+    emit("samples.hex", ["%04x" % (v & 0xFFFF) for v in data["samples"]])
+    emit("sym.hex", ["%08x" % v for v in data["sym_cycles"]])
+    emit("bins.hex", ["%03x%04x%04x" % (x, re & 0xFFFF, im & 0xFFFF)
+                      for symbol in data["bins"] for x, (re, im) in enumerate(symbol)])
+    emit("expect.hex", ["%01x%03x%04x%04x" % (e, x, re & 0xFFFF, im & 0xFFFF) for e, x, re, im in expected])
+
+
+# Cases
+
+FLAT = [10] * model.SYMBOL_BINS
+SLOPED = [max(2, round(12 - 10 * x / (model.SYMBOL_BINS - 1))) for x in range(model.SYMBOL_BINS)]
+
+
+def case_phase_step():
+    carriers = [Carrier(855e3, 2500, 22000, phase=0.3)]
+    return build("phase_step", carriers, FLAT, [0, "b2b", "b2b", 0, "b2b", "b2b"], seed=101,
+                 summary="855 kHz carrier stepping 270 degrees a symbol")
+
+
+def case_sloped():
+    carriers = [Carrier(252e3, 5000, 14000, phase=1.1), Carrier(8291e3, 500, 14000, phase=2.0, depth=0.0)]
+    return build("sloped", carriers, SLOPED, [0, "b2b", "b2b", "b2b"], seed=102, rms=9000.0, slope_db=40.0,
+                 floor_rms=1000.0, summary="signal 40 dB down at the top over a white floor, carriers at 252 kHz "
+                                            "and 8,291 kHz")
+
+
+def case_quiet_band():
+    carriers = [Carrier(7100e3, 2000, 16000, phase=0.5, depth=0.0)]
+    loads = bit_loading(FLAT, carriers)
+    for x in range(1624, 1670):
+        loads[x] = 0
+    return build("quiet_band", carriers, FLAT, [0, "b2b", "b2b", "b2b"], seed=103, loads=loads,
+                 quiet=[(1624, 1669)], summary="7,100 kHz carrier in a quiet band 1,624 to 1,669 with b = 0")
+
+
+def case_cluster():
+    carriers = [Carrier(999e3, 2500, 14000, phase=0.2), Carrier(1089e3, 2500, 12000, phase=2.4)]
+    return build("cluster", carriers, FLAT, [0, "b2b", "b2b", 0, "b2b"], seed=104, det=det_cfg(3, 128, 2, 2),
+                 erase=erase_cfg(0x001E, 1), summary="999 and 1,089 kHz, 20.9 tones apart")
+
+
+def tone(position):
+    return position * TONE_HZ
+
+
+def case_band_edges():
+    carriers = [Carrier(tone(10.4), 2500, 14000, phase=0.1), Carrier(tone(74.6), 2500, 14000, phase=1.3),
+                Carrier(tone(1982.4), 2000, 14000, phase=2.2), Carrier(tone(2041.6), 2000, 14000, phase=0.7)]
+    return build("band_edges", carriers, FLAT, [0, "b2b", "b2b", "b2b"], seed=105, backpressure=0x1D0F,
+                 summary="centres 10 and 74, 1,982 and 2,041, clamped windows sharing 22 and 30 tones")
+
+
+def case_bin_edge():
+    carriers = [Carrier(783e3, 2500, 16000, phase=0.9)]
+    return build("bin_edge", carriers, FLAT, [0, "b2b", "b2b"], seed=106,
+                 summary="783 kHz, tone 181.57, on the edge between detector bins 45 and 46")
+
+
+def case_no_carrier():
+    return build("no_carrier", [], FLAT, [0, "b2b", "b2b"], seed=107, rms=500.0, det=model.DET_CFG_RESET,
+                 summary="quiet line, background of 500 LSB rms, detector fields at their reset values")
+
+
+def case_unloaded_centre():
+    carriers = [Carrier(1575e3, 2500, 18000, phase=0.6)]
+    loads = bit_loading(FLAT, carriers)
+    for x in range(359, 370):
+        loads[x] = 0
+    return build("unloaded_centre", carriers, FLAT, [0, "b2b", "b2b", "b2b"], seed=108, loads=loads,
+                 summary="1,575 kHz with b = 0 on every acquisition tone, no quiet band")
+
+
+def case_overlap(name, gap, backpressure):
+    carriers = [Carrier(1726e3, 2500, 14000, phase=0.8), Carrier(1760.5e3, 2300, 12000, phase=2.9)]
+    plan = [0, "b2b", "b2b"]
+    return build(name, carriers, FLAT, plan, seed=109, gap=gap, backpressure=backpressure, length_gap=14,
+                 loop=model.LOOP_CFG_RESET,
+                 summary="centres 400 and 408, bin gap %d, loop fields at their reset values" % gap)
+
+
+WORKLOAD_STEADY = [549e3, 999e3, 1296e3, 3330e3, 5000e3, 6070e3, 7300e3]
+WORKLOAD_TOP = tone(2041.3)
+WORKLOAD_BOTTOM = tone(32.4)
+
+
+def workload_carriers(stop):
+    carriers = [Carrier(f, 1500 + 100 * i, 20000, phase=0.9 * i) for i, f in enumerate(WORKLOAD_STEADY)]
+    carriers.append(Carrier(WORKLOAD_TOP, 1600, 20000, phase=0.3, stop=stop))
+    carriers.append(Carrier(WORKLOAD_BOTTOM, 1800, 20000, phase=1.7, start=stop))
+    return carriers
+
+
+def case_workload():
+    head = [0, "b2b", "b2b", "b2b", 1000, 1000, 1000, "b2b"]
+    stop = int(69000 / CYCLES_PER_SAMPLE)
+    for _ in range(6):
+        holder = {}
+
+        def plan(changes, start, holder=holder):
+            late = [c for c in changes if c > start]
+            head_cycles = schedule(head, start, 1, forbidden(changes))
+            timing = model.symbol_timing({"bin_gap": 1, "sym_cycles": head_cycles, "backpressure": False})
+            holder["late"] = late
+            holder["drained"] = timing[-1][1] + model.SYMBOL_BINS - 1 + model.LATENCY_LIMIT
+            if len(late) != 1:
+                return head + [0] * 6
+
+            # The move symbol takes its bin 0 just ahead of the window, and the next symbol follows at once
+            last_before = model.placement_window(late[0])[0] - 1
+            return head + [("at", last_before), "b2b", "b2b", "b2b", 1000, "b2b"]
+
+        case = build("workload", workload_carriers(stop), FLAT, plan, seed=112, rms=2000.0,
+                     det=det_cfg(1, 192, 2, 1), loop=loop_cfg(0, 2, 4), erase=erase_cfg(0x0800, 2),
+                     extra_samples=60000,
+                     summary="eight slots at the real sample rate, the slot at detector bin 510 moved to bin 8 "
+                             "between back-to-back symbols")
+        if len(holder["late"]) != 1:
+            raise RuntimeError("workload table changes %s" % holder["late"])
+        slack = model.placement_window(holder["late"][0])[0] - 1 - holder["drained"]
+        if 0 <= slack < 3400:
+            return case
+        stop -= int((slack - 1500) / CYCLES_PER_SAMPLE)
+    raise RuntimeError("workload move not placed")
+
+
+CASES = {
+    "workload": case_workload,
+    "phase_step": case_phase_step,
+    "sloped": case_sloped,
+    "quiet_band": case_quiet_band,
+    "cluster": case_cluster,
+    "band_edges": case_band_edges,
+    "bin_edge": case_bin_edge,
+    "no_carrier": case_no_carrier,
+    "unloaded_centre": case_unloaded_centre,
+    "overlap_gap1": lambda: case_overlap("overlap_gap1", 1, 0xACE1),
+    "overlap_gap3": lambda: case_overlap("overlap_gap3", 3, 0),
+    "overlap_gap14": lambda: case_overlap("overlap_gap14", 14, 0),
+}
+
+
+# Measurements
+
+def window_residuals(case, expected, details):
+    """Interference power left on the loaded tones of each half of every slot window, against none removed."""
+    rows = []
+    for n, symbol in enumerate(details["symbols"]):
+        trace = symbol["trace"]
+        if trace is None:
+            continue
+        clean = case.clean[n]
+        interference = case.interference[n]
+        base = n * model.SYMBOL_BINS
+        for entry in trace["slots"]:
+            c = entry["centre"]
+            ws = model.window_start(c)
+            halves = []
+            for low, high in ((ws, c), (c, ws + model.WINDOW_TONES)):
+                loaded = [x for x in range(low, high) if case.loads[x] > 0]
+                before = sum(abs(interference[x]) ** 2 for x in loaded)
+                after = sum(abs(complex(expected[base + x][2], expected[base + x][3]) - clean[x]) ** 2
+                            for x in loaded)
+                halves.append((before, after))
+            rows.append((n, entry["slot"], c, halves, entry))
+    return rows
+
+
+def decibels(before, after):
+    if after <= 0:
+        return float("inf")
+    return 10 * math.log10(before / after) if before > 0 else float("-inf")
+
+
+# Checks on the generated cases
+
+EXPECTED_BINS = {
+    "phase_step": {50},
+    "sloped": {15, 481},
+    "quiet_band": {412},
+    "cluster": {58, 63},
+    "band_edges": {3, 19, 496, 510},
+    "bin_edge": {45},
+    "no_carrier": set(),
+    "unloaded_centre": {91},
+    "overlap_gap1": {100, 102},
+    "overlap_gap3": {100, 102},
+    "overlap_gap14": {100, 102},
+    "workload": {423, 352, 290, 193, 75, 510, 58, 32},
+}
+
+
+EXPECTED_CENTRES = {
+    "band_edges": {10, 74, 1982, 2041},
+    "overlap_gap1": {400, 408},
+    "overlap_gap3": {400, 408},
+    "overlap_gap14": {400, 408},
+}
+
+
+def check_case(case, expected, details):
+    name = case.name
+    symbols = details["symbols"]
+    first_bins = {kb for active, kb, _ in symbols[0]["table"] if active}
+    assert first_bins == EXPECTED_BINS[name], "%s: slots at %s" % (name, sorted(first_bins))
+    for symbol in symbols[1:]:
+        if name != "workload":
+            assert symbol["table"] == symbols[0]["table"], "%s: table changes between symbols" % name
+
+    if name in EXPECTED_CENTRES:
+        for symbol in symbols:
+            centres = {entry["centre"] for entry in symbol["trace"]["slots"]}
+            assert centres == EXPECTED_CENTRES[name], "%s: centres %s" % (name, sorted(centres))
+
+    if name == "phase_step":
+        assert abs((855e3 * SYMBOL_SECONDS) % 1 - 0.75) < 1e-9
+    if name == "no_carrier":
+        for n, symbol in enumerate(case.data["bins"]):
+            out = expected[n * model.SYMBOL_BINS:(n + 1) * model.SYMBOL_BINS]
+            assert all(e == (0, x, symbol[x][0], symbol[x][1]) for x, e in enumerate(out))
+    if name == "unloaded_centre":
+        for symbol in symbols:
+            for entry in symbol["trace"]["slots"]:
+                c = entry["centre"]
+                assert all(case.loads[c + o] == 0 for o in model.ACQUISITION_OFFSETS)
+    if name == "quiet_band":
+        for symbol in symbols:
+            for entry in symbol["trace"]["slots"]:
+                assert 1624 <= entry["centre"] <= 1669
+    if name == "workload":
+        moved = None
+        for n in range(1, len(symbols)):
+            before = symbols[n - 1]["table"]
+            after = symbols[n]["table"]
+            for s in range(model.SLOTS):
+                if before[s][1] == 510 and after[s][1] == 8 and before[s][0] and after[s][0]:
+                    moved = (n - 1, s)
+        assert moved is not None, "workload: no move from bin 510 to bin 8"
+        n, s = moved
+        assert symbols[n]["trace"]["weight_update"], "workload: symbol %d is not a weight-update symbol" % n
+        assert symbols[n]["bin0"][0] == symbols[n]["bin0"][1]
+        cycles = case.data["sym_cycles"]
+        window = model.COMMIT_MAX - model.COMMIT_MIN + 2 * model.PLACEMENT_MARGIN + 1
+        assert cycles[n + 1] == cycles[n] + 1, (
+            "workload: symbols %d and %d are not back to back, the commit window and its margins take %d cycles"
+            % (n, n + 1, window))
+        assert symbols[n + 1]["bin0"][0] == symbols[n]["bin0"][0] + model.SYMBOL_BINS
+        change = [f["done"] for f in details["frames"] if f["changed"] and f["done"] < cycles[n + 1]][-1]
+        case.notes.append("slot %d moved from bin 510 to bin 8 between back-to-back symbols %d and %d: frm_done "
+                          "at %d, bin 0 at %d and %d, %d cycles ahead of and %d after the commit window"
+                          % (s, n, n + 1, change, cycles[n], symbols[n + 1]["bin0"][0],
+                             change + model.COMMIT_MIN - cycles[n],
+                             symbols[n + 1]["bin0"][0] - change - model.COMMIT_MAX))
+        assert sum(1 for active, _, _ in symbols[0]["table"] if active) == model.SLOTS
+
+
+def case_end(case):
+    data = case.data
+    timing = model.symbol_timing({"bin_gap": data["bin_gap"], "sym_cycles": data["sym_cycles"],
+                                  "backpressure": bool(data["backpressure"])})
+    return max(model.sample_cycle(data["first_sample_cycle"], len(data["samples"]) - 1),
+               timing[-1][1] + model.SYMBOL_BINS * data["bin_gap"] + model.LATENCY_LIMIT)
+
+
+def main(names):
+    outputs = {}
+    total = 0
+    for name in names:
+        case = CASES[name]()
+        expected, details = model.run(case.data)
+        check_case(case, expected, details)
+        write_case(case, expected)
+        outputs[name] = expected
+        end = case_end(case)
+        total += end
+        rows = window_residuals(case, expected, details)
+        gains = [(decibels(*h[0]), decibels(*h[1])) for _, _, _, h, _ in rows]
+        erased = sum(e[0] for e in expected)
+        slots = sorted({s for _, s, _, _, _ in rows})
+        centres = sorted({c for _, _, c, _, _ in rows})
+        text = "%-16s %6d samples %2d symbols gap %2d end %7d cycles, slots %s, centres %s, %d erased bins" % (
+            name, len(case.data["samples"]), len(case.data["sym_cycles"]), case.gap, end, slots, centres, erased)
+        if gains:
+            text += ", residual gain lower %.1f..%.1f dB upper %.1f..%.1f dB" % (
+                min(g[0] for g in gains), max(g[0] for g in gains), min(g[1] for g in gains), max(g[1] for g in gains))
+        print(text)
+        print("  " + case.summary)
+        for note in case.notes:
+            print("  " + note)
+    overlap = [outputs[n] for n in ("overlap_gap1", "overlap_gap3", "overlap_gap14") if n in outputs]
+    if len(overlap) > 1:
+        assert all(o == overlap[0] for o in overlap), "overlap cases differ"
+        print("overlap cases give identical expected output")
+    print("total %d cycles" % total)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:] or list(CASES))
