@@ -95,7 +95,8 @@ core is in reset ends with ``apb_pslverr`` high and does nothing. An access to
 an address without a register reads 0, ignores the write and ends with
 ``apb_pslverr`` high. ``apb_prdata`` is 0 except in the access phase of a
 read, ``apb_pslverr`` is 0 except in the last cycle of a failing transfer,
-and ``apb_pready`` is high outside transfers.
+and ``apb_pready`` is high outside transfers, except during an APB reset
+and its two ``pclk`` cycles of synchronization, when it is low.
 
 Registers
 ---------
@@ -165,7 +166,15 @@ Each reset must be held low for at least 100 ns with both clocks running.
 - Both together: as a core reset, with the registers at their reset values.
 
 The first APB access after ``presetn`` rises may start on the next ``pclk``
-edge. A bin may be offered in the first cycle after ``rst_n`` rises but is not
+edge. The APB reset synchronizer is still holding its reset then, so that
+access is extended by one or two wait states and is then carried out
+normally.
+
+The APB side sees a core reset through a synchronizer, up to three ``pclk``
+cycles after ``rst_n`` falls, and sees it end two to three ``clk`` cycles
+plus up to three ``pclk`` cycles after ``rst_n`` rises. A table access inside
+that window is treated as made during the core reset and ends with
+``apb_pslverr``. A bin may be offered in the first cycle after ``rst_n`` rises but is not
 accepted until ``bin_in_ready`` rises, which takes at least two ``clk``
 cycles.
 
