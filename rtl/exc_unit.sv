@@ -1,0 +1,1300 @@
+// Excision unit
+// Bins are captured two to a word into the symbol buffer, each slot's operations run through the
+// correcting multiply Z = Y - wA, and corrected bins leave in index order. Slot s issues in cycle
+// phase s of eight, or 2s of sixteen while a weight-update symbol is in progress. An operation is
+// issued only when its word has been captured and every slot with a higher centre covering the word
+// has written it back, which gives the result of running the slots in descending order of centre.
+module exc_unit #(
+  parameter int SLOTS = 8
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   scan_en,
+
+  input  logic                   cfg_exc_en,
+  input  logic [3:0]             cfg_mu_a_shift,
+  input  logic [3:0]             cfg_mu_w_shift,
+  input  logic [6:0]             cfg_k,
+  input  logic [15:0]            cfg_err_thresh,
+  input  logic [7:0]             cfg_erase_age,
+  input  logic [3:0]             cfg_quiet_en,
+  input  logic [3:0][11:0]       cfg_quiet_start,
+  input  logic [3:0][11:0]       cfg_quiet_end,
+
+  input  logic [SLOTS-1:0]       slot_active,
+  input  logic [SLOTS-1:0][8:0]  slot_bin,
+  input  logic [SLOTS-1:0]       slot_gen,
+
+  input  logic                   bin_in_valid,
+  input  logic [11:0]            bin_in_index,
+  input  logic [15:0]            bin_in_re,
+  input  logic [15:0]            bin_in_im,
+  output logic                   bin_in_ready,
+
+  output logic                   bin_out_valid,
+  output logic [11:0]            bin_out_index,
+  output logic [15:0]            bin_out_re,
+  output logic [15:0]            bin_out_im,
+  output logic                   bin_out_erasure,
+  input  logic                   bin_out_ready,
+
+  output logic                   ev_seq_err,
+  output logic [SLOTS-1:0][11:0] slot_centre,
+  output logic [SLOTS-1:0][7:0]  slot_age,
+  output logic [SLOTS-1:0]       slot_trained,
+  output logic [SLOTS-1:0]       slot_erasing,
+
+  output logic                   op_valid,
+  output logic                   op_probe,
+  output logic                   op_end,
+  output logic                   op_sweep,
+  output logic [2:0]             op_slot,
+  output logic [10:0]            op_tone,
+  output logic                   op_trained,
+  output logic                   op_weight_update,
+  output logic [5:0]             op_weight_offset,
+  output logic [5:0]             op_kernel_index,
+  output logic                   op_kernel_valid,
+  output logic [3:0]             op_mu_a_shift,
+  output logic [3:0]             op_mu_w_shift,
+  output logic                   op_quiet,
+  output logic                   amp_clear,
+  output logic [2:0]             amp_clear_slot,
+
+  input  logic signed [15:0]     weight_re,
+  input  logic signed [16:0]     weight_sum,
+  input  logic signed [16:0]     weight_diff,
+  input  logic signed [15:0]     amp_re,
+  input  logic signed [15:0]     amp_im,
+  input  logic signed [16:0]     amp_sum,
+
+  output logic signed [15:0]     corr_re,
+  output logic signed [15:0]     corr_im,
+
+  input  logic signed [15:0]     err_re,
+  input  logic signed [15:0]     err_im,
+  input  logic [17:0]            err_mean
+);
+
+  // Slot states
+  localparam logic [2:0] ST_IDLE  = 3'd0;
+  localparam logic [2:0] ST_PROBE = 3'd1;
+  localparam logic [2:0] ST_WAIT  = 3'd2;
+  localparam logic [2:0] ST_ACQ   = 3'd3;
+  localparam logic [2:0] ST_SWEEP = 3'd4;
+  localparam logic [2:0] ST_END   = 3'd5;
+
+  // Turn kinds
+  localparam logic [2:0] K_NONE  = 3'd0;
+  localparam logic [2:0] K_PROBE = 3'd1;
+  localparam logic [2:0] K_WAIT  = 3'd2;
+  localparam logic [2:0] K_ACQ   = 3'd3;
+  localparam logic [2:0] K_SWEEP = 3'd4;
+  localparam logic [2:0] K_END   = 3'd5;
+  localparam logic [2:0] K_START = 3'd6;
+  localparam logic [2:0] K_SKIP  = 3'd7;
+
+  function automatic logic [10:0] clamp_start(input logic signed [12:0] value);
+    if (value < 13'sd0) begin
+      return 11'd0;
+    end else if (value > 13'sd1984) begin
+      return 11'd1984;
+    end
+    return value[10:0];
+  endfunction
+
+  function automatic logic [16:0] magnitude(input logic signed [15:0] re, input logic signed [15:0] im);
+    logic [15:0] mag_re;
+    logic [15:0] mag_im;
+    mag_re = re[15] ? 16'(-re) : re;
+    mag_im = im[15] ? 16'(-im) : im;
+    return 17'(mag_re) + 17'(mag_im);
+  endfunction
+
+  function automatic logic signed [15:0] sat16(input logic signed [20:0] value);
+    if (value > 21'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -21'sd32768) begin
+      return 16'sh8000;
+    end
+    return value[15:0];
+  endfunction
+
+  // Bin input port
+  logic        in_valid;
+  logic [11:0] in_index;
+  logic [31:0] in_bin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= bin_in_valid & bin_in_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (bin_in_valid & bin_in_ready) begin
+      in_index <= bin_in_index;
+      in_bin <= {bin_in_im, bin_in_re};
+    end
+  end
+
+  // Coarse clock gate
+  logic gated_clk;
+  logic busy;
+  logic unit_idle;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b1;
+    end else begin
+      busy <= in_valid | ~unit_idle;
+    end
+  end
+
+  rfi_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(in_valid | busy),
+    .scan_en(scan_en),
+    .gclk(gated_clk)
+  );
+
+  // Snapshots, one per symbol parity
+  logic [1:0]                    snap_wu;
+  logic [1:0][3:0]               snap_mu_a;
+  logic [1:0][3:0]               snap_mu_w;
+  logic [1:0][15:0]              snap_err_thresh;
+  logic [1:0][7:0]               snap_erase_age;
+  logic [1:0][3:0]               snap_quiet_en;
+  logic [1:0][3:0][11:0]         snap_quiet_start;
+  logic [1:0][3:0][11:0]         snap_quiet_end;
+  logic [1:0][SLOTS-1:0]         snap_active;
+  logic [1:0][SLOTS-1:0]         snap_new;
+  logic [1:0][SLOTS-1:0][8:0]    snap_kb;
+  logic [SLOTS-1:0]              prev_active;
+  logic [SLOTS-1:0]              prev_gen;
+  logic [SLOTS-1:0][8:0]         prev_bin;
+  logic [5:0]                    wu_count;
+  logic [1:0]                    snap_count;
+  logic [1:0]                    snap_latest;
+
+  assign snap_latest = snap_count - 2'd1;
+
+  // Capture
+  logic        synced;
+  logic [11:0] cap_pos;
+  logic [31:0] pair_bin;
+  logic        store;
+  logic        take_snapshot;
+  logic        snap_par;
+
+  assign store = in_valid & (synced | (in_index == 12'd0));
+  assign take_snapshot = store & (cap_pos[10:0] == 11'd0);
+  assign snap_par = cap_pos[11];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      synced <= 1'b0;
+      cap_pos <= '0;
+      ev_seq_err <= 1'b0;
+    end else begin
+      ev_seq_err <= store & synced & (in_index != {1'b0, cap_pos[10:0]});
+      if (store) begin
+        synced <= 1'b1;
+        cap_pos <= cap_pos + 12'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (store & ~cap_pos[0]) begin
+      pair_bin <= in_bin;
+    end
+  end
+
+  // Capture queues of whole words, one per macro, so that a write can go to whichever macro the
+  // loop leaves free
+  logic [1:0][3:0][63:0] queue_data;
+  logic [1:0][3:0][8:0]  queue_addr;
+  logic [1:0][1:0]       queue_head;
+  logic [1:0][1:0]       queue_tail;
+  logic [1:0][2:0]       queue_count;
+  logic [1:0][2:0]       queue_count_next;
+  logic [1:0]            queue_push;
+  logic [1:0]            cap_go;
+  logic [1:0][9:0]       cap_wr_seq;
+
+  for (genvar m = 0; m < 2; m++) begin : g_queue
+    assign queue_push[m] = store & cap_pos[0] & (cap_pos[1] == 1'(m));
+    assign queue_count_next[m] = queue_count[m] + 3'(queue_push[m]) - 3'(cap_go[m]);
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_head[m] <= '0;
+        queue_tail[m] <= '0;
+        queue_count[m] <= '0;
+        cap_wr_seq[m] <= '0;
+      end else begin
+        queue_count[m] <= queue_count_next[m];
+        if (queue_push[m]) begin
+          queue_tail[m] <= queue_tail[m] + 2'd1;
+        end
+        if (cap_go[m]) begin
+          queue_head[m] <= queue_head[m] + 2'd1;
+          cap_wr_seq[m] <= cap_wr_seq[m] + 10'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (queue_push[m]) begin
+        queue_data[m][queue_tail[m]] <= {in_bin, pair_bin};
+        queue_addr[m][queue_tail[m]] <= cap_pos[10:2];
+      end
+    end
+  end
+
+  // Ready looks two bins ahead, because the bin port is registered on both sides
+  logic [11:0] cap_pos_next;
+  logic [10:0] word_next;
+  logic [10:0] word_after;
+  logic [10:0] out_sent_seq;
+  logic        ready_next;
+
+  assign cap_pos_next = cap_pos + 12'(store);
+  assign word_next = cap_pos_next[11:1];
+  assign word_after = word_next + 11'(cap_pos_next[0]);
+  assign ready_next = (11'(word_next - out_sent_seq) < 11'd1024) & (11'(word_after - out_sent_seq) < 11'd1024) & (queue_count_next[0] <= 3'd3) & (queue_count_next[1] <= 3'd3);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_in_ready <= 1'b0;
+    end else begin
+      bin_in_ready <= ready_next;
+    end
+  end
+
+  // Snapshot
+  logic [6:0]       k_clamped;
+  logic [SLOTS-1:0] active_taken;
+  logic [SLOTS-1:0] bin_moved;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_moved
+    assign bin_moved[s] = prev_bin[s] != slot_bin[s];
+  end
+
+  assign k_clamped = (cfg_k < 7'd2) ? 7'd2 : ((cfg_k > 7'd64) ? 7'd64 : cfg_k);
+  assign active_taken = cfg_exc_en ? slot_active : '0;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_wu <= '0;
+      snap_active <= '0;
+      snap_new <= '0;
+      prev_active <= '0;
+      prev_gen <= '0;
+      prev_bin <= '0;
+      wu_count <= '0;
+      snap_count <= '0;
+    end else if (take_snapshot) begin
+      snap_wu[snap_par] <= cfg_exc_en & (wu_count == 6'd0);
+      snap_active[snap_par] <= active_taken;
+      snap_new[snap_par] <= active_taken & (~prev_active | (prev_gen ^ slot_gen) | bin_moved);
+      snap_count <= snap_count + 2'd1;
+      if (cfg_exc_en) begin
+        prev_active <= slot_active;
+        prev_gen <= slot_gen;
+        prev_bin <= slot_bin;
+        wu_count <= (7'(wu_count) + 7'd1 >= k_clamped) ? 6'd0 : wu_count + 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (take_snapshot) begin
+      snap_mu_a[snap_par] <= cfg_mu_a_shift;
+      snap_mu_w[snap_par] <= cfg_mu_w_shift;
+      snap_err_thresh[snap_par] <= cfg_err_thresh;
+      snap_erase_age[snap_par] <= cfg_erase_age;
+      snap_quiet_en[snap_par] <= cfg_quiet_en;
+      snap_quiet_start[snap_par] <= cfg_quiet_start;
+      snap_quiet_end[snap_par] <= cfg_quiet_end;
+      snap_kb[snap_par] <= slot_bin;
+    end
+  end
+
+  // Slot state
+  logic [SLOTS-1:0][2:0]        slot_state;
+  logic [SLOTS-1:0][5:0]        slot_step;
+  logic [SLOTS-1:0][1:0]        slot_sym;
+  logic [SLOTS-1:0][6:0]        slot_koff;
+  logic [SLOTS-1:0][9:0]        slot_written;
+  logic [SLOTS-1:0][1:0][10:0]  slot_ws;
+  logic [SLOTS-1:0][1:0]        slot_known;
+  logic [SLOTS-1:0][1:0]        slot_done;
+  logic [SLOTS-1:0][1:0]        slot_erase;
+  logic [SLOTS-1:0][31:0]       slot_hold_y;
+  logic [SLOTS-1:0][31:0]       slot_hold_z;
+
+  // Issue schedule
+  logic [3:0] phase;
+  logic       frame_wu;
+  logic       frame_wu_next;
+  logic       wu_demand;
+  logic [SLOTS-1:0] slot_wu_demand;
+
+  // A slot wants weight-update frames while it works on, or is about to start, such a symbol
+  for (genvar s = 0; s < SLOTS; s++) begin : g_demand
+    logic [1:0] sym;
+    logic       next_active;
+
+    assign sym = slot_sym[s];
+    assign next_active = sym[0] ? snap_active[0][s] : snap_active[1][s];
+    assign slot_wu_demand[s] = (slot_state[s] != ST_IDLE) ? snap_wu[sym[0]] : ((sym != snap_latest) & snap_wu[~sym[0]] & next_active);
+  end
+
+  assign wu_demand = |slot_wu_demand;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      frame_wu <= 1'b0;
+      frame_wu_next <= 1'b0;
+    end else begin
+      phase <= phase + 4'd1;
+      if (phase == 4'd13) begin
+        frame_wu_next <= wu_demand;
+      end
+      if (phase == 4'd15) begin
+        frame_wu <= frame_wu_next;
+      end
+    end
+  end
+
+  // Turn preparation, two cycles before the issue cycle
+  logic [3:0]         turn_cycle;
+  logic               turn_wu;
+  logic [2:0]         turn_slot;
+  logic               turn_open;
+  logic [2:0]         t_state;
+  logic [5:0]         t_step;
+  logic [1:0]         t_sym;
+  logic               t_par;
+  logic [11:0]        t_centre;
+  logic signed [6:0]  t_koff;
+  logic [1:0][10:0]   t_ws_pair;
+  logic [10:0]        t_ws;
+  logic [SLOTS-1:0][8:0] t_kb_row;
+  logic [8:0]         t_kb;
+  logic signed [12:0] t_base;
+  logic signed [12:0] t_delta;
+  logic signed [12:0] t_tone;
+  logic               t_outside;
+  logic signed [3:0]  acq_offset;
+  logic signed [7:0]  sweep_kernel;
+  logic [2:0]         t_kind;
+  logic               t_first;
+  logic               t_last;
+  logic               t_read;
+  logic [5:0]         t_woff;
+  logic [5:0]         t_kidx;
+  logic               t_kvalid;
+
+  assign turn_cycle = phase + 4'd2;
+  assign turn_wu = (phase >= 4'd14) ? frame_wu_next : frame_wu;
+  assign turn_slot = turn_wu ? turn_cycle[3:1] : turn_cycle[2:0];
+  assign turn_open = (~turn_wu | ~turn_cycle[0]) & ({1'b0, turn_slot} < 4'(SLOTS));
+
+  assign t_state = slot_state[turn_slot];
+  assign t_step = slot_step[turn_slot];
+  assign t_sym = slot_sym[turn_slot];
+  assign t_par = t_sym[0];
+  assign t_centre = slot_centre[turn_slot];
+  assign t_koff = slot_koff[turn_slot];
+  assign t_ws_pair = slot_ws[turn_slot];
+  assign t_ws = t_ws_pair[t_par];
+  assign t_kb_row = snap_kb[t_par];
+  assign t_kb = t_kb_row[turn_slot];
+
+  // Acquisition order c, c+1, c-1, c+2, c-2, c+3, c-3, c+4
+  assign acq_offset = t_step[0] ? 4'(t_step[2:1]) + 4'sd1 : -4'(t_step[2:1]);
+
+  always_comb begin
+    case (t_state)
+      ST_SWEEP: begin
+        t_base = 13'(t_ws);
+        t_delta = 13'(t_step);
+      end
+      ST_ACQ: begin
+        t_base = 13'(t_centre);
+        t_delta = 13'(acq_offset);
+      end
+      default: begin
+        t_base = 13'({t_kb, 2'b00});
+        t_delta = 13'(t_step[2:0]) - 13'sd2;
+      end
+    endcase
+  end
+
+  assign t_tone = t_base + t_delta;
+  assign t_outside = t_tone[12] | t_tone[11];
+  assign sweep_kernel = 8'(t_step) + 8'(t_koff);
+
+  always_comb begin
+    t_kind = K_NONE;
+    case (t_state)
+      ST_IDLE: t_kind = (t_sym != snap_latest) ? K_START : K_NONE;
+      ST_PROBE: t_kind = t_outside ? K_SKIP : K_PROBE;
+      ST_WAIT: t_kind = K_WAIT;
+      ST_ACQ: t_kind = t_outside ? K_SKIP : K_ACQ;
+      ST_SWEEP: t_kind = K_SWEEP;
+      ST_END: t_kind = K_END;
+      default: t_kind = K_NONE;
+    endcase
+    if (t_state != ST_IDLE && snap_wu[t_par] && !turn_wu) begin
+      t_kind = K_NONE;
+    end
+    if (!turn_open) begin
+      t_kind = K_NONE;
+    end
+  end
+
+  assign t_first = ~t_tone[0] | (t_step == 6'd0);
+  assign t_last = t_tone[0] | (t_step == 6'd63);
+  assign t_read = (t_state == ST_SWEEP) ? t_first : ~t_outside;
+  assign t_woff = (t_state == ST_SWEEP) ? t_step : 6'(7'sd32 + 7'(acq_offset) - t_koff);
+  assign t_kidx = (t_state == ST_SWEEP) ? sweep_kernel[5:0] : 6'(7'sd32 + 7'(acq_offset));
+  assign t_kvalid = (t_state != ST_SWEEP) | (sweep_kernel[7:6] == 2'b00);
+
+  logic [2:0]  cand_kind;
+  logic [2:0]  cand_slot;
+  logic [10:0] cand_tone;
+  logic [1:0]  cand_sym;
+  logic [8:0]  cand_kb;
+  logic        cand_first;
+  logic        cand_last;
+  logic        cand_read;
+  logic        cand_trained;
+  logic        cand_wu_frame;
+  logic [5:0]  cand_woff;
+  logic [5:0]  cand_kidx;
+  logic        cand_kvalid;
+  logic [5:0]  cand_step;
+  logic [2:0]  cand_state;
+  logic [11:0] cand_centre;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_kind <= K_NONE;
+    end else begin
+      cand_kind <= t_kind;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    cand_slot <= turn_slot;
+    cand_tone <= t_tone[10:0];
+    cand_sym <= t_sym;
+    cand_kb <= t_kb;
+    cand_first <= t_first;
+    cand_last <= t_last;
+    cand_read <= t_read;
+    cand_trained <= slot_trained[turn_slot];
+    cand_wu_frame <= turn_wu;
+    cand_woff <= t_woff;
+    cand_kidx <= t_kidx;
+    cand_kvalid <= t_kvalid;
+    cand_step <= t_step;
+    cand_state <= t_state;
+    cand_centre <= t_centre;
+  end
+
+  // Interlock, one cycle before the issue cycle
+  logic             c_par;
+  logic [9:0]       c_word;
+  logic [9:0]       c_captured;
+  logic             c_capture_ok;
+  logic [SLOTS-1:0] c_block;
+  logic             c_blocked;
+  logic [1:0]       sym_write_next;
+  logic             wgt_write_next;
+  logic             c_sym_ok;
+  logic             c_wgt_ok;
+  logic             c_go;
+  logic             c_issue;
+
+  assign c_par = cand_sym[0];
+  assign c_word = cand_tone[10:1];
+  assign c_captured = cap_wr_seq[c_word[0]] - {c_par, c_word[9:1]};
+  assign c_capture_ok = (c_captured != 10'd0) & (c_captured <= 10'd512);
+
+  logic [SLOTS-1:0]      c_active;
+  logic [SLOTS-1:0][8:0] c_kb;
+
+  assign c_active = snap_active[c_par];
+  assign c_kb = snap_kb[c_par];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_block
+    logic        higher;
+    logic [10:0] ws;
+    logic        known;
+    logic        done;
+    logic [10:0] distance;
+    logic        covered;
+    logic        written;
+
+    assign ws = slot_ws[s][c_par];
+    assign known = slot_known[s][c_par];
+    assign done = slot_done[s][c_par];
+    assign higher = c_active[s] & (c_kb[s] > cand_kb);
+    assign distance = {1'b0, c_word} - {1'b0, ws[10:1]};
+    assign covered = ~distance[10] & (known ? (distance[9:0] <= 10'd31 + 10'(ws[0])) : (distance[9:0] <= 10'd33));
+    assign written = done | ((slot_sym[s] == cand_sym) & (c_word < slot_written[s]));
+    assign c_block[s] = higher & covered & ~written;
+  end
+
+  // An operation also waits a turn when a loop write takes its macro or the weight bank in its
+  // issue cycle, because the write cannot move.
+  assign c_blocked = |c_block;
+  assign c_sym_ok = ~cand_read | (c_capture_ok & ~c_blocked & ~sym_write_next[c_word[0]]);
+  assign c_wgt_ok = ~cand_trained | ~wgt_write_next;
+
+  always_comb begin
+    case (cand_kind)
+      K_PROBE: c_go = c_sym_ok;
+      K_WAIT: c_go = 1'b1;
+      K_ACQ: c_go = c_sym_ok & c_wgt_ok;
+      K_SWEEP: c_go = c_sym_ok & c_wgt_ok;
+      K_END: c_go = 1'b1;
+      K_START: c_go = 1'b1;
+      K_SKIP: c_go = 1'b1;
+      default: c_go = 1'b0;
+    endcase
+  end
+
+  assign c_issue = c_go & (cand_kind != K_START) & (cand_kind != K_SKIP) & (cand_kind != K_WAIT);
+
+  // Slot start
+  logic [1:0]  start_sym;
+  logic        start_par;
+  logic        start_active;
+  logic        start_new;
+  logic [SLOTS-1:0] start_active_row;
+  logic [SLOTS-1:0] start_new_row;
+  logic [SLOTS-1:0][8:0] start_kb;
+  logic [10:0] start_ws;
+  logic        start_go;
+
+  assign start_sym = cand_sym + 2'd1;
+  assign start_par = start_sym[0];
+  assign start_active_row = snap_active[start_par];
+  assign start_new_row = snap_new[start_par];
+  assign start_active = start_active_row[cand_slot];
+  assign start_new = start_new_row[cand_slot];
+  assign start_kb = snap_kb[start_par];
+  assign start_ws = clamp_start(13'(cand_centre) - 13'sd32);
+  assign start_go = c_go & (cand_kind == K_START);
+
+  // Next state of the slot whose turn it is
+  logic [2:0] c_state_next;
+  logic [5:0] c_step_next;
+
+  always_comb begin
+    c_state_next = ST_IDLE;
+    c_step_next = 6'd0;
+    case (cand_kind)
+      K_START: c_state_next = start_active ? (start_new ? ST_PROBE : ST_ACQ) : ST_IDLE;
+      K_WAIT: c_state_next = ST_ACQ;
+      K_PROBE, K_SKIP: begin
+        if (cand_state == ST_PROBE) begin
+          c_state_next = (cand_step[2:0] == 3'd4) ? ST_WAIT : ST_PROBE;
+          c_step_next = (cand_step[2:0] == 3'd4) ? 6'd0 : cand_step + 6'd1;
+        end else begin
+          c_state_next = (cand_step[2:0] == 3'd7) ? ST_SWEEP : ST_ACQ;
+          c_step_next = (cand_step[2:0] == 3'd7) ? 6'd0 : cand_step + 6'd1;
+        end
+      end
+      K_ACQ: begin
+        c_state_next = (cand_step[2:0] == 3'd7) ? ST_SWEEP : ST_ACQ;
+        c_step_next = (cand_step[2:0] == 3'd7) ? 6'd0 : cand_step + 6'd1;
+      end
+      K_SWEEP: begin
+        c_state_next = (cand_step == 6'd63) ? ST_END : ST_SWEEP;
+        c_step_next = cand_step + 6'd1;
+      end
+      default: c_state_next = ST_IDLE;
+    endcase
+  end
+
+  // Issue registers
+  logic        iss_valid;
+  logic [2:0]  iss_kind;
+  logic [2:0]  iss_slot;
+  logic [10:0] iss_tone;
+  logic        iss_first;
+  logic        iss_last;
+  logic        iss_read;
+  logic        iss_par;
+  logic        iss_wu_frame;
+  logic        iss_wu_sym;
+  logic [2:0]  iss_step;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iss_valid <= 1'b0;
+      op_valid <= 1'b0;
+      amp_clear <= 1'b0;
+    end else begin
+      iss_valid <= c_issue;
+      op_valid <= c_issue;
+      amp_clear <= start_go & start_active & start_new;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    iss_kind <= cand_kind;
+    iss_slot <= cand_slot;
+    iss_tone <= cand_tone;
+    iss_first <= cand_first;
+    iss_last <= cand_last;
+    iss_read <= cand_read & (cand_kind != K_END);
+    iss_par <= c_par;
+    iss_wu_frame <= cand_wu_frame;
+    iss_wu_sym <= snap_wu[c_par];
+    iss_step <= cand_step[2:0];
+    op_probe <= cand_kind == K_PROBE;
+    op_end <= cand_kind == K_END;
+    op_sweep <= cand_kind == K_SWEEP;
+    op_slot <= cand_slot;
+    op_tone <= cand_tone;
+    op_trained <= cand_trained;
+    op_weight_update <= snap_wu[c_par];
+    op_weight_offset <= cand_woff;
+    op_kernel_index <= cand_kidx;
+    op_kernel_valid <= cand_kvalid;
+    op_mu_a_shift <= snap_mu_a[c_par];
+    op_mu_w_shift <= snap_mu_w[c_par];
+    amp_clear_slot <= cand_slot;
+  end
+
+  // Quiet bands of the issued tone
+  logic [3:0]       quiet_hit;
+  logic [3:0]       quiet_en;
+  logic [3:0][11:0] quiet_start;
+  logic [3:0][11:0] quiet_end;
+
+  assign quiet_en = snap_quiet_en[iss_par];
+  assign quiet_start = snap_quiet_start[iss_par];
+  assign quiet_end = snap_quiet_end[iss_par];
+
+  for (genvar q = 0; q < 4; q++) begin : g_quiet
+    assign quiet_hit[q] = quiet_en[q] & ({1'b0, iss_tone} >= quiet_start[q]) & ({1'b0, iss_tone} <= quiet_end[q]);
+  end
+
+  always_ff @(posedge gated_clk) begin
+    op_quiet <= |quiet_hit;
+  end
+
+  // Operation pipeline, entry n holds the operation issued n cycles ago
+  logic [7:1]        pipe_valid;
+  logic [7:1][2:0]   pipe_kind;
+  logic [7:1][2:0]   pipe_slot;
+  logic [7:1][10:0]  pipe_tone;
+  logic [7:1]        pipe_first;
+  logic [7:1]        pipe_last;
+  logic [2:1]        pipe_read;
+  logic [7:1]        pipe_par;
+  logic [7:1]        pipe_wu_frame;
+  logic [7:1][2:0]   pipe_step;
+  logic [12:1]       wgt_write_pipe;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_valid <= '0;
+      wgt_write_pipe <= '0;
+    end else begin
+      pipe_valid <= {pipe_valid[6:1], iss_valid};
+      wgt_write_pipe <= {wgt_write_pipe[11:1], iss_valid & (iss_kind == K_SWEEP) & iss_wu_sym};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    pipe_kind <= {pipe_kind[6:1], iss_kind};
+    pipe_slot <= {pipe_slot[6:1], iss_slot};
+    pipe_tone <= {pipe_tone[6:1], iss_tone};
+    pipe_first <= {pipe_first[6:1], iss_first};
+    pipe_last <= {pipe_last[6:1], iss_last};
+    pipe_read <= {pipe_read[1], iss_read};
+    pipe_par <= {pipe_par[6:1], iss_par};
+    pipe_wu_frame <= {pipe_wu_frame[6:1], iss_wu_frame};
+    pipe_step <= {pipe_step[6:1], iss_step};
+  end
+
+  assign wgt_write_next = wgt_write_pipe[12];
+
+  // Loop write-back queue: a write leaves 8 cycles after issue, or 9 in a weight-update frame so
+  // that it falls on an odd cycle, where no loop read is issued.
+  logic        wqa_valid;
+  logic        wqa_wu;
+  logic [9:0]  wqa_word;
+  logic [2:0]  wqa_slot;
+  logic [63:0] wqa_data;
+  logic        wqb_valid;
+  logic [9:0]  wqb_word;
+  logic [2:0]  wqb_slot;
+  logic [63:0] wqb_data;
+  logic        p7_write;
+
+  assign p7_write = pipe_valid[7] & (pipe_kind[7] == K_SWEEP) & pipe_last[7];
+  assign sym_write_next[0] = (p7_write & ~pipe_wu_frame[7] & ~pipe_tone[7][1]) | (wqa_valid & wqa_wu & ~wqa_word[0]);
+  assign sym_write_next[1] = (p7_write & ~pipe_wu_frame[7] & pipe_tone[7][1]) | (wqa_valid & wqa_wu & wqa_word[0]);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wqa_valid <= 1'b0;
+      wqb_valid <= 1'b0;
+    end else begin
+      wqa_valid <= p7_write;
+      wqb_valid <= wqa_valid & wqa_wu;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    wqa_wu <= pipe_wu_frame[7];
+    wqa_word <= pipe_tone[7][10:1];
+    wqa_slot <= pipe_slot[7];
+    if (pipe_tone[7][0]) begin
+      wqa_data <= {corr_im, corr_re, pipe_first[7] ? slot_hold_y[pipe_slot[7]] : slot_hold_z[pipe_slot[7]]};
+    end else begin
+      wqa_data <= {slot_hold_y[pipe_slot[7]], corr_im, corr_re};
+    end
+    wqb_word <= wqa_word;
+    wqb_slot <= wqa_slot;
+    wqb_data <= wqa_data;
+  end
+
+  logic        loop_write;
+  logic [9:0]  loop_write_word;
+  logic [2:0]  loop_write_slot;
+  logic [63:0] loop_write_data;
+
+  assign loop_write = (wqa_valid & ~wqa_wu) | wqb_valid;
+  assign loop_write_word = wqb_valid ? wqb_word : wqa_word;
+  assign loop_write_slot = wqb_valid ? wqb_slot : wqa_slot;
+  assign loop_write_data = wqb_valid ? wqb_data : wqa_data;
+
+  // Symbol buffer ports: loop first, then capture, then output
+  logic [1:0]        loop_read_m;
+  logic [1:0]        loop_write_m;
+  logic [1:0]        loop_use;
+  logic [1:0]        mem_en;
+  logic [1:0]        mem_we;
+  logic [1:0][8:0]   mem_addr;
+  logic [1:0][63:0]  mem_wdata;
+  logic [1:0][63:0]  mem_rdata;
+  logic              out_go;
+  logic [10:0]       out_rd_seq;
+  logic              out_want;
+  logic              out_ok;
+  logic              out_space;
+  assign loop_read_m[0] = iss_valid & iss_read & ~iss_tone[1];
+  assign loop_read_m[1] = iss_valid & iss_read & iss_tone[1];
+  assign loop_write_m[0] = loop_write & ~loop_write_word[0];
+  assign loop_write_m[1] = loop_write & loop_write_word[0];
+  assign loop_use = loop_read_m | loop_write_m;
+  assign out_want = out_ok & out_space;
+
+  for (genvar m = 0; m < 2; m++) begin : g_sym_port
+    logic cap_here;
+    logic out_here;
+
+    // Capture lets the output go first on a macro while its own queue there has room
+    assign cap_go[m] = (queue_count[m] != 3'd0) & ~loop_use[m] & ~(out_want & (out_rd_seq[0] == 1'(m)) & (queue_count[m] < 3'd3));
+    assign cap_here = cap_go[m];
+    assign out_here = out_go & (out_rd_seq[0] == 1'(m));
+    assign mem_en[m] = loop_use[m] | cap_here | out_here;
+    assign mem_we[m] = loop_write_m[m] | (~loop_read_m[m] & cap_here);
+
+    always_comb begin
+      if (loop_read_m[m]) begin
+        mem_addr[m] = iss_tone[10:2];
+      end else if (loop_write_m[m]) begin
+        mem_addr[m] = loop_write_word[9:1];
+      end else if (cap_here) begin
+        mem_addr[m] = queue_addr[m][queue_head[m]];
+      end else begin
+        mem_addr[m] = out_rd_seq[9:1];
+      end
+      mem_wdata[m] = loop_write_m[m] ? loop_write_data : queue_data[m][queue_head[m]];
+    end
+  end
+
+  rfi_sram_sp #(.WORDS(512), .BITS(64)) u_sym_mem0 (
+    .clk(gated_clk),
+    .en(mem_en[0]),
+    .we(mem_we[0]),
+    .addr(mem_addr[0]),
+    .wdata(mem_wdata[0]),
+    .rdata(mem_rdata[0])
+  );
+
+  rfi_sram_sp #(.WORDS(512), .BITS(64)) u_sym_mem1 (
+    .clk(gated_clk),
+    .en(mem_en[1]),
+    .we(mem_we[1]),
+    .addr(mem_addr[1]),
+    .wdata(mem_wdata[1]),
+    .rdata(mem_rdata[1])
+  );
+
+  // Read data select
+  logic [63:0]        loop_rdata;
+  logic [31:0]        y_3;
+  logic               hold_y_write;
+  logic [31:0]        hold_y_value;
+
+  assign loop_rdata = mem_rdata[pipe_tone[2][1]];
+  assign hold_y_write = pipe_valid[2] & (pipe_kind[2] == K_SWEEP) & pipe_read[2];
+  assign hold_y_value = pipe_tone[2][0] ? loop_rdata[31:0] : loop_rdata[63:32];
+
+  always_ff @(posedge gated_clk) begin
+    if (pipe_kind[2] == K_SWEEP & ~pipe_read[2]) begin
+      y_3 <= slot_hold_y[pipe_slot[2]];
+    end else if (pipe_tone[2][0]) begin
+      y_3 <= loop_rdata[63:32];
+    end else begin
+      y_3 <= loop_rdata[31:0];
+    end
+  end
+
+  logic [31:0] y_4;
+
+  always_ff @(posedge gated_clk) begin
+    y_4 <= y_3;
+  end
+
+  // Centre move: each probe measures m = |E.r| + |E.i| of its tone, and the pair m(x-1) + m(x)
+  // is weighed against the best pair so far, kept with the previous m in the slot's hold registers
+  logic        probe_valid_8;
+  logic [2:0]  probe_slot_8;
+  logic [10:0] probe_tone_8;
+  logic [2:0]  probe_step_8;
+  logic        probe_par_8;
+  logic        probe_valid_9;
+  logic [2:0]  probe_slot_9;
+  logic [10:0] probe_tone_9;
+  logic [2:0]  probe_step_9;
+  logic        probe_par_9;
+  logic [16:0] probe_m_9;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_valid_8 <= 1'b0;
+      probe_valid_9 <= 1'b0;
+    end else begin
+      probe_valid_8 <= pipe_valid[7] & (pipe_kind[7] == K_PROBE);
+      probe_valid_9 <= probe_valid_8;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    probe_slot_8 <= pipe_slot[7];
+    probe_tone_8 <= pipe_tone[7];
+    probe_step_8 <= pipe_step[7];
+    probe_par_8 <= pipe_par[7];
+    probe_slot_9 <= probe_slot_8;
+    probe_tone_9 <= probe_tone_8;
+    probe_step_9 <= probe_step_8;
+    probe_par_9 <= probe_par_8;
+    probe_m_9 <= magnitude(err_re, err_im);
+  end
+
+  // The probe state takes only the low bits of the hold registers
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] probe_prev_word;
+  logic [31:0] probe_best_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [16:0] probe_prev;
+  logic [29:0] probe_best;
+  logic [17:0] probe_pair;
+  logic        probe_pair_ok;
+  logic        probe_earlier;
+  logic        probe_take;
+  logic        move_decide;
+  logic [11:0] move_centre;
+
+  assign probe_prev_word = slot_hold_y[probe_slot_9];
+  assign probe_best_word = slot_hold_z[probe_slot_9];
+  assign probe_prev = 17'(probe_prev_word);
+  assign probe_best = 30'(probe_best_word);
+  assign probe_pair = 18'(probe_prev) + 18'(probe_m_9);
+  assign probe_pair_ok = (probe_step_9 != 3'd0) & (probe_tone_9 != 11'd0);
+  assign probe_earlier = (probe_step_9 >= 3'd2) & (probe_tone_9 >= 11'd2);
+  assign probe_take = probe_pair_ok & (~probe_earlier | (probe_pair > probe_best[17:0]));
+  assign move_decide = probe_valid_9 & (probe_step_9 == 3'd4);
+  assign move_centre = probe_take ? 12'(probe_tone_9 - 11'd1) : probe_best[29:18];
+
+  logic        move_valid_10;
+  logic [2:0]  move_slot_10;
+  logic        move_par_10;
+  logic [11:0] move_centre_10;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      move_valid_10 <= 1'b0;
+    end else begin
+      move_valid_10 <= move_decide;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    move_slot_10 <= probe_slot_9;
+    move_par_10 <= probe_par_9;
+    move_centre_10 <= move_centre;
+  end
+
+  logic [10:0] move_ws;
+  logic [6:0]  move_koff;
+
+  assign move_ws = clamp_start(13'(move_centre_10) - 13'sd32);
+  assign move_koff = 7'(12'(move_ws) - move_centre_10 + 12'd32);
+
+  // End of a slot's symbol
+  logic       end_done;
+  logic [2:0] end_slot;
+  logic       end_par;
+  logic       end_erase;
+
+  assign end_done = pipe_valid[3] & (pipe_kind[3] == K_END);
+  assign end_slot = pipe_slot[3];
+  assign end_par = pipe_par[3];
+  assign end_erase = (slot_age[end_slot] < snap_erase_age[end_par]) | ~slot_trained[end_slot] | (err_mean > 18'(snap_err_thresh[end_par]));
+
+  // Correcting multiply w * A, first stage
+  logic signed [25:0] ma_low;
+  logic signed [24:0] ma_high;
+  logic signed [25:0] mb_low;
+  logic signed [24:0] mb_high;
+  logic signed [25:0] mc_low;
+  logic signed [24:0] mc_high;
+  logic [31:0]        y_5;
+
+  exc_mul #(.WIDTH(17)) u_corr_mul_a (
+    .clk(gated_clk),
+    .a(weight_re),
+    .b(amp_sum),
+    .low(ma_low),
+    .high(ma_high)
+  );
+
+  exc_mul #(.WIDTH(17)) u_corr_mul_b (
+    .clk(gated_clk),
+    .a(amp_re),
+    .b(weight_diff),
+    .low(mb_low),
+    .high(mb_high)
+  );
+
+  exc_mul #(.WIDTH(17)) u_corr_mul_c (
+    .clk(gated_clk),
+    .a(amp_im),
+    .b(weight_sum),
+    .low(mc_low),
+    .high(mc_high)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    y_5 <= y_4;
+  end
+
+  // Second stage: Y * 2^15 - w A + 2^14 - 1, so that a shift by 15 gives Y - rnd(w A, 15)
+  logic signed [35:0] ka_full;
+  logic signed [35:0] kb_full;
+  logic signed [35:0] kc_full;
+  logic signed [20:0] zf_re_6;
+  logic signed [20:0] zf_im_6;
+
+  assign ka_full = (36'(ma_high) <<< 8) + 36'(ma_low);
+  assign kb_full = (36'(mb_high) <<< 8) + 36'(mb_low);
+  assign kc_full = (36'(mc_high) <<< 8) + 36'(mc_low);
+
+  always_ff @(posedge gated_clk) begin
+    zf_re_6 <= 21'(((36'($signed(y_5[15:0])) <<< 15) + 36'sd16383 - ka_full + kc_full) >>> 15);
+    zf_im_6 <= 21'(((36'($signed(y_5[31:16])) <<< 15) + 36'sd16383 - ka_full - kb_full) >>> 15);
+  end
+
+  // Corrected bin
+  always_ff @(posedge gated_clk) begin
+    corr_re <= sat16(zf_re_6);
+    corr_im <= sat16(zf_im_6);
+  end
+
+  // Per-slot state updates
+  logic       chk_here_any;
+  logic       hold_z_sweep;
+
+  assign chk_here_any = c_go & (cand_kind != K_NONE);
+  assign hold_z_sweep = pipe_valid[7] & (pipe_kind[7] == K_SWEEP) & pipe_first[7] & ~pipe_last[7];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic chk_here;
+    logic start_here;
+    logic start_fresh;
+    logic end_here;
+
+    assign chk_here = chk_here_any & (cand_slot == 3'(s));
+    assign start_here = start_go & (cand_slot == 3'(s));
+    assign start_fresh = start_here & start_active & start_new;
+    assign end_here = end_done & (end_slot == 3'(s));
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_state[s] <= ST_IDLE;
+        slot_step[s] <= '0;
+        slot_sym[s] <= 2'd3;
+      end else if (chk_here) begin
+        slot_state[s] <= c_state_next;
+        slot_step[s] <= c_step_next;
+        if (start_here) begin
+          slot_sym[s] <= start_sym;
+        end
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_centre[s] <= '0;
+        slot_koff[s] <= '0;
+      end else begin
+        if (start_fresh) begin
+          slot_centre[s] <= 12'({start_kb[s], 2'b00});
+        end else if (move_decide & (probe_slot_9 == 3'(s))) begin
+          slot_centre[s] <= move_centre;
+        end
+        if (move_valid_10 & (move_slot_10 == 3'(s))) begin
+          slot_koff[s] <= move_koff;
+        end
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_age[s] <= '0;
+        slot_trained[s] <= 1'b0;
+        slot_erasing[s] <= 1'b0;
+      end else if (start_fresh) begin
+        slot_age[s] <= '0;
+        slot_trained[s] <= 1'b0;
+      end else if (end_here) begin
+        slot_age[s] <= (slot_age[s] == 8'd255) ? 8'd255 : slot_age[s] + 8'd1;
+        slot_trained[s] <= slot_trained[s] | snap_wu[end_par];
+        slot_erasing[s] <= end_erase;
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_written[s] <= '0;
+      end else if (start_here) begin
+        slot_written[s] <= '0;
+      end else if (loop_write & (loop_write_slot == 3'(s))) begin
+        slot_written[s] <= loop_write_word + 10'd1;
+      end
+    end
+
+    for (genvar p = 0; p < 2; p++) begin : g_par
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_ws[s][p] <= '0;
+          slot_known[s][p] <= 1'b0;
+          slot_done[s][p] <= 1'b1;
+          slot_erase[s][p] <= 1'b0;
+        end else if (take_snapshot & (snap_par == 1'(p))) begin
+          slot_ws[s][p] <= clamp_start(13'({slot_bin[s], 2'b00}) - 13'sd34);
+          slot_known[s][p] <= 1'b0;
+          slot_done[s][p] <= ~active_taken[s];
+          slot_erase[s][p] <= 1'b0;
+        end else begin
+          if (start_here & start_active & ~start_new & (start_par == 1'(p))) begin
+            slot_ws[s][p] <= start_ws;
+            slot_known[s][p] <= 1'b1;
+          end else if (move_valid_10 & (move_slot_10 == 3'(s)) & (move_par_10 == 1'(p))) begin
+            slot_ws[s][p] <= move_ws;
+            slot_known[s][p] <= 1'b1;
+          end
+          if (end_here & (end_par == 1'(p))) begin
+            slot_done[s][p] <= 1'b1;
+            slot_erase[s][p] <= end_erase;
+          end
+        end
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (hold_y_write & (pipe_slot[2] == 3'(s))) begin
+        slot_hold_y[s] <= hold_y_value;
+      end else if (probe_valid_9 & (probe_slot_9 == 3'(s))) begin
+        slot_hold_y[s] <= 32'(probe_m_9);
+      end
+      if (probe_valid_9 & probe_take & (probe_slot_9 == 3'(s))) begin
+        slot_hold_z[s] <= {2'b00, 12'(probe_tone_9 - 11'd1), probe_pair};
+      end else if (hold_z_sweep & (pipe_slot[7] == 3'(s))) begin
+        slot_hold_z[s] <= {corr_im, corr_re};
+      end
+    end
+  end
+
+  // Output: a word is read once it is captured and every slot covering it has finished
+  logic [10:0]      out_next_seq;
+  logic             out_next_par;
+  logic [9:0]       out_next_word;
+  logic [9:0]       out_captured;
+  logic [SLOTS-1:0] out_block;
+  logic [SLOTS-1:0] out_erase_even;
+  logic [SLOTS-1:0] out_erase_odd;
+  logic [1:0]       out_erase;
+  logic [2:0]       out_used;
+
+  assign out_next_seq = out_rd_seq + 11'(out_go);
+  assign out_next_par = out_next_seq[10];
+  assign out_next_word = out_next_seq[9:0];
+  assign out_captured = cap_wr_seq[out_next_seq[0]] - {out_next_par, out_next_word[9:1]};
+
+  logic [SLOTS-1:0] out_active;
+
+  assign out_active = snap_active[out_next_par];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_out
+    logic [10:0] ws;
+    logic        known;
+    logic        done;
+    logic        erase;
+    logic [10:0] distance;
+    logic        covered;
+
+    assign ws = slot_ws[s][out_next_par];
+    assign known = slot_known[s][out_next_par];
+    assign done = slot_done[s][out_next_par];
+    assign erase = out_active[s] & slot_erase[s][out_next_par];
+    assign distance = {1'b0, out_next_word} - {1'b0, ws[10:1]};
+    assign covered = ~distance[10] & (known ? (distance[9:0] <= 10'd31 + 10'(ws[0])) : (distance[9:0] <= 10'd33));
+    assign out_block[s] = out_active[s] & ~done & covered;
+    assign out_erase_even[s] = erase & ~distance[10] & (ws[0] ? ((distance[9:0] >= 10'd1) & (distance[9:0] <= 10'd32)) : (distance[9:0] <= 10'd31));
+    assign out_erase_odd[s] = erase & ~distance[10] & (distance[9:0] <= 10'd31);
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_ok <= 1'b0;
+    end else begin
+      out_ok <= (out_captured != 10'd0) & (out_captured <= 10'd512) & ~(|out_block);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    out_erase <= {|out_erase_odd, |out_erase_even};
+  end
+
+  assign out_space = out_used < 3'd4;
+  assign out_go = out_want & ~loop_use[out_rd_seq[0]] & ~cap_go[out_rd_seq[0]];
+
+  // Reads in flight and the output word buffer
+  logic [2:1]       fly_valid;
+  logic [2:1]       fly_macro;
+  logic [2:1][9:0]  fly_word;
+  logic [2:1][1:0]  fly_erase;
+  logic [3:0][63:0] buf_data;
+  logic [3:0][9:0]  buf_word;
+  logic [3:0][1:0]  buf_erase;
+  logic [1:0]       buf_head;
+  logic [1:0]       buf_tail;
+  logic [2:0]       buf_count;
+  logic             buf_pop;
+  logic             out_load;
+  logic             out_half;
+  logic             out_sent;
+
+  logic [63:0]      head_data;
+  logic [1:0]       head_erase;
+
+  assign head_data = buf_data[buf_head];
+  assign head_erase = buf_erase[buf_head];
+  assign out_load = ~bin_out_valid | bin_out_ready;
+  assign buf_pop = out_load & (buf_count != 3'd0) & out_half;
+  assign out_sent = bin_out_valid & bin_out_ready & bin_out_index[0];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_rd_seq <= '0;
+      out_sent_seq <= '0;
+      out_used <= '0;
+      fly_valid <= '0;
+      buf_head <= '0;
+      buf_tail <= '0;
+      buf_count <= '0;
+      out_half <= 1'b0;
+    end else begin
+      out_rd_seq <= out_next_seq;
+      out_used <= out_used + 3'(out_go) - 3'(buf_pop);
+      fly_valid <= {fly_valid[1], out_go};
+      buf_count <= buf_count + 3'(fly_valid[2]) - 3'(buf_pop);
+      if (fly_valid[2]) begin
+        buf_tail <= buf_tail + 2'd1;
+      end
+      if (buf_pop) begin
+        buf_head <= buf_head + 2'd1;
+      end
+      if (out_load & (buf_count != 3'd0)) begin
+        out_half <= ~out_half;
+      end
+      if (out_sent) begin
+        out_sent_seq <= out_sent_seq + 11'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    fly_macro <= {fly_macro[1], out_rd_seq[0]};
+    fly_word <= {fly_word[1], out_rd_seq[9:0]};
+    fly_erase <= {fly_erase[1], out_erase};
+    if (fly_valid[2]) begin
+      buf_data[buf_tail] <= mem_rdata[fly_macro[2]];
+      buf_word[buf_tail] <= fly_word[2];
+      buf_erase[buf_tail] <= fly_erase[2];
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_out_valid <= 1'b0;
+      bin_out_index <= '0;
+      bin_out_re <= '0;
+      bin_out_im <= '0;
+      bin_out_erasure <= 1'b0;
+    end else if (out_load) begin
+      bin_out_valid <= buf_count != 3'd0;
+      if (buf_count != 3'd0) begin
+        bin_out_index <= {1'b0, buf_word[buf_head], out_half};
+        bin_out_re <= out_half ? head_data[47:32] : head_data[15:0];
+        bin_out_im <= out_half ? head_data[63:48] : head_data[31:16];
+        bin_out_erasure <= head_erase[out_half];
+      end
+    end
+  end
+
+  // Idle when nothing is captured, in flight, queued or pending for any slot
+  logic slots_idle;
+
+  always_comb begin
+    slots_idle = 1'b1;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_state[s] != ST_IDLE || slot_sym[s] != snap_latest) begin
+        slots_idle = 1'b0;
+      end
+    end
+  end
+
+  assign unit_idle = slots_idle & (queue_count[0] == 3'd0) & (queue_count[1] == 3'd0) & (cap_pos[11:1] == out_sent_seq) & ~bin_out_valid & (cand_kind == K_NONE) & ~iss_valid & ~(|pipe_valid) & ~(|wgt_write_pipe) & ~wqa_valid & ~wqb_valid & ~probe_valid_8 & ~probe_valid_9 & ~move_valid_10 & ~ev_seq_err & ~amp_clear & (ready_next == bin_in_ready);
+
+endmodule
