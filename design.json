@@ -6,29 +6,63 @@
     "rtl/rfi_clock_gate.sv",
     "rtl/rfi_sync.sv",
     "rtl/rfi_reset_sync.sv",
+    "rtl/win_rom.sv",
     "rtl/win_ovl.sv",
+    "rtl/fft_twiddle_rom.sv",
+    "rtl/fft_bank_address.sv",
     "rtl/fft_eng.sv",
+    "rtl/det_twiddle_rom.sv",
+    "rtl/det_mac.sv",
+    "rtl/det_square.sv",
+    "rtl/det_rank.sv",
+    "rtl/det_slots.sv",
     "rtl/tone_det.sv",
+    "rtl/exc_mul.sv",
     "rtl/exc_unit.sv",
+    "rtl/dfb_kernel_rom.sv",
     "rtl/dfb_unit.sv",
     "rtl/apb_regs.sv",
     "rtl/rfi_top.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
-    {"port": "pclk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "rfi_tb",
-    "files": ["tb/rfi_tb.sv"],
+    "files": [
+      "tb/rfi_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/rfi_model.py",
@@ -40,7 +74,18 @@
     "RM_IHPSG13_1P_512x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/rfi_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/rfi_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -236,8 +236,10 @@ the excision unit refines them, and at least 5 after.
 
 The table for frame f is committed between 4,500 and 5,100 cycles after that
 frame's ``frm_done``, when the frame was not dropped and its stage 2 did not
-wait for the detector. The FFT takes 2,616 cycles of it, and passes A and B
-about 1,030 each. Stimulus that needs a
+wait for the detector. The FFT takes 2,616 cycles of it. The detector takes
+its fields when the FFT finishes, releases the result 1,031 cycles later,
+ends pass A at 1,044 and pass B at 2,099, and commits the table 2,330 cycles
+after the FFT finishes, 4,947 cycles after ``frm_done``. Stimulus that needs a
 known table for a symbol keeps the symbol's first bin out of that window.
 
 Excision and decision feedback

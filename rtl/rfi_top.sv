@@ -64,6 +64,7 @@ module rfi_top #(
   logic [7:0]            cfg_thresh;
   logic [3:0]            cfg_persist;
   logic [3:0]            cfg_release;
+  logic [7:0]            cfg_min_power;
   logic [3:0]            cfg_mu_a_shift;
   logic [3:0]            cfg_mu_w_shift;
   logic [6:0]            cfg_k;
@@ -160,6 +161,7 @@ module rfi_top #(
     .cfg_thresh(cfg_thresh),
     .cfg_persist(cfg_persist),
     .cfg_release(cfg_release),
+    .cfg_min_power(cfg_min_power),
     .fft_done(fft_done),
     .det_rd_en(det_rd_en),
     .det_rd_bin(det_rd_bin),
@@ -175,6 +177,133 @@ module rfi_top #(
 
   // Excision loop: exc_unit and dfb_unit
   // LOOP BEGIN
+  logic                  op_valid;
+  logic                  op_probe;
+  logic                  op_end;
+  logic                  op_sweep;
+  logic [2:0]            op_slot;
+  logic [10:0]           op_tone;
+  logic                  op_trained;
+  logic                  op_weight_update;
+  logic [5:0]            op_weight_offset;
+  logic [5:0]            op_kernel_index;
+  logic                  op_kernel_valid;
+  logic [3:0]            op_mu_a_shift;
+  logic [3:0]            op_mu_w_shift;
+  logic                  op_quiet;
+  logic                  amp_clear;
+  logic [2:0]            amp_clear_slot;
+  logic signed [15:0]    weight_re;
+  logic signed [16:0]    weight_sum;
+  logic signed [16:0]    weight_diff;
+  logic signed [15:0]    amp_re;
+  logic signed [15:0]    amp_im;
+  logic signed [16:0]    amp_sum;
+  logic signed [15:0]    corr_re;
+  logic signed [15:0]    corr_im;
+  logic signed [15:0]    err_re;
+  logic signed [15:0]    err_im;
+  logic [17:0]           err_mean;
+
+  exc_unit #(.SLOTS(SLOTS)) u_exc (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .cfg_exc_en(cfg_exc_en),
+    .cfg_mu_a_shift(cfg_mu_a_shift),
+    .cfg_mu_w_shift(cfg_mu_w_shift),
+    .cfg_k(cfg_k),
+    .cfg_err_thresh(cfg_err_thresh),
+    .cfg_erase_age(cfg_erase_age),
+    .cfg_quiet_en(cfg_quiet_en),
+    .cfg_quiet_start(cfg_quiet_start),
+    .cfg_quiet_end(cfg_quiet_end),
+    .slot_active(slot_active),
+    .slot_bin(slot_bin),
+    .slot_gen(slot_gen),
+    .bin_in_valid(bin_in_valid),
+    .bin_in_index(bin_in_index),
+    .bin_in_re(bin_in_re),
+    .bin_in_im(bin_in_im),
+    .bin_in_ready(bin_in_ready),
+    .bin_out_valid(bin_out_valid),
+    .bin_out_index(bin_out_index),
+    .bin_out_re(bin_out_re),
+    .bin_out_im(bin_out_im),
+    .bin_out_erasure(bin_out_erasure),
+    .bin_out_ready(bin_out_ready),
+    .ev_seq_err(ev_seq_err),
+    .slot_centre(slot_centre),
+    .slot_age(slot_age),
+    .slot_trained(slot_trained),
+    .slot_erasing(slot_erasing),
+    .op_valid(op_valid),
+    .op_probe(op_probe),
+    .op_end(op_end),
+    .op_sweep(op_sweep),
+    .op_slot(op_slot),
+    .op_tone(op_tone),
+    .op_trained(op_trained),
+    .op_weight_update(op_weight_update),
+    .op_weight_offset(op_weight_offset),
+    .op_kernel_index(op_kernel_index),
+    .op_kernel_valid(op_kernel_valid),
+    .op_mu_a_shift(op_mu_a_shift),
+    .op_mu_w_shift(op_mu_w_shift),
+    .op_quiet(op_quiet),
+    .amp_clear(amp_clear),
+    .amp_clear_slot(amp_clear_slot),
+    .weight_re(weight_re),
+    .weight_sum(weight_sum),
+    .weight_diff(weight_diff),
+    .amp_re(amp_re),
+    .amp_im(amp_im),
+    .amp_sum(amp_sum),
+    .corr_re(corr_re),
+    .corr_im(corr_im),
+    .err_re(err_re),
+    .err_im(err_im),
+    .err_mean(err_mean)
+  );
+
+  dfb_unit #(.SLOTS(SLOTS)) u_dfb (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .op_valid(op_valid),
+    .op_probe(op_probe),
+    .op_end(op_end),
+    .op_sweep(op_sweep),
+    .op_slot(op_slot),
+    .op_tone(op_tone),
+    .op_trained(op_trained),
+    .op_weight_update(op_weight_update),
+    .op_weight_offset(op_weight_offset),
+    .op_kernel_index(op_kernel_index),
+    .op_kernel_valid(op_kernel_valid),
+    .op_mu_a_shift(op_mu_a_shift),
+    .op_mu_w_shift(op_mu_w_shift),
+    .op_quiet(op_quiet),
+    .amp_clear(amp_clear),
+    .amp_clear_slot(amp_clear_slot),
+    .weight_re(weight_re),
+    .weight_sum(weight_sum),
+    .weight_diff(weight_diff),
+    .amp_re(amp_re),
+    .amp_im(amp_im),
+    .amp_sum(amp_sum),
+    .corr_re(corr_re),
+    .corr_im(corr_im),
+    .err_re(err_re),
+    .err_im(err_im),
+    .err_mean(err_mean),
+    .tbl_req(tbl_req),
+    .tbl_we(tbl_we),
+    .tbl_addr(tbl_addr),
+    .tbl_wdata(tbl_wdata),
+    .tbl_ack(tbl_ack),
+    .tbl_rdata(tbl_rdata)
+  );
   // LOOP END
 
   apb_regs #(.SLOTS(SLOTS)) u_apb (
@@ -197,6 +326,7 @@ module rfi_top #(
     .cfg_thresh(cfg_thresh),
     .cfg_persist(cfg_persist),
     .cfg_release(cfg_release),
+    .cfg_min_power(cfg_min_power),
     .cfg_mu_a_shift(cfg_mu_a_shift),
     .cfg_mu_w_shift(cfg_mu_w_shift),
     .cfg_k(cfg_k),
