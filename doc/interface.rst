@@ -140,8 +140,8 @@ Writes made while a transfer is in flight are sent in one more transfer
 after it, so the last value written always reaches the core.
 
 The excision unit uses the loop fields as they were when a symbol's bin 0
-was accepted, and the detector uses its fields as they were when a frame
-completed. A write during a symbol therefore applies from the next symbol.
+was accepted, and the detector uses its fields as they were when a frame's
+FFT finished, about 2,600 cycles after the frame completed. A write during a symbol therefore applies from the next symbol.
 
 Resets
 ~~~~~~
