@@ -61,7 +61,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases +cases=phase_step,sloped,quiet_band +apb_reset",
+      "+test=cases +cases=cluster,bin_edge,band_edges +apb_reset",
+      "+test=cases +cases=unloaded_centre,no_carrier",
+      "+test=overlap +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=core_reset +cases=bin_edge +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=crossing +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=apb"
     ]
   },
   "spec": "doc/spec.rst",

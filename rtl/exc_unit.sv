@@ -173,6 +173,7 @@ module exc_unit #(
   logic [1:0][SLOTS-1:0]         snap_new;
   logic [1:0][SLOTS-1:0][8:0]    snap_kb;
   logic [SLOTS-1:0]              prev_active;
+  logic [SLOTS-1:0][11:0]        centre;
   logic [SLOTS-1:0]              prev_gen;
   logic [SLOTS-1:0][8:0]         prev_bin;
   logic [5:0]                    wu_count;
@@ -282,6 +283,14 @@ module exc_unit #(
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_moved
     assign bin_moved[s] = prev_bin[s] != slot_bin[s];
+  end
+
+  // Reported centre: 4kb until a new slot has started a symbol
+  logic [SLOTS-1:0] centre_pending;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_status_centre
+    assign centre_pending[s] = slot_active[s] & (~prev_active[s] | (prev_gen[s] ^ slot_gen[s]) | bin_moved[s]);
+    assign slot_centre[s] = centre_pending[s] ? 12'({slot_bin[s], 2'b00}) : centre[s];
   end
 
   assign k_clamped = (cfg_k < 7'd2) ? 7'd2 : ((cfg_k > 7'd64) ? 7'd64 : cfg_k);
@@ -410,7 +419,7 @@ module exc_unit #(
   assign t_step = slot_step[turn_slot];
   assign t_sym = slot_sym[turn_slot];
   assign t_par = t_sym[0];
-  assign t_centre = slot_centre[turn_slot];
+  assign t_centre = centre[turn_slot];
   assign t_koff = slot_koff[turn_slot];
   assign t_ws_pair = slot_ws[turn_slot];
   assign t_ws = t_ws_pair[t_par];
@@ -1064,13 +1073,13 @@ module exc_unit #(
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_centre[s] <= '0;
+        centre[s] <= '0;
         slot_koff[s] <= '0;
       end else begin
         if (start_fresh) begin
-          slot_centre[s] <= 12'({start_kb[s], 2'b00});
+          centre[s] <= 12'({start_kb[s], 2'b00});
         end else if (move_decide & (probe_slot_9 == 3'(s))) begin
-          slot_centre[s] <= move_centre;
+          centre[s] <= move_centre;
         end
         if (move_valid_10 & (move_slot_10 == 3'(s))) begin
           slot_koff[s] <= move_koff;

@@ -1,0 +1,1626 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of the RFI excision stage
+module rfi_tb;
+
+  // Register map
+  localparam logic [11:0] REG_CTRL       = 12'h000;
+  localparam logic [11:0] REG_DET_CFG    = 12'h004;
+  localparam logic [11:0] REG_LOOP_CFG   = 12'h008;
+  localparam logic [11:0] REG_ERASE_CFG  = 12'h00C;
+  localparam logic [11:0] REG_QUIET0     = 12'h010;
+  localparam logic [11:0] REG_STATUS     = 12'h020;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h024;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h028;
+  localparam logic [11:0] REG_FFT_STAT   = 12'h02C;
+  localparam logic [11:0] REG_SLOT0      = 12'h040;
+  localparam logic [11:0] REG_TBL_ADDR   = 12'h080;
+  localparam logic [11:0] REG_TBL_DATA   = 12'h084;
+  localparam logic [11:0] REG_TBL_CMD    = 12'h088;
+
+  localparam logic [31:0] DET_CFG_RESET   = 32'h0443A003;
+  localparam logic [31:0] LOOP_CFG_RESET  = 32'h00000800;
+  localparam logic [31:0] ERASE_CFG_RESET = 32'h00040010;
+
+  localparam int IRQ_OVERRUN    = 0;
+  localparam int IRQ_SLOTS      = 1;
+  localparam int IRQ_CORE_RESET = 2;
+  localparam int IRQ_SEQ_ERR    = 3;
+  localparam int IRQ_TBL_DONE   = 4;
+
+  localparam logic [31:0] STATUS_CORE_READY = 32'h1;
+  localparam logic [31:0] STATUS_CFG_BUSY   = 32'h2;
+
+  // Limits of the specification
+  localparam int     FFT_FRAME_LIMIT  = 3000;
+  localparam int     LATENCY_LIMIT    = 2600;
+  localparam longint RESET_PS         = 100000;
+  localparam int     APPLY_CLK_CYCLES = 40;
+  localparam int     APPLY_PCLK       = 4;
+  localparam int     STATUS_CLK       = 64;
+  localparam int     STATUS_PCLK      = 8;
+
+  // Storage
+  localparam int SYMBOL_BINS = 2048;
+  localparam int BIN_MAX     = 1 << 19;
+  localparam int SAMPLE_MAX  = 1 << 20;
+  localparam int SYM_MAX     = 256;
+  localparam int CFG_MAX     = 4096;
+
+  localparam longint PCLK_PERIOD_PS = 20000;
+  localparam longint PCLK_RISE_PS   = 3101;
+  localparam int     ERROR_LIMIT    = 64;
+  localparam int     MISMATCH_PRINT = 8;
+
+  // Output checking modes
+  localparam int CHK_NONE   = 0;
+  localparam int CHK_CASE   = 1;
+  localparam int CHK_PASS   = 2;
+  localparam int CHK_WINDOW = 3;
+
+  // APB master states
+  localparam int M_IDLE       = 0;
+  localparam int M_SETUP      = 1;
+  localparam int M_SETUP_SEEN = 2;
+  localparam int M_ACCESS     = 3;
+  localparam int M_DONE       = 4;
+
+  // Ports
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b1;
+  logic        smp_valid = 1'b0;
+  logic [15:0] smp_data = '0;
+  logic        bin_in_valid = 1'b0;
+  logic [11:0] bin_in_index = '0;
+  logic [15:0] bin_in_re = '0;
+  logic [15:0] bin_in_im = '0;
+  logic        bin_in_ready;
+  logic        bin_out_valid;
+  logic [11:0] bin_out_index;
+  logic [15:0] bin_out_re;
+  logic [15:0] bin_out_im;
+  logic        bin_out_erasure;
+  logic        bin_out_ready = 1'b1;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        apb_irq;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  rfi_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .smp_valid(smp_valid),
+    .smp_data(smp_data),
+    .bin_in_valid(bin_in_valid),
+    .bin_in_index(bin_in_index),
+    .bin_in_re(bin_in_re),
+    .bin_in_im(bin_in_im),
+    .bin_in_ready(bin_in_ready),
+    .bin_out_valid(bin_out_valid),
+    .bin_out_index(bin_out_index),
+    .bin_out_re(bin_out_re),
+    .bin_out_im(bin_out_im),
+    .bin_out_erasure(bin_out_erasure),
+    .bin_out_ready(bin_out_ready),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .apb_irq(apb_irq),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Clocks
+  longint clk_period_ps = 8695;
+  longint clk_high_ps = 4347;
+  longint clk_low_ps = 4348;
+  bit     clocks_set = 1'b0;
+
+  // clk rises at clk_low_ps + k * period. pclk runs at 20 ns with its own phase, so that the two
+  // clocks drift against each other as they would on the chip.
+  initial begin
+    real period_ns;
+    period_ns = 8.695;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk_period_ps = longint'(period_ns * 1000.0);
+    clk_high_ps = clk_period_ps / 2;
+    clk_low_ps = clk_period_ps - clk_high_ps;
+    clocks_set = 1'b1;
+    forever begin
+      #(real'(clk_low_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(clk_high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #(real'(PCLK_RISE_PS) / 1000.0);
+    forever begin
+      pclk = 1'b1;
+      #10.0;
+      pclk = 1'b0;
+      #10.0;
+    end
+  end
+
+  // Verdict
+  int    errors = 0;
+  int    mismatches = 0;
+  string phase = "start";
+
+  function automatic void fail(input string text);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR %0.3f ns [%s]: %s", $realtime, phase, text);
+    end
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL after %0d errors", errors);
+      $finish;
+    end
+  endfunction
+
+  // Watchdog
+  real watchdog_until = 2.0e6;
+
+  task automatic watchdog(input string name, input longint cycles);
+    phase = name;
+    watchdog_until = $realtime + real'(cycles) * real'(clk_period_ps) / 1000.0;
+  endtask
+
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_until) begin
+        $display("ERROR %0.3f ns [%s]: watchdog, the step did not finish in time", $realtime, phase);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
+  // Time helpers, in ps
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0);
+  endfunction
+
+  function automatic longint clk_phase(input longint t);
+    longint d;
+    d = (t - clk_low_ps) % clk_period_ps;
+    return d < 0 ? d + clk_period_ps : d;
+  endfunction
+
+  function automatic longint pclk_phase(input longint t);
+    longint d;
+    d = (t - PCLK_RISE_PS) % PCLK_PERIOD_PS;
+    return d < 0 ? d + PCLK_PERIOD_PS : d;
+  endfunction
+
+  // A reset is released in clk's high phase and clear of every pclk edge. The first edge after it is
+  // then never in doubt, and the bench's drives on the next falling clk edge already see it.
+  function automatic bit release_is_clear(input longint t);
+    longint c;
+    longint p;
+    c = clk_phase(t);
+    p = pclk_phase(t);
+    if (c < 300 || c > clk_high_ps - 300) return 1'b0;
+    if (p < 300 || p > PCLK_PERIOD_PS - 300) return 1'b0;
+    if (p > PCLK_PERIOD_PS / 2 - 300 && p < PCLK_PERIOD_PS / 2 + 300) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Moves a reset start by a few ns until its release is clear, never before earliest
+  function automatic longint clear_start(input longint start, input longint length, input longint earliest);
+    longint shift;
+    for (int step = 0; step < 400; step++) begin
+      shift = (step % 2 == 0 ? 1 : -1) * longint'((step + 1) / 2) * 53;
+      if (start + shift >= earliest && release_is_clear(start + shift + length)) return start + shift;
+    end
+    return start < earliest ? earliest : start;
+  endfunction
+
+  // Cycle count
+  longint cyc = 0;
+  longint cyc0 = 0;
+  longint core_release_edge = -10;
+  bit     bin_monitor_on = 1'b0;
+  bit     apb_monitor_on = 1'b0;
+
+  function automatic longint case_cycle();
+    return cyc - cyc0;
+  endfunction
+
+  // Case files
+  logic [32:0] params_mem    [0:7];
+  logic [44:0] cfg_mem       [0:CFG_MAX-1];
+  logic [16:0] sample_mem    [0:SAMPLE_MAX-1];
+  logic [32:0] sym_mem       [0:SYM_MAX-1];
+  logic [44:0] bin_mem       [0:BIN_MAX-1];
+  logic [48:0] expect_mem    [0:BIN_MAX-1];
+  logic [48:0] reference_mem [0:BIN_MAX-1];
+
+  string       case_root = "tests/cases/";
+  string       case_name = "";
+  int          case_samples = 0;
+  int          case_symbols = 0;
+  int          case_gap = 1;
+  int          case_writes = 0;
+  longint      case_first_sample = 0;
+  logic [15:0] case_backpressure = '0;
+  int          case_expected = 0;
+  bit          case_loaded = 1'b0;
+
+  task automatic load_case(input string name);
+    string dir;
+    int    count;
+    int    errors_before;
+    dir = {case_root, name, "/"};
+    errors_before = errors;
+    case_name = name;
+    case_loaded = 1'b0;
+    for (int i = 0; i < 8; i++) params_mem[i] = {1'b1, 32'h0};
+    for (int i = 0; i < CFG_MAX; i++) cfg_mem[i] = {1'b1, 44'h0};
+    for (int i = 0; i < SAMPLE_MAX; i++) sample_mem[i] = {1'b1, 16'h0};
+    for (int i = 0; i < SYM_MAX; i++) sym_mem[i] = {1'b1, 32'h0};
+    for (int i = 0; i < BIN_MAX; i++) bin_mem[i] = {1'b1, 44'h0};
+    for (int i = 0; i < BIN_MAX; i++) expect_mem[i] = {1'b1, 48'h0};
+    $readmemh({dir, "params.hex"}, params_mem);
+    $readmemh({dir, "cfg.hex"}, cfg_mem);
+    $readmemh({dir, "samples.hex"}, sample_mem);
+    $readmemh({dir, "sym.hex"}, sym_mem);
+    $readmemh({dir, "bins.hex"}, bin_mem);
+    $readmemh({dir, "expect.hex"}, expect_mem);
+
+    for (int i = 0; i < 7; i++) begin
+      if (params_mem[i][32]) begin
+        fail($sformatf("case %s: params.hex has fewer than 7 lines", name));
+        return;
+      end
+    end
+    case_samples = int'(params_mem[0][31:0]);
+    case_symbols = int'(params_mem[1][31:0]);
+    case_gap = int'(params_mem[2][31:0]);
+    case_writes = int'(params_mem[3][31:0]);
+    case_first_sample = longint'(params_mem[4][31:0]);
+    case_backpressure = params_mem[5][15:0];
+    case_expected = int'(params_mem[6][31:0]);
+    if (case_samples > SAMPLE_MAX || case_symbols > SYM_MAX || case_symbols * SYMBOL_BINS > BIN_MAX ||
+        case_writes > CFG_MAX || case_expected > BIN_MAX || case_gap < 1) begin
+      fail($sformatf("case %s: sizes beyond the bench's storage or a bin gap below 1", name));
+      return;
+    end
+
+    count = 0;
+    while (count < CFG_MAX && !cfg_mem[count][44]) count++;
+    if (count != case_writes) fail($sformatf("case %s: cfg.hex has %0d writes, params say %0d", name, count, case_writes));
+    count = 0;
+    while (count < SAMPLE_MAX && !sample_mem[count][16]) count++;
+    if (count != case_samples) fail($sformatf("case %s: samples.hex has %0d samples, params say %0d", name, count, case_samples));
+    count = 0;
+    while (count < SYM_MAX && !sym_mem[count][32]) count++;
+    if (count != case_symbols) fail($sformatf("case %s: sym.hex has %0d symbols, params say %0d", name, count, case_symbols));
+    count = 0;
+    while (count < BIN_MAX && !bin_mem[count][44]) count++;
+    if (count != case_symbols * SYMBOL_BINS) begin
+      fail($sformatf("case %s: bins.hex has %0d bins, not %0d symbols of 2048", name, count, case_symbols));
+    end
+    count = 0;
+    while (count < BIN_MAX && !expect_mem[count][48]) count++;
+    if (count != case_expected) fail($sformatf("case %s: expect.hex has %0d bins, params say %0d", name, count, case_expected));
+    if (errors == errors_before) case_loaded = 1'b1;
+    $display("case %s: %0d samples from cycle %0d, %0d symbols, bin gap %0d, %0d writes, back-pressure seed %04h, %0d output bins",
+             name, case_samples, case_first_sample, case_symbols, case_gap, case_writes, case_backpressure, case_expected);
+  endtask
+
+  function automatic longint sample_cycle(input longint first, input int i);
+    return first + 13 * longint'(i >> 1) + ((i & 1) != 0 ? 7 : 0);
+  endfunction
+
+  // Sample source, from a case or a tone
+  bit     smp_on = 1'b0;
+  bit     smp_tone = 1'b0;
+  int     smp_next = 0;
+  int     smp_count = 0;
+  longint smp_base = 0;
+  int     tone_bin = 100;
+  real    tone_level = 8192.0;
+
+  function automatic logic [15:0] sample_value(input int i);
+    if (smp_tone) begin
+      return 16'(int'(tone_level * $cos(2.0 * 3.14159265358979 * real'(tone_bin) * real'(i % 1024) / 1024.0)));
+    end
+    return sample_mem[i][15:0];
+  endfunction
+
+  // Bin source
+  bit     src_on = 1'b0;
+  bit     src_drain = 1'b0;
+  int     src_ptr = 0;
+  int     src_base = 0;
+  int     src_end = 0;
+  int     src_gap = 1;
+  longint src_next = 0;
+  longint src_sym_cycle [0:SYM_MAX-1];
+  longint src_last_accept [0:SYM_MAX-1];
+  int     src_started = 0;
+  longint src_stalls = 0;
+
+  task automatic source_plan(input int base, input int symbols, input int gap);
+    src_base = base;
+    src_ptr = base;
+    src_end = base + symbols * SYMBOL_BINS;
+    src_gap = gap;
+    src_next = src_sym_cycle[0];
+    src_started = 0;
+    src_drain = 1'b0;
+    for (int s = 0; s < SYM_MAX; s++) src_last_accept[s] = -1;
+    src_on = symbols > 0;
+  endtask
+
+  // Finish the current symbol with no gap and stop at its end, as a source that knows nothing of a reset
+  task automatic source_drain();
+    if (!src_on || (src_ptr - src_base) % SYMBOL_BINS == 0) begin
+      src_on = 1'b0;
+    end else begin
+      src_drain = 1'b1;
+    end
+  endtask
+
+  // Output sink
+  bit          sink_backpressure = 1'b0;
+  longint      sink_pause_until = -1;
+  logic [15:0] sink_lfsr = 16'h0001;
+
+  // Output checker
+  int     chk_mode = CHK_NONE;
+  int     chk_ptr = 0;
+  int     chk_base = 0;
+  int     chk_end = 0;
+  bit     chk_latency = 1'b0;
+  longint latency_max = -1;
+  int     win_count = 0;
+  int     win_first = -1;
+  int     win_last = -1;
+  int     win_reference = -1;
+  int     win_low = 0;
+  int     win_high = 0;
+  bit     win_expect [0:SYM_MAX-1];
+
+  task automatic checker_plan(input int mode, input int base, input int count, input bit latency);
+    chk_mode = mode;
+    chk_base = base;
+    chk_ptr = base;
+    chk_end = base + count;
+    chk_latency = latency;
+    win_count = 0;
+    win_first = -1;
+    win_last = -1;
+  endtask
+
+  function automatic string bin_text(input logic erasure, input logic [11:0] index, input logic [15:0] re, input logic [15:0] im);
+    return $sformatf("erasure %0d index %0d re %0d im %0d", erasure, index, $signed(re), $signed(im));
+  endfunction
+
+  function automatic void mismatch(input string what, input int symbol, input int position, input string wanted, input string got);
+    mismatches++;
+    if (mismatches <= MISMATCH_PRINT) begin
+      $display("MISMATCH %s symbol %0d bin %0d: expected %s, got %s", what, symbol, position, wanted, got);
+    end
+    fail($sformatf("output bin differs (%s symbol %0d bin %0d)", what, symbol, position));
+  endfunction
+
+  // One output bin taken at case cycle taken_at
+  function automatic void check_taken(input longint taken_at);
+    int          offset;
+    int          symbol;
+    int          position;
+    logic [47:0] wanted;
+    logic [47:0] got;
+    longint      latency;
+    got = {3'b000, bin_out_erasure, bin_out_index, bin_out_re, bin_out_im};
+    offset = chk_ptr - chk_base;
+    symbol = offset / SYMBOL_BINS;
+    position = offset % SYMBOL_BINS;
+    if (chk_mode == CHK_NONE) begin
+      fail($sformatf("unexpected output bin (%s)", bin_text(bin_out_erasure, bin_out_index, bin_out_re, bin_out_im)));
+      return;
+    end
+    if (chk_ptr >= chk_end) begin
+      fail($sformatf("output bin beyond the %0d expected (%s)", chk_end - chk_base,
+                     bin_text(bin_out_erasure, bin_out_index, bin_out_re, bin_out_im)));
+      return;
+    end
+
+    if (chk_mode == CHK_CASE) begin
+      wanted = expect_mem[chk_ptr][47:0];
+      if (got != wanted) begin
+        mismatch({"case ", case_name}, symbol, position, bin_text(wanted[44], wanted[43:32], wanted[31:16], wanted[15:0]),
+                 bin_text(bin_out_erasure, bin_out_index, bin_out_re, bin_out_im));
+      end
+      if (position == SYMBOL_BINS - 1 && symbol < SYM_MAX && src_last_accept[symbol] >= 0) begin
+        latency = taken_at - src_last_accept[symbol];
+        if (chk_latency) begin
+          if (latency > latency_max) latency_max = latency;
+          if (latency > LATENCY_LIMIT) begin
+            fail($sformatf("case %s symbol %0d: excision latency %0d cycles, over the limit of %0d",
+                           case_name, symbol, latency, LATENCY_LIMIT));
+          end
+        end
+      end
+    end else begin
+      wanted = {4'h0, 12'(position), bin_mem[chk_ptr][31:0]};
+      if (chk_mode == CHK_WINDOW && bin_out_erasure) begin
+        if (win_first < 0) win_first = position;
+        if (win_last >= 0 && position != win_last + 1) begin
+          fail($sformatf("symbol %0d: erased bins are not one run (bin %0d after %0d)", symbol, position, win_last));
+        end
+        win_last = position;
+        win_count++;
+        if (bin_out_index != 12'(position)) begin
+          mismatch("window", symbol, position, $sformatf("index %0d", position), $sformatf("index %0d", bin_out_index));
+        end
+      end else if (got != wanted) begin
+        mismatch(chk_mode == CHK_PASS ? "pass-through" : "outside the window", symbol, position,
+                 bin_text(wanted[44], wanted[43:32], wanted[31:16], wanted[15:0]),
+                 bin_text(bin_out_erasure, bin_out_index, bin_out_re, bin_out_im));
+      end
+      if (chk_mode == CHK_WINDOW && position == SYMBOL_BINS - 1) begin
+        if (win_expect[symbol]) begin
+          if (win_count != 64 || win_first < win_low || win_first > win_high) begin
+            fail($sformatf("symbol %0d: %0d erased bins from %0d, expected the slot's window of 64 from %0d..%0d",
+                           symbol, win_count, win_first, win_low, win_high));
+          end else if (win_reference >= 0 && win_first != win_reference) begin
+            fail($sformatf("symbol %0d: window moved from %0d to %0d with no new slot", symbol, win_reference, win_first));
+          end
+          if (win_reference < 0 && win_count == 64) win_reference = win_first;
+        end else if (win_count != 0) begin
+          fail($sformatf("symbol %0d: %0d erased bins with excision off", symbol, win_count));
+        end
+        win_count = 0;
+        win_first = -1;
+        win_last = -1;
+      end
+    end
+    chk_ptr++;
+  endfunction
+
+  // Acceptance, port checks and output checks
+  logic [44:0] last_taken = '0;
+  logic [44:0] stalled_bin = '0;
+  bit          out_stalled = 1'b0;
+
+  always @(posedge clk) begin
+    longint edge_index;
+    longint at;
+    int     position;
+    int     symbol;
+    logic [44:0] offered;
+    edge_index = cyc;
+    cyc = cyc + 1;
+    at = edge_index - cyc0;
+    offered = {bin_out_erasure, bin_out_index, bin_out_re, bin_out_im};
+
+    // Bin accepted
+    if (bin_in_valid && bin_in_ready) begin
+      if (!src_on || src_ptr >= src_end) begin
+        fail("bin accepted that the source did not offer");
+      end else begin
+        position = (src_ptr - src_base) % SYMBOL_BINS;
+        symbol = (src_ptr - src_base) / SYMBOL_BINS;
+        if (position == 0) src_started = symbol + 1;
+        if (position == SYMBOL_BINS - 1) src_last_accept[symbol] = at;
+        src_ptr++;
+        if (src_ptr >= src_end) begin
+          src_on = 1'b0;
+          src_drain = 1'b0;
+        end else if ((src_ptr - src_base) % SYMBOL_BINS == 0) begin
+          if (src_drain) begin
+            src_on = 1'b0;
+            src_drain = 1'b0;
+          end else begin
+            src_next = src_sym_cycle[symbol + 1] > at + 1 ? src_sym_cycle[symbol + 1] : at + 1;
+          end
+        end else begin
+          src_next = at + src_gap;
+        end
+      end
+    end
+    if (bin_in_valid && !bin_in_ready && rst_n && edge_index > core_release_edge + 1) src_stalls++;
+
+    if (bin_monitor_on) begin
+      if (!rst_n) begin
+        // Nothing moves in a core reset and the outputs read 0
+        if (bin_in_ready) fail("bin_in_ready high during core reset");
+        if (bin_out_valid) fail("bin_out_valid high during core reset");
+        if (offered != '0) begin
+          fail($sformatf("bin outputs not 0 during core reset (%s)",
+                         bin_text(offered[44], offered[43:32], offered[31:16], offered[15:0])));
+        end
+        last_taken = '0;
+        out_stalled = 1'b0;
+      end else begin
+        if ((edge_index == core_release_edge || edge_index == core_release_edge + 1) && bin_in_ready) begin
+          fail("bin_in_ready high within two cycles of the core reset's release");
+        end
+        if (!bin_out_valid) begin
+          if (out_stalled) fail("bin_out_valid fell before the bin was taken");
+          if (offered != last_taken) begin
+            fail($sformatf("bin outputs changed while bin_out_valid is low (%s, last taken %s)",
+                           bin_text(offered[44], offered[43:32], offered[31:16], offered[15:0]),
+                           bin_text(last_taken[44], last_taken[43:32], last_taken[31:16], last_taken[15:0])));
+          end
+          out_stalled = 1'b0;
+        end else begin
+          if (out_stalled && offered != stalled_bin) fail("bin outputs changed while the bin waited for bin_out_ready");
+          if (bin_out_ready) begin
+            check_taken(at);
+            last_taken = offered;
+            out_stalled = 1'b0;
+          end else begin
+            out_stalled = 1'b1;
+            stalled_bin = offered;
+          end
+        end
+      end
+    end
+  end
+
+  // Drives on the falling clk edge for the rising edge that follows
+  always @(negedge clk) begin
+    longint upcoming;
+    longint due;
+    upcoming = cyc - cyc0;
+
+    if (src_on && src_ptr < src_end && (src_drain || upcoming >= src_next)) begin
+      bin_in_valid = 1'b1;
+      bin_in_index = bin_mem[src_ptr][43:32];
+      bin_in_re = bin_mem[src_ptr][31:16];
+      bin_in_im = bin_mem[src_ptr][15:0];
+    end else begin
+      bin_in_valid = 1'b0;
+    end
+
+    smp_valid = 1'b0;
+    if (smp_on && smp_next < smp_count) begin
+      due = sample_cycle(smp_base, smp_next);
+      if (cyc == due) begin
+        smp_valid = 1'b1;
+        smp_data = sample_value(smp_next);
+        smp_next++;
+      end else if (cyc > due) begin
+        fail($sformatf("sample %0d missed its cycle %0d", smp_next, due - cyc0));
+        smp_next++;
+      end
+    end
+
+    // Fibonacci LFSR with taps 16, 14, 13 and 11, shifted right and stepped once a cycle
+    if (sink_backpressure) begin
+      bin_out_ready = sink_lfsr[1:0] != 2'b00;
+      sink_lfsr = {sink_lfsr[0] ^ sink_lfsr[2] ^ sink_lfsr[3] ^ sink_lfsr[5], sink_lfsr[15:1]};
+    end else begin
+      bin_out_ready = 1'b1;
+    end
+    if (upcoming < sink_pause_until) bin_out_ready = 1'b0;
+  end
+
+  // APB operations, judged in the master when they end
+  localparam int OP_WRITE      = 0;
+  localparam int OP_READ       = 1;
+  localparam int OP_EXPECT     = 2;
+  localparam int OP_FAIL_READ  = 3;
+  localparam int OP_FAIL_WRITE = 4;
+  localparam int OP_FREE_WRITE = 5;
+
+  int          req_kind = OP_READ;
+  bit          req_fresh = 1'b0;
+  logic [31:0] req_value = '0;
+  logic [31:0] req_mask = '0;
+  string       req_what = "";
+
+  // APB master, driving on the falling pclk edge
+  bit          req_pending = 1'b0;
+  bit          req_write = 1'b0;
+  logic [11:0] req_addr = '0;
+  logic [31:0] req_wdata = '0;
+  int          master_state = M_IDLE;
+  int          master_done = 0;
+  logic [31:0] rsp_rdata = '0;
+  bit          rsp_error = 1'b0;
+  int          rsp_waits = 0;
+  bit          rsp_aborted = 1'b0;
+  longint      rsp_end_ps = 0;
+  int          pclk_edges_out_of_reset = 0;
+  bit          apb_lock = 1'b0;
+  logic [4:0]  irq_enable_shadow = '0;
+  int          irq_enable_age = 0;
+
+  always @(posedge pclk) begin
+    if (presetn) pclk_edges_out_of_reset++;
+    else pclk_edges_out_of_reset = 0;
+
+    if (apb_monitor_on) begin
+      // apb_pready is low in an APB reset and its two cycles of synchronization. Whether the third edge
+      // after presetn rises still belongs to them depends on how the cycles are counted, so it may be either.
+      if (apb_pready && (!presetn || pclk_edges_out_of_reset <= 2)) begin
+        fail("apb_pready high during the APB reset or its synchronization");
+      end
+      if (apb_prdata != '0 && !(apb_psel && apb_penable && !apb_pwrite)) begin
+        fail($sformatf("apb_prdata is %08h outside a read's access phase", apb_prdata));
+      end
+      if (apb_pslverr && !(apb_psel && apb_penable && apb_pready)) begin
+        fail("apb_pslverr high outside the last cycle of a transfer");
+      end
+      if (!apb_pready && !(apb_psel && apb_penable) && pclk_edges_out_of_reset > 3) begin
+        fail("apb_pready low outside a transfer");
+      end
+      if (irq_enable_shadow == '0 && irq_enable_age > 2 && apb_irq) begin
+        fail("apb_irq high with every interrupt disabled");
+      end
+    end
+    irq_enable_age++;
+
+    if (master_state == M_SETUP) begin
+      master_state = M_SETUP_SEEN;
+    end else if (master_state == M_ACCESS) begin
+      if (apb_pready) begin
+        rsp_rdata = apb_prdata;
+        rsp_error = apb_pslverr;
+        rsp_end_ps = now_ps();
+        master_state = M_DONE;
+        judge_transfer();
+        master_done++;
+      end else begin
+        rsp_waits++;
+        if (rsp_waits > 5000) begin
+          fail($sformatf("APB transfer to %03h still waiting after 5000 cycles", apb_paddr));
+          rsp_aborted = 1'b1;
+          master_state = M_DONE;
+          req_kind = OP_FREE_WRITE;
+          master_done++;
+        end
+      end
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (master_state == M_SETUP_SEEN) begin
+      apb_penable = 1'b1;
+      master_state = M_ACCESS;
+    end else if (master_state == M_IDLE || master_state == M_DONE) begin
+      // A transfer starts after a pclk edge has passed with presetn high
+      if (req_pending && presetn && pclk_edges_out_of_reset >= 1) begin
+        apb_psel = 1'b1;
+        apb_penable = 1'b0;
+        apb_pwrite = req_write;
+        apb_paddr = req_addr;
+        apb_pwdata = req_write ? req_wdata : 32'h0;
+        req_pending = 1'b0;
+        req_fresh = pclk_edges_out_of_reset <= 2;
+        rsp_waits = 0;
+        rsp_error = 1'b0;
+        rsp_aborted = 1'b0;
+        rsp_rdata = '0;
+        master_state = M_SETUP;
+      end else if (master_state == M_DONE) begin
+        apb_psel = 1'b0;
+        apb_penable = 1'b0;
+        master_state = M_IDLE;
+      end
+    end
+  end
+
+  // The master is reset with the slave and drops a transfer in flight
+  always @(negedge presetn) begin
+    if (master_state == M_SETUP || master_state == M_SETUP_SEEN || master_state == M_ACCESS) begin
+      rsp_aborted = 1'b1;
+      judge_transfer();
+      master_done++;
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    master_state = M_IDLE;
+    irq_enable_shadow = '0;
+    irq_enable_age = 0;
+  end
+
+  function automatic bit is_table_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
+    return write && (addr[11:2] == REG_TBL_DATA[11:2] || (addr[11:2] == REG_TBL_CMD[11:2] && wdata[0]));
+  endfunction
+
+  // A register access ends in its first access cycle, or within two wait states when it starts on the
+  // first pclk edge after presetn rises. A table access waits for the core.
+  function automatic void judge_transfer();
+    string access;
+    access = $sformatf("%s of %03h%s", req_write ? "write" : "read", req_addr, req_what == "" ? "" : {" (", req_what, ")"});
+    if (req_write && req_addr[11:2] == REG_IRQ_ENABLE[11:2] && !rsp_aborted) begin
+      irq_enable_shadow = req_wdata[4:0];
+      irq_enable_age = 0;
+    end
+    if (req_kind == OP_FREE_WRITE) return;
+    if (rsp_aborted) begin
+      fail({"APB ", access, " was cut short"});
+    end else if (req_kind == OP_FAIL_READ || req_kind == OP_FAIL_WRITE) begin
+      if (!rsp_error) fail({"APB ", access, " ended without apb_pslverr"});
+      if (!req_write && rsp_rdata != 0) fail($sformatf("APB %s returned %08h, not 0", access, rsp_rdata));
+    end else if (rsp_error) begin
+      fail({"APB ", access, " ended with apb_pslverr"});
+    end else begin
+      if (is_table_access(req_write, req_addr, req_wdata)) begin
+        if (rsp_waits == 0) fail({"APB table ", access, " ended with no wait for the core"});
+      end else if (rsp_waits > (req_fresh ? 2 : 0)) begin
+        fail($sformatf("APB %s took %0d wait cycles, expected %s", access, rsp_waits,
+                       req_fresh ? "at most 2 right after the APB reset" : "none"));
+      end
+      if (req_kind == OP_EXPECT && (rsp_rdata & req_mask) != (req_value & req_mask)) begin
+        fail($sformatf("APB %s returned %08h, expected %08h under mask %08h", access, rsp_rdata, req_value, req_mask));
+      end
+    end
+  endfunction
+
+  task automatic apb_op(input int kind, input logic [11:0] addr, input logic [31:0] data, input logic [31:0] value,
+                        input logic [31:0] mask, input string what);
+    int done_before;
+    while (apb_lock) @(posedge pclk);
+    apb_lock = 1'b1;
+    done_before = master_done;
+    req_kind = kind;
+    req_write = kind == OP_WRITE || kind == OP_FAIL_WRITE || kind == OP_FREE_WRITE;
+    req_addr = addr;
+    req_wdata = data;
+    req_value = value;
+    req_mask = mask;
+    req_what = what;
+    req_pending = 1'b1;
+    wait (master_done != done_before);
+    apb_lock = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    apb_op(OP_WRITE, addr, data, 32'h0, 32'h0, "");
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    apb_op(OP_READ, addr, 32'h0, 32'h0, 32'h0, "");
+    data = rsp_rdata;
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask, input string what);
+    apb_op(OP_EXPECT, addr, 32'h0, value, mask, what);
+  endtask
+
+  task automatic expect_error(input bit write, input logic [11:0] addr, input logic [31:0] wdata, input string what);
+    apb_op(write ? OP_FAIL_WRITE : OP_FAIL_READ, addr, wdata, 32'h0, 32'h0, what);
+  endtask
+
+  task automatic expect_irq(input bit level, input string what);
+    @(posedge pclk);
+    @(posedge pclk);
+    if (apb_irq !== level) fail($sformatf("%s: apb_irq is %0d, expected %0d", what, apb_irq, level));
+  endtask
+
+  // Register helpers
+  function automatic logic [31:0] field_mask(input logic [11:0] addr);
+    case (addr[11:2])
+      REG_CTRL[11:2]:       return 32'h00000003;
+      REG_DET_CFG[11:2]:    return 32'hFFFFFF07;
+      REG_LOOP_CFG[11:2]:   return 32'h00007FFF;
+      REG_ERASE_CFG[11:2]:  return 32'h00FFFFFF;
+      REG_IRQ_ENABLE[11:2]: return 32'h0000001F;
+      REG_TBL_ADDR[11:2]:   return 32'h000001FF;
+      REG_TBL_DATA[11:2]:   return 32'h0000FFFF;
+      default:              return addr >= REG_QUIET0 && addr < REG_STATUS ? 32'h8FFF0FFF : 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reset_value(input logic [11:0] addr);
+    case (addr[11:2])
+      REG_DET_CFG[11:2]:   return DET_CFG_RESET;
+      REG_LOOP_CFG[11:2]:  return LOOP_CFG_RESET;
+      REG_ERASE_CFG[11:2]: return ERASE_CFG_RESET;
+      default:             return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit is_config(input logic [11:0] addr);
+    return addr < REG_STATUS;
+  endfunction
+
+  localparam int RW_COUNT = 11;
+  logic [11:0] rw_regs [0:RW_COUNT-1] = '{REG_CTRL, REG_DET_CFG, REG_LOOP_CFG, REG_ERASE_CFG, 12'h010, 12'h014, 12'h018,
+                                         12'h01C, REG_IRQ_ENABLE, REG_TBL_ADDR, REG_TBL_DATA};
+  logic [31:0] rw_saved [0:RW_COUNT-1];
+
+  task automatic save_registers();
+    for (int i = 0; i < RW_COUNT; i++) apb_read(rw_regs[i], rw_saved[i]);
+  endtask
+
+  // RW registers at their reset values
+  task automatic expect_defaults(input string what);
+    for (int i = 0; i < RW_COUNT; i++) expect_read(rw_regs[i], reset_value(rw_regs[i]), 32'hFFFFFFFF, what);
+  endtask
+
+  task automatic poll_status(input logic [31:0] mask, input logic [31:0] value, input int limit_ns, input string what);
+    logic [31:0] data;
+    real         start;
+    start = $realtime;
+    forever begin
+      apb_read(REG_STATUS, data);
+      if ((data & mask) == value) return;
+      if ($realtime - start > real'(limit_ns)) begin
+        fail($sformatf("%s: STATUS reads %08h after %0d ns, waiting for %08h under mask %08h", what, data, limit_ns, value, mask));
+        return;
+      end
+    end
+  endtask
+
+  // Resets
+  // Holds the chosen resets low for length_ps from about start_ps. Both are released together.
+  task automatic pulse_reset(input bit core, input bit apb, input longint start_ps, input longint length_ps);
+    longint start;
+    start = clear_start(start_ps, length_ps, now_ps() + 10);
+    #(real'(start - now_ps()) / 1000.0);
+    if (core) rst_n = 1'b0;
+    if (apb) presetn = 1'b0;
+    #(real'(length_ps) / 1000.0);
+    if (core) begin
+      rst_n = 1'b1;
+      cyc0 = cyc;
+      core_release_edge = cyc;
+      sink_pause_until = -1;
+    end
+    if (apb) presetn = 1'b1;
+  endtask
+
+  // Both resets at the specification's minimum length, a random part of a clk cycle from now
+  task automatic reset_both();
+    pulse_reset(1'b1, 1'b1, now_ps() + 2000 + longint'($urandom_range(9000, 0)), RESET_PS);
+    bin_monitor_on = 1'b1;
+    apb_monitor_on = 1'b1;
+  endtask
+
+  // Case run
+  localparam int RUN_PLAIN = 0;
+  localparam int RUN_APB_RESET = 1;
+  localparam int RUN_CORE_RESET = 2;
+
+  bit     cfg_running = 1'b0;
+  bit     replay_ready = 1'b0;
+  longint cfg_done_at = 0;
+
+  task automatic install_case_traffic();
+    for (int s = 0; s < case_symbols; s++) src_sym_cycle[s] = longint'(sym_mem[s][31:0]);
+    smp_tone = 1'b0;
+    smp_base = cyc0 + case_first_sample;
+    smp_count = case_samples;
+    smp_next = 0;
+    smp_on = 1'b1;
+    source_plan(0, case_symbols, case_gap);
+    sink_lfsr = case_backpressure;
+    sink_backpressure = case_backpressure != 0;
+    latency_max = -1;
+    checker_plan(CHK_CASE, 0, case_expected, case_backpressure == 0);
+  endtask
+
+  // Writes cfg.hex in order from cycle 0. With skip_config set it writes only what a core reset loses.
+  task automatic write_case_config(input bit skip_config);
+    cfg_running = 1'b1;
+    for (int i = 0; i < case_writes; i++) begin
+      if (!(skip_config && is_config(cfg_mem[i][43:32]))) begin
+        apb_write(cfg_mem[i][43:32], cfg_mem[i][31:0]);
+      end
+    end
+    cfg_done_at = case_cycle();
+    cfg_running = 1'b0;
+  endtask
+
+  function automatic logic [31:0] case_register(input logic [11:0] addr);
+    logic [31:0] value;
+    value = reset_value(addr);
+    for (int i = 0; i < case_writes; i++) begin
+      if (cfg_mem[i][43:34] == addr[11:2]) value = cfg_mem[i][31:0] & field_mask(addr);
+    end
+    return value;
+  endfunction
+
+  task automatic wait_case_cycle(input longint target);
+    while (case_cycle() < target) @(posedge clk);
+  endtask
+
+  task automatic wait_outputs(input string what, input longint limit_cycles);
+    longint start;
+    start = cyc;
+    while (chk_ptr < chk_end) begin
+      @(posedge clk);
+      if (cyc - start > limit_cycles) begin
+        fail($sformatf("%s: %0d of %0d output bins after %0d cycles", what, chk_ptr - chk_base, chk_end - chk_base,
+                       limit_cycles));
+        return;
+      end
+    end
+    // Room for any bin that should not come
+    repeat (600) @(posedge clk);
+  endtask
+
+  task automatic check_frames(input string what);
+    logic [31:0] data;
+    apb_read(REG_FFT_STAT, data);
+    if (data[31:16] != 0) fail($sformatf("%s: %0d frames dropped (FFT_STAT.OVERRUNS)", what, data[31:16]));
+    if (int'(data[15:0]) > FFT_FRAME_LIMIT) begin
+      fail($sformatf("%s: FFT_MAX_CYCLES %0d over the limit of %0d", what, data[15:0], FFT_FRAME_LIMIT));
+    end
+  endtask
+
+  bit have_reference = 1'b0;
+
+  task automatic run_case(input string name, input int variant);
+    bit          quiet;
+    longint      last_sym;
+    longint      hit;
+    longint      late_write;
+    longint      first_frame;
+    logic [31:0] data;
+    logic [31:0] before_stat;
+    string       what;
+
+    quiet = name == "no_carrier";
+    load_case(name);
+    if (!case_loaded) return;
+    last_sym = longint'(sym_mem[case_symbols - 1][31:0]);
+    first_frame = sample_cycle(case_first_sample, 1023);
+    watchdog({"case ", name}, last_sym + 4 * SYMBOL_BINS * case_gap + 60000);
+
+    chk_mode = CHK_NONE;
+    src_on = 1'b0;
+    smp_on = 1'b0;
+    reset_both();
+    install_case_traffic();
+    fork
+      write_case_config(1'b0);
+    join_none
+    if (quiet) begin
+      fork
+        watch_no_slots(name);
+      join_none
+    end
+    wait_case_cycle(longint'(sym_mem[0][31:0]));
+    wait (!cfg_running);
+    if (cfg_done_at > longint'(sym_mem[0][31:0]) - 100) begin
+      fail($sformatf("case %s: the APB writes ended at cycle %0d, too late for symbol 0 at %0d", name, cfg_done_at,
+                     sym_mem[0][31:0]));
+    end
+
+    // A reset somewhere in the symbols
+    if (variant != RUN_PLAIN) begin
+      hit = longint'(sym_mem[case_symbols / 2][31:0]) + longint'($urandom_range(1500, 300));
+      wait_case_cycle(hit);
+    end
+
+    if (variant == RUN_APB_RESET) begin
+      what = {"APB reset in case ", name};
+      apb_read(REG_FFT_STAT, before_stat);
+      pulse_reset(1'b0, 1'b1, now_ps() + longint'($urandom_range(20000, 0)), RESET_PS);
+      expect_read(REG_DET_CFG, DET_CFG_RESET, 32'hFFFFFFFF, what);
+      expect_defaults(what);
+      expect_read(REG_IRQ_STATUS, 32'h0, ~(32'h1 << IRQ_SLOTS), what);
+      expect_irq(1'b0, what);
+      poll_status(STATUS_CFG_BUSY, 32'h0, 2000, what);
+      // The status snapshot comes back from the core, which kept running
+      #(2.0 * (STATUS_CLK * real'(clk_period_ps) / 1000.0 + STATUS_PCLK * 20.0));
+      apb_read(REG_FFT_STAT, data);
+      if (data[15:0] < before_stat[15:0] || data[31:16] < before_stat[31:16]) begin
+        fail($sformatf("%s: FFT_STAT reads %08h after the APB reset, %08h before it", what, data, before_stat));
+      end
+    end
+
+    if (variant == RUN_CORE_RESET) begin
+      what = {"core reset in case ", name};
+      apb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CORE_RESET);
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+      save_registers();
+      apb_read(REG_FFT_STAT, before_stat);
+      if (before_stat[15:0] == 0) fail($sformatf("%s: no frame before the reset", what));
+      source_drain();
+      pulse_reset(1'b1, 1'b0, now_ps() + longint'($urandom_range(20000, 0)), RESET_PS);
+
+      // Replay from the new cycle 0, with the rest of the cut symbol still offered first
+      watchdog({"replay of case ", name}, last_sym + 4 * SYMBOL_BINS * case_gap + 60000);
+      smp_next = 0;
+      smp_base = cyc0 + case_first_sample;
+      sink_lfsr = case_backpressure;
+      latency_max = -1;
+      checker_plan(CHK_CASE, 0, case_expected, case_backpressure == 0);
+      replay_ready = 1'b0;
+      fork
+        begin
+          wait (!src_on);
+          source_plan(0, case_symbols, case_gap);
+          replay_ready = 1'b1;
+        end
+      join_none
+      expect_read(REG_STATUS, 32'h0, STATUS_CORE_READY | 32'hFF00, what);
+      for (int i = 0; i < RW_COUNT; i++) begin
+        expect_read(rw_regs[i], rw_regs[i] == REG_CTRL ? rw_saved[i] & ~32'h1 : rw_saved[i], 32'hFFFFFFFF, what);
+      end
+      expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, 32'h1 << IRQ_CORE_RESET, what);
+      expect_irq(1'b1, what);
+      poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, what);
+      expect_read(REG_FFT_STAT, 32'h0, 32'hFFFF, what);
+      write_case_config(1'b1);
+      wait (replay_ready);
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+      expect_irq(1'b0, what);
+
+      // CTRL goes last and late, so that the frames before it run on the configuration that the
+      // APB side sent by itself when the core left reset
+      late_write = longint'(sym_mem[0][31:0]) - 400;
+      if (late_write <= first_frame + 200) begin
+        fail($sformatf("%s: symbol 0 at %0d leaves no frame before the late CTRL write", what, sym_mem[0][31:0]));
+      end
+      wait_case_cycle(late_write);
+      apb_write(REG_CTRL, case_register(REG_CTRL));
+    end
+
+    wait_outputs({"case ", name}, last_sym + 3 * SYMBOL_BINS * case_gap + 20000 - case_cycle());
+    smp_on = 1'b0;
+    apb_read(REG_IRQ_STATUS, data);
+    if (data[IRQ_OVERRUN]) fail($sformatf("case %s: IRQ_STATUS.OVERRUN set", name));
+    if (data[IRQ_SEQ_ERR]) fail($sformatf("case %s: IRQ_STATUS.SEQ_ERR set", name));
+    check_frames({"case ", name});
+    if (latency_max >= 0) begin
+      $display("case %s: %0d output bins checked, largest latency %0d cycles", name, chk_ptr - chk_base, latency_max);
+    end else begin
+      $display("case %s: %0d output bins checked", name, chk_ptr - chk_base);
+    end
+
+    if (quiet && data[IRQ_SLOTS]) fail($sformatf("case %s: IRQ_STATUS.SLOTS_CHANGED set on a quiet input", name));
+
+    // Three pacings of the overlap case must give one output
+    if (name == "overlap_gap1") begin
+      for (int i = 0; i < case_expected; i++) reference_mem[i] = expect_mem[i];
+      have_reference = 1'b1;
+    end else if (name.len() > 8 && name.substr(0, 7) == "overlap_" && have_reference) begin
+      for (int i = 0; i < case_expected; i++) begin
+        if (expect_mem[i] != reference_mem[i]) begin
+          fail($sformatf("%s expects other output than overlap_gap1 from bin %0d", name, i));
+          break;
+        end
+      end
+    end
+
+    if (name == "workload") begin
+      apb_read(REG_FFT_STAT, data);
+      if (data[15:0] == 0) fail("workload: FFT_MAX_CYCLES is 0");
+      if (latency_max < 0) fail("workload: no symbol latency measured");
+      $display("FIGURE fft_frame_cycles %0d", data[15:0]);
+      $display("FIGURE excision_latency_cycles %0d", latency_max);
+    end
+  endtask
+
+  // No slot may be assigned on a quiet input, even with histories left over from a case with carriers
+  task automatic watch_no_slots(input string name);
+    logic [31:0] data;
+    while (chk_mode == CHK_CASE && chk_ptr < chk_end) begin
+      repeat (2000) @(posedge clk);
+      apb_read(REG_STATUS, data);
+      if (data[15:8] != 0) begin
+        fail($sformatf("case %s: slots %02h assigned on a quiet input", name, data[15:8]));
+        return;
+      end
+    end
+  endtask
+
+  // Cases of a run, each run once through run_case
+  string case_list [0:15];
+  int    case_variant [0:15];
+  int    case_count = 0;
+
+  task automatic add_cases(input string list, input int variant);
+    int start;
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        if (i > start && case_count < 16) begin
+          case_list[case_count] = list.substr(start, i - 1);
+          case_variant[case_count] = variant;
+          case_count++;
+        end
+        start = i + 1;
+      end
+    end
+  endtask
+
+  // Random symbols for runs that check without the model
+  task automatic make_symbols(input int base, input int symbols, input int spread);
+    for (int i = 0; i < symbols * SYMBOL_BINS; i++) begin
+      bin_mem[base + i] = {1'b0, 12'(i % SYMBOL_BINS), 16'($urandom_range(2 * spread, 0) - spread),
+                           16'($urandom_range(2 * spread, 0) - spread)};
+    end
+  endtask
+
+  // Sends symbols from base, the first offered at case cycle first and the rest back to back
+  task automatic send_symbols(input int base, input int symbols, input int gap, input longint first, input int mode);
+    for (int s = 0; s < symbols; s++) src_sym_cycle[s] = first;
+    checker_plan(mode, base, symbols * SYMBOL_BINS, 1'b0);
+    source_plan(base, symbols, gap);
+  endtask
+
+  task automatic pass_symbols(input int base, input int symbols, input int gap, input string what);
+    send_symbols(base, symbols, gap, case_cycle() + 2, CHK_PASS);
+    wait_outputs(what, longint'(symbols) * SYMBOL_BINS * (gap + 2) + 8000);
+  endtask
+
+  task automatic start_tone(input int bin);
+    tone_bin = bin;
+    smp_tone = 1'b1;
+    smp_base = cyc + 4;
+    smp_count = 1 << 30;
+    smp_next = 0;
+    smp_on = 1'b1;
+  endtask
+
+  task automatic check_rw(input logic [11:0] addr);
+    logic [31:0] pattern;
+    for (int p = 0; p < 4; p++) begin
+      pattern = p == 0 ? 32'hFFFFFFFF : p == 1 ? 32'h00000000 : p == 2 ? 32'hA5A5A5A5 : 32'h5A5A5A5A;
+      apb_write(addr, pattern);
+      if (is_config(addr) && p == 0) begin
+        expect_read(REG_STATUS, STATUS_CFG_BUSY, STATUS_CFG_BUSY, $sformatf("CFG_BUSY after a write to %03h", addr));
+      end
+      expect_read(addr, pattern & field_mask(addr), 32'hFFFFFFFF, "read back");
+    end
+    apb_write(addr, reset_value(addr));
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] data;
+    logic [11:0] unmapped [0:13];
+    int          hit;
+
+    watchdog("APB registers", 200000);
+    reset_both();
+
+    // First access right after the reset ends
+    apb_write(REG_IRQ_ENABLE, 32'h15);
+    expect_read(REG_IRQ_ENABLE, 32'h15, 32'hFFFFFFFF, "write on the first pclk edge after presetn");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, "core ready after reset");
+
+    // Reset values
+    expect_defaults("reset value");
+    expect_read(REG_STATUS, STATUS_CORE_READY, 32'hFFFFFFFF, "STATUS after reset");
+    expect_read(REG_IRQ_STATUS, 32'h0, ~(32'h1 << IRQ_CORE_RESET), "IRQ_STATUS after reset");
+    expect_read(REG_FFT_STAT, 32'h0, 32'hFFFFFFFF, "FFT_STAT after reset");
+    for (int s = 0; s < 8; s++) expect_read(REG_SLOT0 + 12'(4 * s), 32'h0, 32'hFFFFFFFF, "SLOT after reset");
+    expect_read(REG_TBL_CMD, 32'h0, 32'hFFFFFFFF, "TBL_CMD");
+    expect_read(12'h005, DET_CFG_RESET, 32'hFFFFFFFF, "byte address bits ignored");
+
+    // Read and write
+    phase = "read and write";
+    for (int i = 0; i < RW_COUNT; i++) begin
+      if (rw_regs[i] != REG_TBL_DATA) check_rw(rw_regs[i]);
+    end
+    poll_status(STATUS_CFG_BUSY, 32'h0, 2000, "CFG_BUSY clears");
+    apb_write(REG_TBL_ADDR, 32'h0);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    expect_read(REG_STATUS, 32'h0, STATUS_CFG_BUSY, "CFG_BUSY after writes to other registers");
+
+    // Writes to read-only registers change nothing
+    apb_op(OP_FREE_WRITE, REG_FFT_STAT, 32'hFFFFFFFF, 32'h0, 32'h0, "");
+    apb_op(OP_FREE_WRITE, REG_SLOT0, 32'hFFFFFFFF, 32'h0, 32'h0, "");
+    expect_read(REG_FFT_STAT, 32'h0, 32'hFFFFFFFF, "FFT_STAT after a write");
+    expect_read(REG_SLOT0, 32'h0, 32'hFFFFFFFF, "SLOT0 after a write");
+
+    // Unmapped addresses
+    phase = "unmapped addresses";
+    unmapped = '{12'h030, 12'h034, 12'h038, 12'h03C, 12'h060, 12'h064, 12'h07C, 12'h08C, 12'h090, 12'h100, 12'h200,
+                 12'h400, 12'h800, 12'hFFC};
+    for (int i = 0; i < 14; i++) begin
+      expect_error(1'b0, unmapped[i], 32'h0, "unmapped read");
+      expect_error(1'b1, unmapped[i], 32'hFFFFFFFF, "unmapped write");
+    end
+    expect_defaults("after unmapped writes");
+
+    // Bit-loading table
+    phase = "table";
+    apb_write(REG_IRQ_STATUS, 32'h1F);
+    apb_write(REG_TBL_ADDR, 32'h0);
+    for (int w = 0; w < 512; w++) apb_write(REG_TBL_DATA, 32'((w * 40503 + 32'h1234) & 32'hFFFF));
+    expect_read(REG_TBL_ADDR, 32'h0, 32'hFFFFFFFF, "TBL_ADDR wraps at 512");
+    expect_read(REG_TBL_DATA, 32'((511 * 40503 + 32'h1234) & 32'hFFFF), 32'hFFFFFFFF, "TBL_DATA keeps the last write");
+    expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_TBL_DONE, 32'h1F, "TBL_DONE after table writes");
+    for (int r = 0; r < 3; r++) begin
+      hit = r == 0 ? 0 : r == 1 ? 250 : 508;
+      apb_write(REG_TBL_ADDR, 32'(hit));
+      for (int w = hit; w < hit + 8; w++) begin
+        apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_TBL_DONE);
+        apb_write(REG_TBL_CMD, 32'h1);
+        expect_read(REG_TBL_DATA, 32'(((w % 512) * 40503 + 32'h1234) & 32'hFFFF), 32'hFFFFFFFF,
+                    $sformatf("table word %0d", w % 512));
+        expect_read(REG_TBL_ADDR, 32'((w + 1) % 512), 32'hFFFFFFFF, "TBL_ADDR after a read");
+        expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_TBL_DONE, 32'h1 << IRQ_TBL_DONE, "TBL_DONE after a read");
+      end
+    end
+
+    // Interrupts
+    phase = "interrupts";
+    expect_irq(1'b0, "TBL_DONE pending, disabled");
+    apb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_TBL_DONE);
+    expect_irq(1'b1, "TBL_DONE enabled");
+    apb_write(REG_IRQ_STATUS, 32'h0);
+    expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_TBL_DONE, 32'h1 << IRQ_TBL_DONE, "writing 0 clears nothing");
+    apb_write(REG_IRQ_STATUS, ~(32'h1 << IRQ_TBL_DONE));
+    expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_TBL_DONE, 32'h1 << IRQ_TBL_DONE, "writing other bits clears nothing");
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_TBL_DONE);
+    expect_read(REG_IRQ_STATUS, 32'h0, 32'h1F, "TBL_DONE cleared");
+    expect_irq(1'b0, "TBL_DONE cleared");
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Bins pass unchanged with excision off
+    phase = "pass-through";
+    make_symbols(0, 12, 20000);
+    pass_symbols(0, 3, 1, "back to back");
+    // A long pause fills the symbol buffer, so capture must wait for the output
+    sink_lfsr = 16'hBEEF;
+    sink_backpressure = 1'b1;
+    sink_pause_until = case_cycle() + 600 + SYMBOL_BINS;
+    src_stalls = 0;
+    pass_symbols(3 * SYMBOL_BINS, 3, 1, "with back-pressure");
+    sink_backpressure = 1'b0;
+    sink_pause_until = -1;
+    if (src_stalls == 0) fail("bin_in_ready never fell while the output was held back");
+    pass_symbols(6 * SYMBOL_BINS, 1, 5, "bin gap 5");
+    apb_write(REG_CTRL, 32'h1);
+    poll_status(STATUS_CFG_BUSY, 32'h0, 2000, "EXC_EN");
+    pass_symbols(7 * SYMBOL_BINS, 1, 1, "excision on, no slot");
+    apb_write(REG_CTRL, 32'h0);
+    poll_status(STATUS_CFG_BUSY, 32'h0, 2000, "EXC_EN off");
+
+    // Unexpected index, counted as the expected bin
+    phase = "sequence error";
+    apb_write(REG_IRQ_STATUS, 32'h1F);
+    apb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SEQ_ERR);
+    bin_mem[8 * SYMBOL_BINS + 100][43:32] = 12'd1234;
+    pass_symbols(8 * SYMBOL_BINS, 1, 1, "sequence error");
+    expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_SEQ_ERR, 32'h1F, "SEQ_ERR");
+    expect_irq(1'b1, "SEQ_ERR enabled");
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_SEQ_ERR);
+    expect_irq(1'b0, "SEQ_ERR cleared");
+
+    // Core reset in mid-symbol
+    phase = "core reset";
+    apb_write(REG_DET_CFG, 32'h00512805);
+    apb_write(REG_LOOP_CFG, 32'h00000531);
+    apb_write(REG_ERASE_CFG, 32'h00071234);
+    apb_write(REG_QUIET0 + 12'h4, 32'h80640040);
+    apb_write(REG_CTRL, 32'h1);
+    apb_write(REG_TBL_ADDR, 32'h55);
+    apb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CORE_RESET);
+    poll_status(STATUS_CFG_BUSY, 32'h0, 2000, "configuration before the core reset");
+    save_registers();
+    send_symbols(9 * SYMBOL_BINS, 2, 1, case_cycle() + 2, CHK_PASS);
+    hit = 900 + int'($urandom_range(400, 0));
+    wait (src_ptr - src_base > hit);
+    source_drain();
+    pulse_reset(1'b1, 1'b0, now_ps() + longint'($urandom_range(10000, 0)), RESET_PS);
+    chk_mode = CHK_NONE;
+    expect_read(REG_STATUS, 32'h0, STATUS_CORE_READY, "CORE_READY after a core reset");
+    for (int i = 0; i < RW_COUNT; i++) begin
+      expect_read(rw_regs[i], rw_regs[i] == REG_CTRL ? rw_saved[i] & ~32'h1 : rw_saved[i], 32'hFFFFFFFF,
+                  "kept through a core reset");
+    end
+    expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, 32'h1 << IRQ_CORE_RESET, "CORE_RESET");
+    expect_irq(1'b1, "CORE_RESET enabled");
+    poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, "configuration sent again");
+    wait (!src_on);
+    repeat (100) @(posedge clk);
+    pass_symbols(10 * SYMBOL_BINS, 1, 1, "first symbol after a core reset");
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET);
+    expect_irq(1'b0, "CORE_RESET cleared");
+
+    // A bin 0 offered in the first cycle after the core reset ends
+    phase = "bin in the first cycle after reset";
+    for (int s = 0; s < SYM_MAX; s++) src_sym_cycle[s] = 0;
+    src_on = 1'b0;
+    pulse_reset(1'b1, 1'b0, now_ps() + longint'($urandom_range(10000, 0)), RESET_PS);
+    checker_plan(CHK_PASS, 11 * SYMBOL_BINS, SYMBOL_BINS, 1'b0);
+    source_plan(11 * SYMBOL_BINS, 1, 1);
+    wait_outputs("first symbol offered at cycle 0", 3 * SYMBOL_BINS + 4000);
+    poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, "ready after the second core reset");
+
+    // Accesses to core resources while the core is in reset fail and do nothing
+    phase = "table access in core reset";
+    apb_write(REG_TBL_ADDR, 32'h7);
+    apb_write(REG_TBL_DATA, 32'h0000C0DE);
+    apb_write(REG_IRQ_STATUS, 32'h1F);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+    fork
+      pulse_reset(1'b1, 1'b0, now_ps() + 1000, 10 * RESET_PS);
+      begin
+        #300.0;
+        expect_error(1'b1, REG_TBL_DATA, 32'h00001234, "table write in core reset");
+        expect_error(1'b1, REG_TBL_CMD, 32'h1, "table read in core reset");
+        expect_read(REG_TBL_ADDR, 32'h8, 32'hFFFFFFFF, "TBL_ADDR after failed accesses");
+        expect_read(REG_TBL_DATA, 32'hC0DE, 32'hFFFFFFFF, "TBL_DATA after failed accesses");
+        expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_TBL_DONE, "no TBL_DONE for failed accesses");
+        expect_read(REG_STATUS, 32'h0, STATUS_CORE_READY | 32'hFF00, "STATUS in core reset");
+        expect_read(REG_FFT_STAT, 32'h0, 32'hFFFFFFFF, "FFT_STAT in core reset");
+        expect_read(REG_DET_CFG, rw_saved[1], 32'hFFFFFFFF, "configuration read in core reset");
+      end
+    join
+    poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, "ready after the long core reset");
+
+    // APB reset during traffic
+    phase = "APB reset in traffic";
+    sink_lfsr = 16'h1D0F;
+    sink_backpressure = 1'b1;
+    send_symbols(0, 2, 1, case_cycle() + 2, CHK_PASS);
+    wait (src_ptr - src_base > 1000);
+    pulse_reset(1'b0, 1'b1, now_ps() + longint'($urandom_range(10000, 0)), RESET_PS);
+    expect_read(REG_DET_CFG, DET_CFG_RESET, 32'hFFFFFFFF, "first read after the APB reset");
+    expect_defaults("APB reset in traffic");
+    wait_outputs("APB reset in traffic", 4 * SYMBOL_BINS + 8000);
+    sink_backpressure = 1'b0;
+
+    // Both resets during traffic
+    phase = "both resets in traffic";
+    send_symbols(2 * SYMBOL_BINS, 2, 1, case_cycle() + 2, CHK_PASS);
+    hit = 700 + int'($urandom_range(600, 0));
+    wait (src_ptr - src_base > hit);
+    source_drain();
+    pulse_reset(1'b1, 1'b1, now_ps() + longint'($urandom_range(10000, 0)), RESET_PS);
+    chk_mode = CHK_NONE;
+    expect_read(REG_DET_CFG, DET_CFG_RESET, 32'hFFFFFFFF, "first read after both resets");
+    expect_defaults("both resets in traffic");
+    poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, "ready after both resets");
+    wait (!src_on);
+    repeat (100) @(posedge clk);
+    pass_symbols(4 * SYMBOL_BINS, 1, 1, "first symbol after both resets");
+  endtask
+
+  // Resets against the clock-domain crossings. A tone on the samples gives a slot, and its window is
+  // checked without the model. Its bins are erased and every other bin leaves unchanged.
+  localparam logic [31:0] SWEEP_ERASE = 32'h00FFFFFF;
+  localparam int          SWEEP_BIN = 100;
+  int sweep_last = 8;
+
+  task automatic sweep_program();
+    apb_write(REG_CTRL, 32'h3);
+    apb_write(REG_ERASE_CFG, SWEEP_ERASE);
+    poll_status(STATUS_CFG_BUSY, 32'h0, 3000, "configuration before a sweep point");
+  endtask
+
+  // Writes data to addr and drops the chosen resets in clk cycle offset after the write's access
+  // edge.
+  // Within the cycle the reset falls where its release lands mid-way through clk's high phase.
+  task automatic write_under_reset(input logic [11:0] addr, input logic [31:0] data, input bit core, input bit apb,
+                                   input int offset);
+    longint access_ps;
+    longint target;
+    longint shift;
+    @(posedge pclk);
+    access_ps = now_ps() + 2 * PCLK_PERIOD_PS;
+    target = (clk_high_ps / 2 - RESET_PS) % clk_period_ps;
+    if (target < 0) target += clk_period_ps;
+    shift = (target - clk_phase(access_ps)) % clk_period_ps;
+    if (shift < 0) shift += clk_period_ps;
+    fork
+      apb_op(OP_FREE_WRITE, addr, data, 32'h0, 32'h0, "");
+      pulse_reset(core, apb, access_ps + longint'(offset) * clk_period_ps + shift, RESET_PS);
+    join
+    if (!rsp_aborted && rsp_error) fail($sformatf("write of %03h cut by a reset ended with apb_pslverr", addr));
+  endtask
+
+  task automatic test_crossing();
+    logic [31:0] data;
+    logic [31:0] slot;
+    longint      busy_start;
+    longint      busy_ps;
+    longint      deadline;
+    int          symbols;
+    int          sweep_first;
+    int          table_last;
+    logic [15:0] old_word;
+    logic [15:0] new_word;
+    logic [8:0]  address;
+
+    watchdog("crossing setup", 120000);
+    reset_both();
+    apb_write(REG_IRQ_STATUS, 32'h1F);
+    apb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_SLOTS);
+    apb_write(REG_ERASE_CFG, SWEEP_ERASE);
+    poll_status(STATUS_CFG_BUSY, 32'h0, 3000, "ERASE_CFG");
+
+    // Length of one configuration transfer, as seen in CFG_BUSY
+    @(posedge pclk);
+    apb_write(REG_CTRL, 32'h3);
+    busy_start = rsp_end_ps;
+    expect_read(REG_STATUS, STATUS_CFG_BUSY, STATUS_CFG_BUSY, "CFG_BUSY right after a write");
+    poll_status(STATUS_CFG_BUSY, 32'h0, 3000, "CFG_BUSY");
+    busy_ps = rsp_end_ps - busy_start;
+    sweep_last = int'((busy_ps + clk_period_ps - 1) / clk_period_ps) + 2;
+    if (sweep_last < 8) sweep_last = 8;
+    $display("configuration transfer: CFG_BUSY for %0d ns, sweeping resets over clk cycles -3..%0d", busy_ps / 1000, sweep_last);
+
+    // A slot on the tone
+    start_tone(SWEEP_BIN);
+    expect_read(REG_SLOT0, 32'h0, 32'hFFFFFFFF, "SLOT0 before the tone");
+    watchdog("slot from the tone", 120000);
+    poll_status(32'hFF00, 32'h0100, 600000, "slot from the tone");
+    expect_read(REG_SLOT0, 32'h00001000 | 32'(4 * SWEEP_BIN), 32'hFFFFFFFF, "new slot");
+    expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_SLOTS, 32'h1F, "SLOTS_CHANGED");
+    expect_irq(1'b1, "SLOTS_CHANGED enabled");
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_SLOTS);
+    apb_write(REG_IRQ_ENABLE, 32'h0);
+
+    // APB reset in each clk cycle of a configuration transfer, each point judged by the next symbol
+    sweep_first = -3;
+    symbols = sweep_last - sweep_first + 2;
+    watchdog("APB reset sweep", longint'(symbols + 4) * 3 * SYMBOL_BINS);
+    make_symbols(0, symbols, 16000);
+    for (int s = 0; s < symbols; s++) win_expect[s] = 1'b1;
+    win_reference = -1;
+    win_low = 4 * SWEEP_BIN - 34;
+    win_high = 4 * SWEEP_BIN - 31;
+    send_symbols(0, symbols, 1, case_cycle() + 2, CHK_WINDOW);
+    for (int k = sweep_first; k <= sweep_last; k++) begin
+      wait (src_started > k - sweep_first);
+      if (k != sweep_first) sweep_program();
+      write_under_reset(REG_CTRL, 32'h3, 1'b0, 1'b1, k);
+      expect_read(REG_DET_CFG, DET_CFG_RESET, 32'hFFFFFFFF, $sformatf("first read after the APB reset at %0d", k));
+      expect_read(REG_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after the APB reset");
+      expect_read(REG_ERASE_CFG, ERASE_CFG_RESET, 32'hFFFFFFFF, "ERASE_CFG after the APB reset");
+      poll_status(STATUS_CFG_BUSY, 32'h0, 2000, "CFG_BUSY after the APB reset");
+      if (src_started > k - sweep_first + 1) fail($sformatf("sweep point %0d overran its symbol", k));
+    end
+    wait_outputs("APB reset sweep", 4 * SYMBOL_BINS);
+    apb_read(REG_SLOT0, slot);
+    if (slot[12] != 1'b1 || slot[13] != 1'b1 || slot[14] != 1'b1 || int'(slot[23:16]) != symbols ||
+        int'(slot[11:0]) != win_reference + 32) begin
+      fail($sformatf("SLOT0 reads %08h after %0d symbols with the window at %0d", slot, symbols, win_reference));
+    end
+
+    // The core applies a write within 40 clk and 4 pclk cycles, so a symbol offered just after sees it
+    watchdog("apply deadline", 12 * SYMBOL_BINS);
+    sweep_program();
+    make_symbols(0, 2, 16000);
+    for (int s = 0; s < 2; s++) begin
+      apb_write(REG_CTRL, s == 0 ? 32'h2 : 32'h3);
+      deadline = rsp_end_ps + APPLY_CLK_CYCLES * clk_period_ps + APPLY_PCLK * PCLK_PERIOD_PS;
+      win_expect[0] = s == 1;
+      send_symbols(s * SYMBOL_BINS, 1, 1, case_cycle() + (deadline - now_ps()) / clk_period_ps + 2, CHK_WINDOW);
+      wait_outputs("apply deadline", 4 * SYMBOL_BINS);
+    end
+
+    // Status reads 0 while the core is held in reset
+    watchdog("long core reset", 20000);
+    apb_read(REG_FFT_STAT, data);
+    apb_read(REG_SLOT0, slot);
+    if (data[15:0] == 0 || slot[12] == 0) begin
+      fail($sformatf("no frame time (%08h) or slot (%08h) before the long core reset", data, slot));
+    end
+    fork
+      pulse_reset(1'b1, 1'b0, now_ps() + 1000, 10 * RESET_PS);
+      begin
+        #300.0;
+        expect_read(REG_STATUS, 32'h0, STATUS_CORE_READY | 32'hFF00, "STATUS in core reset");
+        expect_read(REG_FFT_STAT, 32'h0, 32'hFFFFFFFF, "FFT_STAT in core reset");
+        expect_read(REG_SLOT0, 32'h0, 32'hFFFFFFFF, "SLOT0 in core reset");
+      end
+    join
+    poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, "configuration sent after the long core reset");
+    apb_write(REG_IRQ_STATUS, 32'h1F);
+
+    // APB reset during a table write. The word is written whole or not at all, and no TBL_DONE follows.
+    watchdog("table sweep", 400000);
+    apb_write(REG_TBL_ADDR, 32'h0);
+    for (int w = 0; w < 128; w++) apb_write(REG_TBL_DATA, 32'(w * 16'h3C1 ^ 16'h5A5A));
+    table_last = rsp_waits * 20000 / int'(clk_period_ps) + 6;
+    if (table_last > 100) table_last = 100;
+    $display("table write: %0d wait cycles, sweeping APB resets over clk cycles -3..%0d", rsp_waits, table_last);
+    for (int k = -3; k <= table_last; k++) begin
+      address = 9'(8 + k + 3);
+      old_word = 16'(int'(address) * 16'h3C1 ^ 16'h5A5A);
+      new_word = ~old_word;
+      apb_write(REG_TBL_ADDR, 32'(address));
+      write_under_reset(REG_TBL_DATA, 32'(new_word), 1'b0, 1'b1, k);
+      #1000.0;
+      expect_read(REG_TBL_ADDR, 32'h0, 32'hFFFFFFFF, "TBL_ADDR after the APB reset");
+      expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_TBL_DONE, $sformatf("no TBL_DONE after a cut table write (%0d)", k));
+      apb_write(REG_TBL_CMD, 32'h1);
+      expect_read(REG_TBL_DATA, 32'(16'h5A5A), 32'hFFFFFFFF, "table word 0 after a cut write");
+      apb_write(REG_TBL_ADDR, 32'(address));
+      apb_write(REG_TBL_CMD, 32'h1);
+      apb_read(REG_TBL_DATA, data);
+      if (data[15:0] != old_word && data[15:0] != new_word) begin
+        fail($sformatf("table word %0d reads %04h after a cut write of %04h over %04h", address, data[15:0], new_word, old_word));
+      end
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+    end
+
+    // Core reset in each clk cycle of a configuration transfer
+    watchdog("core reset sweep", 400000);
+    apb_write(REG_ERASE_CFG, SWEEP_ERASE);
+    for (int k = sweep_first; k <= sweep_last; k++) begin
+      write_under_reset(REG_CTRL, 32'h3, 1'b1, 1'b0, k);
+      expect_read(REG_STATUS, 32'h0, STATUS_CORE_READY | 32'hFF00, "STATUS after a core reset");
+      expect_read(REG_CTRL, 32'h2, 32'hFFFFFFFF, $sformatf("CTRL after a core reset at %0d", k));
+      expect_read(REG_ERASE_CFG, SWEEP_ERASE, 32'hFFFFFFFF, "ERASE_CFG after a core reset");
+      expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, 32'h1 << IRQ_CORE_RESET, "CORE_RESET");
+      poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, "configuration sent after a core reset");
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+    end
+
+    // The configuration sent by the APB side alone brings the slot back, and excision works once enabled
+    watchdog("slot after core resets", 120000);
+    poll_status(32'hFF00, 32'h0100, 600000, "slot after the core resets");
+    apb_write(REG_CTRL, 32'h3);
+    poll_status(STATUS_CFG_BUSY, 32'h0, 3000, "EXC_EN after the core resets");
+    make_symbols(0, 1, 16000);
+    win_expect[0] = 1'b1;
+    win_reference = -1;
+    send_symbols(0, 1, 1, case_cycle() + 2, CHK_WINDOW);
+    wait_outputs("excision after core resets", 4 * SYMBOL_BINS);
+    expect_read(REG_SLOT0, 32'h00017000, 32'h00FFF000, "SLOT0 after one processed symbol");
+
+    // Both resets in each clk cycle of a configuration transfer
+    watchdog("both resets sweep", 400000);
+    for (int k = sweep_first; k <= sweep_last; k++) begin
+      write_under_reset(REG_CTRL, 32'h3, 1'b1, 1'b1, k);
+      expect_read(REG_DET_CFG, DET_CFG_RESET, 32'hFFFFFFFF, "first read after both resets");
+      expect_read(REG_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after both resets");
+      expect_read(REG_ERASE_CFG, ERASE_CFG_RESET, 32'hFFFFFFFF, "ERASE_CFG after both resets");
+      poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000,
+                  $sformatf("core ready after both resets at %0d", k));
+    end
+    smp_on = 1'b0;
+  endtask
+
+  // Run selection
+  initial begin
+    string test;
+    string list;
+    int    variant;
+    wait (clocks_set);
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("cases=%s", list)) list = "";
+    if ($value$plusargs("case_root=%s", case_root)) case_root = {case_root, "/"};
+    variant = $test$plusargs("apb_reset") ? RUN_APB_RESET : RUN_PLAIN;
+    $display("test %s, clk %0d ps, pclk %0d ps", test, clk_period_ps, PCLK_PERIOD_PS);
+
+    if (test == "workload") add_cases("workload", RUN_PLAIN);
+    else if (test == "cases") add_cases(list, variant);
+    else if (test == "core_reset") add_cases(list, RUN_CORE_RESET);
+    else if (test == "overlap") add_cases("overlap_gap1,overlap_gap3,overlap_gap14", RUN_PLAIN);
+    else if (test == "apb") test_apb();
+    else if (test == "crossing") test_crossing();
+    else fail($sformatf("unknown test %s", test));
+    for (int i = 0; i < case_count; i++) run_case(case_list[i], case_variant[i]);
+
+    if (errors != 0 || mismatches != 0) begin
+      $display("BENCH FAIL with %0d errors, %0d mismatched bins", errors, mismatches);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
