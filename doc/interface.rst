@@ -117,8 +117,8 @@ offset      name            type reset       fields
 0x028       ``IRQ_ENABLE``  RW   0x00000000  same bits as ``IRQ_STATUS``
 0x02C       ``FFT_STAT``    RO   0x00000000  [15:0] ``FFT_MAX_CYCLES``, [31:16] ``OVERRUNS``
 0x040+4s    ``SLOTs``       RO   0x00000000  s = 0..7: [11:0] ``CENTRE``, [12] ``ACTIVE``, [13] ``TRAINED``, [14] ``ERASING``, [23:16] ``AGE``
-0x080       ``TBL_ADDR``    RW   0x00000000  [8:0] bit-loading word address
-0x084       ``TBL_DATA``    RW   0x00000000  [15:0] data; a write stores it at ``TBL_ADDR``
+0x080       ``TBL_ADDR``    RW   0x00000000  [8:0] word address, [13:12] ``TABLE``: 0 bit loading, 1 tone histories
+0x084       ``TBL_DATA``    RW   0x00000000  [31:0] data; a write stores bits 15:0 at ``TBL_ADDR``
 0x088       ``TBL_CMD``     WO   -           [0] ``READ``: read the word at ``TBL_ADDR`` into ``TBL_DATA``
 =========== =============== ==== =========== =====================================================
 
@@ -181,13 +181,29 @@ cycles.
 Table access
 ~~~~~~~~~~~~
 
-The bit-loading table has 512 words of four tones, tone x in word x >> 2 at
-bits 4(x mod 4)+3 to 4(x mod 4). A write to ``TBL_DATA`` stores the data at
-``TBL_ADDR``. A write of 1 to ``TBL_CMD.READ`` reads the word at ``TBL_ADDR``
-into ``TBL_DATA``. Either access holds ``apb_pready`` low until the core has
-done it, then ``TBL_ADDR`` increments by one (wrapping at 512) and
-``IRQ_STATUS.TBL_DONE`` is set. The table macro powers up with random
-contents and is not cleared by either reset.
+Two tables are reached through ``TBL_ADDR``, ``TBL_DATA`` and ``TBL_CMD``,
+chosen by ``TBL_ADDR.TABLE``.
+
+The bit-loading table (``TABLE`` = 0) has 512 words of four tones, tone x in
+word x >> 2 at bits 4(x mod 4)+3 to 4(x mod 4). A write to ``TBL_DATA``
+stores bits 15:0 at ``TBL_ADDR``. A write of 1 to ``TBL_CMD.READ`` reads the
+word at ``TBL_ADDR`` into ``TBL_DATA`` bits 15:0, with bits 31:16 zero. The
+table macro powers up with random contents and is not cleared by either
+reset.
+
+The tone histories (``TABLE`` = 1) are read only. ``TBL_CMD.READ`` reads the
+detector's history word for bin ``TBL_ADDR`` into ``TBL_DATA``: the average
+power a[k] in bits 23:0 and the persistence count c[k] in bits 31:24. The
+detector serves the read between frames, so it can wait up to about 2,100
+cycles while passes A and B run, and it returns the word as the last
+completed frame left it. A ``TBL_DATA`` write with ``TABLE`` = 1, and any
+access with ``TABLE`` = 2 or 3, ends with ``apb_pslverr`` and does nothing.
+Software uses the histories to see the interference spectrum that the
+detector has averaged, for example to choose ``THRESH`` and ``MIN_POWER``.
+
+Every table access holds ``apb_pready`` low until the core has done it, then
+``TBL_ADDR`` increments by one (wrapping at 512 within the same table) and
+``IRQ_STATUS.TBL_DONE`` is set.
 
 The excision loop reads the table during symbols. A table write waits for a
 cycle in which the loop does not read the table, at the latest until the

@@ -188,6 +188,11 @@ with random contents. For each frame (pass A)::
 computed in 26-bit signed arithmetic. ``AVG_SHIFT`` is 1 to 7, and 0 is taken
 as 1.
 
+Software can read any history word through the table port
+(``tbl_sel`` = 1). The detector answers such a read in a cycle in which it
+is not clearing the macro or running pass A or B, so the word is always one
+that a completed frame left.
+
 Candidates
 ~~~~~~~~~~
 
@@ -564,12 +569,13 @@ signal              width        from -> to                meaning
 ``slot_age``        8 x SLOTS    exc_unit -> apb_regs      age
 ``slot_trained``    SLOTS        exc_unit -> apb_regs      trained
 ``slot_erasing``    SLOTS        exc_unit -> apb_regs      erased its window in the last symbol
-``tbl_req``         1            apb_regs -> dfb_unit      table access, one cycle
-``tbl_we``          1            apb_regs -> dfb_unit      write (else read)
-``tbl_addr``        9            apb_regs -> dfb_unit      bit-loading word address
+``tbl_req``         1            apb_regs -> core          table access, one cycle
+``tbl_sel``         1            apb_regs -> core          0 bit loading (dfb_unit), 1 histories (tone_det)
+``tbl_we``          1            apb_regs -> dfb_unit      write (else read); bit loading only
+``tbl_addr``        9            apb_regs -> core          word address
 ``tbl_wdata``       16           apb_regs -> dfb_unit      write data
-``tbl_ack``         1            dfb_unit -> apb_regs      access done, one cycle
-``tbl_rdata``       16           dfb_unit -> apb_regs      read data, valid with ``tbl_ack``
+``tbl_ack``         1            core -> apb_regs          access done, one cycle
+``tbl_rdata``       32           core -> apb_regs          read data, valid with ``tbl_ack``
 ``cfg_*``           see below    apb_regs -> units         configuration applied in the core
 =================== ============ ========================= =========================================
 
