@@ -576,6 +576,10 @@ signal              width        from -> to                meaning
 ``tbl_wdata``       16           apb_regs -> dfb_unit      write data
 ``tbl_ack``         1            core -> apb_regs          access done, one cycle
 ``tbl_rdata``       32           core -> apb_regs          read data, valid with ``tbl_ack``
+``hist_req``        1            top -> tone_det           history read, one cycle
+``hist_addr``       9            top -> tone_det           detector bin
+``hist_ack``        1            tone_det -> top           read done, one cycle
+``hist_rdata``      32           tone_det -> top           history word, valid with ``hist_ack``
 ``cfg_*``           see below    apb_regs -> units         configuration applied in the core
 =================== ============ ========================= =========================================
 

@@ -1,10 +1,11 @@
 // APB register file and clock-domain crossings
-// Software reaches the configuration, status, interrupts and the bit-loading table through
-// APB3 on pclk. Configuration goes to the core by a toggle handshake from a holding register
-// that the APB reset leaves alone, status comes back the same way as a snapshot, events cross
-// as rate-limited toggles, and table accesses as a request and acknowledge pair. Each reset
-// reaches the other domain through a synchronizer and there only clears the handshake flops,
-// synchronously, so a reset on one side never cuts a load in flight on the other.
+// Software reaches the configuration, status, interrupts, the bit-loading table and the tone
+// histories through APB3 on pclk. Configuration goes to the core by a toggle handshake from a
+// holding register that the APB reset leaves alone, status comes back the same way as a
+// snapshot, events cross as rate-limited toggles, and table accesses as a request and
+// acknowledge pair. Each reset reaches the other domain through a synchronizer and there only
+// clears the handshake flops, synchronously, so a reset on one side never cuts a load in flight
+// on the other.
 module apb_regs #(
   parameter int SLOTS = 8
 ) (
@@ -54,11 +55,12 @@ module apb_regs #(
   input  logic [SLOTS-1:0]       slot_erasing,
 
   output logic                   tbl_req,
+  output logic                   tbl_sel,
   output logic                   tbl_we,
   output logic [8:0]             tbl_addr,
   output logic [15:0]            tbl_wdata,
   input  logic                   tbl_ack,
-  input  logic [15:0]            tbl_rdata
+  input  logic [31:0]            tbl_rdata
 );
 
   // Register words (byte offset / 4)
@@ -209,14 +211,18 @@ module apb_regs #(
                 | hit_status | hit_irq_status | hit_irq_enable | hit_fft_stat | hit_slot
                 | hit_tbl_addr | hit_tbl_data | hit_tbl_cmd;
 
-  // Table access requests. A TBL_CMD write without READ touches nothing.
-  logic core_access;
-  logic refused;
-  logic table_go;
+  // Table access requests. A TBL_CMD write without READ touches nothing. The histories are
+  // read only, and TABLE values 2 and 3 name no table, so those accesses are refused at once.
+  logic [1:0] table_select;
+  logic       core_access;
+  logic       table_invalid;
+  logic       refused;
+  logic       table_go;
 
-  assign core_access = write & (hit_tbl_data | hit_tbl_cmd);
-  assign refused     = core_access & ~core_up_sync;
-  assign table_go    = core_access & core_up_sync & (hit_tbl_data | apb_pwdata[0]);
+  assign core_access   = write & (hit_tbl_data | hit_tbl_cmd);
+  assign table_invalid = table_select[1] | (table_select[0] & hit_tbl_data);
+  assign refused       = core_access & (~core_up_sync | table_invalid);
+  assign table_go      = core_access & ~refused & (hit_tbl_data | apb_pwdata[0]);
 
   // Configuration registers
   config_t config_reg;
@@ -419,11 +425,12 @@ module apb_regs #(
   logic        table_done;
   logic        table_abort;
   logic        table_hold_we;
+  logic        table_hold_sel;
   logic [8:0]  table_hold_address;
   logic [15:0] table_hold_data;
-  logic [15:0] table_read_core;
+  logic [31:0] table_read_core;
   logic [8:0]  table_address;
-  logic [15:0] table_data;
+  logic [31:0] table_data;
 
   rfi_sync u_table_ack_sync (
     .clk(pclk),
@@ -471,6 +478,7 @@ module apb_regs #(
   always_ff @(posedge pclk) begin
     if (table_load) begin
       table_hold_we      <= hit_tbl_data;
+      table_hold_sel     <= table_select[0];
       table_hold_address <= table_address;
       table_hold_data    <= apb_pwdata[15:0];
     end
@@ -478,8 +486,10 @@ module apb_regs #(
 
   always_ff @(posedge pclk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
+      table_select  <= '0;
       table_address <= '0;
     end else if (write & hit_tbl_addr) begin
+      table_select  <= apb_pwdata[13:12];
       table_address <= apb_pwdata[8:0];
     end else if (table_done) begin
       table_address <= table_address + 9'd1;
@@ -490,7 +500,7 @@ module apb_regs #(
     if (!apb_rst_n) begin
       table_data <= '0;
     end else if (write & hit_tbl_data & ~refused) begin
-      table_data <= apb_pwdata[15:0];
+      table_data <= apb_pwdata;
     end else if (table_done & ~table_hold_we) begin
       table_data <= table_read_core;
     end
@@ -608,8 +618,8 @@ module apb_regs #(
       10'h010, 10'h011, 10'h012, 10'h013, 10'h014, 10'h015, 10'h016, 10'h017: begin
         read_data = slot_word[slot_index];
       end
-      WORD_TBL_ADDR:   read_data = {23'd0, table_address};
-      WORD_TBL_DATA:   read_data = {16'd0, table_data};
+      WORD_TBL_ADDR:   read_data = {18'd0, table_select, 3'd0, table_address};
+      WORD_TBL_DATA:   read_data = table_data;
       default:         read_data = '0;
     endcase
   end
@@ -778,10 +788,12 @@ module apb_regs #(
   // Address and data stay fixed from the request to the next one
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      tbl_sel   <= 1'b0;
       tbl_we    <= 1'b0;
       tbl_addr  <= '0;
       tbl_wdata <= '0;
     end else if (table_issue) begin
+      tbl_sel   <= table_hold_sel;
       tbl_we    <= table_hold_we;
       tbl_addr  <= table_hold_address;
       tbl_wdata <= table_hold_data;

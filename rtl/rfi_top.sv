@@ -107,13 +107,26 @@ module rfi_top #(
   logic [SLOTS-1:0]        slot_trained;
   logic [SLOTS-1:0]        slot_erasing;
 
-  // Bit-loading table access
+  // Table access
   logic                  tbl_req;
+  logic                  tbl_sel;
   logic                  tbl_we;
   logic [8:0]            tbl_addr;
   logic [15:0]           tbl_wdata;
   logic                  tbl_ack;
-  logic [15:0]           tbl_rdata;
+  logic [31:0]           tbl_rdata;
+  logic                  bits_req;
+  logic                  bits_ack;
+  logic [15:0]           bits_rdata;
+  logic                  hist_req;
+  logic                  hist_ack;
+  logic [31:0]           hist_rdata;
+
+  // tbl_sel is held from the request until the next one, so the read data are steady at the ack
+  assign bits_req  = tbl_req & ~tbl_sel;
+  assign hist_req  = tbl_req & tbl_sel;
+  assign tbl_ack   = bits_ack | hist_ack;
+  assign tbl_rdata = tbl_sel ? hist_rdata : {16'd0, bits_rdata};
 
   win_ovl u_win (
     .clk(clk),
@@ -172,7 +185,11 @@ module rfi_top #(
     .slot_active(slot_active),
     .slot_bin(slot_bin),
     .slot_gen(slot_gen),
-    .ev_slots(ev_slots)
+    .ev_slots(ev_slots),
+    .hist_req(hist_req),
+    .hist_addr(tbl_addr),
+    .hist_ack(hist_ack),
+    .hist_rdata(hist_rdata)
   );
 
   // Excision loop: exc_unit and dfb_unit
@@ -297,12 +314,12 @@ module rfi_top #(
     .err_re(err_re),
     .err_im(err_im),
     .err_mean(err_mean),
-    .tbl_req(tbl_req),
+    .tbl_req(bits_req),
     .tbl_we(tbl_we),
     .tbl_addr(tbl_addr),
     .tbl_wdata(tbl_wdata),
-    .tbl_ack(tbl_ack),
-    .tbl_rdata(tbl_rdata)
+    .tbl_ack(bits_ack),
+    .tbl_rdata(bits_rdata)
   );
   // LOOP END
 
@@ -346,6 +363,7 @@ module rfi_top #(
     .slot_trained(slot_trained),
     .slot_erasing(slot_erasing),
     .tbl_req(tbl_req),
+    .tbl_sel(tbl_sel),
     .tbl_we(tbl_we),
     .tbl_addr(tbl_addr),
     .tbl_wdata(tbl_wdata),

@@ -4,7 +4,8 @@
 // the split and one squarer for the powers, each busy in every cycle. Pass B reads the new
 // averages in ascending order through a 26-word line, judges each bin against its local floor,
 // writes the persistence count back and ranks the new candidates. The slot table is committed a
-// fixed time after fft_done.
+// fixed time after fft_done. History reads from the register file wait for a cycle outside the
+// clear and both passes, so they return the words that the last completed frame left.
 module tone_det #(
   parameter int SLOTS = 8
 ) (
@@ -30,7 +31,11 @@ module tone_det #(
   output logic [SLOTS-1:0]      slot_active,
   output logic [SLOTS-1:0][8:0] slot_bin,
   output logic [SLOTS-1:0]      slot_gen,
-  output logic                  ev_slots
+  output logic                  ev_slots,
+  input  logic                  hist_req,
+  input  logic [8:0]            hist_addr,
+  output logic                  hist_ack,
+  output logic [31:0]           hist_rdata
 );
 
   // Schedule, in cycles of each pass
@@ -146,12 +151,37 @@ module tone_det #(
     end
   end
 
+  // History reads
+  // A read goes to the macro only from IDLE without a frame starting, HOLDING or COMMIT, so it
+  // never meets a pass access and never moves the schedule. hist_addr is not captured, because
+  // the register file holds it from the request until the next one.
+  logic       read_pending;
+  logic       read_ok;
+  logic       read_go;
+  logic [3:1] read_stage;
+
+  assign read_ok = ((state == IDLE) & ~start) | (state == HOLDING) | (state == COMMIT);
+  assign read_go = (hist_req | read_pending) & read_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_stage   <= '0;
+    end else begin
+      read_pending <= (hist_req | read_pending) & ~read_go;
+      read_stage   <= {read_stage[2:1], read_go};
+    end
+  end
+
+  assign hist_ack = read_stage[3];
+
   // Coarse clock gate
+  // A read needs three edges: the command register, the macro and the wrapper's data flop.
   logic gclk;
 
   rfi_clock_gate u_gate (
     .clk(clk),
-    .enable(in_pass | (state == COMMIT)),
+    .enable(in_pass | (state == COMMIT) | read_go | read_stage[1] | read_stage[2]),
     .scan_en(scan_en),
     .gclk(gclk)
   );
@@ -387,6 +417,8 @@ module tone_det #(
     .rdata(mem_rdata)
   );
 
+  assign hist_rdata = mem_rdata;
+
   // Average update, in the cycle in which both the power and the history word arrive
   // a + ((p - a) >>> s) is formed as (p + a 2^s - a) >> s, which is never negative.
   logic [23:0] power24;
@@ -552,6 +584,10 @@ module tone_det #(
         end
       end
       default: begin
+        if (read_go) begin
+          mem_en_next   = 1'b1;
+          mem_addr_next = hist_addr;
+        end
       end
     endcase
   end

@@ -825,8 +825,8 @@ module rfi_tb;
       REG_LOOP_CFG[11:2]:   return 32'h00007FFF;
       REG_ERASE_CFG[11:2]:  return 32'h00FFFFFF;
       REG_IRQ_ENABLE[11:2]: return 32'h0000001F;
-      REG_TBL_ADDR[11:2]:   return 32'h000001FF;
-      REG_TBL_DATA[11:2]:   return 32'h0000FFFF;
+      REG_TBL_ADDR[11:2]:   return 32'h000031FF;
+      REG_TBL_DATA[11:2]:   return 32'hFFFFFFFF;
       default:              return addr >= REG_QUIET0 && addr < REG_STATUS ? 32'h8FFF0FFF : 32'h0;
     endcase
   endfunction
