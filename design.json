@@ -64,7 +64,7 @@
       "+test=workload",
       "+test=cases +cases=phase_step,sloped,quiet_band +apb_reset",
       "+test=cases +cases=cluster,bin_edge,band_edges +apb_reset",
-      "+test=cases +cases=unloaded_centre,no_carrier",
+      "+test=cases +cases=unloaded_centre,no_carrier,ranking",
       "+test=overlap +verilator+rand+reset+2 +verilator+seed+6",
       "+test=core_reset +cases=bin_edge +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossing +verilator+rand+reset+2 +verilator+seed+8",

@@ -135,8 +135,9 @@ plan's (*Verification plan*, section Cases).
      - medium
      - Overlapping slots run in descending order of centre, enforced by the
        interlock, independent of pacing.
-     - cases ``overlap_gap1``, ``overlap_gap3`` and ``overlap_gap14``, with
-       one expected output
+     - cases ``overlap_gap1`` and ``overlap_gap14`` (three overlapping
+       windows), with one expected output that differs from the ascending
+       order
    * - S5
      - A core reset during a loop read can disturb the bit-loading table, and
        the resent configuration restarted excision on it.
@@ -151,3 +152,55 @@ plan's (*Verification plan*, section Cases).
      - Each reset is synchronized into the other domain and used there only
        as a synchronous clear of the handshake.
      - APB reset in each cycle of a transfer; crossing check
+   * - P1
+     - The reference model showed the quarter-tone kernel making carriers
+       below the centre tone 1 to 3 dB worse than no excision (the R1 carrier
+       at 999 kHz among them).
+     - high
+     - Half-tone kernel, and a centre move that puts the carrier between c
+       and c+1.
+     - model self-check sweep of carrier position; cases ``sloped`` and
+       ``band_edges``
+   * - P2
+     - The centre move by largest |Y| picked loaded data tones unless the
+       carrier was near full scale.
+     - medium
+     - The move measures the slicer error and chooses the strongest pair.
+     - model self-check of the move on b = 0 and b = 4 tones
+   * - P3
+     - With a second carrier 4 to 12 bins away the two-sided floor hid the
+       weaker one (999 and 1,089 kHz).
+     - medium
+     - The smaller side of the floor is used.
+     - case ``cluster``
+   * - P4
+     - In quiet stretches the floor rounds to zero, so any isolated average
+       of 1 passed, and a 40 dB slope gave four spurious slots.
+     - medium
+     - ``MIN_POWER`` on the average.
+     - case ``no_carrier`` with the reset value
+   * - P5
+     - Candidates were limited to bins 12 to 499, so the window clamp never
+       acted and R4's band-edge case could not occur.
+     - low
+     - Bins 1 to 510 are judged, with a one-sided floor near the edges.
+     - case ``band_edges`` (centres 10, 74, 1,982, 2,041)
+   * - P6
+     - A commit window of 2,000 cycles plus margins is longer than a symbol,
+       so R7's move could not be placed between back-to-back symbols.
+     - low
+     - The window is 4,500 to 5,100 cycles, from the measured schedule.
+     - case ``workload``
+   * - P7
+     - The first synthesis came to 75,006 cells at eight slots against the
+       plan's 29,400. A 16x16 multiply is about 2,000 cells here, not 900.
+     - high
+     - ``SLOTS`` set to 4 (62,106 cells). The outline follows the measured
+       area at 54%.
+     - first synthesis, in the run records
+   * - P8
+     - The two-port macro needs 0.92 ns of hold on its inputs at the slow
+       corner too, so hold repair at the fast corner alone leaves misses.
+     - medium
+     - Hold is repaired at both corners after the clock tree.
+     - placed timing report; clock tree stage

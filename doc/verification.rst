@@ -6,6 +6,9 @@ model follows the specification's arithmetic and writes, for each directed
 case, the stimulus and the expected output to ``tests/cases/NAME/``. The
 self-checking testbench in ``tb/`` drives ``rfi_top`` from those files and
 compares every output bin, its index and its erasure flag with the model's.
+It also compares the slot table after every frame and the 512 tone histories
+after the last frame, because the detector's state shows at the ports only
+through them.
 
 Case files
 ----------
@@ -22,7 +25,17 @@ file             digits  line
 ``sym.hex``      8       the cycle at which bin 0 of a symbol is first offered
 ``bins.hex``     11      an input bin: index (3), real (4), imaginary (4)
 ``expect.hex``   12      an output bin: erasure (1), index (3), real (4), imaginary (4)
+``slots.hex``    26      the slot table after a frame: active mask (2), then the
+                         detector bin kb of slots 0 to 7 (3 each, 0 when inactive)
+``hist.hex``     8       a history word after the last frame, bin 0 first: c[k] in
+                         bits 31:24, a[k] in bits 23:0
+``latency.hex``  8       a bound on the symbol's ``excision_latency_cycles``, or 0
 ================ ======= ==============================================================
+
+In the active mask, bit s is slot s. ``slots.hex`` has a line for every frame
+of the samples, ``hist.hex`` always 512 lines and ``latency.hex`` a line for
+every symbol. A case may have no symbols, and its ``sym.hex``, ``bins.hex``,
+``expect.hex`` and ``latency.hex`` then hold only the comment.
 
 ``params.hex`` holds, in this order:
 
@@ -38,6 +51,7 @@ line  meaning
       seeds a 16-bit Fibonacci LFSR (taps 16, 14, 13, 11) whose bit 0 and
       bit 1 both low drop ``bin_out_ready`` for that cycle
 6     number of expected output bins
+7     number of frames, the lines of ``slots.hex``
 ===== ===================================================================
 
 Cycles count ``clk`` rising edges from the first edge after ``rst_n`` rises,
@@ -54,6 +68,56 @@ change it. A case places each symbol's bin 0 at least 200 cycles outside the
 specification's commit window, 4,500 to 5,100 cycles after the completion of
 a frame that changes the table, so the table that a symbol uses is known.
 Frame f completes with sample 512f + 1023.
+
+Detector state
+--------------
+
+The testbench reads ``STATUS`` and ``SLOT0`` to ``SLOT7`` once for every frame,
+5,200 cycles after the frame completes. That is after the commit window and
+the status refresh (64 ``clk`` and 8 ``pclk`` cycles), and the reads end well
+before the next frame's commit at 7,828 cycles. ``SLOT_ACTIVE`` and each
+``ACTIVE`` bit must match the mask. An active slot's ``CENTRE`` must lie in
+4kb-2 to 4kb+1, which holds both before and after the centre move. A reset
+puts these reads on hold, and a core reset starts them again at frame 0 of
+the replay.
+
+Once the last frame's table has been checked, passes A and B of that frame
+are over and no frame follows, so the testbench sets ``TBL_ADDR`` to
+``0x1000`` and reads all 512 history words with ``TBL_CMD.READ``. Each must
+equal its line in ``hist.hex``. Both the averages and the persistence counts
+are compared, so a change in the window, the FFT, the split, the power or
+the candidate test shows even where it moves no slot.
+
+Latency bounds
+--------------
+
+``latency.hex`` gives a bound for every symbol that meets no other one in the
+block: the symbol before it has left by the time its bin 0 is offered, the
+next is offered only after the bound, and there is no back-pressure. Other
+symbols get 0 and only the specification's limit of 2,600 cycles. The model
+takes every step at the latest time that the specification allows, counting
+from the acceptance of bin 2,047:
+
+- bin x was accepted by (2047 - x) bin gaps before, and its word can be read
+  8 cycles after its odd bin is in,
+- a slot gets a turn every 8 cycles, or every 16 in a weight-update symbol,
+  and an operation issues by one turn after it is ready and one turn after
+  the slot's previous operation,
+- a slot uses five probe turns when new, three turns to choose its centre,
+  eight acquisition turns, 64 sweep turns and an end turn, and turns on
+  tones outside the band count as used,
+- an operation waits until every slot with a higher centre that covers its
+  tone has written it back, 16 cycles after its own operation there, and
+  until a new higher slot whose possible windows cover the tone has chosen
+  its centre,
+- bins leave one a cycle, in order, 12 cycles after they are captured and
+  every slot covering them has finished, and one cycle is added for every
+  operation of the symbol, which may take the output's macro.
+
+The bound is therefore loose where many slots run and close where one or
+two slots decide the latency. For example, a plain symbol with one slot at
+tone 2,020 gets 722 cycles and a weight-update symbol 1,298, so a symbol
+that runs at half rate when it should not exceeds its bound.
 
 Cases
 -----
@@ -75,7 +139,46 @@ case                      what it shows
 ``bin_edge``              a carrier at a detector bin's edge (R5)
 ``no_carrier``            quiet input after reset: no slot is assigned (R10)
 ``unloaded_centre``       every tone nearest a slot's centre has b = 0 outside any quiet band
-``overlap_gap1``          two overlapping windows (centres 400 and 408), bins back to back
-``overlap_gap3``          the same data with a bin gap of 3; the same expected output
-``overlap_gap14``         the same data with a bin gap of 14; the same expected output
+``overlap_gap1``          three overlapping windows (centres 400, 412 and 424), the
+                          highest centre the strongest and in slot 0, bins back to back
+                          with back-pressure
+``overlap_gap14``         the same data with a bin gap of 14, so the lowest slot reaches
+                          the shared tones before slot 0 has its first bins; the same
+                          expected output, which differs from the result in ascending
+                          order of centre
+``ranking``               detector only: nine new carriers for eight free slots, with
+                          a tie between the seventh and the ninth, slots released three
+                          frames after their carriers stop and given to the strongest
+                          of more new candidates than free slots, and bins on the
+                          THRESH and MIN_POWER edges
 ========================= ================================================================
+
+In ``ranking`` every tone sits on an even detector bin, so the samples repeat
+every 512 and the frames between two changes of the stimulus are equal. The
+generator uses this to set exact powers. The carriers at bins 320 and 380
+have equal averages when they are ranked, and the carrier at 360, the weakest,
+arrives between them in bin order, so that the eighth slot goes to 380 only
+if the ranking compares against the true eighth average. In the settled
+frames bin 100 lies just below THRESH (T-1 < 288a/F <= T) and bin 150 just
+above it (T < 288a/F <= T+1), both with floors F above 2^15, so that the
+whole product THRESH x F counts. Bin 470 sits exactly on 16 ``MIN_POWER``
+while bin 490 lies less than 16 above it. THRESH (48) and ``MIN_POWER``
+(200) are chosen from the settled averages, and the generator asserts each
+of these conditions with the model. Every slot is released at least once,
+three frames after its carrier has stopped being a candidate.
+
+Register and reset runs
+-----------------------
+
+Runs without case files check the register map, the table port and the
+resets against the interface document. Two of their rules are stricter than
+a plain read-back:
+
+- After a core reset with no configuration write, ``STATUS`` is read back to
+  back until ``CORE_READY`` is set. ``CORE_READY`` must be clear in the first
+  read, ``CFG_BUSY`` may rise only once, for the one configuration that the
+  APB side sends again, and it must stay clear afterwards.
+- An APB reset is placed in each ``clk`` cycle of a table write of 0xFFFF
+  over a word that holds neither 0x0000 nor 0xFFFF. The APB master clears its
+  bus when the reset falls, as the registers do, so the word must read back
+  as exactly the old value or 0xFFFF.

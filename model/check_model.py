@@ -102,6 +102,23 @@ def check_split(frames):
     check(x == (-32768, -32768) and p24 == (1 << 24) - 1, "bin 1 of a full-scale frame: X = %s, p24 = %d" % (x, p24))
 
 
+def check_fast_powers(frames):
+    same = all(list(gen_cases.fast_powers(frame)) == model.split_power(model.fft512(model.window_frame(frame)))[1]
+               for frame in frames)
+    check(same, "the generator's numpy powers equal the model's on every test frame")
+
+
+def check_latency_bound():
+    entry = {"slot": 0, "new": False, "kb": 505, "centre": 2020}
+    plain = model.latency_bound({"weight_update": False, "slots": [entry]}, 1)
+    update = model.latency_bound({"weight_update": True, "slots": [entry]}, 1)
+    fresh = model.latency_bound({"weight_update": False, "slots": [dict(entry, new=True)]}, 1)
+    empty = model.latency_bound(None, 1)
+    check(update - plain >= 72 * 8 and fresh - plain >= 5 * 8 and empty < 100,
+          "latency bound of a slot at tone 2,020: %d plain, %d in a weight-update symbol, %d new, %d with no slot"
+          % (plain, update, fresh, empty))
+
+
 def check_mapping(rng):
     wrong = []
     for _ in range(40):
@@ -271,11 +288,13 @@ def check_case_files():
     for name in names:
         case, expected = model.load_case(os.path.join(root, name))
         try:
-            result, _ = model.run(case)
+            result, details = model.run(case)
         except RuntimeError as error:
             check(False, "%s: case files run through the model (%s)" % (name, error))
             continue
         check(result == expected, "%s: case files reproduce expect.hex (%d bins)" % (name, len(expected)))
+        check(model.state_of(details) == model.load_state(os.path.join(root, name)),
+              "%s: case files reproduce slots.hex, hist.hex and latency.hex" % name)
 
 
 def main():
@@ -288,6 +307,8 @@ def main():
     check_tables()
     check_fft(frames)
     check_split(frames)
+    check_fast_powers(frames)
+    check_latency_bound()
     check_mapping(rng)
     check_candidates()
     check_no_carrier_floor()

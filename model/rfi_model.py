@@ -298,6 +298,10 @@ class Detector:
     def table(self):
         return tuple((self.active[s], self.bin[s], self.gen[s]) for s in range(self.slots))
 
+    def history(self):
+        """History words as the table port returns them: c[k] in bits 31:24, a[k] in bits 23:0."""
+        return [(self.count[k] << 24) | self.average[k] for k in range(DETECTOR_BINS)]
+
     def judge(self, config):
         """Pass B: persistence counts and the candidate list from the current averages."""
         a = self.average
@@ -323,6 +327,10 @@ class Detector:
     def frame(self, z, config):
         """Runs one accepted frame and returns True when the table changed."""
         _, powers = split_power(z)
+        return self.frame_powers(powers, config)
+
+    def frame_powers(self, powers, config):
+        """The frame from its bin powers p24."""
         self.powers = powers
 
         shift = config.avg_shift or 1
@@ -419,8 +427,9 @@ class LoopConfig:
 
 
 class Loop:
-    def __init__(self, slots=SLOTS):
+    def __init__(self, slots=SLOTS, descending=True):
         self.slots = slots
+        self.descending = descending
         self.amplitude = [(0, 0)] * slots
         self.weights = [[None] * WINDOW_TONES for _ in range(slots)]
         self.trained = [False] * slots
@@ -480,7 +489,7 @@ class Loop:
                 self.centre[s] = 4 * kb
 
         order = [s for s in range(self.slots) if slot_snapshot[s][0]]
-        order.sort(key=lambda s: -self.centre[s])
+        order.sort(key=lambda s: -self.centre[s] if self.descending else self.centre[s])
 
         record = {"weight_update": weight_update, "slots": []}
         for s in order:
@@ -516,8 +525,9 @@ class Loop:
             if erased:
                 for x in range(ws, ws + WINDOW_TONES):
                     erasure[x] = True
-            record["slots"].append({"slot": s, "new": new[s], "centre": c, "esum": self.esum[s],
-                                    "erased": erased, "age": self.age[s], "trained": self.trained[s]})
+            record["slots"].append({"slot": s, "new": new[s], "kb": slot_snapshot[s][1], "centre": c,
+                                    "esum": self.esum[s], "erased": erased, "age": self.age[s],
+                                    "trained": self.trained[s]})
             self.age[s] = min(self.age[s] + 1, 255)
             if weight_update:
                 self.trained[s] = True
@@ -560,13 +570,124 @@ def symbol_timing(case):
     return timing
 
 
+# Latency bound of one symbol
+#
+# A bound on excision_latency_cycles for a symbol that meets no other symbol in the block: the one
+# before it has left before its bin 0 is offered, the next is offered only after the bound, and
+# bin_out_ready stays high. Times count from the acceptance of bin 2,047 (T = 0). Every step takes
+# the latest time that the specification allows, so the bound is an upper bound and not a
+# prediction.
+#
+# - Bins are offered a gap apart at the earliest, so bin x was accepted by -(2047 - x) * gap. An
+#   operation reads the word of two bins, which is captured once its odd bin is in (CAPTURE).
+# - A slot gets a turn every PERIOD cycles, 8 in a plain symbol and 16 in a weight-update symbol.
+#   An operation that is ready issues at the slot's next turn, so it issues by
+#   max(previous + PERIOD, ready + PERIOD).
+# - A slot runs its turns in the specification's order: five probes for a new slot, then the
+#   acquisition turns c, c+1, c-1, ... c+4, then 64 sweep operations and one end turn. The probes'
+#   errors must leave the loop before the centre is chosen, so a new slot may lose DECIDE turns
+#   between its last probe and its first acquisition turn. Turns on tones outside the band are
+#   counted as if they were used.
+# - An operation on tone x is ready when x is captured and every slot with a higher centre (4kb for
+#   a new slot) whose window covers x has written x back, WRITE_BACK cycles after that slot issued
+#   the operation on the word's last bin in its window. Until a new higher slot has chosen its
+#   centre, every tone that any of its possible windows covers (4kb-34 to 4kb+33) waits for that
+#   choice, which comes DECIDE turns after its last probe.
+# - The slot is finished a turn after its last sweep operation, and its writes are in WRITE_BACK
+#   cycles after that operation.
+# - Bins leave in index order, at most one a cycle, once captured and once every slot covering them
+#   has finished, OUTPUT cycles after they become free. The output has the lowest priority on the
+#   symbol buffer and may lose a cycle to every loop access, so one cycle is added for each
+#   operation of the symbol.
+#
+# The constants are generous against the pipeline depths that the specification gives (two-cycle
+# macro reads, the eight-stage loop), because their exact values are the design's own.
+BOUND_CAPTURE = 8
+BOUND_WRITE_BACK = 16
+BOUND_DECIDE = 3
+BOUND_OUTPUT = 12
+BOUND_SNAPSHOT = 8
+
+
+def latency_bound(record, gap):
+    """Upper bound on the latency of one isolated symbol from its loop trace record (None: excision off)."""
+    if record is None:
+        record = {"weight_update": False, "slots": []}
+    period = 16 if record["weight_update"] else 8
+
+    def accepted(x):
+        return -(SYMBOL_BINS - 1 - min(x, SYMBOL_BINS - 1)) * gap
+
+    def captured(x):
+        return accepted(x | 1) + BOUND_CAPTURE
+
+    slots = []
+    for entry in record["slots"]:
+        kb = entry["kb"]
+        centre = entry["centre"]
+        ws = window_start(centre)
+        order_key = 4 * kb if entry["new"] else centre
+        slots.append({"entry": entry, "key": order_key, "ws": ws, "centre": centre, "new": entry["new"],
+                      "kb": kb})
+    slots.sort(key=lambda s: -s["key"])
+
+    bin0 = accepted(0) + BOUND_SNAPSHOT
+    operations = 0
+    for index, slot in enumerate(slots):
+        higher = slots[:index]
+
+        def ready(x):
+            time = captured(x)
+            for other in higher:
+                if other["new"] and 4 * other["kb"] - 34 <= x <= 4 * other["kb"] + 33:
+                    time = max(time, other["decided"])
+                if other["ws"] <= x < other["ws"] + WINDOW_TONES:
+                    time = max(time, other["written"][x >> 1])
+            return time
+
+        issue = bin0
+        if slot["new"]:
+            for offset in CENTRE_PROBES:
+                x = 4 * slot["kb"] + offset
+                time = ready(x) if 0 <= x < SYMBOL_BINS else issue
+                issue = max(issue + period, time + period)
+                operations += 1
+            slot["decided"] = issue + BOUND_DECIDE * period
+            issue = slot["decided"]
+        c = slot["centre"]
+        ws = slot["ws"]
+        for offset in ACQUISITION_OFFSETS:
+            x = c + offset
+            time = ready(x) if ws <= x < ws + WINDOW_TONES else issue
+            issue = max(issue + period, time + period)
+            operations += 1
+        written = {}
+        for x in range(ws, ws + WINDOW_TONES):
+            issue = max(issue + period, ready(x) + period)
+            written[x >> 1] = issue + BOUND_WRITE_BACK
+            operations += 1
+        slot["written"] = written
+        slot["finished"] = max(issue + period, issue + BOUND_WRITE_BACK)
+        operations += 1
+
+    out = accepted(0)
+    for x in range(SYMBOL_BINS):
+        free = captured(x)
+        for slot in slots:
+            if slot["ws"] <= x < slot["ws"] + WINDOW_TONES:
+                free = max(free, slot["finished"])
+        out = max(out + 1, free + BOUND_OUTPUT)
+    return out + operations
+
+
 def placement_window(done):
     """Cycles in which no symbol of a case may have its bin 0, for a table change at frm_done."""
     return (done + COMMIT_MIN - PLACEMENT_MARGIN, done + COMMIT_MAX + PLACEMENT_MARGIN)
 
 
-def run(case, slots=SLOTS):
-    """Returns (expected output bins, details) for a case dict."""
+def run(case, slots=SLOTS, descending=True):
+    """Returns (expected output bins, details) for a case dict. descending=False runs the slots of a
+    symbol in the wrong order, ascending centre, for checks on the cases."""
     registers = Registers()
     for address, data in case["cfg"]:
         registers.write(address, data)
@@ -585,12 +706,13 @@ def run(case, slots=SLOTS):
             points = window_frame(samples[512 * frame:512 * frame + 1024])
             changed = detector.frame(fft512(points), config)
         frames.append({"frame": frame, "done": done, "changed": changed, "table": detector.table(),
-                       "candidates": list(detector.candidates)})
+                       "candidates": list(detector.candidates), "average": list(detector.average),
+                       "count": list(detector.count)})
         frame += 1
 
     timing = symbol_timing(case)
     empty = tuple((False, 0, 0) for _ in range(slots))
-    loop = Loop(slots)
+    loop = Loop(slots, descending)
     cfg = LoopConfig(config)
     expected = []
     symbols = []
@@ -609,7 +731,21 @@ def run(case, slots=SLOTS):
         for x in range(SYMBOL_BINS):
             expected.append((int(erasure[x]), x, values[x][0], values[x][1]))
         symbols.append({"bin0": (early, late), "table": table, "trace": loop.trace[-1] if cfg.exc_en else None})
-    return expected, {"frames": frames, "symbols": symbols, "loop": loop, "detector": detector}
+
+    # Bounds for symbols that meet no other symbol in the block, none under back-pressure
+    gap = case["bin_gap"]
+    span = (SYMBOL_BINS - 1) * gap
+    bounds = [latency_bound(symbol["trace"], gap) for symbol in symbols]
+    offers = case["sym_cycles"]
+    for n, symbol in enumerate(symbols):
+        alone = not case.get("backpressure")
+        if n > 0:
+            alone = alone and offers[n] > symbols[n - 1]["bin0"][1] + span + bounds[n - 1]
+        if n + 1 < len(symbols):
+            alone = alone and offers[n + 1] > symbol["bin0"][1] + span + bounds[n]
+        symbol["bound"] = bounds[n] if alone else 0
+    return expected, {"frames": frames, "symbols": symbols, "loop": loop, "detector": detector,
+                      "history": detector.history()}
 
 
 # Case files
@@ -651,15 +787,34 @@ def load_case(directory):
     return case, expected
 
 
+def load_state(directory):
+    """Slot tables after each frame, history words and latency bounds, as the case files give them."""
+    tables = []
+    for line in read_hex(os.path.join(directory, "slots.hex")):
+        mask = int(line[:2], 16)
+        tables.append([(bool(mask >> s & 1), int(line[2 + 3 * s:5 + 3 * s], 16)) for s in range(SLOTS)])
+    history = [int(v, 16) for v in read_hex(os.path.join(directory, "hist.hex"))]
+    bounds = [int(v, 16) for v in read_hex(os.path.join(directory, "latency.hex"))]
+    return tables, history, bounds
+
+
+def state_of(details):
+    tables = [[(active, kb if active else 0) for active, kb, _ in frame["table"]] for frame in details["frames"]]
+    return tables, details["history"], [symbol["bound"] for symbol in details["symbols"]]
+
+
 if __name__ == "__main__":
     failed = False
     for directory in sys.argv[1:]:
         case, expected = load_case(directory)
-        result, _ = run(case)
+        result, details = run(case)
         if result != expected:
             mismatch = next(i for i in range(min(len(result), len(expected))) if result[i] != expected[i])
             print("%s: FAIL at output %d" % (directory, mismatch))
             failed = True
+        elif state_of(details) != load_state(directory):
+            print("%s: FAIL, slot tables, histories or latency bounds differ" % directory)
+            failed = True
         else:
-            print("%s: PASS, %d bins" % (directory, len(result)))
+            print("%s: PASS, %d bins, %d frames" % (directory, len(result), len(details["frames"])))
     sys.exit(1 if failed else 0)

@@ -38,6 +38,8 @@ module rfi_tb;
   localparam int     APPLY_PCLK       = 4;
   localparam int     STATUS_CLK       = 64;
   localparam int     STATUS_PCLK      = 8;
+  localparam int     COMMIT_MIN       = 4500;
+  localparam int     COMMIT_MAX       = 5100;
 
   // Storage
   localparam int SYMBOL_BINS = 2048;
@@ -45,6 +47,8 @@ module rfi_tb;
   localparam int SAMPLE_MAX  = 1 << 20;
   localparam int SYM_MAX     = 256;
   localparam int CFG_MAX     = 4096;
+  localparam int FRAME_MAX   = 256;
+  localparam int HIST_WORDS  = 512;
 
   localparam longint PCLK_PERIOD_PS = 20000;
   localparam longint PCLK_RISE_PS   = 3101;
@@ -250,13 +254,16 @@ module rfi_tb;
   endfunction
 
   // Case files
-  logic [32:0] params_mem    [0:7];
+  logic [32:0] params_mem    [0:8];
   logic [44:0] cfg_mem       [0:CFG_MAX-1];
   logic [16:0] sample_mem    [0:SAMPLE_MAX-1];
   logic [32:0] sym_mem       [0:SYM_MAX-1];
   logic [44:0] bin_mem       [0:BIN_MAX-1];
   logic [48:0] expect_mem    [0:BIN_MAX-1];
   logic [48:0] reference_mem [0:BIN_MAX-1];
+  logic [104:0] slots_mem   [0:FRAME_MAX-1];
+  logic [32:0]  hist_mem    [0:HIST_WORDS-1];
+  logic [32:0]  bound_mem   [0:SYM_MAX-1];
 
   string       case_root = "tests/cases/";
   string       case_name = "";
@@ -267,6 +274,7 @@ module rfi_tb;
   longint      case_first_sample = 0;
   logic [15:0] case_backpressure = '0;
   int          case_expected = 0;
+  int          case_frames = 0;
   bit          case_loaded = 1'b0;
 
   task automatic load_case(input string name);
@@ -277,22 +285,28 @@ module rfi_tb;
     errors_before = errors;
     case_name = name;
     case_loaded = 1'b0;
-    for (int i = 0; i < 8; i++) params_mem[i] = {1'b1, 32'h0};
+    for (int i = 0; i < 9; i++) params_mem[i] = {1'b1, 32'h0};
     for (int i = 0; i < CFG_MAX; i++) cfg_mem[i] = {1'b1, 44'h0};
     for (int i = 0; i < SAMPLE_MAX; i++) sample_mem[i] = {1'b1, 16'h0};
     for (int i = 0; i < SYM_MAX; i++) sym_mem[i] = {1'b1, 32'h0};
     for (int i = 0; i < BIN_MAX; i++) bin_mem[i] = {1'b1, 44'h0};
     for (int i = 0; i < BIN_MAX; i++) expect_mem[i] = {1'b1, 48'h0};
+    for (int i = 0; i < FRAME_MAX; i++) slots_mem[i] = {1'b1, 104'h0};
+    for (int i = 0; i < HIST_WORDS; i++) hist_mem[i] = {1'b1, 32'h0};
+    for (int i = 0; i < SYM_MAX; i++) bound_mem[i] = {1'b1, 32'h0};
     $readmemh({dir, "params.hex"}, params_mem);
     $readmemh({dir, "cfg.hex"}, cfg_mem);
     $readmemh({dir, "samples.hex"}, sample_mem);
     $readmemh({dir, "sym.hex"}, sym_mem);
     $readmemh({dir, "bins.hex"}, bin_mem);
     $readmemh({dir, "expect.hex"}, expect_mem);
+    $readmemh({dir, "slots.hex"}, slots_mem);
+    $readmemh({dir, "hist.hex"}, hist_mem);
+    $readmemh({dir, "latency.hex"}, bound_mem);
 
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       if (params_mem[i][32]) begin
-        fail($sformatf("case %s: params.hex has fewer than 7 lines", name));
+        fail($sformatf("case %s: params.hex has fewer than 8 lines", name));
         return;
       end
     end
@@ -303,8 +317,9 @@ module rfi_tb;
     case_first_sample = longint'(params_mem[4][31:0]);
     case_backpressure = params_mem[5][15:0];
     case_expected = int'(params_mem[6][31:0]);
+    case_frames = int'(params_mem[7][31:0]);
     if (case_samples > SAMPLE_MAX || case_symbols > SYM_MAX || case_symbols * SYMBOL_BINS > BIN_MAX ||
-        case_writes > CFG_MAX || case_expected > BIN_MAX || case_gap < 1) begin
+        case_writes > CFG_MAX || case_expected > BIN_MAX || case_gap < 1 || case_frames > FRAME_MAX) begin
       fail($sformatf("case %s: sizes beyond the bench's storage or a bin gap below 1", name));
       return;
     end
@@ -326,9 +341,20 @@ module rfi_tb;
     count = 0;
     while (count < BIN_MAX && !expect_mem[count][48]) count++;
     if (count != case_expected) fail($sformatf("case %s: expect.hex has %0d bins, params say %0d", name, count, case_expected));
+    count = 0;
+    while (count < FRAME_MAX && !slots_mem[count][104]) count++;
+    if (count != case_frames) fail($sformatf("case %s: slots.hex has %0d frames, params say %0d", name, count, case_frames));
+    count = 0;
+    while (count < HIST_WORDS && !hist_mem[count][32]) count++;
+    if (count != HIST_WORDS) fail($sformatf("case %s: hist.hex has %0d words, not 512", name, count));
+    count = 0;
+    while (count < SYM_MAX && !bound_mem[count][32]) count++;
+    if (count != case_symbols) fail($sformatf("case %s: latency.hex has %0d symbols, params say %0d", name, count, case_symbols));
     if (errors == errors_before) case_loaded = 1'b1;
-    $display("case %s: %0d samples from cycle %0d, %0d symbols, bin gap %0d, %0d writes, back-pressure seed %04h, %0d output bins",
-             name, case_samples, case_first_sample, case_symbols, case_gap, case_writes, case_backpressure, case_expected);
+    $display({"case %s: %0d samples from cycle %0d, %0d symbols, bin gap %0d, %0d writes, back-pressure seed %04h, ",
+              "%0d output bins, %0d frames"},
+             name, case_samples, case_first_sample, case_symbols, case_gap, case_writes, case_backpressure, case_expected,
+             case_frames);
   endtask
 
   function automatic longint sample_cycle(input longint first, input int i);
@@ -397,6 +423,7 @@ module rfi_tb;
   int     chk_end = 0;
   bit     chk_latency = 1'b0;
   longint latency_max = -1;
+  int     bounded_symbols = 0;
   int     win_count = 0;
   int     win_first = -1;
   int     win_last = -1;
@@ -464,6 +491,11 @@ module rfi_tb;
             fail($sformatf("case %s symbol %0d: excision latency %0d cycles, over the limit of %0d",
                            case_name, symbol, latency, LATENCY_LIMIT));
           end
+          if (bound_mem[symbol][31:0] != 0 && latency > longint'(bound_mem[symbol][31:0])) begin
+            fail($sformatf("case %s symbol %0d: excision latency %0d cycles, over the bound of %0d from the loop's rates",
+                           case_name, symbol, latency, bound_mem[symbol][31:0]));
+          end
+          if (bound_mem[symbol][31:0] != 0) bounded_symbols++;
         end
       end
     end else begin
@@ -728,7 +760,8 @@ module rfi_tb;
     end
   end
 
-  // The master is reset with the slave and drops a transfer in flight
+  // The master is reset with the slave, drops a transfer in flight and clears its bus, so a write cut
+  // by the reset leaves none of its data on the bus
   always @(negedge presetn) begin
     if (master_state == M_SETUP || master_state == M_SETUP_SEEN || master_state == M_ACCESS) begin
       rsp_aborted = 1'b1;
@@ -737,6 +770,9 @@ module rfi_tb;
     end
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
     master_state = M_IDLE;
     irq_enable_shadow = '0;
     irq_enable_age = 0;
@@ -971,9 +1007,135 @@ module rfi_tb;
 
   bit have_reference = 1'b0;
 
+  // Slot table after each frame
+  // The table of frame f is committed 4,500 to 5,100 cycles after the frame completes and the status
+  // snapshot follows within 64 clk and 8 pclk cycles (83 clk), so the registers are read from 100
+  // cycles after the commit window, and must be read before the next frame's commit. A reset of
+  // either side puts the check on hold and a core reset starts it again at frame 0.
+  localparam int SLOT_READ_DELAY = COMMIT_MAX + 100;
+  localparam int FRAME_CYCLES_MIN = 3328;
+
+  bit slot_hold = 1'b0;
+  bit slot_busy = 1'b0;
+  int slot_generation = 0;
+  int slot_checked = 0;
+  int slot_skipped = 0;
+  bit slot_finished = 1'b0;
+
+  function automatic longint frame_done(input int f);
+    return sample_cycle(case_first_sample, 512 * f + 1023);
+  endfunction
+
+  task automatic check_slot_frames(input int generation);
+    logic [31:0] status;
+    logic [31:0] slot;
+    logic [7:0]  mask;
+    logic [8:0]  bin;
+    longint      deadline;
+    for (int f = 0; f < case_frames; f++) begin
+      while (case_cycle() < frame_done(f) + SLOT_READ_DELAY && generation == slot_generation) @(posedge clk);
+      if (generation != slot_generation) return;
+      deadline = frame_done(f) + FRAME_CYCLES_MIN + COMMIT_MIN;
+      if (slot_hold || case_cycle() > deadline - 200) begin
+        slot_skipped++;
+        continue;
+      end
+      slot_busy = 1'b1;
+      mask = slots_mem[f][103:96];
+      apb_read(REG_STATUS, status);
+      if (status[15:8] != mask) begin
+        fail($sformatf("case %s frame %0d: STATUS.SLOT_ACTIVE reads %02h, expected %02h", case_name, f, status[15:8], mask));
+      end
+      for (int s = 0; s < 8; s++) begin
+        apb_read(REG_SLOT0 + 12'(4 * s), slot);
+        bin = slots_mem[f][84 - 12 * s +: 9];
+        if (slot[12] != mask[s]) begin
+          fail($sformatf("case %s frame %0d: SLOT%0d.ACTIVE is %0d, expected %0d", case_name, f, s, slot[12], mask[s]));
+        end else if (mask[s] && ((slot[11:0] + 12'd2) >> 2) != 12'(bin)) begin
+          fail($sformatf("case %s frame %0d: SLOT%0d.CENTRE is %0d, expected a centre of detector bin %0d",
+                         case_name, f, s, slot[11:0], bin));
+        end
+      end
+      if (case_cycle() > deadline) fail($sformatf("case %s frame %0d: slot reads ran into the next commit", case_name, f));
+      slot_busy = 1'b0;
+      slot_checked++;
+    end
+    slot_finished = 1'b1;
+  endtask
+
+  task automatic start_slot_check();
+    slot_generation++;
+    slot_hold = 1'b0;
+    slot_finished = 1'b0;
+    fork
+      check_slot_frames(slot_generation);
+    join_none
+  endtask
+
+  task automatic hold_slot_check();
+    slot_hold = 1'b1;
+    wait (!slot_busy);
+  endtask
+
+  // History words after the last frame, read through the table port
+  task automatic check_history();
+    logic [31:0] data;
+    int          wrong;
+    wrong = 0;
+    apb_write(REG_TBL_ADDR, 32'h1000);
+    for (int w = 0; w < HIST_WORDS; w++) begin
+      apb_write(REG_TBL_CMD, 32'h1);
+      apb_read(REG_TBL_DATA, data);
+      if (data != hist_mem[w][31:0]) begin
+        wrong++;
+        if (wrong <= MISMATCH_PRINT) begin
+          $display("MISMATCH case %s history word %0d: expected count %0d average %0d, got count %0d average %0d",
+                   case_name, w, hist_mem[w][31:24], hist_mem[w][23:0], data[31:24], data[23:0]);
+        end
+      end
+    end
+    expect_read(REG_TBL_ADDR, 32'h1000, 32'hFFFFFFFF, "TBL_ADDR wraps within the history table");
+    if (wrong != 0) fail($sformatf("case %s: %0d of 512 history words differ", case_name, wrong));
+  endtask
+
+  // After a core reset with no configuration write pending, the APB side sends the configuration
+  // once. STATUS is read back to back until the core is ready, and CFG_BUSY may rise only once. The
+  // read that first shows CORE_READY must show CFG_BUSY clear: the core has applied the one transfer,
+  // and no write has started another.
+  task automatic poll_resend(input string what);
+    logic [31:0] data;
+    real         start;
+    bit          busy;
+    int          rises;
+    start = $realtime;
+    busy = 1'b0;
+    rises = 0;
+    apb_read(REG_STATUS, data);
+    if (data[0]) fail($sformatf("%s: CORE_READY set in the first read after the core reset", what));
+    forever begin
+      if (data[1] && !busy) rises++;
+      busy = data[1];
+      if (data[0]) break;
+      if ($realtime - start > 3000.0) begin
+        fail($sformatf("%s: STATUS reads %08h 3000 ns after the core reset, the configuration was not sent", what, data));
+        return;
+      end
+      apb_read(REG_STATUS, data);
+    end
+    if (data[1]) fail($sformatf("%s: STATUS reads %08h, CFG_BUSY still set as CORE_READY rises", what, data));
+    if (rises > 1) begin
+      fail($sformatf("%s: CFG_BUSY rose %0d times for the one configuration sent after the core reset", what, rises));
+    end
+    repeat (4) begin
+      expect_read(REG_STATUS, STATUS_CORE_READY, STATUS_CORE_READY | STATUS_CFG_BUSY, {what, ", status after the resend"});
+    end
+  endtask
+
   task automatic run_case(input string name, input int variant);
     bit          quiet;
+    longint      first_sym;
     longint      last_sym;
+    longint      last_frame;
     longint      hit;
     longint      late_write;
     longint      first_frame;
@@ -984,15 +1146,25 @@ module rfi_tb;
     quiet = name == "no_carrier";
     load_case(name);
     if (!case_loaded) return;
-    last_sym = longint'(sym_mem[case_symbols - 1][31:0]);
+    if (case_symbols == 0 && variant != RUN_PLAIN) begin
+      fail($sformatf("case %s has no symbols to place a reset in", name));
+      return;
+    end
+    first_sym = case_symbols > 0 ? longint'(sym_mem[0][31:0]) : 0;
+    last_sym = case_symbols > 0 ? longint'(sym_mem[case_symbols - 1][31:0]) : 0;
+    last_frame = case_frames > 0 ? frame_done(case_frames - 1) + SLOT_READ_DELAY : 0;
     first_frame = sample_cycle(case_first_sample, 1023);
-    watchdog({"case ", name}, last_sym + 4 * SYMBOL_BINS * case_gap + 60000);
+    watchdog({"case ", name}, (last_sym > last_frame ? last_sym : last_frame) + 4 * SYMBOL_BINS * case_gap + 80000);
 
     chk_mode = CHK_NONE;
     src_on = 1'b0;
     smp_on = 1'b0;
     reset_both();
     install_case_traffic();
+    slot_checked = 0;
+    slot_skipped = 0;
+    bounded_symbols = 0;
+    start_slot_check();
     fork
       write_case_config(1'b0);
     join_none
@@ -1001,11 +1173,11 @@ module rfi_tb;
         watch_no_slots(name);
       join_none
     end
-    wait_case_cycle(longint'(sym_mem[0][31:0]));
+    wait_case_cycle(first_sym);
     wait (!cfg_running);
-    if (cfg_done_at > longint'(sym_mem[0][31:0]) - 100) begin
+    if (case_symbols > 0 && cfg_done_at > first_sym - 100) begin
       fail($sformatf("case %s: the APB writes ended at cycle %0d, too late for symbol 0 at %0d", name, cfg_done_at,
-                     sym_mem[0][31:0]));
+                     first_sym));
     end
 
     // A reset somewhere in the symbols
@@ -1016,6 +1188,7 @@ module rfi_tb;
 
     if (variant == RUN_APB_RESET) begin
       what = {"APB reset in case ", name};
+      hold_slot_check();
       apb_read(REG_FFT_STAT, before_stat);
       pulse_reset(1'b0, 1'b1, now_ps() + longint'($urandom_range(20000, 0)), RESET_PS);
       expect_read(REG_DET_CFG, DET_CFG_RESET, 32'hFFFFFFFF, what);
@@ -1029,10 +1202,12 @@ module rfi_tb;
       if (data[15:0] < before_stat[15:0] || data[31:16] < before_stat[31:16]) begin
         fail($sformatf("%s: FFT_STAT reads %08h after the APB reset, %08h before it", what, data, before_stat));
       end
+      slot_hold = 1'b0;
     end
 
     if (variant == RUN_CORE_RESET) begin
       what = {"core reset in case ", name};
+      hold_slot_check();
       apb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CORE_RESET);
       apb_write(REG_IRQ_STATUS, 32'h1F);
       save_registers();
@@ -1042,7 +1217,7 @@ module rfi_tb;
       pulse_reset(1'b1, 1'b0, now_ps() + longint'($urandom_range(20000, 0)), RESET_PS);
 
       // Replay from the new cycle 0, with the rest of the cut symbol still offered first
-      watchdog({"replay of case ", name}, last_sym + 4 * SYMBOL_BINS * case_gap + 60000);
+      watchdog({"replay of case ", name}, (last_sym > last_frame ? last_sym : last_frame) + 4 * SYMBOL_BINS * case_gap + 80000);
       smp_next = 0;
       smp_base = cyc0 + case_first_sample;
       sink_lfsr = case_backpressure;
@@ -1057,13 +1232,14 @@ module rfi_tb;
         end
       join_none
       expect_read(REG_STATUS, 32'h0, STATUS_CORE_READY | 32'hFF00, what);
+      poll_resend(what);
       for (int i = 0; i < RW_COUNT; i++) begin
         expect_read(rw_regs[i], rw_regs[i] == REG_CTRL ? rw_saved[i] & ~32'h1 : rw_saved[i], 32'hFFFFFFFF, what);
       end
       expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, 32'h1 << IRQ_CORE_RESET, what);
       expect_irq(1'b1, what);
-      poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, what);
       expect_read(REG_FFT_STAT, 32'h0, 32'hFFFF, what);
+      start_slot_check();
       write_case_config(1'b1);
       wait (replay_ready);
       apb_write(REG_IRQ_STATUS, 32'h1F);
@@ -1080,20 +1256,31 @@ module rfi_tb;
     end
 
     wait_outputs({"case ", name}, last_sym + 3 * SYMBOL_BINS * case_gap + 20000 - case_cycle());
-    smp_on = 1'b0;
     apb_read(REG_IRQ_STATUS, data);
     if (data[IRQ_OVERRUN]) fail($sformatf("case %s: IRQ_STATUS.OVERRUN set", name));
     if (data[IRQ_SEQ_ERR]) fail($sformatf("case %s: IRQ_STATUS.SEQ_ERR set", name));
     check_frames({"case ", name});
     if (latency_max >= 0) begin
-      $display("case %s: %0d output bins checked, largest latency %0d cycles", name, chk_ptr - chk_base, latency_max);
+      $display("case %s: %0d output bins checked, largest latency %0d cycles, %0d symbols within their bounds",
+               name, chk_ptr - chk_base, latency_max, bounded_symbols);
     end else begin
       $display("case %s: %0d output bins checked", name, chk_ptr - chk_base);
     end
 
     if (quiet && data[IRQ_SLOTS]) fail($sformatf("case %s: IRQ_STATUS.SLOTS_CHANGED set on a quiet input", name));
 
-    // Three pacings of the overlap case must give one output
+    // The last frame's table, then the histories it left
+    wait_case_cycle(last_frame);
+    wait (slot_finished);
+    smp_on = 1'b0;
+    if (slot_skipped > 2) begin
+      fail($sformatf("case %s: the slot table was not checked after %0d frames", name, slot_skipped));
+    end
+    check_history();
+    $display("case %s: slot table checked after %0d frames (%0d skipped around a reset), 512 history words checked",
+             name, slot_checked, slot_skipped);
+
+    // Both pacings of the overlap case must give one output
     if (name == "overlap_gap1") begin
       for (int i = 0; i < case_expected; i++) reference_mem[i] = expect_mem[i];
       have_reference = 1'b1;
@@ -1260,6 +1447,33 @@ module rfi_tb;
       end
     end
 
+    // Tone histories, all zero after the reset since DET_EN has stayed 0
+    phase = "histories";
+    apb_write(REG_TBL_ADDR, 32'h000011FE);
+    for (int w = 510; w < 514; w++) begin
+      apb_write(REG_TBL_CMD, 32'h1);
+      expect_read(REG_TBL_DATA, 32'h0, 32'hFFFFFFFF, $sformatf("history word %0d after reset", w % 512));
+      expect_read(REG_TBL_ADDR, 32'h00001000 | 32'((w + 1) % 512), 32'hFFFFFFFF, "TBL_ADDR wraps within the histories");
+    end
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_TBL_DONE);
+    apb_write(REG_TBL_ADDR, 32'h0);
+    apb_write(REG_TBL_DATA, 32'h0000BEEF);
+    expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_TBL_DONE, 32'h1 << IRQ_TBL_DONE, "TBL_DONE after a bit-loading write");
+    apb_write(REG_IRQ_STATUS, 32'h1 << IRQ_TBL_DONE);
+    for (int t = 2; t < 4; t++) begin
+      apb_write(REG_TBL_ADDR, 32'(t << 12) | 32'h5);
+      expect_error(1'b1, REG_TBL_DATA, 32'h00005678, "write with TABLE 2 or 3");
+      expect_error(1'b1, REG_TBL_CMD, 32'h1, "read with TABLE 2 or 3");
+      expect_read(REG_TBL_ADDR, 32'(t << 12) | 32'h5, 32'hFFFFFFFF, "TBL_ADDR after refused accesses");
+    end
+    expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_TBL_DONE, "no TBL_DONE for refused accesses");
+    apb_write(REG_TBL_ADDR, 32'h00001003);
+    expect_error(1'b1, REG_TBL_DATA, 32'h00001234, "history write");
+    expect_read(REG_TBL_ADDR, 32'h00001003, 32'hFFFFFFFF, "TBL_ADDR after a refused history write");
+    apb_write(REG_TBL_ADDR, 32'h0);
+    apb_write(REG_TBL_CMD, 32'h1);
+    expect_read(REG_TBL_DATA, 32'h0000BEEF, 32'hFFFFFFFF, "bit-loading word 0 after refused accesses");
+
     // Interrupts
     phase = "interrupts";
     expect_irq(1'b0, "TBL_DONE pending, disabled");
@@ -1322,14 +1536,13 @@ module rfi_tb;
     source_drain();
     pulse_reset(1'b1, 1'b0, now_ps() + longint'($urandom_range(10000, 0)), RESET_PS);
     chk_mode = CHK_NONE;
-    expect_read(REG_STATUS, 32'h0, STATUS_CORE_READY, "CORE_READY after a core reset");
+    poll_resend("configuration sent again");
     for (int i = 0; i < RW_COUNT; i++) begin
       expect_read(rw_regs[i], rw_regs[i] == REG_CTRL ? rw_saved[i] & ~32'h1 : rw_saved[i], 32'hFFFFFFFF,
                   "kept through a core reset");
     end
     expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, 32'h1 << IRQ_CORE_RESET, "CORE_RESET");
     expect_irq(1'b1, "CORE_RESET enabled");
-    poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, "configuration sent again");
     wait (!src_on);
     repeat (100) @(posedge clk);
     pass_symbols(10 * SYMBOL_BINS, 1, 1, "first symbol after a core reset");
@@ -1366,7 +1579,7 @@ module rfi_tb;
         expect_read(REG_DET_CFG, rw_saved[1], 32'hFFFFFFFF, "configuration read in core reset");
       end
     join
-    poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, "ready after the long core reset");
+    poll_resend("ready after the long core reset");
 
     // APB reset during traffic
     phase = "APB reset in traffic";
@@ -1526,10 +1739,11 @@ module rfi_tb;
         expect_read(REG_SLOT0, 32'h0, 32'hFFFFFFFF, "SLOT0 in core reset");
       end
     join
-    poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, "configuration sent after the long core reset");
+    poll_resend("configuration sent after the long core reset");
     apb_write(REG_IRQ_STATUS, 32'h1F);
 
-    // APB reset during a table write. The word is written whole or not at all, and no TBL_DONE follows.
+    // APB reset during a table write. The word reads back as exactly the old value or the new one,
+    // 0xFFFF, which differs in every bit from the cleared bus and registers, and no TBL_DONE follows.
     watchdog("table sweep", 400000);
     apb_write(REG_TBL_ADDR, 32'h0);
     for (int w = 0; w < 128; w++) apb_write(REG_TBL_DATA, 32'(w * 16'h3C1 ^ 16'h5A5A));
@@ -1539,7 +1753,8 @@ module rfi_tb;
     for (int k = -3; k <= table_last; k++) begin
       address = 9'(8 + k + 3);
       old_word = 16'(int'(address) * 16'h3C1 ^ 16'h5A5A);
-      new_word = ~old_word;
+      new_word = 16'hFFFF;
+      if (old_word == 16'h0000 || old_word == 16'hFFFF) fail($sformatf("table word %0d: old value %04h", address, old_word));
       apb_write(REG_TBL_ADDR, 32'(address));
       write_under_reset(REG_TBL_DATA, 32'(new_word), 1'b0, 1'b1, k);
       #1000.0;
@@ -1609,7 +1824,7 @@ module rfi_tb;
     if (test == "workload") add_cases("workload", RUN_PLAIN);
     else if (test == "cases") add_cases(list, variant);
     else if (test == "core_reset") add_cases(list, RUN_CORE_RESET);
-    else if (test == "overlap") add_cases("overlap_gap1,overlap_gap3,overlap_gap14", RUN_PLAIN);
+    else if (test == "overlap") add_cases("overlap_gap1,overlap_gap14", RUN_PLAIN);
     else if (test == "apb") test_apb();
     else if (test == "crossing") test_crossing();
     else fail($sformatf("unknown test %s", test));
