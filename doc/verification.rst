@@ -26,7 +26,7 @@ file             digits  line
 ``bins.hex``     11      an input bin: index (3), real (4), imaginary (4)
 ``expect.hex``   12      an output bin: erasure (1), index (3), real (4), imaginary (4)
 ``slots.hex``    26      the slot table after a frame: active mask (2), then the
-                         detector bin kb of slots 0 to 7 (3 each, 0 when inactive)
+                         detector bin kb of slots 0 to 7 (3 each, 0 when inactive or absent)
 ``hist.hex``     8       a history word after the last frame, bin 0 first: c[k] in
                          bits 31:24, a[k] in bits 23:0
 ``latency.hex``  8       a bound on the symbol's ``excision_latency_cycles``, or 0
@@ -126,7 +126,7 @@ Cases
 case                      what it shows
 ========================= ================================================================
 ``workload``              sustained traffic at the real sample rate, symbols back to back
-                          and spaced, eight slots, a slot moved from the top of the band
+                          and spaced, four slots, a slot moved from the top of the band
                           to the bottom between back-to-back symbols (review R7); gives
                           ``fft_frame_cycles``, ``excision_latency_cycles`` and the
                           activity for power
@@ -146,8 +146,8 @@ case                      what it shows
                           the shared tones before slot 0 has its first bins; the same
                           expected output, which differs from the result in ascending
                           order of centre
-``ranking``               detector only: nine new carriers for eight free slots, with
-                          a tie between the seventh and the ninth, slots released three
+``ranking``               detector only: five new carriers for four free slots, with
+                          a tie between the third and the fifth, slots released three
                           frames after their carriers stop and given to the strongest
                           of more new candidates than free slots, and bins on the
                           THRESH and MIN_POWER edges
@@ -157,8 +157,8 @@ In ``ranking`` every tone sits on an even detector bin, so the samples repeat
 every 512 and the frames between two changes of the stimulus are equal. The
 generator uses this to set exact powers. The carriers at bins 320 and 380
 have equal averages when they are ranked, and the carrier at 360, the weakest,
-arrives between them in bin order, so that the eighth slot goes to 380 only
-if the ranking compares against the true eighth average. In the settled
+arrives between them in bin order, so that the last slot goes to 380 only
+if the ranking compares against the true fourth average. In the settled
 frames bin 100 lies just below THRESH (T-1 < 288a/F <= T) and bin 150 just
 above it (T < 288a/F <= T+1), both with floors F above 2^15, so that the
 whole product THRESH x F counts. Bin 470 sits exactly on 16 ``MIN_POWER``

@@ -303,7 +303,8 @@ def build(name, carriers, line_bits, plan, seed, rms=3000.0, slope_db=0.0, floor
 def slot_line(table):
     """Active mask (2 digits, slot 0 in bit 0) and the bin of each slot (3 digits, slot 0 first)."""
     mask = sum(1 << s for s, (active, _, _) in enumerate(table) if active)
-    return "%02x" % mask + "".join("%03x" % (kb if active else 0) for active, kb, _ in table)
+    bins = [kb if active else 0 for active, kb, _ in table]
+    return "%02x" % mask + "".join("%03x" % kb for kb in bins + [0] * (8 - len(bins)))
 
 
 def write_case(case, expected, details):
@@ -425,13 +426,13 @@ RANK_STOP_B = 9 * 512
 RANK_SETTLED = 4
 RANK_TONE_GAIN = 0.00196
 
-# Carriers (bin, p24) in ascending bin order. The first seven are stronger than the last two, the
-# weakest of them (320) ties with the ninth, and the eighth is the weakest of all. The edge tones
-# start with the late carriers, so the search for them leaves the first two frames, and with them
-# the tie, alone. RANK_TONE_GAIN is about the p24 of a tone of amplitude 1 on a bin centre.
-RANK_CARRIERS = [(220, 12000), (240, 10000), (260, 14000), (280, 9000), (300, 13000), (320, 8000), (340, 11000),
-                 (360, 7000), (380, 8000)]
-RANK_GROUP_A = (220, 260, 300, 340)
+# Carriers (bin, p24) in ascending bin order. The two strongest are assigned first, the weakest
+# of the rest (320) ties with the last (380) for the remaining slots, and 360 is the weakest of
+# all, so it waits for a free slot. The edge tones start with the late carriers, so the search
+# for them leaves the first two frames, and with them the tie, alone. RANK_TONE_GAIN is about the
+# p24 of a tone of amplitude 1 on a bin centre.
+RANK_CARRIERS = [(260, 14000), (300, 13000), (320, 8000), (360, 7000), (380, 8000)]
+RANK_GROUP_A = (260, 300)
 RANK_LATE = [(400, 7800), (420, 7500), (440, 7200)]
 RANK_BACKGROUND = list(range(88, 114, 2)) + list(range(138, 164, 2))
 RANK_BACKGROUND_LEVEL = 1200.0
@@ -594,7 +595,7 @@ def case_ranking():
         powers = steady_powers(everything, 0)
         if powers[320] == powers[380]:
             break
-        set_power(everything, carriers[8], 0, int(powers[320]))
+        set_power(everything, carriers[-1], 0, int(powers[320]))
     else:
         raise RuntimeError("no tie between bins 320 and 380")
 
@@ -634,7 +635,7 @@ def case_ranking():
 
     det = det_cfg(1, thresh, RANK_PERSIST, RANK_RELEASE, min_power)
     writes = [(0x004, det), (0x000, 0x2)]
-    case = Case("ranking", "nine carriers for eight free slots with a tie, slots released three frames after "
+    case = Case("ranking", "five carriers for four free slots with a tie, slots released three frames after "
                            "their carriers stop, bins on the THRESH and MIN_POWER edges (THRESH %d, MIN_POWER %d)"
                            % (thresh, min_power))
     case.edges = edge_bins
@@ -644,7 +645,7 @@ def case_ranking():
     return case
 
 
-WORKLOAD_STEADY = [549e3, 999e3, 1296e3, 3330e3, 5000e3, 6070e3, 7300e3]
+WORKLOAD_STEADY = [999e3, 3330e3, 6070e3]
 WORKLOAD_TOP = tone(2041.3)
 WORKLOAD_BOTTOM = tone(32.4)
 
@@ -678,7 +679,7 @@ def case_workload():
         case = build("workload", workload_carriers(stop), FLAT, plan, seed=112, rms=2000.0,
                      det=det_cfg(1, 192, 2, 1), loop=loop_cfg(0, 2, 4), erase=erase_cfg(0x0800, 2),
                      extra_samples=60000,
-                     summary="eight slots at the real sample rate, the slot at detector bin 510 moved to bin 8 "
+                     summary="four slots at the real sample rate, the slot at detector bin 510 moved to bin 8 "
                              "between back-to-back symbols")
         if len(holder["late"]) != 1:
             raise RuntimeError("workload table changes %s" % holder["late"])
@@ -750,7 +751,7 @@ EXPECTED_BINS = {
     "unloaded_centre": {91},
     "overlap_gap1": {100, 103, 106},
     "overlap_gap14": {100, 103, 106},
-    "workload": {423, 352, 290, 193, 75, 510, 58, 32},
+    "workload": {58, 193, 352, 510},
 }
 
 
@@ -770,10 +771,11 @@ def check_ranking(case, details):
     first = next(f for f in frames if f["changed"])
     a = first["average"]
     order = sorted(first["candidates"], key=lambda k: (-a[k], k))
-    assert len(order) == 9 and not any(active for active, _, _ in frames[first["frame"] - 1]["table"])
-    assert [kb for _, kb, _ in first["table"]] == order[:8], "ranking: first table %s" % (first["table"],)
-    strong = [k for k, _ in RANK_CARRIERS[:7]]
-    assert a[320] == a[380] and order[6:9] == [320, 380, 360] and max(strong) < 360 < 380
+    assert len(order) == len(RANK_CARRIERS) and not any(active for active, _, _ in frames[first["frame"] - 1]["table"])
+    assert [kb for _, kb, _ in first["table"]] == order[:model.SLOTS], "ranking: first table %s" % (first["table"],)
+    strong = [k for k, _ in RANK_CARRIERS if k not in (360, 380)]
+    tie = model.SLOTS - 2
+    assert a[320] == a[380] and order[tie:tie + 3] == [320, 380, 360] and max(strong) < 360 < 380
     assert all(a[k] > a[380] for k in strong if k != 320) and a[360] < a[380]
 
     # Every slot released at least once, and free slots once outnumbered by new candidates

@@ -4,7 +4,7 @@ import math
 import os
 import sys
 
-SLOTS = 8
+SLOTS = 4
 FRAME_POINTS = 512
 DETECTOR_BINS = 512
 SYMBOL_BINS = 2048

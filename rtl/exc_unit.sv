@@ -285,16 +285,30 @@ module exc_unit #(
     assign bin_moved[s] = prev_bin[s] != slot_bin[s];
   end
 
-  // Reported centre: 4kb until a new slot has started a symbol
+  // Reported centre: 4kb until a new slot has started a symbol. A slot taken
+  // as new in a snapshot stays stale until its start turn, because its
+  // centre register moves only then.
   logic [SLOTS-1:0] centre_pending;
+  logic [SLOTS-1:0] centre_stale;
+  logic [SLOTS-1:0] centre_started;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_status_centre
     assign centre_pending[s] = slot_active[s] & (~prev_active[s] | (prev_gen[s] ^ slot_gen[s]) | bin_moved[s]);
-    assign slot_centre[s] = centre_pending[s] ? 12'({slot_bin[s], 2'b00}) : centre[s];
+    assign slot_centre[s] = (centre_pending[s] | centre_stale[s]) ? 12'({slot_bin[s], 2'b00}) : centre[s];
   end
 
   assign k_clamped = (cfg_k < 7'd2) ? 7'd2 : ((cfg_k > 7'd64) ? 7'd64 : cfg_k);
   assign active_taken = cfg_exc_en ? slot_active : '0;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      centre_stale <= '0;
+    end else if (take_snapshot) begin
+      centre_stale <= (centre_stale & ~centre_started) | (active_taken & (~prev_active | (prev_gen ^ slot_gen) | bin_moved));
+    end else begin
+      centre_stale <= centre_stale & ~centre_started;
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1056,6 +1070,7 @@ module exc_unit #(
     assign start_here = start_go & (cand_slot == 3'(s));
     assign start_fresh = start_here & start_active & start_new;
     assign end_here = end_done & (end_slot == 3'(s));
+    assign centre_started[s] = start_fresh;
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin

@@ -1,6 +1,6 @@
 // RFI excision stage
 module rfi_top #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
