@@ -238,7 +238,8 @@ core refreshes at least every 64 ``clk`` cycles plus 8 ``pclk`` cycles.
 During a core reset they read 0. ``FFT_MAX_CYCLES`` is the largest frame time
 since the core reset, from a frame's completion to its last butterfly write.
 ``SLOTs.CENTRE`` is the tone after the excision unit's centre move, or 4kb
-before it.
+before it. The block is built with four slots, so ``SLOT4`` to ``SLOT7``
+read 0.
 
 Scan
 ~~~~

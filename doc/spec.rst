@@ -221,7 +221,7 @@ both must be peaks.
 Slot manager
 ~~~~~~~~~~~~
 
-The slot table has ``SLOTS`` entries (parameter, 4 to 8, built with 8). Each
+The slot table has ``SLOTS`` entries (parameter, 4 to 8, built with 4). Each
 holds ``active``, the detector bin ``kb`` (the centre is main tone 4 kb), a
 miss count and a generation bit that toggles on every new assignment. At the
 end of pass B:
@@ -601,8 +601,11 @@ Floorplan
 ---------
 
 The outline is fixed at RTL freeze at 54% starting utilization in a 1.3:1
-rectangle. Standard cells come to about 0.63 mm2 with scan flops and the
-macros to 0.854 mm2, so the core is about 1,890 x 1,455 um. Macros stand in
+rectangle. The first synthesis at four slots gives 1.095 mm2 of standard
+cells after scan replacement, and the macros take 0.854 mm2, so the core is
+(1.095 + 0.854) / 0.54 = 3.61 mm2, or 2,167 x 1,667 um. The plan's estimate
+of 0.63 mm2 of cells and a core of 1,890 x 1,455 um did not hold, because a
+16x16 multiply costs about 2,000 cells in this library. Macros stand in
 rows along the north and south edges with their pins, which all lie on one
 long edge, facing a logic channel. Second-tier macros face the edge row
 across the channel.
