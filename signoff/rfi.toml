@@ -24,3 +24,36 @@ sdc = ["flow/rfi_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/rfi_shift.sdc"]
+
+# Scan ports stand in the RTL with their outputs tied low; the chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and the scan enable of the synthesized clock gates are added after synthesis"
+
+# In shift mode the reset synchronizers are bypassed, so the ports drive the resets directly
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test mode bypasses both reset synchronizers so that the tester controls reset"
+
+# Resets, through rfi_reset_sync in each domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous resets, asserted at once and released by a two-flop synchronizer"
+
+# Single-bit handshakes and events, each through rfi_sync from a flop
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.core_up", "u_apb.status_request", "u_apb.config_ack", "u_apb.table_ack", "u_apb.event_toggle", "u_apb.apb_live", "u_apb.config_request", "u_apb.table_request", "u_apb.status_ack"]
+reason = "toggle handshakes and event toggles between clk and pclk"
+
+# Data held stable under a handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.config_hold", "u_apb.table_hold_we", "u_apb.table_hold_address", "u_apb.table_hold_data", "u_apb.table_hold_sel", "u_apb.table_read_core", "u_apb.status_core"]
+reason = "held in the source domain from request to acknowledge and loaded in the other domain by the synchronized toggle"
