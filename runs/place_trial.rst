@@ -19,6 +19,12 @@ At eight slots the same rule gave 2,250.7 x 1,731.2 um. The macros stand in
 the plan's rows (picture ``place.png``), with 23 to 62% placement density in
 front of their pins against the 70% limit.
 
+The floorplan check was also run once on a scratch copy of the placed
+database with ``u_hist_mem`` rotated to R0 and moved into the middle band.
+It exited 1, reporting the wrong orientation, the macro off the track grid
+and away from the east end of the north tier, and 31 to 34 unconnected
+VDD!, VDDARRAY! and VSS! pin shapes.
+
 Timing
 ------
 
