@@ -149,13 +149,15 @@ case                      what it shows
 ``ranking``               detector only: five new carriers for four free slots, with
                           a tie between the third and the fifth, slots released three
                           frames after their carriers stop and given to the strongest
-                          of more new candidates than free slots, and bins on the
-                          THRESH and MIN_POWER edges
+                          of more new candidates than free slots, slots kept by a
+                          candidate one bin below or above, and bins on the THRESH and
+                          MIN_POWER edges
 ========================= ================================================================
 
-In ``ranking`` every tone sits on an even detector bin, so the samples repeat
-every 512 and the frames between two changes of the stimulus are equal. The
-generator uses this to set exact powers. The carriers at bins 320 and 380
+In ``ranking`` every tone sits on an even detector bin in the frames that
+set exact powers, so the samples repeat every 512 and the frames between two
+changes of the stimulus are equal. The generator uses this to set those
+powers. The carriers at bins 320 and 380
 have equal averages when they are ranked, and the carrier at 360, the weakest,
 arrives between them in bin order, so that the last slot goes to 380 only
 if the ranking compares against the true fourth average. In the settled
@@ -163,9 +165,17 @@ frames bin 100 lies just below THRESH (T-1 < 288a/F <= T) and bin 150 just
 above it (T < 288a/F <= T+1), both with floors F above 2^15, so that the
 whole product THRESH x F counts. Bin 470 sits exactly on 16 ``MIN_POWER``
 while bin 490 lies less than 16 above it. THRESH (48) and ``MIN_POWER``
-(200) are chosen from the settled averages, and the generator asserts each
+(202) are chosen from the settled averages, and the generator asserts each
 of these conditions with the model. Every slot is released at least once,
 three frames after its carrier has stopped being a candidate.
+
+Two of the late carriers start on odd bins and step by one bin once they hold
+a slot, 439 up to 440 in slot 0 and 401 down to 400 in slot 2. From then on
+only the candidate beside the slot's bin keeps it, for more frames than
+``RELEASE``, so a slot manager that misses the neighbour rule releases the
+slot and gives it to the new bin. Bin 440 has bit 5 set, as bins 32 to 63 and every 64 after them do.
+Both carriers end on even bins before the settled frames, which the case
+runs for 23 frames to reach.
 
 Register and reset runs
 -----------------------
@@ -182,3 +192,20 @@ a plain read-back:
   over a word that holds neither 0x0000 nor 0xFFFF. The APB master clears its
   bus when the reset falls, as the registers do, so the word must read back
   as exactly the old value or 0xFFFF.
+
+A core reset is placed in each ``clk`` cycle of a table write, from three
+cycles before its access phase to six cycles after the write would have
+ended. A write that ends with ``apb_pslverr`` must leave ``TBL_ADDR`` where it
+was and raise no ``TBL_DONE``, then or after the core is ready again. A write
+that ends normally must have incremented ``TBL_ADDR`` and set ``TBL_DONE``.
+The word written is not judged, because the interface lets a core reset
+disturb it, but word 0, written long before, must keep its value, and a write
+and read of word 1 must work. The excision loop is idle in this sweep,
+because each core reset clears the slot and ``EXC_EN``, so the write never
+waits for a free table cycle.
+
+Every case run reads ``FFT_STAT`` after its last frame, and so does the
+crossing run before its long core reset. Samples arrive at the real rate, so
+no stage 2 waits for the detector, ``OVERRUNS`` must be 0 and
+``FFT_MAX_CYCLES`` must be exactly 2,616 cycles, the specification's frame
+time.

@@ -419,7 +419,7 @@ def case_overlap(name, gap, backpressure):
 
 RANK_PERSIST = 2
 RANK_RELEASE = 3
-RANK_FRAMES = 20
+RANK_FRAMES = 23
 RANK_LATE_START = 3 * 512
 RANK_STOP_A = 4 * 512
 RANK_STOP_B = 9 * 512
@@ -433,13 +433,18 @@ RANK_TONE_GAIN = 0.00196
 # p24 of a tone of amplitude 1 on a bin centre.
 RANK_CARRIERS = [(260, 14000), (300, 13000), (320, 8000), (360, 7000), (380, 8000)]
 RANK_GROUP_A = (260, 300)
-RANK_LATE = [(400, 7800), (420, 7500), (440, 7200)]
+RANK_LATE = [(439, 7800), (420, 7500), (401, 7200)]
 RANK_BACKGROUND = list(range(88, 114, 2)) + list(range(138, 164, 2))
 RANK_BACKGROUND_LEVEL = 1200.0
 RANK_THRESH_ON = 100
 RANK_THRESH_ABOVE = 150
 RANK_POWER_ON = 470
 RANK_POWER_ABOVE = 490
+
+# Two late carriers step by one bin once they hold a slot, 439 up to 440 and 401 down to 400, so
+# that only a candidate beside the slot's bin keeps it. Both end on even bins, so the settled frames
+# still repeat.
+RANK_MOVES = {439: (440, 9 * 512), 401: (400, 13 * 512)}
 
 
 class Tone:
@@ -585,12 +590,20 @@ def case_ranking():
     background = [Tone(k, RANK_BACKGROUND_LEVEL, rng.uniform(0, 2 * math.pi)) for k in RANK_BACKGROUND
                   if all(abs(k - e) > 1 for e in edge_bins)]
     edges = [Tone(k, 0.0, rng.uniform(0, 2 * math.pi), start=RANK_LATE_START) for k in edge_bins]
-    everything = carriers + late + background + edges
+    moved = []
+    for t in late:
+        if t.k in RANK_MOVES:
+            k, sample = RANK_MOVES[t.k]
+            t.stop = sample
+            moved.append((t, Tone(k, 0.0, t.phase, start=sample)))
+    everything = carriers + late + background + edges + [after for _, after in moved]
     count = 512 * RANK_FRAMES + 512
 
     # Carrier powers in the frames that rank them, the tie set last
     for t, (_, target) in zip(carriers + late, RANK_CARRIERS + RANK_LATE):
         set_power(everything, t, RANK_LATE_START if t in late else 0, target)
+    for before, after in moved:
+        after.amplitude = before.amplitude
     for _ in range(20):
         powers = steady_powers(everything, 0)
         if powers[320] == powers[380]:
@@ -791,6 +804,19 @@ def check_ranking(case, details):
         crowded = crowded or (0 < free < len(new) and any(before["table"][s][0] for s in range(model.SLOTS)
                                                           if s not in kept))
     assert released == set(range(model.SLOTS)) and crowded, "ranking: released %s" % sorted(released)
+
+    # A slot on each moved carrier is kept to the end by the candidate beside it alone, for more
+    # frames than RELEASE
+    for kb, (k, _) in RANK_MOVES.items():
+        held = [f for f in frames if any(active and bin == kb for active, bin, _ in f["table"])]
+        slot = next(s for s, (active, bin, _) in enumerate(held[0]["table"]) if active and bin == kb)
+        assert all(f["table"][slot] == held[0]["table"][slot] for f in frames[held[0]["frame"]:]), (
+            "ranking: slot %d leaves bin %d" % (slot, kb))
+        beside = [f for f in held if k in f["candidates"] and kb not in f["candidates"]]
+        assert len(beside) > config.release and beside[-1] is frames[-1], (
+            "ranking: bin %d holds its slot by %d alone for %d frames" % (kb, k, len(beside)))
+        case.notes.append("slot %d kept on bin %d by the candidate at %d alone for %d frames"
+                          % (slot, kb, k, len(beside)))
 
     # The edge bins in the settled frames: peaks whose level alone decides
     thresh = config.thresh

@@ -32,6 +32,7 @@ module rfi_tb;
 
   // Limits of the specification
   localparam int     FFT_FRAME_LIMIT  = 3000;
+  localparam int     FFT_FRAME_CYCLES = 2616;
   localparam int     LATENCY_LIMIT    = 2600;
   localparam longint RESET_PS         = 100000;
   localparam int     APPLY_CLK_CYCLES = 40;
@@ -996,12 +997,17 @@ module rfi_tb;
     repeat (600) @(posedge clk);
   endtask
 
+  // Samples come at the real rate, so no stage 2 waits for the detector and every frame takes
+  // exactly the engine's own schedule
   task automatic check_frames(input string what);
     logic [31:0] data;
     apb_read(REG_FFT_STAT, data);
     if (data[31:16] != 0) fail($sformatf("%s: %0d frames dropped (FFT_STAT.OVERRUNS)", what, data[31:16]));
     if (int'(data[15:0]) > FFT_FRAME_LIMIT) begin
       fail($sformatf("%s: FFT_MAX_CYCLES %0d over the limit of %0d", what, data[15:0], FFT_FRAME_LIMIT));
+    end else if (int'(data[15:0]) != FFT_FRAME_CYCLES) begin
+      fail($sformatf("%s: FFT_MAX_CYCLES %0d, not the %0d cycles of a frame whose stage 2 does not wait", what,
+                     data[15:0], FFT_FRAME_CYCLES));
     end
   endtask
 
@@ -1259,7 +1265,6 @@ module rfi_tb;
     apb_read(REG_IRQ_STATUS, data);
     if (data[IRQ_OVERRUN]) fail($sformatf("case %s: IRQ_STATUS.OVERRUN set", name));
     if (data[IRQ_SEQ_ERR]) fail($sformatf("case %s: IRQ_STATUS.SEQ_ERR set", name));
-    check_frames({"case ", name});
     if (latency_max >= 0) begin
       $display("case %s: %0d output bins checked, largest latency %0d cycles, %0d symbols within their bounds",
                name, chk_ptr - chk_base, latency_max, bounded_symbols);
@@ -1273,6 +1278,7 @@ module rfi_tb;
     wait_case_cycle(last_frame);
     wait (slot_finished);
     smp_on = 1'b0;
+    check_frames({"case ", name});
     if (slot_skipped > 2) begin
       fail($sformatf("case %s: the slot table was not checked after %0d frames", name, slot_skipped));
     end
@@ -1639,7 +1645,9 @@ module rfi_tb;
       apb_op(OP_FREE_WRITE, addr, data, 32'h0, 32'h0, "");
       pulse_reset(core, apb, access_ps + longint'(offset) * clk_period_ps + shift, RESET_PS);
     join
-    if (!rsp_aborted && rsp_error) fail($sformatf("write of %03h cut by a reset ended with apb_pslverr", addr));
+    if (!rsp_aborted && rsp_error && !(core && is_table_access(1'b1, addr, data))) begin
+      fail($sformatf("write of %03h cut by a reset ended with apb_pslverr", addr));
+    end
   endtask
 
   task automatic test_crossing();
@@ -1654,6 +1662,8 @@ module rfi_tb;
     logic [15:0] old_word;
     logic [15:0] new_word;
     logic [8:0]  address;
+    string       what;
+    bit          refused;
 
     watchdog("crossing setup", 120000);
     reset_both();
@@ -1725,6 +1735,7 @@ module rfi_tb;
 
     // Status reads 0 while the core is held in reset
     watchdog("long core reset", 20000);
+    check_frames("tone on the samples");
     apb_read(REG_FFT_STAT, data);
     apb_read(REG_SLOT0, slot);
     if (data[15:0] == 0 || slot[12] == 0) begin
@@ -1770,6 +1781,36 @@ module rfi_tb;
       end
       apb_write(REG_IRQ_STATUS, 32'h1F);
     end
+
+    // Core reset in each clk cycle of a table write. A write that ends with apb_pslverr reports
+    // nothing, then or later, and a write that ends normally has incremented TBL_ADDR and set
+    // TBL_DONE. The word written is not judged, but word 0 must keep its value and the next access
+    // must work.
+    watchdog("table core reset sweep", 400000);
+    for (int k = -3; k <= table_last; k++) begin
+      address = 9'(200 + k);
+      apb_write(REG_TBL_ADDR, 32'(address));
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+      write_under_reset(REG_TBL_DATA, 32'h0000FFFF, 1'b1, 1'b0, k);
+      refused = rsp_error;
+      what = $sformatf("table write under a core reset at %0d (%s)", k, refused ? "refused" : "done");
+      expect_read(REG_TBL_ADDR, 32'(refused ? address : address + 9'd1), 32'hFFFFFFFF, what);
+      expect_read(REG_IRQ_STATUS, refused ? 32'h0 : 32'h1 << IRQ_TBL_DONE, 32'h1 << IRQ_TBL_DONE, what);
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+      poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, what);
+      expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_TBL_DONE, {what, ", no TBL_DONE after the reset"});
+      apb_write(REG_TBL_ADDR, 32'h0);
+      apb_write(REG_TBL_CMD, 32'h1);
+      expect_read(REG_TBL_DATA, 32'(16'h5A5A), 32'hFFFFFFFF, {what, ", word 0"});
+      new_word = 16'(16'h1357 * (k + 4));
+      apb_write(REG_TBL_ADDR, 32'h1);
+      apb_write(REG_TBL_DATA, 32'(new_word));
+      apb_write(REG_TBL_ADDR, 32'h1);
+      apb_write(REG_TBL_CMD, 32'h1);
+      expect_read(REG_TBL_DATA, 32'(new_word), 32'hFFFFFFFF, {what, ", word 1 written after it"});
+      expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_TBL_DONE, 32'h1 << IRQ_TBL_DONE, {what, ", TBL_DONE after the next access"});
+    end
+    apb_write(REG_IRQ_STATUS, 32'h1F);
 
     // Core reset in each clk cycle of a configuration transfer
     watchdog("core reset sweep", 400000);

@@ -43,7 +43,7 @@ The figures come from commit f068e8c: the bench through `signoff run
 | static IR drop per rail | at most 3% | not measured | open |
 | signal layers, grid layers | Metal1 to Metal5; Metal5 and TopMetal1 grid, no TopMetal2 | held by the floorplan check on the placed database | met at placement |
 | size | about 32,000 cells (estimate) | 62,181 cells with 3,431 buffers, 0.914 mm2, at four slots | over the estimate (runs/synth_cells.rst) |
-| mutants | 85% of 30, 70% of 20 | 24 of 30, 16 of 20 | open (runs/mutants.rst) |
+| mutants | 85% of 30, 70% of 20 | 25 of 30, 17 of 20 | open for "all" (runs/mutants.rst) |
 | B0 ECO | hold 60 ps, 0.8 ns transition, at most 3% of instances | not started | open |
 
 ## Layout of the repository
