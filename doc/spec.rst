@@ -427,6 +427,14 @@ output starts about 1,700 cycles after N's last bin and takes 2,048 cycles,
 so its last bin leaves about 1,700 cycles after N+1's last bin arrived. With
 pipeline and lost output cycles the budget is 1,800 cycles.
 
+The budget holds for a single window. The workload measures 1,809 cycles.
+Stacked windows serialize, because a lower slot's probes and acquisition
+wait for the higher slot's sweep: three overlapping windows in a
+weight-update symbol reached 2,528 cycles in the unit runs, inside the
+limit but over the budget. A symbol that follows a delayed one also waits
+for the single-symbol buffer, so its latency is at least 2,048 cycles less
+its own arrival time.
+
 Known limits of the method
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
