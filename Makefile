@@ -15,7 +15,7 @@ export PLATFORM_DIR
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cell-count check-floorplan early ci-flow picture clean FORCE bench mutants model ci
+.PHONY: all synth floorplan place cts route finish cell-count check-floorplan early ci-flow picture clean FORCE bench mutants model ci
 
 all: place
 
@@ -89,6 +89,70 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sha
 	$(RUN_OPENROAD) flow/place.tcl 2>&1 | tee $(BUILD)/logs/3_place.log
 
 place: $(BUILD)/3_place.odb
+
+# Key lines of a stage's log, kept beside its database
+STAGE_LINES = grep -E '^(timing|clock|hold|route): |^(Metal[1-5]|Total) +[0-9]+ +[0-9]+'
+
+# Clock tree and repair
+CTS_INPUTS = $(BUILD)/3_place.odb flow/load.tcl flow/cts.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/rfi_func.sdc
+
+$(BUILD)/cts.sha: FORCE $(CTS_INPUTS)
+	$(call stamp,)
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.sha
+	@mkdir -p $(BUILD)/logs
+	$(RUN_OPENROAD) flow/cts.tcl 2>&1 | tee $(BUILD)/logs/4_cts.log
+	$(STAGE_LINES) $(BUILD)/logs/4_cts.log > $(BUILD)/4_cts.txt
+
+cts: $(BUILD)/4_cts.odb
+
+# Routing. Detailed routing starts only from a global route without
+# overflow, which global_route itself refuses, and whose repaired setup at
+# the slow corner is within 0.1 ns of closure.
+$(BUILD)/global_route.sha: FORCE $(BUILD)/4_cts.odb flow/load.tcl flow/global_route.tcl flow/clock_report.tcl flow/rfi_func.sdc
+	$(call stamp,)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/global_route.sha
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	$(RUN_OPENROAD) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/5_1_grt.log
+	$(STAGE_LINES) $(BUILD)/logs/5_1_grt.log > $(BUILD)/5_1_grt.txt
+
+$(BUILD)/detail_route.sha: FORCE $(BUILD)/5_1_grt.odb flow/load.tcl flow/detail_route.tcl flow/rfi_func.sdc
+	$(call stamp,)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/detail_route.sha
+	awk '$$1 == "timing:" && $$2 == "slow" { wns = $$3 } END { exit !(wns >= -0.1) }' $(BUILD)/5_1_grt.txt || \
+	  { echo "route: setup at global route is more than 0.1 ns short, so detailed routing does not start"; exit 1; }
+	$(RUN_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
+	$(STAGE_LINES) $(BUILD)/logs/5_2_route.log > $(BUILD)/5_2_route.txt
+
+route: $(BUILD)/5_2_route.odb
+
+# Fill, final database and GDS. The technology file finds its LEFs from the
+# DEF's folder, so it is written beside the DEF. Streamed from elsewhere,
+# the GDS would lose its vias with only a warning.
+$(BUILD)/finish.sha: FORCE $(BUILD)/5_2_route.odb flow/load.tcl flow/finish.tcl
+	$(call stamp,)
+
+$(BUILD)/final.odb: $(BUILD)/finish.sha
+	$(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_finish.log
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+
+# The SRAM views hold empty placeholder cells, as the platform notes
+SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
+FINAL_GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD) \
+	  --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='$(SRAM_EMPTY_CELLS)' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(BUILD)/final.def \
+	  -rd in_files="$(FINAL_GDS_INPUTS)" -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt \
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
+
+finish: $(BUILD)/final.gds
 
 # Checks of the placed design
 check-floorplan: $(BUILD)/3_place.odb

@@ -432,8 +432,8 @@ Stacked windows serialize, because a lower slot's probes and acquisition
 wait for the higher slot's sweep: three overlapping windows in a
 weight-update symbol reached 2,528 cycles in the unit runs, inside the
 limit but over the budget. A symbol that follows a delayed one also waits
-for the single-symbol buffer, so its latency is at least 2,048 cycles less
-its own arrival time.
+for the single-symbol buffer, since capture holds back until the earlier
+symbol's words have left, so a delay carries over into the next symbol.
 
 Known limits of the method
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
