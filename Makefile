@@ -131,13 +131,14 @@ route: $(BUILD)/5_2_route.odb
 # Fill, final database and GDS. The technology file finds its LEFs from the
 # DEF's folder, so it is written beside the DEF. Streamed from elsewhere,
 # the GDS would lose its vias with only a warning.
-$(BUILD)/finish.sha: FORCE $(BUILD)/5_2_route.odb flow/load.tcl flow/finish.tcl
+$(BUILD)/finish.sha: FORCE $(BUILD)/5_2_route.odb flow/load.tcl flow/finish.tcl flow/clock_report.tcl flow/rfi_func.sdc
 	$(call stamp,)
 
 $(BUILD)/final.odb: $(BUILD)/finish.sha
 	$(RUN_OPENROAD) flow/finish.tcl 2>&1 | tee $(BUILD)/logs/6_finish.log
+	$(STAGE_LINES) $(BUILD)/logs/6_finish.log > $(BUILD)/final.txt
 
-$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.odb
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef: $(BUILD)/final.odb
 
 # The SRAM views hold empty placeholder cells, as the platform notes
 SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -203,7 +203,7 @@ module rfi_tb;
     end
   end
 
-  // Time helpers, in ps
+  // Time conversion, in ps
   function automatic longint now_ps();
     return longint'($realtime * 1000.0);
   endfunction
@@ -854,7 +854,7 @@ module rfi_tb;
     if (apb_irq !== level) fail($sformatf("%s: apb_irq is %0d, expected %0d", what, apb_irq, level));
   endtask
 
-  // Register helpers
+  // Register access
   function automatic logic [31:0] field_mask(input logic [11:0] addr);
     case (addr[11:2])
       REG_CTRL[11:2]:       return 32'h00000003;
