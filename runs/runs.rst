@@ -15,6 +15,7 @@ place8    ac3983d    placement 8        -0.158   -4.6          -0.688/-0.275 0  
 synth4    f068e8c    synthesis 4        -        -             -            -          -     0.914
 place4    f068e8c    placement 4        +0.490   0.0           -0.696/-0.278 0         -     1.094
 grt8      ac3983d    global rt 8        -0.061   -0.1          +0.010/+0.011 0         -     1.442
+route8    ac3983d    routed    8        +0.345   0.0           -0.130/-0.064 0         0     1.442
 ========= ========== ========= ======== ======== ============= ============ ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
