@@ -15,7 +15,7 @@ export PLATFORM_DIR
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish cell-count check-floorplan early ci-flow picture clean FORCE bench mutants model ci
+.PHONY: all synth floorplan place cts route finish handoff signoff own-checks cell-count check-floorplan early ci-flow picture clean FORCE bench mutants model ci
 
 all: place
 
@@ -82,7 +82,7 @@ $(BUILD)/3_1_place_gp.odb: $(BUILD)/global_place.sha
 	@mkdir -p $(BUILD)/logs
 	$(RUN_OPENROAD) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/3_1_place_gp.log
 
-$(BUILD)/place.sha: FORCE $(BUILD)/3_1_place_gp.odb flow/load.tcl flow/place.tcl flow/rfi_func.sdc
+$(BUILD)/place.sha: FORCE $(BUILD)/3_1_place_gp.odb flow/load.tcl flow/place.tcl flow/scan.tcl flow/rfi_func.sdc
 	$(call stamp,)
 
 $(BUILD)/3_place.odb: $(BUILD)/place.sha
@@ -91,10 +91,10 @@ $(BUILD)/3_place.odb: $(BUILD)/place.sha
 place: $(BUILD)/3_place.odb
 
 # Key lines of a stage's log, kept beside its database
-STAGE_LINES = grep -E '^(timing|clock|hold|route): |^(Metal[1-5]|Total) +[0-9]+ +[0-9]+'
+STAGE_LINES = grep -E '^(timing|clock|hold|route|b0|scan): |^(Metal[1-5]|Total) +[0-9]+ +[0-9]+'
 
 # Clock tree and repair
-CTS_INPUTS = $(BUILD)/3_place.odb flow/load.tcl flow/cts.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/rfi_func.sdc
+CTS_INPUTS = $(BUILD)/3_place.odb flow/load.tcl flow/cts.tcl flow/clock_gates.tcl flow/clock_report.tcl flow/clock_balance.tcl flow/rfi_func.sdc
 
 $(BUILD)/cts.sha: FORCE $(CTS_INPUTS)
 	$(call stamp,)
@@ -126,12 +126,27 @@ $(BUILD)/5_2_route.odb: $(BUILD)/detail_route.sha
 	$(RUN_OPENROAD) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/5_2_route.log
 	$(STAGE_LINES) $(BUILD)/logs/5_2_route.log > $(BUILD)/5_2_route.txt
 
-route: $(BUILD)/5_2_route.odb
+# Repair on the routed wires, as an ECO stage: extraction in a session of
+# its own, then the edits and the routing of the nets that they changed
+$(BUILD)/extract.sha: FORCE $(BUILD)/5_2_route.odb flow/load.tcl flow/extract.tcl
+	$(call stamp,)
+
+$(BUILD)/5_2_route.spef: $(BUILD)/extract.sha
+	EXTRACT_ODB=5_2_route.odb EXTRACT_SPEF=$@ $(RUN_OPENROAD) flow/extract.tcl 2>&1 | tee $(BUILD)/logs/5_2_extract.log
+
+$(BUILD)/route_repair.sha: FORCE $(BUILD)/5_2_route.spef flow/load.tcl flow/route_repair.tcl flow/clock_report.tcl flow/rfi_func.sdc
+	$(call stamp,)
+
+$(BUILD)/5_3_repair.odb: $(BUILD)/route_repair.sha
+	$(RUN_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/5_3_repair.log
+	$(STAGE_LINES) $(BUILD)/logs/5_3_repair.log > $(BUILD)/5_3_repair.txt
+
+route: $(BUILD)/5_3_repair.odb
 
 # Fill, final database and GDS. The technology file finds its LEFs from the
 # DEF's folder, so it is written beside the DEF. Streamed from elsewhere,
 # the GDS would lose its vias with only a warning.
-$(BUILD)/finish.sha: FORCE $(BUILD)/5_2_route.odb flow/load.tcl flow/finish.tcl flow/clock_report.tcl flow/rfi_func.sdc
+$(BUILD)/finish.sha: FORCE $(BUILD)/5_3_repair.odb flow/load.tcl flow/finish.tcl flow/clock_report.tcl flow/rfi_func.sdc
 	$(call stamp,)
 
 $(BUILD)/final.odb: $(BUILD)/finish.sha
@@ -154,6 +169,18 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/6_gds.log
 
 finish: $(BUILD)/final.gds
+
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
+HANDOFF_CORNERS = slow fast typ
+
+$(BUILD)/handoff/rfi_top.lef: $(BUILD)/final.gds flow/handoff.tcl
+	@mkdir -p $(BUILD)/handoff
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_CORNER=$$corner $(RUN_OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/7_handoff_$$corner.log || exit 1; \
+	done
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/handoff/
+
+handoff: $(BUILD)/handoff/rfi_top.lef
 
 # Checks of the placed design
 check-floorplan: $(BUILD)/3_place.odb
@@ -182,7 +209,7 @@ model:
 
 # Landing checks, as CI runs them
 ci:
-	$(SIGNOFF) run signoff/rfi.toml --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/rfi.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) --no-print-directory ci-flow
 
 # Layout picture for the README

@@ -204,3 +204,13 @@ plan's (*Verification plan*, section Cases).
      - medium
      - Hold is repaired at both corners after the clock tree.
      - placed timing report; clock tree stage
+   * - P9
+     - With a tree built below every clock gate, a register behind a coarse
+       and a fine gate passed three trees and two gate stages, and insertion
+       delay reached 4.01 ns against 3.0 ns.
+     - high
+     - A trunk to the centre of the die, fine gates merged into their
+       coarse gate, and every gate cloned into leaves of at most six loads
+       below one tree.
+     - clock tree stage (2.92 ns after padding, placement parasitics); the
+       scan shift simulation and equivalence on the final netlist

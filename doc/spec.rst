@@ -508,16 +508,30 @@ with the address and data held stable across the transfer.
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
-Every flop is a scan flop, in eight chains balanced to within one flop, with
-a lockup latch where a chain passes between the two clock domains. The
-chains are stitched after placement. ``scan_in`` and ``scan_out`` stand in
-the RTL, with ``scan_out`` tied low until stitching.
+Every flop is a scan flop, in eight chains balanced to within one flop. The
+chains are stitched after global placement. The APB domain's flops come
+first and the core's after them, each domain in a serpentine over bands of
+rows 20 um high, and the whole order is cut into eight equal pieces. The one
+chain that passes from ``pclk`` to ``clk`` has a lockup latch
+(``sg13g2_dllrq_1`` on ``pclk``, open while ``pclk`` is low) at that step. A
+chain that would end on the first stage of a synchronizer swaps that flop
+with the one before it. ``scan_in`` and ``scan_out`` stand in the RTL, with
+``scan_out`` tied low until stitching, and each gets a port buffer.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``rfi_clock_gate``, with ``SCE``
 on ``scan_en``. Each unit has its own coarse gate, off while the unit is
 idle. Synthesis maps enables of register groups of eight bits or more to
 fine gates of the same cell, and a script right after synthesis ties their
 ``SCE`` to ``scan_en``.
+
+Ahead of the clock tree each fine gate is merged into its unit's coarse
+gate. It moves onto the coarse gate's clock and its enable becomes the AND
+of both enables. The gated clock is the same at every edge, because both
+gates latch their enable while the clock is low and both see ``SCE``, so
+(C | SE) & (F | SE) = (C & F) | SE. Every gate is then cloned, so that each
+copy drives at most six loads within 40 um, and the copies are leaves of
+the clock tree. A register is therefore one gate stage from the tree, and a
+copy's output slew stays near 0.1 ns at the typical corner.
 
 Memories
 --------
@@ -635,9 +649,16 @@ bins on the west edge at the mouth of the excision channel, and corrected
 bins leave on the east edge at its other mouth.
 
 The clock has a trunk from the corner to the middle of the die and a
-balanced tree from there. Insertion delay is budgeted as trunk 1.0 ns, tree
-1.2 ns and leaf buffers and gates 0.6 ns, against the specification's 3.0 ns.
-Skew over every register and macro clock pin is held to 0.6 ns.
+balanced tree from there. The trunk is five ``sg13g2_buf_16``, one at the
+pin and then one every 480 um north along the west edge and east through
+the middle band, 1,913 um in all. The tree builder grows the tree from the
+trunk's end to the gate copies and the ungated registers, with a buffer at
+most every 500 um and at most eight loads on a net, and a padding pass then
+delays the early branches towards the latest one. Insertion delay was
+budgeted as trunk 1.0 ns, tree 1.2 ns and leaf buffers and gates 0.6 ns,
+against the specification's 3.0 ns. Skew over every register and macro
+clock pin is held to 0.6 ns. Clock nets above the leaves route at double
+width and spacing.
 
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps
 that also cross the macros' Metal4 supply pins, and TopMetal1 straps, which

@@ -4,31 +4,84 @@ source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/clock_balance.tcl
 load_stage 3_place.odb
 
+# Clock gates, one copy for each cluster of loads
+source [file dirname [info script]]/clock_gates.tcl
+detailed_placement
+
+# Trunk of clk from the southwest corner to the middle of the die
+# The pin's own driver only sees the first trunk buffer. The buffers stand
+# every 500 um along the west edge and then east through the middle band,
+# which holds no macros, and the last one drives the tree.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set core_box [[ord::get_db_block] getCoreArea]
+set centre_x [expr {([$core_box xMin] + [$core_box xMax]) / 2.0 / $dbu}]
+set centre_y [expr {([$core_box yMin] + [$core_box yMax]) / 2.0 / $dbu}]
+set clock_pin [[lindex [[[ord::get_db_block] findNet clk] getBTerms] 0] getBBox]
+set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2.0 / $dbu}]
+set pin_y [expr {[$core_box yMin] / double($dbu)}]
+set trunk_step 500.0
+set trunk_length [expr {($centre_y - $pin_y) + ($centre_x - $pin_x)}]
+set trunk_stages [expr {int(ceil($trunk_length / $trunk_step))}]
+set trunk_points {}
+for {set stage 0} {$stage <= $trunk_stages} {incr stage} {
+  set along [expr {$trunk_length * $stage / $trunk_stages}]
+  if {$along <= $centre_y - $pin_y} {
+    lappend trunk_points [list $pin_x [expr {$pin_y + $along}]]
+  } else {
+    lappend trunk_points [list [expr {$pin_x + $along - ($centre_y - $pin_y)}] $centre_y]
+  }
+}
+
+# Inserted from the middle back to the pin, each on the loads of the one before
+set loads {}
+foreach iterm [[[ord::get_db_block] findNet clk] getITerms] {
+  lappend loads [get_pins [$iterm getName]]
+}
+# The tool appends a number to the names, so each buffer is found from its loads
+set trunk_cells {}
+set trunk_nets {}
+for {set stage $trunk_stages} {$stage >= 0} {incr stage -1} {
+  insert_buffer -net [get_nets clk] -load_pins $loads -buffer_cell sg13g2_buf_16 \
+    -location [lindex $trunk_points $stage] -buffer_name clktrunk_$stage -net_name clktrunk_net_$stage
+  set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  lappend trunk_cells [$buffer getName]
+  lappend trunk_nets [$net getName]
+  set loads [get_pins [[$buffer findITerm A] getName]]
+}
+set tap_net [lindex $trunk_nets 0]
+set_dont_touch [get_cells $trunk_cells]
+set_dont_touch [get_nets [lrange $trunk_nets 1 end]]
+puts [format "clock: trunk of %d buffers over %.0f um to %.1f %.1f" [expr {$trunk_stages + 1}] $trunk_length $centre_x $centre_y]
+
 # Trees
 # IHP's Liberty allows a fanout of 8, clock nets included, so a leaf holds
-# eight sinks at most. Without insertion delays the builder keeps each macro
-# in the same tree as the read data flops of its wrapper instead of a
-# separate macro tree, and adds no delay buffers of its own. The padding
-# below balances the gated trees against each other.
-clock_tree_synthesis -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
-  -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 300 \
+# eight sinks at most. The gate copies are sinks of the tree, which is built
+# only from the trunk's end and from pclk, so the copies keep their direct
+# nets. Without insertion delays the builder keeps each macro in the same
+# tree as the read data flops of its wrapper instead of a separate macro
+# tree, and adds no delay buffers of its own. The builder skips a net that
+# a buffer of its own list drives, so the trunk's buf_16 stays off that list.
+clock_tree_synthesis -clk_nets [list $tap_net pclk] \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 \
+  -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 500 \
   -no_insertion_delay -repair_clock_nets -apply_ndr none
 
-# Root buffers at the clock pins. The tree builder buffers the long wire
-# from each pin only halfway along, where the port's own driver gives it a
-# slow edge.
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach port {clk pclk} {
-  set net [[ord::get_db_block] findNet $port]
-  set box [[lindex [$net getBTerms] 0] getBBox]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    lappend loads [get_pins [$iterm getName]]
-  }
-  insert_buffer -net [get_nets $port] -load_pins $loads -buffer_cell sg13g2_buf_16 \
-    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
-    -buffer_name clkroot_$port -net_name clkroot_net_$port
+# Root buffer at the pclk pin. The tree builder buffers the long wire from
+# the pin only halfway along, where the port's own driver gives it a slow edge.
+set net [[ord::get_db_block] findNet pclk]
+set box [[lindex [$net getBTerms] 0] getBBox]
+set loads {}
+foreach iterm [$net getITerms] {
+  lappend loads [get_pins [$iterm getName]]
 }
+insert_buffer -net [get_nets pclk] -load_pins $loads -buffer_cell sg13g2_buf_16 \
+  -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+  -buffer_name clkroot_pclk -net_name clkroot_net_pclk
 write_db $::env(BUILD)/4_1_cts.odb
 
 # Clocks are propagated before parasitics are estimated, because the

@@ -3,6 +3,8 @@ source [file dirname [info script]]/load.tcl
 load_stage 3_1_place_gp.odb
 set block [ord::get_db_block]
 
+source [file dirname [info script]]/scan.tcl
+
 # Slew, capacitance, fanout and long wires
 estimate_parasitics -placement
 repair_design

@@ -1,4 +1,4 @@
-# Holds the placed design to the floorplan: outline, macro rows, keep-out, pin sides, layers and supplies
+# Holds the placed design to the floorplan and scan targets: outline, macro rows, keep-out, pin sides, layers, supplies and chains
 set failures {}
 proc fail {message} {
   lappend ::failures $message
@@ -325,6 +325,169 @@ foreach inst $macros {
       fail "$open shapes of [$inst getName]/[$mterm getName] reach no grid via"
     }
   }
+}
+
+# Scan chains
+# Each chain is traced from its scan_in pin through buffers, flops and
+# lockup latches to scan_out. Chains must hold every scan flop, balanced to
+# one flop, with a lockup latch exactly where a chain passes from pclk to clk
+# and no chain ending on a synchronizer's first stage.
+proc is_buffer {inst} {
+  return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
+}
+
+proc clock_root {net} {
+  if {[llength [$net getBTerms]]} {
+    return [[lindex [$net getBTerms] 0] getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach pin {CLK A} {
+        set input [[$iterm getInst] findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          return [clock_root [$input getNet]]
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# The scan loads reached from a net through buffers: flop SCD pins, latch D pins and scan_out pins
+proc scan_loads {net} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend found $bterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD" || ($pin eq "D" && [[$inst getMaster] getName] eq "sg13g2_dllrq_1")} {
+      lappend found $iterm
+    } elseif {[is_buffer $inst]} {
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend found {*}[scan_loads [$output getNet]]
+      }
+    }
+  }
+  return $found
+}
+
+# Root of a data net through buffers, for the scan enables
+proc data_root {net} {
+  if {[llength [$net getBTerms]]} {
+    return [[lindex [$net getBTerms] 0] getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [is_buffer [$iterm getInst]]} {
+      return [data_root [[[$iterm getInst] findITerm A] getNet]]
+    }
+  }
+  return ""
+}
+
+set scan_flops {}
+set non_scan 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    dict set scan_flops [$inst getName] 0
+  } elseif {[regexp {^sg13g2_(df|ed|sdl)} $master]} {
+    incr non_scan
+  }
+  if {[string match sg13g2_sdf* $master] || $master eq "sg13g2_slgcp_1"} {
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL" || [data_root $enable] ne "scan_en"} {
+      fail "[$inst getName] has its scan enable off scan_en"
+    }
+  }
+}
+if {$non_scan} {
+  fail "$non_scan flops have no scan input"
+}
+set lengths {}
+set chain_count 0
+foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]] {
+  if {![string match {scan_in\[*} $port]} {
+    continue
+  }
+  incr chain_count
+  set net [[$block findBTerm $port] getNet]
+  set length 0
+  set domain ""
+  set latches 0
+  set last ""
+  while {1} {
+    if {$net eq "NULL"} {
+      fail "chain from $port is open after $length flops"
+      break
+    }
+    set loads [scan_loads $net]
+    if {[llength $loads] != 1} {
+      fail "chain from $port branches or stops after $length flops ([llength $loads] scan loads)"
+      break
+    }
+    set load [lindex $loads 0]
+    if {[string match "*dbBTerm*" $load]} {
+      if {$last ne "" && [string match {*stage1$_*} $last]} {
+        fail "chain from $port ends on the synchronizer stage $last"
+      }
+      puts "check_floorplan: chain $port to [$load getName], $length flops, $latches lockup latches"
+      break
+    }
+    set inst [$load getInst]
+    if {[[$load getMTerm] getName] eq "D"} {
+      incr latches
+      if {$domain ne "pclk"} {
+        fail "lockup latch [$inst getName] follows a $domain flop"
+      }
+      set domain latch
+      set net [[$inst findITerm Q] getNet]
+      continue
+    }
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    if {$domain eq "pclk" && $root ne "pclk"} {
+      fail "chain from $port passes from pclk to $root at [$inst getName] without a lockup latch"
+    }
+    if {$domain eq "latch" && $root ne "clk"} {
+      fail "lockup latch before [$inst getName] does not lead into clk"
+    }
+    if {$domain eq "clk" && $root ne "clk"} {
+      fail "chain from $port passes from clk to $root at [$inst getName]"
+    }
+    set domain $root
+    set name [$inst getName]
+    if {![dict exists $scan_flops $name] || [dict get $scan_flops $name]} {
+      fail "chain from $port meets $name twice or off a scan flop"
+      break
+    }
+    dict set scan_flops $name 1
+    set last $name
+    incr length
+    set net [[$inst findITerm Q] getNet]
+  }
+  lappend lengths $length
+}
+set unchained 0
+dict for {name chained} $scan_flops {
+  if {!$chained} {
+    incr unchained
+  }
+}
+if {$chain_count != 8} {
+  fail "$chain_count scan chains, not 8"
+}
+if {$unchained} {
+  fail "$unchained scan flops are on no chain"
+}
+if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+  fail "chain lengths $lengths differ by more than one flop"
 }
 
 if {[llength $failures]} {

@@ -32,6 +32,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and the scan enable of the synthesized clock gates are added after synthesis"
 
+# Lockup latch where the scan chain passes from pclk to clk
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the scan chain's lockup latch holds the pclk flop's data for half a cycle into the clk domain"
+
 # In shift mode the reset synchronizers are bypassed, so the ports drive the resets directly
 [[crossing]]
 scheme = "other"

@@ -1,0 +1,24 @@
+# Hand-off views of the final layout for one corner: Liberty timing model,
+# and at the slow corner also the abstract LEF and the SDC. Each corner runs
+# in a session of its own, because with several corners loaded a model can
+# take another corner's delays.
+set corner $::env(HANDOFF_CORNER)
+set libraries [dict get [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) typ $::env(TYP_LIB_FILES)] $corner]
+foreach lib $libraries {
+  read_liberty $lib
+}
+read_db $::env(BUILD)/final.odb
+read_spef $::env(BUILD)/final.spef
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# The integrator gives the ports their own drivers, so the model counts none
+set_drive 0 [all_inputs]
+
+set folder $::env(BUILD)/handoff
+file mkdir $folder
+write_timing_model -library_name rfi_top_$corner $folder/rfi_top_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $folder/rfi_top.lef
+  write_sdc -no_timestamp $folder/rfi_top.sdc
+}

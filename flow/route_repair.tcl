@@ -1,0 +1,94 @@
+# Repair after detailed routing, as an ECO on the routed database
+#
+# Timing is read on the routed wires' extracted parasitics. Hold is
+# repaired at both corners and slew to the same margin as before, and only
+# the nets whose pins changed are routed again.
+source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/clock_report.tcl
+load_stage 5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+read_spef $::env(BUILD)/5_2_route.spef
+set block [ord::get_db_block]
+
+report_stage_timing "routed"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Pins and places before the edits
+set before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [$iterm getName] {*}[[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]]
+  }
+  dict set before [$net getName] [lsort $pins]
+}
+
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Edits
+global_route -start_incremental
+repair_design -slew_margin 25 -cap_margin 10
+repair_timing -setup -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.01 -verbose
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Wires of every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [$iterm getName] {*}[[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]]
+  }
+  set name [$net getName]
+  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr rerouted
+  }
+}
+puts "route: $rerouted nets changed by the repair"
+global_route -end_incremental -congestion_report_file $::env(BUILD)/reports/congestion_eco.rpt
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+detailed_route -output_drc $::env(BUILD)/reports/route_eco_drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  detailed_route -output_drc $::env(BUILD)/reports/route_eco_drc.rpt -verbose 1
+  incr rounds
+}
+check_antennas -report_file $::env(BUILD)/reports/antennas_eco.rpt
+puts "route: [detailed_route_num_drvs] violations after the repair's routing, $rounds antenna rounds"
+
+estimate_parasitics -global_routing
+report_stage_timing "repaired, estimated"
+report_hold_buffers
+write_db $::env(BUILD)/5_3_repair.odb
