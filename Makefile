@@ -182,6 +182,33 @@ $(BUILD)/handoff/rfi_top.lef: $(BUILD)/final.gds flow/handoff.tcl
 
 handoff: $(BUILD)/handoff/rfi_top.lef
 
+# Sign-off: the whole build to GDS and the hand-off views, the sign-off
+# command, then the project's own checks. Every own check runs even when
+# one before it failed, and the target fails if any did.
+SIGNOFF_OUT = build/signoff/rfi
+OWN_CHECKS = $(BUILD)/own
+SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
+
+signoff: handoff
+	status=0; \
+	$(SIGNOFF) run signoff/rfi.toml --record || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@mkdir -p $(OWN_CHECKS)
+	status=0; \
+	python3 scripts/scan_shift.py $(BUILD)/final.v $(OWN_CHECKS)/scan_shift || status=1; \
+	python3 scripts/four_state.py $(BUILD)/final.v $(OWN_CHECKS)/four_state || status=1; \
+	CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	  CHECK_SPEF_TYPICAL=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef CHECK_SPEF_FAST=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
+	  CHECK_SDC_FUNC=flow/rfi_func.sdc CHECK_SDC_SHIFT=flow/rfi_shift.sdc CHECK_REPORTS=$(OWN_CHECKS)/clocks \
+	  $(RUN_OPENROAD) scripts/check_clocks.tcl || status=1; \
+	CHECK_ODB=$(BUILD)/final.odb CHECK_FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb \
+	  $(RUN_OPENROAD) scripts/check_layout.tcl || status=1; \
+	$${PYTHON_EXE:-python3} scripts/check_topmetal.py $(BUILD)/final.gds || status=1; \
+	exit $$status
+
 # Checks of the placed design
 check-floorplan: $(BUILD)/3_place.odb
 	$(RUN_OPENROAD) scripts/check_floorplan.tcl

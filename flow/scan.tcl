@@ -3,8 +3,8 @@
 # The APB domain goes first and the core domain after it, each in a
 # serpentine over bands of rows, and the whole order is cut into eight equal
 # pieces. Only the chain that holds the step from pclk to clk gets a lockup
-# latch. A chain must not end on the first stage of a synchronizer, so such
-# an end is swapped with the flop before it.
+# latch. A chain must end on a flop with a reset and not on the first stage
+# of a synchronizer, so the last flop that qualifies moves to the end.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
@@ -59,6 +59,20 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Flops without a reset have RESET_B on a tie cell
+proc scan_has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return [expr {$net ne "NULL"}]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Serpentine order of one domain's flops
 proc scan_serpentine {insts band} {
   set keyed {}
@@ -88,9 +102,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lrange $order $start [expr {$start + $length - 1}]]
   set start [expr {$start + $length}]
 
-  # No chain ends on a synchronizer's first stage
+  # A chain ends on a flop with a reset, so that scan_out is known after
+  # reset in func mode, and never on a synchronizer's first stage
   set last [expr {$length - 1}]
-  while {[string match {*stage1$_*} [[lindex $members $last] getName]]} {
+  while {[string match {*stage1$_*} [[lindex $members $last] getName]] || ![scan_has_reset [lindex $members $last]]} {
     incr last -1
   }
   if {$last != $length - 1} {

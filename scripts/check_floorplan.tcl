@@ -330,8 +330,8 @@ foreach inst $macros {
 # Scan chains
 # Each chain is traced from its scan_in pin through buffers, flops and
 # lockup latches to scan_out. Chains must hold every scan flop, balanced to
-# one flop, with a lockup latch exactly where a chain passes from pclk to clk
-# and no chain ending on a synchronizer's first stage.
+# one flop, with a lockup latch exactly where a chain passes from pclk to clk,
+# and end on a flop with a reset that is not a synchronizer's first stage.
 proc is_buffer {inst} {
   return [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]
 }
@@ -377,6 +377,20 @@ proc scan_loads {net} {
     }
   }
   return $found
+}
+
+# A flop without a reset has RESET_B on a tie cell
+proc tied_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Root of a data net through buffers, for the scan enables
@@ -437,6 +451,9 @@ foreach port [lsort -dictionary [lmap bterm [$block getBTerms] {$bterm getName}]
     if {[string match "*dbBTerm*" $load]} {
       if {$last ne "" && [string match {*stage1$_*} $last]} {
         fail "chain from $port ends on the synchronizer stage $last"
+      }
+      if {$last ne "" && [tied_reset [$block findInst $last]]} {
+        fail "chain from $port ends on $last, which has no reset"
       }
       puts "check_floorplan: chain $port to [$load getName], $length flops, $latches lockup latches"
       break

@@ -1,5 +1,7 @@
 include = "signoff/rfi.limits.toml"
 design = "design.json"
+# Every tool gets four times its default time-out, because the flat design holds 65,000 cells
+patience = 4
 
 [files]
 synth = "build/rfi/synth.v"
