@@ -214,3 +214,26 @@ plan's (*Verification plan*, section Cases).
        below one tree.
      - clock tree stage (2.92 ns after padding, placement parasitics); the
        scan shift simulation and equivalence on the final netlist
+   * - P10
+     - In shift mode ``clk`` reaches its registers about 1.4 ns after
+       ``pclk``, and IHP's Liberty gives the D pin's hold check no SCE
+       condition, so 199 paths from ``pclk`` into ``clk`` D pins read as
+       hold misses of up to 1.21 ns.
+     - high
+     - The shift SDC drops hold on those paths, through D pins only, with
+       its reason. The lockup latch and every SCD pin keep their checks.
+     - sign-off timing in shift mode
+   * - P11
+     - Copies of six loads spread over 40 um gave 29 register and macro
+       clock pins over sign-off's 150 ps at the typical corner (0.185 ns at
+       ``u_wgt_mem``).
+     - medium
+     - A copy also holds at most 24 fF of pins and estimated wire.
+     - sign-off clock check at the typical corner
+   * - P12
+     - A leaf cannot hold 32 to 128 read flops, so the plan's "read flops on
+       the macro's leaf" does not hold.
+     - low
+     - The read flops share the macro's gate and stay within 0.15 ns of its
+       clock pin.
+     - the clock stage's macro leaf report

@@ -538,9 +538,11 @@ Memories
 
 All macros are IHP single-port ``RM_IHPSG13_1P_*_c2_bm_bist`` parts except
 the two-port overlap buffer. Read data is registered in the wrapper
-(``rfi_sram_sp``, ``rfi_sram_tp``) next to the macro and on the same clock
-leaf, with no logic between ``A_DOUT`` and the flop, because the macros take
-5.1 to 6.9 ns from clock to data at the slow corner. A read issued at the
+(``rfi_sram_sp``, ``rfi_sram_tp``) next to the macro, with no logic between
+``A_DOUT`` and the flop, because the macros take 5.1 to 6.9 ns from clock to
+data at the slow corner. A leaf drives at most six loads, so the 32 to 128
+read flops of a macro cannot share its leaf. They are clocked from the same
+gate as the macro, within 0.15 ns of its clock pin. A read issued at the
 macro's pins in cycle t is therefore available from the wrapper in cycle
 t+2. ``A_DLY`` is tied high and the BIST inputs are tied off.
 

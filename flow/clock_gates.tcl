@@ -8,21 +8,25 @@
 # the clock is low and both see SCE, so the gated clock is the same edge
 # for edge, because (C | SE) & (F | SE) = (C & F) | SE. Then every gate is
 # cloned, so that each copy drives one cluster of at most six loads next to
-# it and becomes a leaf of the tree above. Six loads keep a gate's output
-# slew near 0.1 ns at the typical corner.
+# it and becomes a leaf of the tree above. A cluster also holds at most
+# 24 fF of pins and estimated wire, which keeps a copy's output slew under
+# 0.12 ns at the typical corner, where sign-off allows 0.15 ns.
 set block [ord::get_db_block]
 set gate_cluster_size 6
 set gate_cluster_span [expr {40 * [$block getDbUnitsPerMicron]}]
+set gate_cluster_cap_ff 24.0
 
 proc gate_pin_xy {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Recursive bisection of pins along the wider side, into clusters of at
-# most the given size and span. A gap wider than the span is cut first, so
-# that registers of one group placed in two places get separate copies.
-proc gate_clusters {items size span} {
+# Recursive bisection of pins along the wider side, into clusters within
+# the size, span and capacitance limits. A gap wider than the span is cut
+# first, so that registers of one group placed in two places get separate
+# copies. A cluster's load is 3.5 fF a pin (flop clock pins take 2.9 fF and
+# macro clock pins 3.8 fF) and 0.18 fF/um over 1.3 times its half perimeter.
+proc gate_clusters {items size span cap_ff} {
   set xs {}
   set ys {}
   foreach item $items {
@@ -33,7 +37,9 @@ proc gate_clusters {items size span} {
   set ys [lsort -integer $ys]
   set width [expr {[lindex $xs end] - [lindex $xs 0]}]
   set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {[llength $items] <= $size && max($width, $height) <= $span} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set load [expr {3.5 * [llength $items] + 0.18 * 1.3 * ($width + $height) / $dbu}]
+  if {[llength $items] == 1 || ([llength $items] <= $size && max($width, $height) <= $span && $load <= $cap_ff)} {
     return [list $items]
   }
   set index [expr {$width >= $height ? 1 : 2}]
@@ -52,8 +58,11 @@ proc gate_clusters {items size span} {
     set count [expr {int(ceil([llength $items] / double($size)))}]
     set split [expr {$size * (($count + 1) / 2)}]
   }
-  return [concat [gate_clusters [lrange $sorted 0 [expr {$split - 1}]] $size $span] \
-    [gate_clusters [lrange $sorted $split end] $size $span]]
+  if {$split == 0} {
+    set split [expr {[llength $items] / 2}]
+  }
+  return [concat [gate_clusters [lrange $sorted 0 [expr {$split - 1}]] $size $span $cap_ff] \
+    [gate_clusters [lrange $sorted $split end] $size $span $cap_ff]]
 }
 
 proc gate_loads {gate} {
@@ -132,7 +141,7 @@ foreach gate $gates {
   foreach load [gate_loads $gate] {
     lappend items [list $load {*}[gate_pin_xy $load]]
   }
-  set clusters [gate_clusters $items $gate_cluster_size $gate_cluster_span]
+  set clusters [gate_clusters $items $gate_cluster_size $gate_cluster_span $gate_cluster_cap_ff]
   set master [$gate getMaster]
   set name [$gate getName]
   set output [[$gate findITerm GCLK] getNet]
@@ -169,4 +178,4 @@ foreach gate $gates {
     incr index
   }
 }
-puts "clock: $before clock gates, $removed left without loads, cloned into [expr {$before - $removed + $clones}] with at most $gate_cluster_size loads within 40 um each"
+puts "clock: $before clock gates, $removed left without loads, cloned into [expr {$before - $removed + $clones}] with at most $gate_cluster_size loads and $gate_cluster_cap_ff fF each"
