@@ -13,12 +13,15 @@ set_clock_uncertainty -setup 0.26 [get_clocks pclk]
 set_clock_uncertainty -hold 0.04 [get_clocks pclk]
 
 # Test controls
-# Func mode holds scan_en and test_mode low. The implementation flow sets
-# rfi_test_controls_free before reading this file and leaves both free, so
+# Func mode holds scan_en, test_mode and scan_in low. The implementation flow sets
+# rfi_test_controls_free before reading this file and leaves them free, so
 # that placement and repair also see the shift paths and the reset bypass.
 if {![info exists ::rfi_test_controls_free]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+  # The chip holds the scan inputs low outside test, and with scan_en low
+  # no flop loads them.
+  set_case_analysis 0 [get_ports {scan_in[*]}]
 }
 
 # Port electrical
@@ -57,8 +60,10 @@ set_output_delay {*}$apb_edge -max 9.0 $apb_out
 set_output_delay {*}$apb_edge -min 0.0 $apb_out
 
 # Scan ports
-# Scan data in and out have no receiver in func mode. The shift mode times them.
-set_false_path -from [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max 4.3 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+# In func mode scan_out shows the last flop of each chain, which nobody
+# samples. The shift mode times these paths.
 set_false_path -to [get_ports {scan_out[*]}]
 
 # Resets

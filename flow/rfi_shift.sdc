@@ -45,13 +45,18 @@ set_max_delay -ignore_clock_latency -from [get_ports {rst_n presetn}] $shift_per
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Crossings into D pins
+set core_data_pins {}
+foreach pin [all_registers -clock clk -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "D"} {
+    lappend core_data_pins $pin
+  }
+}
 # In shift every scan flop loads SCD, so nothing that reaches a D pin is
 # stored. IHP's Liberty puts no SCE condition on the D pin's hold check, and
 # clk reaches its registers about 1.4 ns after pclk, so the paths from pclk
-# into D pins of the other domain would read as hold misses. They are
-# dropped from hold here. The lockup latch and every SCD pin keep theirs.
-set scan_data_pins [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq*" *] -filter "name == D"]
-set_false_path -hold -from [get_clocks pclk] -through $scan_data_pins -to [get_clocks clk]
+# into D pins of clk registers would read as hold misses. They are dropped
+# from hold here. The lockup latch and every SCD pin keep their checks.
+set_false_path -hold -from [get_clocks pclk] -to $core_data_pins
 
 # Design rules
 set_max_transition 1.2 [current_design]
