@@ -245,7 +245,10 @@ PICTURE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_st
 runs/place.png: $(BUILD)/3_place.odb scripts/layout_picture.py
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$@ klayout -zz -r scripts/layout_picture.py
 
-picture: runs/place.png
+runs/layout.png: $(BUILD)/final.def scripts/layout_picture.py
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ klayout -zz -r scripts/layout_picture.py
+
+picture: runs/place.png runs/layout.png
 
 clean:
 	rm -rf $(BUILD)

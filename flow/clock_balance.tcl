@@ -79,8 +79,8 @@ proc pad_branches {net clock target offset} {
   }
 }
 
-# Pads the tree of one clock port up to a target arrival, by default its
-# latest register or macro clock pin, and returns the target
+# Pads the tree of one clock port up to a target arrival, by default a margin
+# short of its latest register or macro clock pin, and returns the target
 proc balance_clock {port {target {}}} {
   global branch_latest_memo clock_pad_count
   array unset branch_latest_memo
@@ -93,7 +93,7 @@ proc balance_clock {port {target {}}} {
     }
   }
   if {$target eq ""} {
-    set target $latest
+    set target [expr {$latest - $::clock_pad_margin}]
   }
   set before $clock_pad_count
   pad_branches $root $port $target 0.0

@@ -94,7 +94,11 @@ report_clock_tree "built"
 # A first pass pads short of the target with a long estimate of a pad's
 # delay, so that no branch overshoots it, and a second pass, on the timing
 # with the first pads placed, adds what is still missing.
+# The target stands 0.1 ns short of the latest pin, because each pad also
+# loads the branch above it: padding up to the latest pin itself pushed the
+# tree 0.19 ns past it, towards the 3.0 ns limit.
 set clock_pad_cell sg13g2_buf_4
+set clock_pad_margin 0.1
 set clock_pad_tolerance 0.04
 set clock_pad_count 0
 set clock_pad_stage 0.13

@@ -1,4 +1,4 @@
-# Renders the placed DEF to PNG: die, standard cells, macros and signal pins
+# Renders a placed or routed DEF to PNG: die, standard cells, macros and signal pins
 import os
 
 import pya
@@ -21,12 +21,12 @@ canvas = picture.create_cell("rfi_top")
 die, cells, macros, pins = (picture.layer(number, 0) for number in range(4))
 canvas.shapes(die).insert(top.bbox())
 
-# Supply vias are instances too, and are left out
+# Supply vias are instances too, and are left out, as are fill cells
 for instance in top.each_inst():
     name = instance.cell.name
     if name.startswith("RM_IHPSG13"):
         canvas.shapes(macros).insert(instance.bbox())
-    elif name.startswith("sg13g2_"):
+    elif name.startswith("sg13g2_") and not name.startswith("sg13g2_fill"):
         canvas.shapes(cells).insert(instance.bbox())
 
 # Pins are drawn 8 um wide, or they would vanish at this scale
