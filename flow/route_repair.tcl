@@ -17,7 +17,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # Pins and places before the edits
 set before {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set pins {}
@@ -55,10 +55,14 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-# Wires of every net whose pins changed or moved
+# Wires of every net whose pins changed or moved, and of the clock pins'
+# nets. In a first trial the router's incremental pass left the existing
+# routes of clk and pclk without their segment onto the pin, and the
+# extraction then found no pin on either net, so both are routed afresh.
+set fresh {clk pclk}
 set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} {
+  if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set pins {}
@@ -66,7 +70,7 @@ foreach net [$block getNets] {
     lappend pins [list [$iterm getName] {*}[[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]]
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins] || $name in $fresh} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -88,7 +92,6 @@ while {[check_antennas] && $rounds < 3} {
 check_antennas -report_file $::env(BUILD)/reports/antennas_eco.rpt
 puts "route: [detailed_route_num_drvs] violations after the repair's routing, $rounds antenna rounds"
 
-estimate_parasitics -global_routing
-report_stage_timing "repaired, estimated"
+# Timing of the result needs a new extraction, which the finishing stage makes
 report_hold_buffers
 write_db $::env(BUILD)/5_3_repair.odb

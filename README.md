@@ -54,8 +54,8 @@ The figures come from commit f068e8c: the bench through `signoff run
 | `tb/` | the self-checking testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | directed cases written by the model (generated, committed) |
-| `flow/` | ORFS synthesis settings, constraints by mode, our own floorplan, grid and placement stages |
-| `scripts/` | cell count by unit, floorplan check, layout picture |
+| `flow/` | ORFS synthesis settings, constraints by mode, and our own floorplan, grid, placement, scan, clock tree, routing, repair, finishing and hand-off stages |
+| `scripts/` | the floorplan and scan check, the own sign-off checks (scan shift, four-state, clocks, outline and hold buffers, TopMetal2), cell count, layout picture |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, verification plan, design review |
 | `runs/` | run table and run records |
@@ -71,11 +71,14 @@ Nothing of the PDK is copied into the repository.
 
 | command | does |
 |---|---|
-| `make ci` | the landing checks: `signoff run signoff/rfi.toml --only lock,design,bench,mutants`, then the flow through placement, the floorplan check and `signoff run --early` on the placed database |
+| `make ci` | the landing checks: `signoff run signoff/rfi.toml --only lock,design,bench,coverage,mutants`, then the flow through placement, the floorplan and scan check and `signoff run --early` on the placed database |
 | `make bench` | the testbench runs alone |
-| `make synth`, `make floorplan`, `make place` | the flow stages, each from the last one whose inputs changed |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the last one whose inputs changed; `route` includes the repair on the routed wires |
+| `make handoff` | GDS, abstract LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC in `build/rfi/handoff` |
+| `make signoff` | everything to GDS and the hand-off views, `signoff run signoff/rfi.toml --record`, then `make own-checks` |
+| `make own-checks` | the project's own checks on the final layout: scan shift simulation, four-state simulation, clock-pin slew at every corner and mode with insertion delay and skew, outline and hold-buffer share, no TopMetal2 |
 | `make model` | the model's self-check and the case files again |
-| `make picture` | `runs/place.png` from the placed database |
+| `make picture` | `runs/place.png` and `runs/layout.png` from the placed and final databases |
 
 The test command is `make ci`, which `.ci/run` calls after installing what it
 needs.
