@@ -54,6 +54,10 @@ for {set stage $trunk_stages} {$stage >= 0} {incr stage -1} {
   set loads [get_pins [[$buffer findITerm A] getName]]
 }
 set tap_net [lindex $trunk_nets 0]
+
+# The trunk's supplies are joined before it is made untouchable, because
+# global_connect passes over cells that are dont_touch
+global_connect
 set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets [lrange $trunk_nets 1 end]]
 puts [format "clock: trunk of %d buffers over %.0f um to %.1f %.1f" [expr {$trunk_stages + 1}] $trunk_length $centre_x $centre_y]

@@ -16,9 +16,23 @@ synth4    f068e8c    synthesis 4        -        -             -            -   
 place4    f068e8c    placement 4        +0.490   0.0           -0.696/-0.278 0         -     1.094
 grt8      ac3983d    global rt 8        -0.061   -0.1          +0.010/+0.011 0         -     1.442
 route8    ac3983d    routed    8        +0.345   0.0           -0.130/-0.064 0         0     1.442
+trial     04f2f8b    routed    4        +0.463   0.0           -0.088/-0.049 0         0     1.296
+a0-cts    e97dae9    clock tr  4        +0.001   0.0           +0.013/+0.011 -         -     1.356
+a0-grt    e97dae9    global rt 4        -0.043   -0.3          +0.010/-0.003 0         -     1.359
+a0        e97dae9    GDS       4        +0.158   0.0           -0.014/-0.018 0         0     1.360
+a0 (so)   e97dae9    sign-off  4        -0.172   -2.0          +0.027/-0.032 0         941   1.360
 ========= ========== ========= ======== ======== ============= ============ ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
 (synth8, synth4 and the slot count), ``place_trial.rst`` (place8, place4),
 ``mutants.rst`` (the mutant runs), ``cts_first.rst`` (grt8, after the
-clock tree, with insertion delay about 4 ns against 3.0).
+clock tree, with insertion delay about 4 ns against 3.0), ``clock_tree.rst``
+(the trunk, merged and cloned gates, and the four-slot tree experiments),
+``full_pass.rst`` (trial and a0), ``own_checks.rst`` (the own checks seen
+to fail).
+
+The rows ``trial`` and ``a0`` after routing read one nominal extraction for
+both corners (the trial's figures are before its repair stage). The row
+``a0 (so)`` is sign-off's own extraction and timing at the slow and fast
+corners, and its DRC column counts the router checker's markers (587) and
+open nets (354) that sign-off found, not the KLayout deck.

@@ -40,6 +40,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "the scan chain's lockup latch holds the pclk flop's data for half a cycle into the clk domain"
 
+# Port bits that the interface fixes but the function does not use
+[[allow]]
+what = "constant_output"
+names = ["bin_out_index[11]"]
+reason = "tone indices run from 0 to 2,047, so the top bit of the 12-bit index is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words at word-aligned addresses, so the two low address bits select nothing"
+
 # In shift mode the reset synchronizers are bypassed, so the ports drive the resets directly
 [[crossing]]
 scheme = "other"
