@@ -69,6 +69,8 @@ left. No whole run with ``--record`` was made. Lines from the reports::
                        clkbuf_0_pclk/X fanout 16
     PASS  corners, clocks, sdc, constrained, exceptions, power
     OPEN  ir           trunk buffers' supply pins on no net
+    OPEN  lvs          13 of 14 items; 354 opens: clknet_leaf_14_pclk is in 2
+                       pieces, the smallest with u_apb/clkpad_313327484/A ...
     figures: setup_slack_ns=-0.172 hold_slack_ns=-0.032 clock_latency_ns=1.917
              clock_skew_ns=0.407 port_skew_ns=0.155 clock_slew_ps=102.2
 
@@ -82,7 +84,8 @@ Causes and fixes:
   global_connect before it marks the trunk. IR drop could not be judged
   until then.
 - The open clock nets and the markers on them all appeared in the repair
-  stage's incremental routing. Detailed routing before it had ended with 0
+  stage's incremental routing. LVS on the GDS finds the same 354 nets in
+  two pieces, the smaller one holding the input of a clock padding buffer. Detailed routing before it had ended with 0
   violations, and the trial run's extraction before the repair stage had
   every pin. The same stage had dropped the pin segment of clk and pclk in
   the trial run. The nets all carry the double-width rule, so the next step
@@ -116,6 +119,8 @@ clock pins at each corner, mode fail     1,070 clk and 89 pclk tree pins without
                                          0.210 ns; typical slew 0.131 ns
 =============================== ======== ==========================================================
 
-Not run or not finished when this record was written: gatesim, drc and
-lvs (their runs were still going), and the hand-off views. Each is
+The hand-off views (``make handoff``: abstract LEF, Liberty at the slow,
+fast and typical corners, SDC, netlist, SPEF and GDS) were written from
+run a0. Not finished when this record was written: gatesim and drc
+(their runs were still going). Each is
 listed in ``signoff/pending``.
