@@ -121,6 +121,6 @@ clock pins at each corner, mode fail     1,070 clk and 89 pclk tree pins without
 
 The hand-off views (``make handoff``: abstract LEF, Liberty at the slow,
 fast and typical corners, SDC, netlist, SPEF and GDS) were written from
-run a0. Not finished when this record was written: gatesim and drc
-(their runs were still going). Each is
+run a0. Not judged: gatesim and the DRC deck, whose runs were stopped
+unfinished. Each is
 listed in ``signoff/pending``.
