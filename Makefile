@@ -128,7 +128,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/detail_route.sha
 
 # Repair on the routed wires, as an ECO stage: extraction in a session of
 # its own, then the edits and the routing of the nets that they changed
-$(BUILD)/extract.sha: FORCE $(BUILD)/5_2_route.odb flow/load.tcl flow/extract.tcl
+$(BUILD)/extract.sha: FORCE $(BUILD)/5_2_route.odb flow/load.tcl flow/extract.tcl flow/parasitics.tcl
 	$(call stamp,)
 
 $(BUILD)/5_2_route.spef: $(BUILD)/extract.sha
@@ -146,7 +146,7 @@ route: $(BUILD)/5_3_repair.odb
 # Fill, final database and GDS. The technology file finds its LEFs from the
 # DEF's folder, so it is written beside the DEF. Streamed from elsewhere,
 # the GDS would lose its vias with only a warning.
-$(BUILD)/finish.sha: FORCE $(BUILD)/5_3_repair.odb flow/load.tcl flow/finish.tcl flow/clock_report.tcl flow/rfi_func.sdc
+$(BUILD)/finish.sha: FORCE $(BUILD)/5_3_repair.odb flow/load.tcl flow/finish.tcl flow/parasitics.tcl flow/clock_report.tcl flow/rfi_func.sdc
 	$(call stamp,)
 
 $(BUILD)/final.odb: $(BUILD)/finish.sha
@@ -178,7 +178,7 @@ $(BUILD)/handoff/rfi_top.lef: $(BUILD)/final.gds flow/handoff.tcl
 	for corner in $(HANDOFF_CORNERS); do \
 	  HANDOFF_CORNER=$$corner $(RUN_OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/7_handoff_$$corner.log || exit 1; \
 	done
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/handoff/
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/handoff/
 
 handoff: $(BUILD)/handoff/rfi_top.lef
 

@@ -75,6 +75,51 @@ clock_tree_synthesis -clk_nets [list $tap_net pclk] \
   -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 500 \
   -no_insertion_delay -repair_clock_nets -apply_ndr none
 
+# IHP's fanout limit of 8 binds the tree's nets too. In run a0 the builder
+# gave pclk's first buffer 16 loads. Each net of the tree with more loads is
+# split, by position, among buffers of its own, one level more for every
+# pin below it, so the branch stays balanced.
+set split_nets 0
+foreach port {clk pclk} {
+  lassign [clock_network_pins $port] pins sinks nets
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list [$iterm getName] $x $y]
+      }
+    }
+    set count [llength $loads]
+    if {$count <= 8} {
+      continue
+    }
+    set groups [expr {($count + 7) / 8}]
+    set size [expr {($count + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 1 $loads]
+    for {set g 0} {$g < $groups} {incr g} {
+      set group [lrange $loads [expr {$g * $size}] [expr {($g + 1) * $size - 1}]]
+      set xs 0.0
+      set ys 0.0
+      set group_pins {}
+      foreach load $group {
+        lassign $load pin_name x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+        lappend group_pins [get_pins $pin_name]
+      }
+      set n [llength $group]
+      insert_buffer -net [get_nets $name] -load_pins $group_pins -buffer_cell sg13g2_buf_8 \
+        -location [list [expr {$xs / $n / $dbu}] [expr {$ys / $n / $dbu}]] \
+        -buffer_name clksplit_${split_nets}_$g -net_name clksplit_net_${split_nets}_$g
+    }
+    puts "clock: $name split, $count loads among $groups buffers"
+    incr split_nets
+  }
+}
+puts "clock: $split_nets tree nets over a fanout of 8 split"
+
 # Root buffer at the pclk pin. The tree builder buffers the long wire from
 # the pin only halfway along, where the port's own driver gives it a slow edge.
 set net [[ord::get_db_block] findNet pclk]

@@ -1,6 +1,7 @@
 # Finishing stage: fill, supplies, final database and DEF, timing on extracted parasitics
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_report.tcl
+source [file dirname [info script]]/parasitics.tcl
 load_stage 5_3_repair.odb
 
 # Plain fill only, because IHP's decap cells break rule M1.b
@@ -16,12 +17,9 @@ write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def
 write_verilog $::env(BUILD)/final.v
 
-# One extraction with the platform's rules serves both corners here.
-# Sign-off extracts each corner on its own.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD)/final.spef
-read_spef $::env(BUILD)/final.spef
+extract_corners $::env(BUILD)/final.spef
+read_spef -corner slow $::env(BUILD)/final_slow.spef
+read_spef -corner fast $::env(BUILD)/final_fast.spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

@@ -8,7 +8,8 @@ foreach lib $libraries {
   read_liberty $lib
 }
 read_db $::env(BUILD)/final.odb
-read_spef $::env(BUILD)/final.spef
+set spef [dict get [list slow final_slow.spef fast final_fast.spef typ final.spef] $corner]
+read_spef $::env(BUILD)/$spef
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

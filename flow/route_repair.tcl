@@ -1,14 +1,20 @@
 # Repair after detailed routing, as an ECO on the routed database
 #
-# Timing is read on the routed wires' extracted parasitics. Hold is
-# repaired at both corners and slew to the same margin as before, and only
-# the nets whose pins changed are routed again.
+# Timing is read on the routed wires' extracted parasitics, scaled for each
+# corner as sign-off scales them (capacitance times 1.12 at the slow corner
+# and 0.88 at the fast one). Hold is repaired at both corners and slew to
+# the same margin as before. The nets whose pins changed are routed again,
+# and so are the nets that carry the clock's double-width rule: in run a0
+# the router's incremental pass, started from a database that held those
+# nets' routes, cut 354 of them at a padding buffer's input while it
+# reported no violation.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_report.tcl
 load_stage 5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_spef $::env(BUILD)/5_2_route.spef
+read_spef -corner slow $::env(BUILD)/5_2_route_slow.spef
+read_spef -corner fast $::env(BUILD)/5_2_route_fast.spef
 set block [ord::get_db_block]
 
 report_stage_timing "routed"
@@ -35,8 +41,16 @@ foreach inst [$block getInsts] {
 # Edits
 global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
-repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.01 -verbose
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
+
+# The buffers that repair adds here have no parasitics in the SPEF, and
+# the resizer sizes them on a wire load of zero. In run a0 such buf_1 cells
+# drove nets of up to 1,100 um, at 2.2 ns of slew once routed. A second
+# pass on placement estimates for every net sizes them for their wires.
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+repair_design -slew_margin 25 -cap_margin 10
 
 # Only new and resized cells move in legalization
 set locked {}
@@ -70,7 +84,8 @@ foreach net [$block getNets] {
     lappend pins [list [$iterm getName] {*}[[$iterm getInst] getLocation] [[[$iterm getInst] getMaster] getName]]
   }
   set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins] || $name in $fresh} {
+  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins] || $name in $fresh \
+      || [$net getNonDefaultRule] ne "NULL"} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
