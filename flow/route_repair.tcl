@@ -16,6 +16,7 @@ read_sdc $::env(SDC_FILE)
 read_spef -corner slow $::env(BUILD)/5_2_route_slow.spef
 read_spef -corner fast $::env(BUILD)/5_2_route_fast.spef
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 report_stage_timing "routed"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -43,6 +44,44 @@ global_route -start_incremental
 repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
+
+# SRAM pins that still miss their limits after repair. In run a1 three
+# u_wgt_mem inputs were driven by a buf_2 from 470 um away around the
+# macro, and four read-data outputs carried 70 fF against 64. Each such
+# pin gets a buffer of its own next to it.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set macro_pins {}
+foreach line [split $violators "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]
+      && ![dict exists $macro_pins $name]} {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      dict set macro_pins $name $iterm
+    }
+  }
+}
+set macro_buffers 0
+dict for {name iterm} $macro_pins {
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  if {[$iterm isInputSignal]} {
+    set loads [list [get_pins $name]]
+  } else {
+    set loads {}
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [get_pins [$load getName]]
+      }
+    }
+  }
+  insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+    -location $location -buffer_name macro_pin_buffer_$macro_buffers -net_name macro_pin_net_$macro_buffers
+  incr macro_buffers
+}
+puts "route: $macro_buffers SRAM pins over their slew or load limit buffered"
 
 # The buffers that repair adds here have no parasitics in the SPEF, and
 # the resizer sizes them on a wire load of zero. In run a0 such buf_1 cells
