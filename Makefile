@@ -160,7 +160,9 @@ SRAM_EMPTY_CELLS = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_c
 KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
 FINAL_GDS_INPUTS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 
-$(BUILD)/final.gds: $(BUILD)/final.def
+# The GDS depends on the database itself: the DEF has no recipe of its own,
+# so make does not see it change, and run a1 first shipped run a0's GDS.
+$(BUILD)/final.gds: $(BUILD)/final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	  --output $(BUILD)/klayout.lyt --lef-files $(KLAYOUT_LEFS) --reference-dir $(BUILD) \
 	  --map-files $(PLATFORM_DIR)/sg13g2.map
