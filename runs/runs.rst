@@ -21,6 +21,10 @@ a0-cts    e97dae9    clock tr  4        +0.001   0.0           +0.013/+0.011 -  
 a0-grt    e97dae9    global rt 4        -0.043   -0.3          +0.010/-0.003 0         -     1.359
 a0        e97dae9    GDS       4        +0.158   0.0           -0.014/-0.018 0         0     1.360
 a0 (so)   e97dae9    sign-off  4        -0.172   -2.0          +0.027/-0.032 0         941   1.360
+a1-cts    fbef212    clock tr  4        +0.004   0.0           +0.014/+0.010 -         -     1.333
+a1-grt    fbef212    global rt 4        -0.017   -0.0          -0.055/-0.036 0         -     1.337
+a1        fbef212    final db  4        +0.302   0.0           +0.069/+0.010 0         0     1.338
+a1 (so)   fbef212    sign-off  4        +0.303   0.0           +0.069/+0.010 0         0     1.338
 ========= ========== ========= ======== ======== ============= ============ ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -28,11 +32,14 @@ The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
 ``mutants.rst`` (the mutant runs), ``cts_first.rst`` (grt8, after the
 clock tree, with insertion delay about 4 ns against 3.0), ``clock_tree.rst``
 (the trunk, merged and cloned gates, and the four-slot tree experiments),
-``full_pass.rst`` (trial and a0), ``own_checks.rst`` (the own checks seen
-to fail).
+``full_pass.rst`` (trial and a0), ``second_pass.rst`` (a1 and a2),
+``own_checks.rst`` (the own checks seen to fail).
 
 The rows ``trial`` and ``a0`` after routing read one nominal extraction for
-both corners (the trial's figures are before its repair stage). The row
+both corners (the trial's figures are before its repair stage). From run
+``a1`` on, the flow reads an extraction of each corner in sign-off's form. The row
 ``a0 (so)`` is sign-off's own extraction and timing at the slow and fast
 corners, and its DRC column counts the router checker's markers (587) and
-open nets (354) that sign-off found, not the KLayout deck.
+open nets (354) that sign-off found, not the KLayout deck. In the row
+``a1 (so)`` it counts the router checker's markers and open nets (none);
+the KLayout deck was not run on a1 (``second_pass.rst``).
