@@ -25,6 +25,8 @@ a1-cts    fbef212    clock tr  4        +0.004   0.0           +0.014/+0.010 -  
 a1-grt    fbef212    global rt 4        -0.017   -0.0          -0.055/-0.036 0         -     1.337
 a1        fbef212    final db  4        +0.302   0.0           +0.069/+0.010 0         0     1.338
 a1 (so)   fbef212    sign-off  4        +0.303   0.0           +0.069/+0.010 0         0     1.338
+a2        3c505c2    GDS       4        +0.300   0.0           +0.069/+0.014 0         0     1.338
+a2 (so)   3c505c2    sign-off  4        +0.300   0.0           +0.069/+0.014 0         0     1.339
 ========= ========== ========= ======== ======== ============= ============ ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -42,4 +44,6 @@ both corners (the trial's figures are before its repair stage). From run
 corners, and its DRC column counts the router checker's markers (587) and
 open nets (354) that sign-off found, not the KLayout deck. In the row
 ``a1 (so)`` it counts the router checker's markers and open nets (none);
-the KLayout deck was not run on a1 (``second_pass.rst``).
+the KLayout deck was not run on a1 (``second_pass.rst``). In the row
+``a2 (so)`` the router checker, the net trace and the KLayout deck all
+found nothing.

@@ -145,7 +145,21 @@ shift  fast             +19.361      +0.014
 ====== ================ ============ ============
 
 Static IR drop with the supplies on the TopMetal1 pins: 0.08% on VDD and
-0.12% on VSS.
+0.12% on VSS. Lines from the run's output::
+
+    PASS  lock, design, size, bench, placement, structure, antenna, grid,
+          crossings, coverage, parasitics, electrical (19 of 19), slack (39 of 39),
+          corners, macros, clocks, exceptions, sdc, constrained, gatesim (16 of 16),
+          power, routing, equiv, ir, lvs (14 of 14), drc (3 of 3, 4537 s), goals
+          note: density was not checked
+    OPEN  mutants      25 of 30 caught
+    OPEN  rtl          739 of 8442 registers' next states differ from the RTL
+    figures: ... power_mw=58.865 period_ns=8.695 setup_slack_ns=0.29988
+             hold_slack_ns=0.014392 timed_endpoints=46089 exceptions=20
+    SIGNOFF OPEN rfi (not signed off): 27 passed; open: mutants, rtl
+
+The run wrote ``runs/signoff.csv``. The DRC deck's density rules were not
+run by sign-off, so density stays unchecked.
 
 RTL comparison
 --------------
@@ -174,3 +188,21 @@ both netlists. Why the check leaves them unpaired is not settled, and the
 simulation covers ``fft_eng`` alone, so the item stays in
 ``signoff/pending``. Keeping ``twiddle_index[0]``'s name in synthesis
 would remove one of the causes at the next synthesis.
+
+Own checks on run a2
+--------------------
+
+``make own-checks`` on run a2's final layout, with sign-off's extraction
+of each corner:
+
+=============================== ======== ==========================================================
+check                           result   figures
+=============================== ======== ==========================================================
+scan shift simulation           pass     8 chains of 1,053 or 1,054 flops, 420 s
+four-state simulation           pass     17,520 samples, 0 unknown, 49 s
+clock pins at each corner, mode pass     every tree pin extracted; clk slow: insertion 2.091 to
+                                         2.327 ns, skew 0.236 ns, slew 0.230 ns; typical slew
+                                         0.172 ns; pclk slow skew 0.142 ns
+outline and hold buffers        pass     54.02% at the floorplan, aspect 1.303, hold buffers 0.79%
+TopMetal2                       pass     no TopMetal2 shape in the GDS
+=============================== ======== ==========================================================

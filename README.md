@@ -14,43 +14,48 @@ The design is one flat level, `rfi` (top `rfi_top`), in IHP SG13G2 at
 and full scan. Stepping A0 is the first layout and B0 a hold-hardened ECO of
 it.
 
-![A0 layout after routing, run a0](runs/layout.png)
+![A0 layout after routing, run a2](runs/layout.png)
 
 **Status: not signed off.** The RTL, the reference model, the testbench,
-the constraints and the whole flow to GDS are in place, and the first full
-pass of A0 (run `a0`) routed to GDS. Its sign-off run still fails on open
-clock nets left by the repair stage's incremental routing, on small setup
-and hold misses, and on a few slew and load limits. Every open item is
-listed in `signoff/pending` with its figure, and `runs/full_pass.rst` has
-the record. The RTL is frozen at commit f068e8c: no RTL change was made in
-this pass, and the outline below is fixed.
+the constraints and the whole flow to GDS are in place. The RTL is frozen
+at commit f068e8c and the outline below is fixed. Run `a2`, the second full
+pass of A0, meets every layout and timing target in sign-off's own
+extraction and timing. Its whole sign-off run (`make signoff`) ended
+SIGNOFF OPEN with 27 checks passed, DRC and LVS among them, and every own
+check passed. Two items stay open in `signoff/pending`: the
+comparison of the final netlist with the RTL, which reports 739 registers
+as different or unpaired, among them registers that synthesis merged or
+renamed (gatesim, and the comparison of the final netlist with synthesis,
+pass), and the mutant score for "all"
+(25 of 30 against 26 needed). `runs/second_pass.rst` has the record. The B0
+ECO has not started.
 
 ## Targets and results
 
 The bench figures come from `signoff run --only bench` at commit f068e8c
-and later (CI). The layout figures come from run `a0` (`runs/runs.rst`),
-with sign-off's own extraction and timing where marked "sign-off", and
-from the flow's nominal extraction otherwise.
+and later (CI). The layout figures come from run `a2` (`runs/runs.rst`):
+sign-off's own extraction and timing where marked "sign-off", the
+project's own checks on the same layout where marked "own check".
 
 | target (the specification's) | limit | measured | state |
 |---|---|---|---|
 | FFT frame time, `fft_frame_cycles` | at most 3,000 cycles | 2,616 | met (bench workload) |
 | excision latency, `excision_latency_cycles` | at most 2,600 cycles | 1,809 | met (bench workload) |
-| setup, slow corner, 0.26 ns uncertainty, 5% OCV | slack of 0 or more | -0.172 ns (sign-off), 24 gating checks on gate copies | open |
-| hold, 40 ps uncertainty (A0), slow and fast corners | slack of 0 or more | +0.027 ns slow, -0.032 ns fast, -0.001 ns typical (sign-off), at `u_sym_mem0` inputs | open |
-| port budgets: 3.5 ns samples, 3.9 ns bins in, 4.3 ns bins out, 9 ns APB | as written | sdc and constrained checks pass (sign-off); port skew 0.155 ns | met |
-| max transition, data nets | 1.2 ns (A0), 0.8 ns (B0) | 16 pins over, worst 2.22 ns on one buffered net (sign-off) | open |
-| max transition, clock nets | 0.5 ns | 0.210 ns slow, 0.131 ns typical, on annotated pins (own check) | open until the open clock nets are fixed |
-| clock insertion delay | at most 3.0 ns | 2.207 ns slow, latest clk pin (own check); mean 1.917 ns (sign-off) | met where annotated |
-| clock skew | at most 0.6 ns | 0.428 ns (own check), 0.407 ns (sign-off) | met where annotated |
-| hold buffers | under 8% of cell area | 0.78% (647 buffers) | met |
+| setup, slow corner, 0.26 ns uncertainty, 5% OCV | slack of 0 or more | +0.300 ns func, +18.755 ns shift (sign-off) | met |
+| hold, 40 ps uncertainty (A0), every corner | slack of 0 or more | +0.069 ns slow, +0.042 ns typical, +0.014 ns fast (sign-off) | met |
+| port budgets: 3.5 ns samples, 3.9 ns bins in, 4.3 ns bins out, 9 ns APB | as written | sdc and constrained checks pass (sign-off) | met |
+| max transition, data nets | 1.2 ns (A0), 0.8 ns (B0) | no pin over its limit, SRAM pins included (sign-off) | met |
+| max transition, clock nets | 0.5 ns | 0.230 ns slow, 0.144 ns fast (own check) | met |
+| clock insertion delay | at most 3.0 ns | 2.327 ns at the latest clk pin, slow (own check) | met |
+| clock skew | at most 0.6 ns | 0.236 ns clk, 0.142 ns pclk, slow (own check) | met |
+| hold buffers | under 8% of cell area | 0.79% (651 buffers) | met |
 | starting utilization, aspect | 54%, 1.3:1 | 54.02%, 1.303 (2,167.2 x 1,663.2 um core) | met, fixed at RTL freeze |
-| static IR drop per rail | at most 3% | not judged: the trunk buffers' supply pins were on no net | open |
+| static IR drop per rail | at most 3% | 0.08% VDD, 0.12% VSS, supplies at the TopMetal1 pins (sign-off) | met |
 | signal layers, grid layers | Metal1 to Metal5; Metal5 and TopMetal1 grid, no TopMetal2 | routing on Metal2 to Metal5; no TopMetal2 shape in the GDS (own check) | met |
-| routing | no open, no marker | 354 clock nets open and 587 markers after the repair stage (sign-off) | open |
-| size | about 32,000 cells (estimate) | 62,181 cells synthesized at four slots; 87,323 instances routed | over the estimate (runs/synth_cells.rst) |
+| routing, DRC, LVS | no open, no marker, no error | router checker and net trace clean, KLayout DRC deck clean (density not checked), LVS 14 of 14 (sign-off) | met |
+| size | about 32,000 cells (estimate) | 62,181 cells synthesized at four slots; 85,705 instances routed | over the estimate (runs/synth_cells.rst) |
 | mutants | 85% of 30, 70% of 20 | 25 of 30, 17 of 20 | open for "all" (runs/mutants.rst) |
-| B0 ECO | hold 60 ps, 0.8 ns transition, at most 3% of instances | about 136 edits estimated from A0 (0.16%) | not started |
+| B0 ECO | hold 60 ps, 0.8 ns transition, at most 3% of instances | about 127 edits estimated from A0 (0.15%) | not started |
 
 ## Layout of the repository
 
