@@ -59,7 +59,7 @@ cell-count: $(BUILD)/reports/cell_count.txt
 # Floorplan
 FLOORPLAN_INPUTS = $(BUILD)/1_synth.odb flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/rfi_func.sdc
 FLOORPLAN_SETTINGS = $(SLOW_LIB_FILES) $(FAST_LIB_FILES) $(DONT_USE_CELLS) $(REMOVE_ABC_BUFFERS) \
-  $(CORE_UTILIZATION_TARGET) $(CORE_ASPECT) $(CORE_MARGIN_UM) $(FFT_CHANNEL_UM) $(EXCISION_CHANNEL_UM) \
+  $(DIE_AREA_UM) $(CORE_AREA_UM) $(CORE_UTILIZATION_TARGET) $(CORE_ASPECT) $(FFT_CHANNEL_UM) $(EXCISION_CHANNEL_UM) \
   $(CORNER_KEEPOUT_UM) $(MACRO_SPACING_UM) $(MACRO_HALO_UM)
 
 $(BUILD)/floorplan.sha: FORCE $(FLOORPLAN_INPUTS)
@@ -175,11 +175,14 @@ finish: $(BUILD)/final.gds
 # Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
 HANDOFF_CORNERS = slow fast typ
 
-$(BUILD)/handoff/rfi_top.lef: $(BUILD)/final.gds flow/handoff.tcl
+$(BUILD)/handoff/rfi_top.lef: $(BUILD)/final.gds flow/handoff.tcl flow/rfi_func.sdc flow/rfi_shift.sdc
 	@mkdir -p $(BUILD)/handoff
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_CORNER=$$corner $(RUN_OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/7_handoff_$$corner.log || exit 1; \
+	  HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_SDC=flow/rfi_func.sdc \
+	    $(RUN_OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/7_handoff_$$corner.log || exit 1; \
 	done
+	HANDOFF_CORNER=slow HANDOFF_MODE=shift HANDOFF_SDC=flow/rfi_shift.sdc \
+	  $(RUN_OPENROAD) flow/handoff.tcl 2>&1 | tee $(BUILD)/logs/7_handoff_shift.log
 	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef $(BUILD)/final_slow.spef $(BUILD)/final_fast.spef $(BUILD)/handoff/
 
 handoff: $(BUILD)/handoff/rfi_top.lef
@@ -254,3 +257,4 @@ picture: runs/place.png runs/layout.png
 
 clean:
 	rm -rf $(BUILD)
+include eco/eco.mk

@@ -42,10 +42,18 @@ export CLOCK_GATE_MIN_BITS = 8
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan
-# Starting utilization is standard cells (after scan replacement) and macros over the core.
+# The outline was fixed at RTL freeze, 54% starting utilization in a 1.3:1
+# rectangle, and is kept by number: the die, and the core of 4,515 sites by
+# 440 rows. The bottom margin is three rows so that the rows stand on the
+# core's lower edge. Starting utilization is standard cells (after scan
+# replacement) and macros over the core, which the stage reports and the
+# floorplan checks hold to the target.
+export DIE_AREA_UM = 0 0 2187.36 1687.14
+export CORE_AREA_UM = 10.08 11.34 2177.28 1674.54
+export CORE_WIDTH_UM = 2167.2
+export CORE_HEIGHT_UM = 1663.2
 export CORE_UTILIZATION_TARGET = 0.54
 export CORE_ASPECT = 1.3
-export CORE_MARGIN_UM = 10
 export FFT_CHANNEL_UM = 200
 export EXCISION_CHANNEL_UM = 280
 export CORNER_KEEPOUT_UM = 200

@@ -20,8 +20,21 @@ foreach {cell port} {sg13g2_tielo L_LO sg13g2_tiehi L_HI} {
 scan_replace
 
 # Outline
-# The core is sized so that standard cells and macros fill the starting
-# utilization, in a rectangle of the given width to height.
+# The die and core are the ones fixed at RTL freeze, in whole sites and
+# rows. The starting utilization that results is reported here and held to
+# its target by the floorplan checks.
+set site_width 0.48
+set row_height 3.78
+set die $::env(DIE_AREA_UM)
+set core $::env(CORE_AREA_UM)
+set core_width [expr {[lindex $core 2] - [lindex $core 0]}]
+set core_height [expr {[lindex $core 3] - [lindex $core 1]}]
+foreach {size step} [list $core_width $site_width $core_height $row_height [lindex $core 1] $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "floorplan: $size um is not a whole number of $step um steps"
+  }
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,21 +46,10 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $::env(CORE_UTILIZATION_TARGET)}]
-set site_width 0.48
-set row_height 3.78
-set core_height [expr {$row_height * round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height)}]
-set core_width [expr {$site_width * round($core_height * $::env(CORE_ASPECT) / $site_width)}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, utilization %.2f%%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, aspect %.3f, starting utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width / $core_height}] \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# The margin is whole Metal2 and Metal1 tracks, so that rows and sites stay on the track grid
-set margin_x [expr {0.48 * ceil($::env(CORE_MARGIN_UM) / 0.48)}]
-set margin_y [expr {0.42 * ceil($::env(CORE_MARGIN_UM) / 0.42)}]
-# Half a nanometre on the far edges keeps the last row and site from being lost to rounding
-set core [list $margin_x $margin_y [expr {$margin_x + $core_width + 0.0005}] [expr {$margin_y + $core_height + 0.0005}]]
-set die [list 0 0 [expr {2 * $margin_x + $core_width + 0.0005}] [expr {2 * $margin_y + $core_height + 0.0005}]]
 initialize_floorplan -die_area $die -core_area $core -site CoreSite
 
 # Tracks on the cells' grid: 0.48 across and 0.42 along the rows

@@ -4,7 +4,14 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Coarse synthesis, keeping every module so that cells carry their unit's name
-synth -run :fine
+synth -run :coarse
+yosys proc
+
+# Registers stay apart. opt_merge would otherwise join two registers that
+# load the same value, such as a pipeline copy and its source, which are
+# equal only from reset and so cost the netlist-to-RTL proof its pairing.
+setattr -set keep 1 t:\$*dff* t:\$*dlatch*
+synth -run coarse:fine
 convert_liberty_areas
 keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
 synth -flatten -run coarse:fine -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
@@ -30,6 +37,7 @@ techmap -map $::env(LATCH_MAP_FILE)
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_BITS)
 
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
+setattr -unset keep t:sg13g2_*
 opt
 setundef -zero
 log_cmd abc {*}$abc_args

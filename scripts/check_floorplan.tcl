@@ -35,6 +35,11 @@ set aspect [expr {$core_w / $core_h}]
 puts [format "check_floorplan: core %.2f x %.2f um, aspect %.3f, starting utilization %.2f%%" \
   $core_w $core_h $aspect [expr {100 * $utilization}]]
 
+# The core fixed at RTL freeze, to a nanometre
+if {![near $core_w $::env(CORE_WIDTH_UM) 0.001] || ![near $core_h $::env(CORE_HEIGHT_UM) 0.001]} {
+  fail [format "core %.3f x %.3f um is not the fixed %s x %s um" $core_w $core_h $::env(CORE_WIDTH_UM) $::env(CORE_HEIGHT_UM)]
+}
+
 # Tolerances: half a point of utilization, and one percent of aspect
 if {![near $utilization $::env(CORE_UTILIZATION_TARGET) 0.005]} {
   fail [format "starting utilization %.2f%% is not %.0f%%" [expr {100 * $utilization}] [expr {100 * $::env(CORE_UTILIZATION_TARGET)}]]
