@@ -1,13 +1,17 @@
 Design review
 =============
 
-The plan was reviewed by engineers who had no part in it and were given only
-the requirements and the plan. They worked concrete cases through it and
-reported faults that they could show. Each finding below gives the failing
-case, its severity, the fix taken into the specification, and the test or
-run that covers it. Findings R1 to R12 come from the first review and S1 to
-S6 from a second one. Cases named in the last column are the verification
-plan's (*Verification plan*, section Cases).
+The plan was checked against the requirements before any design work. The
+check worked concrete cases through the plan (area and pin counts against
+the floorplan, timing budgets across corners and boundaries, the clock and
+power plans, and the design's own hazards), recomputed its budgets and kept
+only faults that could be shown with a failing case. Each finding below
+gives the failing case, its severity, the fix taken into the specification,
+and the test or run that covers it. Findings R1 to R12 come from that first
+check. S1 to S6 come from a second pass over the specification's special
+cases (acquisition, input scaling, core reset, slot order and the two
+resets). Cases named in the last column are the verification plan's
+(*Verification plan*, section Cases).
 
 .. list-table::
    :header-rows: 1

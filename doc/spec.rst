@@ -561,6 +561,31 @@ The SRAM read path binds timing. At the slow corner the 2P macro takes 6.56
 to 6.86 ns from clock to data, leaving about 1.2 ns of the 8.695 ns period
 after uncertainty, OCV and the flop's setup.
 
+Corners and timing targets
+--------------------------
+
+Timing is signed off at three corners, with extracted parasitics and 5% OCV
+at each. The slow corner carries the setup targets, and hold is met at all
+three.
+
+======= ================== ===================== ==============================
+corner  standard cells     SRAM macros           parasitics
+======= ================== ===================== ==============================
+slow    1.08 V, 125 C      1.08 V, 125 C         capacitance x 1.12
+typical 1.20 V, 25 C       1.20 V, 25 C          nominal
+fast    1.32 V, -40 C      1.32 V, -55 C         capacitance x 0.88
+======= ================== ===================== ==============================
+
+The kit ships the SRAM macros' fast view only at -55 C, so the fast corner
+pairs it with the cells' -40 C view. The macros are then slightly faster
+than at -40 C, which makes the hold check at their pins a little harder
+than the true corner.
+
+Both steppings share the setup uncertainty of 0.26 ns and the port budgets
+of the interface. A0 has 40 ps of hold uncertainty and a 1.2 ns limit on
+data transitions. B0 has 60 ps and 0.8 ns. Clock nets are held to 0.5 ns in
+both.
+
 Unit interfaces
 ---------------
 
@@ -627,7 +652,10 @@ Floorplan
 The outline is fixed at RTL freeze at 54% starting utilization in a 1.3:1
 rectangle. The first synthesis at four slots gives 1.095 mm2 of standard
 cells after scan replacement, and the macros take 0.854 mm2, so the core is
-(1.095 + 0.854) / 0.54 = 3.61 mm2, or 2,167 x 1,667 um. The plan's estimate
+(1.095 + 0.854) / 0.54 = 3.61 mm2. Rounded to whole sites and rows, the
+core is 2,167.2 x 1,663.2 um (4,515 sites by 440 rows) and the die
+2,187.36 x 1,687.14 um, or 3.69 mm2, and these numbers now stand in the
+flow's settings. The plan's estimate
 of 0.63 mm2 of cells and a core of 1,890 x 1,455 um did not hold, because a
 16x16 multiply costs about 2,000 cells in this library. Macros stand in
 rows along the north and south edges with their pins, which all lie on one

@@ -23,6 +23,9 @@ TopMetal2 check             one 10 um box on TopMetal2                    "1 Top
 TopMetal2 check             lines 6 and 2 um wide, 4 um apart, 100 um     TM2.bR flagged (not at 6 um apart, nor for a 45 um run)
 floorplan check (CI)        one SCD open, the lockup latch bypassed, one  five failures, among them "1264 scan flops are on no
                             gate's SCE off scan_en                        chain" and "has its scan enable off scan_en"
+floorplan check (CI)        a core one row short (the first outline by    "core 2167.200 x 1659.420 um is not the fixed 2167.2 x
+                            number, whose bottom margin was not a whole   1663.2 um"
+                            number of rows)
 floorplan check (CI)        the chains as first stitched                  "ends on u_exc/buf_data[189]$_DFFE_PP_, which has no
                                                                           reset" for six chains
 =========================== ============================================= ==========================================================
