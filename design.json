@@ -68,7 +68,9 @@
       "+test=overlap +verilator+rand+reset+2 +verilator+seed+6",
       "+test=core_reset +cases=bin_edge +verilator+rand+reset+2 +verilator+seed+7",
       "+test=crossing +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=apb"
+      "+test=apb",
+      "+test=power_up +core_first +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=power_up +verilator+rand+reset+2 +verilator+seed+10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -154,8 +154,11 @@ Each reset must be held low for at least 100 ns with both clocks running.
   ``CTRL.EXC_EN`` is cleared and ``IRQ_STATUS.CORE_RESET`` is set. Every other
   register keeps its value. When the core leaves reset the APB side sends the
   configuration again, so the core runs with the programmed detector and loop
-  fields but with excision off. A core reset can disturb the bit-loading
-  table, so software reloads it and then sets ``EXC_EN`` again.
+  fields but with excision off. A core reset changes no word of the
+  bit-loading table except the word of a write that it cuts (see Table
+  access). ``rst_n`` is asynchronous to ``clk``, though, so a table access on
+  the ``clk`` edge next to its fall is not safe in silicon, and software
+  reloads the table before it sets ``EXC_EN`` again.
   ``STATUS.CORE_READY`` is 0 from the reset until that configuration is
   applied.
 - APB reset alone: every register returns to its reset value and pending
@@ -212,6 +215,34 @@ sees the old or the new value of a changed word is not defined, so software
 changes the loading of tones inside active windows only with ``EXC_EN``
 clear, or accepts either outcome for that symbol.
 
+A bit-loading write is stored on a ``clk`` edge at least one ``pclk`` cycle
+plus four ``clk`` cycles after the setup edge of its transfer (the rising
+``pclk`` edge at which ``apb_psel`` is first sampled high). It is later when
+the loop reads the table in those cycles, and with the loop idle it is
+stored at most one ``pclk`` cycle plus six ``clk`` cycles after the setup
+edge. These two limits decide what a core reset leaves when ``rst_n`` falls
+during a write:
+
+- If the transfer ends normally, the word has been stored, ``TBL_ADDR`` has
+  incremented and ``TBL_DONE`` is set, even though the reset follows.
+- Otherwise the transfer ends with ``apb_pslverr``, and ``TBL_ADDR`` and
+  ``TBL_DONE`` are left as they were. ``TBL_DATA`` holds the data written
+  when ``rst_n`` fell after the setup edge. The word keeps its old value when
+  ``rst_n`` fell before the earliest edge, and holds the new value when the
+  loop was idle and ``rst_n`` fell after the latest. Between the two it holds
+  either value, and which one is not defined.
+
+A read during which ``rst_n`` falls ends with ``apb_pslverr`` and leaves
+``TBL_DATA``, ``TBL_ADDR`` and ``TBL_DONE`` as they were, or ends normally
+with ``TBL_ADDR`` incremented and ``TBL_DONE`` set. A read that ends normally
+less than three ``pclk`` cycles after ``rst_n`` falls can return 0 in
+``TBL_DATA`` in place of the word, because the reset clears the core's copy
+of the result before the APB side takes it. Software that finds
+``IRQ_STATUS.CORE_RESET`` set after a read therefore reads the word again.
+With both resets together the registers return to their reset values, no
+result is reported, and a word being written follows the rules of a core
+reset alone.
+
 Interrupts
 ~~~~~~~~~~
 
@@ -235,7 +266,10 @@ Status
 
 ``STATUS.SLOT_ACTIVE``, ``FFT_STAT`` and ``SLOTs`` are a snapshot that the
 core refreshes at least every 64 ``clk`` cycles plus 8 ``pclk`` cycles.
-During a core reset they read 0. ``FFT_MAX_CYCLES`` is the largest frame time
+During a core reset they read 0. After an APB reset alone they read 0, as
+does ``STATUS.CORE_READY``, until the first snapshot arrives within the same
+bound after ``presetn`` rises. They then read what the running core holds,
+and no configuration is sent. ``FFT_MAX_CYCLES`` is the largest frame time
 since the core reset, from a frame's completion to its last butterfly write.
 ``SLOTs.CENTRE`` is the tone after the excision unit's centre move, or 4kb
 before it. The block is built with four slots, so ``SLOT4`` to ``SLOT7``

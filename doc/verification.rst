@@ -198,11 +198,15 @@ cycles before its access phase to six cycles after the write would have
 ended. A write that ends with ``apb_pslverr`` must leave ``TBL_ADDR`` where it
 was and raise no ``TBL_DONE``, then or after the core is ready again. A write
 that ends normally must have incremented ``TBL_ADDR`` and set ``TBL_DONE``.
-The word written is not judged, because the interface lets a core reset
-disturb it, but word 0, written long before, must keep its value, and a write
-and read of word 1 must work. The excision loop is idle in this sweep,
-because each core reset clears the slot and ``EXC_EN``, so the write never
-waits for a free table cycle.
+The word written is judged against the store edges that the interface
+gives: it must keep its old value when the reset falls before the earliest
+edge, and hold the new value when the reset falls after the latest, with
+either value allowed in between. Word 0, written long before, must keep its
+value, and a write and read of word 1 must work. This sweep runs with the
+excision loop idle, because each core reset clears the slot and ``EXC_EN``.
+The core reset run also cuts one write while the loop is running. The reset
+tests as a whole, and what they leave out, are listed in the run record of
+the reset tests.
 
 Every case run reads ``FFT_STAT`` after its last frame, and so does the
 crossing run before its long core reset. Samples arrive at the real rate, so

@@ -17,6 +17,11 @@ fourth, four slots             25 of 30     17 of 20     a carrier moving to kb+
                                                          its slot, the exact frame time of
                                                          2,616 cycles, a core reset swept
                                                          over a table write
+fifth, four slots              26 of 30     17 of 20     the word of a table write cut by a
+                                                         core reset judged against the
+                                                         interface's limits, with the loop
+                                                         idle and running, and the reset
+                                                         tests in the reset test record
 ============================== ============ ============ =====================================
 
 The first run's survivors were mostly in the FFT and the detector, whose
@@ -24,29 +29,124 @@ state reached the ports only through slot decisions. Reading the tone
 histories through the table port, and comparing the slot table after every
 frame, caught the window, twiddle, threshold and release mutants.
 
-Survivors of the fourth run, with what we found:
+Fifth run
+---------
 
-- ``det_square.sv:23``, bit 0 of a partial sum stuck at 0: every term of
-  that sum is shifted left by at least four, so the bit is always 0 and the
-  mutant is equivalent. The tool's proof did not finish on this design.
-- ``tone_det.sv:526``, ``cand_bin[6]`` stuck at 0 on its hold path: the
-  register is read only in the cycle after it is loaded, so this is
-  equivalent too.
-- ``rfi_sram_sp.sv:19``, FFT bank 0 enable stuck at 1: it only adds reads
-  that nobody uses. The tool sets such RAM-pin mutants aside when its
-  analysis finishes, which it did not here.
-- ``exc_unit.sv:773``, a write-queue reservation stuck at 1: it reserves a
-  symbol-buffer macro one cycle too often, which moves no output and no
-  latency of any case.
-- ``dfb_unit.sv:187``, ``tbl_pending`` without reset: a table write cut by a
-  core reset then lands on the first edge inside the reset, with no
-  acknowledge. The only difference at the ports is whether the word in
-  flight takes its new value, which the interface leaves open because a
-  core reset can disturb the table. The sweep of a core reset over a table
-  write checks every other word and the next accesses, and passes with the
-  mutant. It is one of the weaknesses of this bench that the sweep runs
-  with the loop idle.
-- Control: two FFT pipeline valid bits stuck at 1 (registers loaded when
-  nobody samples them) and a weight read on the end operation.
+The fifth run was made on the final bench, with its ten runs, into
+``build/bench_h/mut1``. The "all" bar is met, and the command now fails only
+its ``pending/all`` item, which says that nothing fails under the pending row
+``rfi:mutants:all`` any more and that the row is to be removed.
 
-The "all" bar is not met, and the item stands in ``signoff/pending``.
+::
+
+    PASS  all      86.667 % (at least 85), 26 of 30 caught
+    PASS  control  85 % (at least 70), 17 of 20 caught
+    FAIL  pending/all: nothing fails under the pending row rfi:mutants:all: remove the row
+
+``dfb_unit.sv:187``, ``tbl_pending`` without reset, is caught. A table
+write that a core reset cuts while it waits in the unit then lands on the
+first edge inside the reset. We swept ``rst_n`` in 1 ns steps over a write,
+with the loop idle and running, in a copy of the bench on the original and
+on the mutated RTL. C1 below is the first ``clk`` edge after the write's
+access edge, 20.0 to 28.7 ns after its setup edge.
+
+=================================== ========================== ==========================
+``rst_n`` falls                     original                   mutant
+=================================== ========================== ==========================
+before C1 + 3 ``clk`` cycles        old word, ``apb_pslverr``  old word, ``apb_pslverr``
+C1 + 3 to C1 + 4 ``clk`` cycles     old word, ``apb_pslverr``  new word, ``apb_pslverr``
+after C1 + 4 ``clk`` cycles         new word, ``apb_pslverr``  new word, ``apb_pslverr``
+after the acknowledge               new word, ``TBL_DONE``     new word, ``TBL_DONE``
+=================================== ========================== ==========================
+
+The acknowledge wins for ``rst_n`` falling 98 to 115 ns after the setup
+edge or later, depending on the phase between the clocks. With the loop
+running the original kept the old word up to 61.7 ns, as the write waited
+for a free table cycle. The original's rule is clean, but the
+edge on which the core stores the word is not visible at the ports, so the
+interface document (*RFI excision stage interface*, Table access) now gives
+what is defined: the earliest and, with the loop idle, the latest edge, the
+old word before the one and the new word after the other or after a normal
+end, and either word in between. The bench checks this in the crossing run,
+in its sweeps of a core reset and of both resets over a write and in eight
+resets placed 0.4 ns before the earliest edge with the loop idle, and in the
+core reset run, where the reset falls 0.4 ns before the earliest edge of a
+write while the loop reads the table. The eight resets and the core reset run
+fail on the mutant. The sweeps do not, because they place each reset 6.5 ns
+after a rising ``clk`` edge. The point that falls in the mutant's cycle is
+then before the earliest edge only when C1 comes within 2.2 ns of the access
+edge, and otherwise it is judged only as one of the two words. ::
+
+    table write cut by a core reset before its first edge (0): word 100 reads d2c1, not its
+    old 2d3e, with rst_n falling 54380 ps after the setup edge
+    core reset in case bin_edge, table write cut with the loop running: word 510 reads 5555,
+    not its old aaaa, with rst_n falling 54380 ps after the setup edge
+
+Survivors
+---------
+
+The four survivors of the "all" draw are equivalent. We proved three of them
+with SBY, each against the module it sits in, and the fourth is unproved.
+``formal/run.sh`` runs the proofs, about 20 seconds in all. Each proof binds
+a checker into the original module that follows the mutated logic beside
+it, starts in reset, and asserts that everything that reads the mutated
+signal sees the same value. The macros are cut, so their read data are free
+in every step. No sum in any proof is wider than 38 bits, so yices is used.
+
+====================== ============================== ======================= ===================
+mutant                 what the proof shows           how                     result
+====================== ============================== ======================= ===================
+``exc_unit.sv:773``    the issue decision ``c_go`` is k-induction, depth 14,  PASS, 5 s
+                       the same in every reachable    flops on the ungated
+                       state                          ``clk`` cut
+``tone_det.sv:526``    same bin in every rank step    k-induction, depth 6    PASS, 10 s
+                       outside the clear, same valid
+                       rank entries
+``det_square.sv:23``   same result and registers,     k-induction, depth 2    PASS, 5 s
+                       for the mutation at any of
+                       the 56 adders
+``rfi_sram_sp.sv:19``  (not proved)                   induction failed on     not proved
+                                                      unreachable stage
+                                                      states of the engine
+====================== ============================== ======================= ===================
+
+``exc_unit.sv:773``, ``~wqa_word[0]`` stuck at 1, reserves macro 0 for every
+loop write of a weight-update frame, whichever macro the write goes to. The
+reservation blocks an issue one cycle after it, which in a weight-update
+frame is an odd cycle, and odd cycles issue nothing. With eight slots it
+would meet the first cycles of a plain frame after a weight-update frame, but
+with four slots every reservation falls in the idle half of its own frame.
+In the workload the mutated reservation differs from the original's in 308
+cycles, and in none of them is an operation waiting, as a monitor in a copy
+of the bench counted. The port traces of all ten runs are identical on the
+mutant. The same checker with eight slots fails its induction, as does one
+whose mutant reserves macro 0 for every plain loop write.
+
+``tone_det.sv:526``, the hold path of ``cand_bin[6]`` stuck at 0, was called
+"read only in the cycle after it is loaded" in the fourth run's record. That
+is not so. ``cand`` keeps the verdict of bin 510 across frames, so a rank
+step also comes at the start of every pass B whose previous frame ended on a
+candidate, with the bin left from that frame, 13 times in the workload. That
+step meets the clear of the rank list and of the slot hits, so the entry it
+writes is never valid, and the proof holds a second rank list fed by the
+mutant's bin to the detector's own wherever an entry is valid. A checker
+that also demands the same bin in that first step fails its induction.
+
+``det_square.sv:23`` sets bit 0 of the running sum ``half_b_next`` to 0 at
+one adder, and every term of that sum is shifted left by at least four. The
+draw names the line but not the adder, so the proof lets an ``anyconst``
+position choose any of the 56. The same proof with bit 4 flipped fails at
+step 1.
+
+``rfi_sram_sp.sv:19``, the enable of FFT bank 0 stuck at 1, adds reads while
+the bank is idle, because writes keep their enable. We tried to prove that
+bank 0's data are used only two cycles after the bank was enabled, with the
+gate on between, given that the detector reads only while a result is held.
+The induction failed on states that the engine cannot reach, such as a stage
+running with its span 0, and closing it needs invariants of the stage
+control that we have not written. It stays a survivor that the tool's own
+set-aside analysis would take, had it finished.
+
+The control survivors are the same as in the fourth run and the bar is met:
+two FFT pipeline valid bits stuck at 1 (registers loaded when nobody samples
+them) and a weight read on the end operation.

@@ -41,6 +41,8 @@ module rfi_tb;
   localparam int     STATUS_PCLK      = 8;
   localparam int     COMMIT_MIN       = 4500;
   localparam int     COMMIT_MAX       = 5100;
+  localparam int     TABLE_FIRST_CLK  = 4;
+  localparam int     TABLE_LAST_CLK   = 6;
 
   // Storage
   localparam int SYMBOL_BINS = 2048;
@@ -203,9 +205,12 @@ module rfi_tb;
     end
   end
 
-  // Time conversion, in ps
+  // Time conversion, in ps. The time goes through a real variable because Verilator evaluates
+  // $realtime * 1000.0 in whole ns.
   function automatic longint now_ps();
-    return longint'($realtime * 1000.0);
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
   endfunction
 
   function automatic longint clk_phase(input longint t);
@@ -910,6 +915,9 @@ module rfi_tb;
   endtask
 
   // Resets
+  longint reset_fall_ps = 0;
+  longint reset_rise_ps = 0;
+
   // Holds the chosen resets low for length_ps from about start_ps. Both are released together.
   task automatic pulse_reset(input bit core, input bit apb, input longint start_ps, input longint length_ps);
     longint start;
@@ -917,6 +925,8 @@ module rfi_tb;
     #(real'(start - now_ps()) / 1000.0);
     if (core) rst_n = 1'b0;
     if (apb) presetn = 1'b0;
+    reset_fall_ps = now_ps();
+    reset_rise_ps = reset_fall_ps + length_ps;
     #(real'(length_ps) / 1000.0);
     if (core) begin
       rst_n = 1'b1;
@@ -925,6 +935,14 @@ module rfi_tb;
       sink_pause_until = -1;
     end
     if (apb) presetn = 1'b1;
+  endtask
+
+  // Falls at exactly start_ps and lasts at least length_ps, stretched by a few ns until its release is clear
+  task automatic pulse_reset_from(input bit core, input bit apb, input longint start_ps, input longint length_ps);
+    longint length;
+    length = length_ps;
+    while (!release_is_clear(start_ps + length)) length += 53;
+    pulse_reset(core, apb, start_ps, length);
   endtask
 
   // Both resets at the specification's minimum length, a random part of a clk cycle from now
@@ -1147,6 +1165,8 @@ module rfi_tb;
     longint      first_frame;
     logic [31:0] data;
     logic [31:0] before_stat;
+    logic [8:0]  cut_address;
+    logic [15:0] cut_old;
     string       what;
 
     quiet = name == "no_carrier";
@@ -1216,11 +1236,22 @@ module rfi_tb;
       hold_slot_check();
       apb_write(REG_IRQ_ENABLE, 32'h1 << IRQ_CORE_RESET);
       apb_write(REG_IRQ_STATUS, 32'h1F);
+
+      // The reset cuts a table write while the loop reads the table, just before the first clk
+      // edge on which the core could store it
+      cut_address = 9'($urandom_range(511, 0));
+      apb_write(REG_TBL_ADDR, 32'(cut_address));
+      apb_write(REG_TBL_CMD, 32'h1);
+      apb_read(REG_TBL_DATA, data);
+      cut_old = data[15:0];
+      apb_write(REG_TBL_ADDR, 32'(cut_address));
       save_registers();
+      rw_saved[RW_COUNT - 1] = 32'(~cut_old);
       apb_read(REG_FFT_STAT, before_stat);
       if (before_stat[15:0] == 0) fail($sformatf("%s: no frame before the reset", what));
       source_drain();
-      pulse_reset(1'b1, 1'b0, now_ps() + longint'($urandom_range(20000, 0)), RESET_PS);
+      write_cut_at(REG_TBL_DATA, 32'(~cut_old), 1'b1, 1'b0, PCLK_PERIOD_PS + TABLE_FIRST_CLK * clk_period_ps - 400);
+      if (!rsp_error) fail({what, ": the table write that it cut ended without apb_pslverr"});
 
       // Replay from the new cycle 0, with the rest of the cut symbol still offered first
       watchdog({"replay of case ", name}, (last_sym > last_frame ? last_sym : last_frame) + 4 * SYMBOL_BINS * case_gap + 80000);
@@ -1245,6 +1276,7 @@ module rfi_tb;
       expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, 32'h1 << IRQ_CORE_RESET, what);
       expect_irq(1'b1, what);
       expect_read(REG_FFT_STAT, 32'h0, 32'hFFFF, what);
+      judge_cut_word(cut_address, cut_old, ~cut_old, 1'b0, 1'b0, {what, ", table write cut with the loop running"});
       start_slot_check();
       write_case_config(1'b1);
       wait (replay_ready);
@@ -1387,6 +1419,8 @@ module rfi_tb;
     logic [31:0] data;
     logic [11:0] unmapped [0:13];
     int          hit;
+    longint      release_ps;
+    longint      first_edge_ps;
 
     watchdog("APB registers", 200000);
     reset_both();
@@ -1565,6 +1599,31 @@ module rfi_tb;
     wait_outputs("first symbol offered at cycle 0", 3 * SYMBOL_BINS + 4000);
     poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, "ready after the second core reset");
 
+    // A table access whose setup edge is the first pclk edge after rst_n rises still counts as made
+    // in the core reset
+    phase = "table access in the first cycle after a core reset";
+    apb_write(REG_TBL_ADDR, 32'h3);
+    apb_write(REG_IRQ_STATUS, 32'h1F);
+    release_ps = now_ps() + 2000 + RESET_PS;
+    while (!release_is_clear(release_ps)) release_ps += 53;
+    first_edge_ps = release_ps + PCLK_PERIOD_PS - pclk_phase(release_ps);
+    fork
+      pulse_reset(1'b1, 1'b0, release_ps - RESET_PS, RESET_PS);
+      begin
+        #(real'(first_edge_ps - PCLK_PERIOD_PS / 2 - 500 - now_ps()) / 1000.0);
+        expect_error(1'b1, REG_TBL_CMD, 32'h1, "table read on the first pclk edge after rst_n rises");
+      end
+    join
+    if ((rsp_end_ps - first_edge_ps + PCLK_PERIOD_PS / 2) / PCLK_PERIOD_PS != 1) begin
+      fail($sformatf("the table read set up for the first pclk edge after rst_n rose ended at %0d ps, that edge is at %0d ps",
+                     rsp_end_ps, first_edge_ps));
+    end
+    expect_read(REG_TBL_ADDR, 32'h3, 32'hFFFFFFFF, "TBL_ADDR after a read in the first cycle after the core reset");
+    expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_TBL_DONE, "no TBL_DONE for a read in the first cycle after the core reset");
+    poll_resend("ready after the core reset with a table read on its end");
+    apb_write(REG_TBL_CMD, 32'h1);
+    expect_read(REG_TBL_ADDR, 32'h4, 32'hFFFFFFFF, "TBL_ADDR after the first table read once the core is ready");
+
     // Accesses to core resources while the core is in reset fail and do nothing
     phase = "table access in core reset";
     apb_write(REG_TBL_ADDR, 32'h7);
@@ -1615,6 +1674,74 @@ module rfi_tb;
     pass_symbols(4 * SYMBOL_BINS, 1, 1, "first symbol after both resets");
   endtask
 
+  // Runs from a random start state. Nothing is judged before a reset has acted, and the domain that
+  // has not yet been reset may do anything, so each monitor starts when its reset falls.
+  task automatic reset_alone_monitored(input bit core);
+    fork
+      pulse_reset(core, !core, now_ps() + 2000 + longint'($urandom_range(9000, 0)), RESET_PS);
+      begin
+        if (core) begin
+          wait (!rst_n);
+          bin_monitor_on = 1'b1;
+        end else begin
+          wait (!presetn);
+          apb_monitor_on = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  task automatic test_power_up(input bit core_first);
+    watchdog("power up", 200000);
+    make_symbols(0, 2, 20000);
+    for (int s = 0; s < SYM_MAX; s++) src_sym_cycle[s] = 0;
+
+    if (core_first) begin
+      // Core reset alone, with a bin offered in the first cycle after it. No slot can exist yet, so
+      // the symbol passes unchanged whatever configuration the APB side has sent.
+      phase = "core reset alone from a random start";
+      reset_alone_monitored(1'b1);
+      checker_plan(CHK_PASS, 0, SYMBOL_BINS, 1'b0);
+      source_plan(0, 1, 1);
+      wait_outputs("first symbol after the core reset", 3 * SYMBOL_BINS + 4000);
+
+      // APB reset alone, with an access on the first pclk edge after it
+      phase = "APB reset alone after the core reset";
+      reset_alone_monitored(1'b0);
+      expect_read(REG_DET_CFG, DET_CFG_RESET, 32'hFFFFFFFF, "first read after the APB reset");
+      expect_defaults("APB reset after a random start");
+      expect_read(REG_IRQ_STATUS, 32'h0, 32'h1F, "IRQ_STATUS after the APB reset");
+      apb_write(REG_CTRL, 32'h0);
+      poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, "defaults sent by a write");
+      expect_read(REG_FFT_STAT, 32'h0, 32'hFFFFFFFF, "FFT_STAT with no samples");
+      expect_read(REG_SLOT0, 32'h0, 32'hFFFFFFFF, "SLOT0 with no samples");
+      pass_symbols(SYMBOL_BINS, 1, 1, "symbol on the defaults");
+    end else begin
+      // APB reset alone, with an access on the first pclk edge after it. The core still runs on
+      // whatever it started with, so status and interrupts are not judged.
+      phase = "APB reset alone from a random start";
+      reset_alone_monitored(1'b0);
+      expect_read(REG_DET_CFG, DET_CFG_RESET, 32'hFFFFFFFF, "first read after the APB reset");
+      expect_defaults("APB reset from a random start");
+
+      // Core reset alone, with a bin offered in the first cycle after it. The APB side then sends
+      // its defaults once.
+      phase = "core reset alone after the APB reset";
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+      src_on = 1'b0;
+      reset_alone_monitored(1'b1);
+      checker_plan(CHK_PASS, 0, SYMBOL_BINS, 1'b0);
+      source_plan(0, 1, 1);
+      poll_resend("defaults sent after the core reset");
+      expect_defaults("core reset after the APB reset");
+      expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_CORE_RESET, 32'h1F, "IRQ_STATUS after the core reset");
+      expect_read(REG_FFT_STAT, 32'h0, 32'hFFFFFFFF, "FFT_STAT after the core reset");
+      expect_read(REG_SLOT0, 32'h0, 32'hFFFFFFFF, "SLOT0 after the core reset");
+      wait_outputs("first symbol after the core reset", 3 * SYMBOL_BINS + 4000);
+      pass_symbols(SYMBOL_BINS, 1, 1, "second symbol after the core reset");
+    end
+  endtask
+
   // Resets against the clock-domain crossings. A tone on the samples gives a slot, and its window is
   // checked without the model. Its bins are erased and every other bin leaves unchanged.
   localparam logic [31:0] SWEEP_ERASE = 32'h00FFFFFF;
@@ -1630,6 +1757,8 @@ module rfi_tb;
   // Writes data to addr and drops the chosen resets in clk cycle offset after the write's access
   // edge.
   // Within the cycle the reset falls where its release lands mid-way through clk's high phase.
+  longint cut_setup_ps = 0;
+
   task automatic write_under_reset(input logic [11:0] addr, input logic [31:0] data, input bit core, input bit apb,
                                    input int offset);
     longint access_ps;
@@ -1637,6 +1766,7 @@ module rfi_tb;
     longint shift;
     @(posedge pclk);
     access_ps = now_ps() + 2 * PCLK_PERIOD_PS;
+    cut_setup_ps = access_ps - PCLK_PERIOD_PS;
     target = (clk_high_ps / 2 - RESET_PS) % clk_period_ps;
     if (target < 0) target += clk_period_ps;
     shift = (target - clk_phase(access_ps)) % clk_period_ps;
@@ -1650,12 +1780,69 @@ module rfi_tb;
     end
   endtask
 
+  // Writes data to addr with the chosen resets falling exactly offset_ps after the write's setup edge
+  task automatic write_cut_at(input logic [11:0] addr, input logic [31:0] data, input bit core, input bit apb,
+                              input longint offset_ps);
+    @(posedge pclk);
+    cut_setup_ps = now_ps() + PCLK_PERIOD_PS;
+    fork
+      apb_op(OP_FREE_WRITE, addr, data, 32'h0, 32'h0, "");
+      pulse_reset_from(core, apb, cut_setup_ps + offset_ps, RESET_PS);
+    join
+  endtask
+
+  // Bit-loading words as the bench last wrote or read them
+  logic [15:0] table_word [0:511];
+
+  task automatic fill_table(input int first, input int count);
+    apb_write(REG_TBL_ADDR, 32'(first));
+    for (int w = first; w < first + count; w++) begin
+      table_word[w] = 16'(w * 16'h3C1 ^ 16'h5A5A);
+      apb_write(REG_TBL_DATA, 32'(table_word[w]));
+    end
+  endtask
+
+  // The word of a table write cut by a core reset. It keeps its old value when rst_n fell before the
+  // first clk edge on which the core can store it, and holds the new one when the transfer ended
+  // normally or, with the loop idle, when rst_n fell after the last such edge. Otherwise it is
+  // either of the two.
+  task automatic judge_cut_word(input logic [8:0] address, input logic [15:0] old_word, input logic [15:0] new_word,
+                                input bit ended, input bit loop_idle, input string what);
+    logic [31:0] data;
+    longint      first_ps;
+    longint      last_ps;
+    first_ps = cut_setup_ps + PCLK_PERIOD_PS + TABLE_FIRST_CLK * clk_period_ps;
+    last_ps = cut_setup_ps + PCLK_PERIOD_PS + TABLE_LAST_CLK * clk_period_ps;
+    apb_write(REG_TBL_ADDR, 32'(address));
+    apb_write(REG_TBL_CMD, 32'h1);
+    apb_read(REG_TBL_DATA, data);
+    if (ended && data[15:0] != new_word) begin
+      fail($sformatf("%s: word %0d reads %04h, not the %04h of a write that ended normally", what, address, data[15:0],
+                     new_word));
+    end else if (reset_fall_ps < first_ps && data[15:0] != old_word) begin
+      fail($sformatf("%s: word %0d reads %04h, not its old %04h, with rst_n falling %0d ps after the setup edge",
+                     what, address, data[15:0], old_word, reset_fall_ps - cut_setup_ps));
+    end else if (loop_idle && reset_fall_ps > last_ps && data[15:0] != new_word) begin
+      fail($sformatf("%s: word %0d reads %04h, not the new %04h, with rst_n falling %0d ps after the setup edge",
+                     what, address, data[15:0], new_word, reset_fall_ps - cut_setup_ps));
+    end else if (data[15:0] != old_word && data[15:0] != new_word) begin
+      fail($sformatf("%s: word %0d reads %04h, neither its old %04h nor the new %04h", what, address, data[15:0],
+                     old_word, new_word));
+    end
+    table_word[address] = data[15:0];
+  endtask
+
   task automatic test_crossing();
     logic [31:0] data;
     logic [31:0] slot;
+    logic [31:0] stat;
+    logic [31:0] status_before;
+    logic [31:0] slot_before;
+    logic [31:0] stat_before;
     longint      busy_start;
     longint      busy_ps;
     longint      deadline;
+    longint      read_end_ps;
     int          symbols;
     int          sweep_first;
     int          table_last;
@@ -1733,6 +1920,39 @@ module rfi_tb;
       wait_outputs("apply deadline", 4 * SYMBOL_BINS);
     end
 
+    // APB reset in each clk cycle of about three status transfers. The core keeps running, so every
+    // status read after the reset gives 0 until the first snapshot arrives and then exactly what it
+    // gave before, within one refresh of presetn rising, and no configuration is sent.
+    watchdog("status sweep", 100000);
+    apb_read(REG_STATUS, status_before);
+    apb_read(REG_SLOT0, slot_before);
+    apb_read(REG_FFT_STAT, stat_before);
+    if (status_before[15:8] == 0 || slot_before == 0 || stat_before == 0) begin
+      fail($sformatf("no status before the status sweep: STATUS %08h, SLOT0 %08h, FFT_STAT %08h", status_before,
+                     slot_before, stat_before));
+    end
+    for (int k = 0; k < 30; k++) begin
+      @(posedge pclk);
+      pulse_reset(1'b0, 1'b1, now_ps() + longint'(k) * clk_period_ps + 1000, RESET_PS);
+      deadline = reset_rise_ps + STATUS_CLK * clk_period_ps + STATUS_PCLK * PCLK_PERIOD_PS;
+      what = $sformatf("status after an APB reset at %0d", k);
+      forever begin
+        apb_read(REG_STATUS, data);
+        if (data[15:0] != 0 && data[15:0] != status_before[15:0]) fail($sformatf("%s: STATUS reads %08h", what, data));
+        apb_read(REG_SLOT0, slot);
+        if (slot != 0 && slot != slot_before) fail($sformatf("%s: SLOT0 reads %08h", what, slot));
+        apb_read(REG_FFT_STAT, stat);
+        if (stat != 0 && stat != stat_before) fail($sformatf("%s: FFT_STAT reads %08h", what, stat));
+        if (data[15:0] == status_before[15:0] && slot == slot_before && stat == stat_before) break;
+        if (now_ps() > deadline) begin
+          fail($sformatf("%s: STATUS %08h, SLOT0 %08h, FFT_STAT %08h one refresh after presetn rose", what, data, slot,
+                         stat));
+          break;
+        end
+      end
+    end
+    sweep_program();
+
     // Status reads 0 while the core is held in reset
     watchdog("long core reset", 20000);
     check_frames("tone on the samples");
@@ -1756,14 +1976,13 @@ module rfi_tb;
     // APB reset during a table write. The word reads back as exactly the old value or the new one,
     // 0xFFFF, which differs in every bit from the cleared bus and registers, and no TBL_DONE follows.
     watchdog("table sweep", 400000);
-    apb_write(REG_TBL_ADDR, 32'h0);
-    for (int w = 0; w < 128; w++) apb_write(REG_TBL_DATA, 32'(w * 16'h3C1 ^ 16'h5A5A));
+    fill_table(0, 256);
     table_last = rsp_waits * 20000 / int'(clk_period_ps) + 6;
     if (table_last > 100) table_last = 100;
     $display("table write: %0d wait cycles, sweeping APB resets over clk cycles -3..%0d", rsp_waits, table_last);
     for (int k = -3; k <= table_last; k++) begin
       address = 9'(8 + k + 3);
-      old_word = 16'(int'(address) * 16'h3C1 ^ 16'h5A5A);
+      old_word = table_word[address];
       new_word = 16'hFFFF;
       if (old_word == 16'h0000 || old_word == 16'hFFFF) fail($sformatf("table word %0d: old value %04h", address, old_word));
       apb_write(REG_TBL_ADDR, 32'(address));
@@ -1779,13 +1998,13 @@ module rfi_tb;
       if (data[15:0] != old_word && data[15:0] != new_word) begin
         fail($sformatf("table word %0d reads %04h after a cut write of %04h over %04h", address, data[15:0], new_word, old_word));
       end
+      table_word[address] = data[15:0];
       apb_write(REG_IRQ_STATUS, 32'h1F);
     end
 
     // Core reset in each clk cycle of a table write. A write that ends with apb_pslverr reports
     // nothing, then or later, and a write that ends normally has incremented TBL_ADDR and set
-    // TBL_DONE. The word written is not judged, but word 0 must keep its value and the next access
-    // must work.
+    // TBL_DONE. Word 0 must keep its value and the next access must work.
     watchdog("table core reset sweep", 400000);
     for (int k = -3; k <= table_last; k++) begin
       address = 9'(200 + k);
@@ -1802,6 +2021,7 @@ module rfi_tb;
       apb_write(REG_TBL_ADDR, 32'h0);
       apb_write(REG_TBL_CMD, 32'h1);
       expect_read(REG_TBL_DATA, 32'(16'h5A5A), 32'hFFFFFFFF, {what, ", word 0"});
+      judge_cut_word(address, table_word[address], 16'hFFFF, !refused, 1'b1, what);
       new_word = 16'(16'h1357 * (k + 4));
       apb_write(REG_TBL_ADDR, 32'h1);
       apb_write(REG_TBL_DATA, 32'(new_word));
@@ -1809,8 +2029,115 @@ module rfi_tb;
       apb_write(REG_TBL_CMD, 32'h1);
       expect_read(REG_TBL_DATA, 32'(new_word), 32'hFFFFFFFF, {what, ", word 1 written after it"});
       expect_read(REG_IRQ_STATUS, 32'h1 << IRQ_TBL_DONE, 32'h1 << IRQ_TBL_DONE, {what, ", TBL_DONE after the next access"});
+      table_word[1] = new_word;
     end
     apb_write(REG_IRQ_STATUS, 32'h1F);
+
+    // Core reset just before the first clk edge on which the core can store a table write. The
+    // transfer fails, TBL_DATA keeps the data written, and the word keeps its old value.
+    watchdog("table write cut early", 200000);
+    for (int shot = 0; shot < 8; shot++) begin
+      address = 9'(100 + shot);
+      old_word = table_word[address];
+      what = $sformatf("table write cut by a core reset before its first edge (%0d)", shot);
+      apb_write(REG_TBL_ADDR, 32'(address));
+      write_cut_at(REG_TBL_DATA, 32'(~old_word), 1'b1, 1'b0,
+                   PCLK_PERIOD_PS + TABLE_FIRST_CLK * clk_period_ps - 400);
+      if (!rsp_error) fail({what, " ended without apb_pslverr"});
+      expect_read(REG_TBL_ADDR, 32'(address), 32'hFFFFFFFF, what);
+      expect_read(REG_TBL_DATA, 32'(~old_word), 32'hFFFFFFFF, what);
+      expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_TBL_DONE, what);
+      poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, what);
+      judge_cut_word(address, old_word, ~old_word, 1'b0, 1'b1, what);
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+    end
+
+    // Both resets in each clk cycle of a table write. The registers return to their reset values,
+    // and the word follows the same rule as under a core reset alone.
+    watchdog("table both resets sweep", 400000);
+    for (int k = -3; k <= table_last; k++) begin
+      address = 9'(140 + k + 3);
+      old_word = table_word[address];
+      what = $sformatf("table write under both resets at %0d", k);
+      apb_write(REG_TBL_ADDR, 32'(address));
+      write_under_reset(REG_TBL_DATA, 32'(~old_word), 1'b1, 1'b1, k);
+      refused = rsp_aborted || rsp_error;
+      expect_read(REG_TBL_ADDR, 32'h0, 32'hFFFFFFFF, what);
+      expect_read(REG_TBL_DATA, 32'h0, 32'hFFFFFFFF, what);
+      expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_TBL_DONE, what);
+      poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, what);
+      judge_cut_word(address, old_word, ~old_word, !refused, 1'b1, what);
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+    end
+
+    // APB reset in each clk cycle of a table read. Its result is not reported, so TBL_DATA reads 0,
+    // and the next read of the word returns it.
+    watchdog("table read APB reset sweep", 400000);
+    for (int k = -3; k <= table_last; k++) begin
+      address = 9'(40 + k + 3);
+      what = $sformatf("table read under an APB reset at %0d", k);
+      apb_write(REG_TBL_ADDR, 32'(address));
+      write_under_reset(REG_TBL_CMD, 32'h1, 1'b0, 1'b1, k);
+      #1000.0;
+      expect_read(REG_TBL_ADDR, 32'h0, 32'hFFFFFFFF, what);
+      expect_read(REG_TBL_DATA, 32'h0, 32'hFFFFFFFF, what);
+      expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_TBL_DONE, what);
+      apb_write(REG_TBL_ADDR, 32'(address));
+      apb_write(REG_TBL_CMD, 32'h1);
+      expect_read(REG_TBL_DATA, 32'(table_word[address]), 32'hFFFFFFFF, {what, ", the next read"});
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+    end
+
+    // Core reset in each clk cycle of a table read. A read that fails leaves TBL_DATA, TBL_ADDR and
+    // TBL_DONE alone. One that ends normally has returned the word, or 0 when rst_n fell less than
+    // three pclk cycles before it ended.
+    watchdog("table read core reset sweep", 400000);
+    for (int k = -3; k <= table_last; k++) begin
+      address = 9'(70 + k + 3);
+      apb_write(REG_TBL_ADDR, 32'h0);
+      apb_write(REG_TBL_CMD, 32'h1);
+      apb_write(REG_TBL_ADDR, 32'(address));
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+      write_under_reset(REG_TBL_CMD, 32'h1, 1'b1, 1'b0, k);
+      refused = rsp_error;
+      what = $sformatf("table read under a core reset at %0d (%s)", k, refused ? "refused" : "done");
+      read_end_ps = rsp_end_ps;
+      expect_read(REG_TBL_ADDR, 32'(refused ? address : address + 9'd1), 32'hFFFFFFFF, what);
+      apb_read(REG_TBL_DATA, data);
+      if (refused && data != 32'(table_word[0])) begin
+        fail($sformatf("%s: TBL_DATA reads %08h, not the %04h it held", what, data, table_word[0]));
+      end else if (!refused && data != 32'(table_word[address]) &&
+                   !(data == 0 && read_end_ps - reset_fall_ps < 3 * PCLK_PERIOD_PS)) begin
+        fail($sformatf("%s: TBL_DATA reads %08h, not word %0d (%04h), with rst_n falling %0d ps before the end", what,
+                       data, address, table_word[address], read_end_ps - reset_fall_ps));
+      end
+      expect_read(REG_IRQ_STATUS, refused ? 32'h0 : 32'h1 << IRQ_TBL_DONE, 32'h1 << IRQ_TBL_DONE, what);
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+      poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, what);
+      expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_TBL_DONE, {what, ", no TBL_DONE after the reset"});
+      apb_write(REG_TBL_ADDR, 32'(address));
+      apb_write(REG_TBL_CMD, 32'h1);
+      expect_read(REG_TBL_DATA, 32'(table_word[address]), 32'hFFFFFFFF, {what, ", the next read"});
+    end
+    apb_write(REG_IRQ_STATUS, 32'h1F);
+
+    // Both resets in each clk cycle of a table read. The registers return to their reset values and
+    // the next read of the word returns it.
+    watchdog("table read both resets sweep", 400000);
+    for (int k = -3; k <= table_last; k++) begin
+      address = 9'(180 + k + 3);
+      what = $sformatf("table read under both resets at %0d", k);
+      apb_write(REG_TBL_ADDR, 32'(address));
+      write_under_reset(REG_TBL_CMD, 32'h1, 1'b1, 1'b1, k);
+      expect_read(REG_TBL_ADDR, 32'h0, 32'hFFFFFFFF, what);
+      expect_read(REG_TBL_DATA, 32'h0, 32'hFFFFFFFF, what);
+      expect_read(REG_IRQ_STATUS, 32'h0, 32'h1 << IRQ_TBL_DONE, what);
+      poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000, what);
+      apb_write(REG_TBL_ADDR, 32'(address));
+      apb_write(REG_TBL_CMD, 32'h1);
+      expect_read(REG_TBL_DATA, 32'(table_word[address]), 32'hFFFFFFFF, {what, ", the next read"});
+      apb_write(REG_IRQ_STATUS, 32'h1F);
+    end
 
     // Core reset in each clk cycle of a configuration transfer
     watchdog("core reset sweep", 400000);
@@ -1842,6 +2169,7 @@ module rfi_tb;
     for (int k = sweep_first; k <= sweep_last; k++) begin
       write_under_reset(REG_CTRL, 32'h3, 1'b1, 1'b1, k);
       expect_read(REG_DET_CFG, DET_CFG_RESET, 32'hFFFFFFFF, "first read after both resets");
+      expect_read(REG_STATUS, 32'h0, STATUS_CORE_READY | 32'hFF00, "STATUS after both resets");
       expect_read(REG_CTRL, 32'h0, 32'hFFFFFFFF, "CTRL after both resets");
       expect_read(REG_ERASE_CFG, ERASE_CFG_RESET, 32'hFFFFFFFF, "ERASE_CFG after both resets");
       poll_status(STATUS_CORE_READY | STATUS_CFG_BUSY, STATUS_CORE_READY, 3000,
@@ -1868,6 +2196,7 @@ module rfi_tb;
     else if (test == "overlap") add_cases("overlap_gap1,overlap_gap14", RUN_PLAIN);
     else if (test == "apb") test_apb();
     else if (test == "crossing") test_crossing();
+    else if (test == "power_up") test_power_up($test$plusargs("core_first"));
     else fail($sformatf("unknown test %s", test));
     for (int i = 0; i < case_count; i++) run_case(case_list[i], case_variant[i]);
 
