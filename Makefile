@@ -15,7 +15,7 @@ export PLATFORM_DIR
 SHELL := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish handoff signoff own-checks cell-count check-floorplan early ci-flow picture clean FORCE bench mutants model ci
+.PHONY: all synth floorplan place cts route finish handoff signoff own-checks cell-count check-floorplan early ci-flow picture clean FORCE bench mutants model formal ci
 
 all: place
 
@@ -238,6 +238,10 @@ model:
 	python3 model/check_model.py
 	python3 model/gen_cases.py
 	python3 model/rfi_model.py tests/cases/*
+
+# Equivalence proofs of the surviving mutants (runs/mutants.rst)
+formal:
+	sh formal/run.sh $(dir $(BUILD))formal
 
 # Landing checks, as CI runs them
 ci:
