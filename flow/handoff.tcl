@@ -25,13 +25,12 @@ file mkdir $folder
 if {$corner eq "slow"} {
   write_sdc -no_timestamp $folder/rfi_top_$mode.sdc
 }
-if {$mode ne "func"} {
-  return
-}
 
 # The integrator gives the ports their own drivers, so the model counts none
-set_drive 0 [all_inputs]
-write_timing_model -library_name rfi_top_$corner $folder/rfi_top_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $folder/rfi_top.lef
+if {$mode eq "func"} {
+  set_drive 0 [all_inputs]
+  write_timing_model -library_name rfi_top_$corner $folder/rfi_top_$corner.lib
+  if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $folder/rfi_top.lef
+  }
 }
