@@ -49,21 +49,10 @@ repair_timing -hold -hold_margin 0.02 -verbose
 # u_wgt_mem inputs were driven by a buf_2 from 470 um away around the
 # macro, and four read-data outputs carried 70 fF against 64. Each such
 # pin gets a buffer of its own next to it.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violators [sta::redirect_string_end]
-set macro_pins {}
-foreach line [split $violators "\n"] {
-  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]
-      && ![dict exists $macro_pins $name]} {
-    set iterm [$block findITerm $name]
-    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
-      dict set macro_pins $name $iterm
-    }
-  }
-}
-set macro_buffers 0
-dict for {name iterm} $macro_pins {
+proc macro_pin_buffer {iterm} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set name [$iterm getName]
   set net [$iterm getNet]
   set box [$iterm getBBox]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
@@ -77,11 +66,76 @@ dict for {name iterm} $macro_pins {
       }
     }
   }
+  set index $::macro_buffers
   insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell sg13g2_buf_4 \
-    -location $location -buffer_name macro_pin_buffer_$macro_buffers -net_name macro_pin_net_$macro_buffers
-  incr macro_buffers
+    -location $location -buffer_name macro_pin_buffer_$index -net_name macro_pin_net_$index
+  incr ::macro_buffers
 }
-puts "route: $macro_buffers SRAM pins over their slew or load limit buffered"
+
+# Data inputs of the macros, with the distance from their driver in um
+proc macro_inputs {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inputs {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [string match *_CLK [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set driver NULL
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      set driver_box [$driver getBBox]
+      set distance [expr {(abs([$pin_box xMin] - [$driver_box xMin]) + abs([$pin_box yMin] - [$driver_box yMin])) / double($dbu)}]
+      lappend inputs [list $iterm $distance]
+    }
+  }
+  return $inputs
+}
+
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violators [sta::redirect_string_end]
+set macro_pins {}
+foreach line [split $violators "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]
+      && ![dict exists $macro_pins $name]} {
+    set iterm [$block findITerm $name]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+      dict set macro_pins $name $iterm
+    }
+  }
+}
+
+# Inputs within 10% of the macros' smallest input limit (0.595 ns at the
+# slow corner) are buffered too. In run a3 two inputs passed here on the
+# routed wires and ended at 0.61 and 0.63 ns against 0.60, one after an
+# antenna diode was added to its net and one on a net that this stage made.
+set macro_slew_guard 0.54
+foreach input [macro_inputs] {
+  set iterm [lindex $input 0]
+  set name [$iterm getName]
+  if {![dict exists $macro_pins $name] && [dict exists $before [[$iterm getNet] getName]] \
+      && [get_property [get_pins $name] slew_max] > $macro_slew_guard} {
+    dict set macro_pins $name $iterm
+  }
+}
+set macro_buffers 0
+dict for {name iterm} $macro_pins {
+  macro_pin_buffer $iterm
+}
+puts "route: $macro_buffers SRAM pins over their slew or load limit, or within 10% of it, buffered"
 
 # The buffers that repair adds here have no parasitics in the SPEF, and
 # the resizer sizes them on a wire load of zero. In run a0 such buf_1 cells
@@ -90,6 +144,20 @@ puts "route: $macro_buffers SRAM pins over their slew or load limit buffered"
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 repair_design -slew_margin 25 -cap_margin 10
+
+# Macro inputs on nets that this stage made have only estimated wires, which
+# run short where the route goes round a macro. Such an input gets its own
+# buffer when its driver is over 100 um away or its estimated slew is over
+# 0.45 ns, the margin of repair_design above.
+set new_net_buffers $macro_buffers
+foreach input [macro_inputs] {
+  lassign $input iterm distance
+  if {![dict exists $before [[$iterm getNet] getName]] && ![string match macro_pin_net_* [[$iterm getNet] getName]]
+      && ($distance > 100 || [get_property [get_pins [$iterm getName]] slew_max] > 0.45)} {
+    macro_pin_buffer $iterm
+  }
+}
+puts "route: [expr {$macro_buffers - $new_net_buffers}] SRAM inputs on new nets buffered"
 
 # Only new and resized cells move in legalization
 set locked {}

@@ -18,6 +18,7 @@ database                  what it holds                  result no partner   dif
 a2 ``4_cts.odb``          after clock-gate merge, clones FAIL   146 / 37    (as a2)
 a2 ``1_synth.odb``        the synthesized netlist        FAIL   146 / 27    770 of 8,437
 trial ``syn_a``           synthesis with registers kept  PASS   none        none
+a3 ``4_cts.odb``          the same after the clock tree  PASS   none        none
 ========================= ============================== ====== =========== ============
 
 The failure is present in the synthesized netlist itself, so it starts in
@@ -49,6 +50,12 @@ um2 before). On the trial's synthesized netlist the check passed::
 
     PASS  rtl          7 of 7 items passed, 244 s
             note: not a full proof: 12 of 27507 compare points rest on 20000 random cycles (u_dfb.set_im_7[14], u_dfb.set_im_7[15], u_dfb.set_re_7[14] and 9 more)
+
+Run a3 rebuilt A0 from this synthesis (commit f7fcb5f). On its database
+after the clock tree, with the gates merged and cloned and the chains
+stitched, ``--only rtl,equiv`` passed both, with 15 of 27,537 compare
+points resting on random cycles. The whole sign-off run of a3 is in
+the closure record.
 
 The flop of ``twiddle_index[0]`` still takes the name of its alias
 ``rom_index[0]`` (the negation in the octant fold keeps bit 0), because

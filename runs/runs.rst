@@ -27,6 +27,10 @@ a1        fbef212    final db  4        +0.302   0.0           +0.069/+0.010 0  
 a1 (so)   fbef212    sign-off  4        +0.303   0.0           +0.069/+0.010 0         0     1.338
 a2        3c505c2    GDS       4        +0.300   0.0           +0.069/+0.014 0         0     1.338
 a2 (so)   3c505c2    sign-off  4        +0.300   0.0           +0.069/+0.014 0         0     1.339
+a3-cts    f7fcb5f    clock tr  4        -0.012   -0.0          +0.001/+0.013 -         -     1.336
+a3-grt    f7fcb5f    global rt 4        +0.003   0.0           -0.068/-0.007 0         -     1.340
+a3        f7fcb5f    GDS       4        +0.164   0.0           +0.066/+0.011 0         0     1.341
+a3 (so)   f7fcb5f    sign-off  4        +0.164   0.0           +0.066/+0.011 0         0     1.342
 ========= ========== ========= ======== ======== ============= ============ ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -35,7 +39,9 @@ The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
 clock tree, with insertion delay about 4 ns against 3.0), ``clock_tree.rst``
 (the trunk, merged and cloned gates, and the four-slot tree experiments),
 ``full_pass.rst`` (trial and a0), ``second_pass.rst`` (a1 and a2),
-``own_checks.rst`` (the own checks seen to fail).
+``own_checks.rst`` (the own checks seen to fail), ``rtl_pairing.rst``
+(the synthesis trials behind a3), ``closure_a0.rst`` (a3, its sign-off
+and worst paths, and a4).
 
 The rows ``trial`` and ``a0`` after routing read one nominal extraction for
 both corners (the trial's figures are before its repair stage). From run
