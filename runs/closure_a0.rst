@@ -48,13 +48,17 @@ repair_design on placement estimates, every macro input on a net the stage
 made whose driver is over 100 um away or whose estimated slew is over
 0.45 ns. Run a4 is a3 rerun from its routed database with that stage. It
 buffered 11 and 13 pins (``route:`` lines below) and routed to 0
-violations after two antenna rounds, with the same setup and hold as a3
-before its reroute. Its finishing stage and sign-off had not run when this
-record was written, so the electrical item stays in ``signoff/pending``::
+violations after two antenna rounds. After the finishing stage's
+extraction in sign-off's form, the flow reads no transition or
+capacitance violation, SRAM pins included, with setup +0.168 ns at the
+slow corner and hold +0.066 ns slow and +0.020 ns fast. A4's sign-off has
+not run yet, so the electrical item stays in ``signoff/pending``::
 
     route: 11 SRAM pins over their slew or load limit, or within 10% of it, buffered
     route: 13 SRAM inputs on new nets buffered
     route: 2577 nets changed by the repair
+    b0: A0 transition violations 0, hold endpoints violated 0
+    b0: 163 pins over 0.8 ns, 1 hold endpoints under 60 ps, 86029 instances (0.19% if each takes one edit)
 
 Sign-off figures of run a3
 --------------------------

@@ -31,6 +31,7 @@ a3-cts    f7fcb5f    clock tr  4        -0.012   -0.0          +0.001/+0.013 -  
 a3-grt    f7fcb5f    global rt 4        +0.003   0.0           -0.068/-0.007 0         -     1.340
 a3        f7fcb5f    GDS       4        +0.164   0.0           +0.066/+0.011 0         0     1.341
 a3 (so)   f7fcb5f    sign-off  4        +0.164   0.0           +0.066/+0.011 0         0     1.342
+a4        c344377    GDS       4        +0.168   0.0           +0.066/+0.020 0         0     1.341
 ========= ========== ========= ======== ======== ============= ============ ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
