@@ -1,0 +1,19 @@
+# B0 finishing step: fill, final database, DEF and netlist, and the extraction of each corner
+source [file dirname [info script]]/../flow/parasitics.tcl
+set build $::env(BUILD)
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $build/2_hold.odb
+
+# Plain fill, as in A0. The database is written before the extraction,
+# which drops the router's patches.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v
+extract_corners $build/final.spef

@@ -1,0 +1,103 @@
+# Placement and routing of a B0 step's edits, leaving every other cell and wire as it is
+
+# Pins of every signal net, with their cells' masters and places
+proc net_pins {block} {
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$iterm getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set found [$net getName] [lsort $pins]
+  }
+  return $found
+}
+
+# Only new and resized cells move in legalization
+proc legalize_edits {block masters} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [lindex [dict get $masters $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+}
+
+# Global and detailed routing of the nets whose pins changed or moved. The
+# global router's incremental pass must have started before the edits.
+#
+# The nets under the clock's double-width rule are routed afresh with them,
+# as in A0's repair stage. The router reads A0's own routes of those nets
+# back as about 3,800 spacing violations and tears them up, and in A0's run
+# a0 it left 354 of them open. The tree's cells, its leaf nets and every
+# other wire stay as they are.
+proc route_edits {block before reports} {
+  set changed 0
+  set clock_nets 0
+  foreach {name pins} [net_pins $block] {
+    set net [$block findNet $name]
+    set double [expr {[$net getNonDefaultRule] ne "NULL"}]
+    if {!$double && [dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    if {$double} {
+      incr clock_nets
+    } elseif {[$net getSigType] eq "CLOCK"} {
+      error "b0: the edits changed the clock net $name"
+    } else {
+      incr changed
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    incr rounds
+  }
+  check_antennas -report_file $reports/antennas.rpt
+  puts "b0: $changed changed nets and $clock_nets double-width clock nets routed,\
+    [detailed_route_num_drvs] router violations, $rounds antenna rounds"
+}
+
+# Routing layers and the global router's capacities, as in A0's global route
+proc start_edits {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4-Metal5 0.15
+  global_route -start_incremental
+}
+
+# Repair may only insert and size buffers and delay cells. Every other
+# cell of the library is barred, and so is buf_1, which repair sizes on a
+# wire load of zero because its new nets have no parasitics yet.
+proc allow_buffers_only {} {
+  set barred {}
+  foreach cell [get_lib_cells */sg13g2_*] {
+    if {![regexp {^sg13g2_(buf_(2|4|8|16)|dlygate4sd[123]_1)$} [get_name $cell]]} {
+      lappend barred $cell
+    }
+  }
+  set_dont_use $barred
+}
