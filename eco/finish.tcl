@@ -4,7 +4,7 @@ set build $::env(BUILD)
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-read_db $build/2_hold.odb
+read_db $build/3_clock_routed.odb
 
 # Plain fill, as in A0. The database is written before the extraction,
 # which drops the router's patches.

@@ -27,12 +27,12 @@ report_edits "second transition repair" $places [instance_places $block]
 # pin can't carry the cell, the cell moves up the hold path to the first
 # pin that can, so that it delays the short path and not the long ones.
 #
-# The margin covers what the routing of this step's edits moves. The
-# double-width clock nets are routed afresh, and the macros' hold time
-# grows as the transition repair sharpens their input slews. In run b1 a
-# bank input went from +27 ps before the ECO to -2 ps after it, with a
-# 20 ps margin: 9 ps later bank clock, 12 ps more hold time, 7 ps faster
-# data.
+# The margin covers what the routing of this step's edits moves: new
+# wires beside the clock nets, and the macros' hold time, which grows as
+# the transition repair sharpens their input slews. In run b1 a bank input
+# went from +27 ps before the ECO to -2 ps after it, with a 20 ps margin:
+# 9 ps later bank clock (its double-width net was then routed afresh),
+# 12 ps more hold time, 7 ps faster data.
 set hold_margin 0.05
 set setup_margin 0.1
 set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}

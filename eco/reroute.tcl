@@ -39,27 +39,21 @@ proc legalize_edits {block masters} {
 # Global and detailed routing of the nets whose pins changed or moved. The
 # global router's incremental pass must have started before the edits.
 #
-# The nets under the clock's double-width rule are routed afresh with them,
-# as in A0's repair stage. The router reads A0's own routes of those nets
-# back as about 3,800 spacing violations and tears them up, and in A0's run
-# a0 it left 354 of them open. The tree's cells, its leaf nets and every
-# other wire stay as they are.
+# Every clock net's wires were written as FIXED when B0 started (see
+# wire_type.py), so the router neither tears them up nor reroutes them around
+# the edits. In run b2, with the double-width nets routed afresh, five leaf
+# nets were rerouted and clk's earliest pin moved by 11 ps.
 proc route_edits {block before reports} {
   set changed 0
-  set clock_nets 0
   foreach {name pins} [net_pins $block] {
-    set net [$block findNet $name]
-    set double [expr {[$net getNonDefaultRule] ne "NULL"}]
-    if {!$double && [dict exists $before $name] && [dict get $before $name] eq $pins} {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
       continue
     }
-    if {$double} {
-      incr clock_nets
-    } elseif {[$net getSigType] eq "CLOCK"} {
+    set net [$block findNet $name]
+    if {[$net getSigType] eq "CLOCK"} {
       error "b0: the edits changed the clock net $name"
-    } else {
-      incr changed
     }
+    incr changed
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -76,8 +70,7 @@ proc route_edits {block before reports} {
     incr rounds
   }
   check_antennas -report_file $reports/antennas.rpt
-  puts "b0: $changed changed nets and $clock_nets double-width clock nets routed,\
-    [detailed_route_num_drvs] router violations, $rounds antenna rounds"
+  puts "b0: $changed changed nets routed, [detailed_route_num_drvs] router violations, $rounds antenna rounds"
 }
 
 # Routing layers and the global router's capacities, as in A0's global route

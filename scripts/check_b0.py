@@ -108,13 +108,11 @@ def compare_layouts(a0_def, b0_def, liberty):
     else:
         print(f"check_b0: ok   the same {len(b0_registers)} registers as A0")
 
-    # Every clock net keeps its pins. The leaf nets keep their wires too,
-    # while the nets under the double-width rule are routed afresh by the ECO.
+    # Every clock net keeps its pins and its wires
     clock_nets = [name for name, net in a0_nets.items() if net[1]]
     missing = [name for name in clock_nets if name not in b0_nets]
     new_pins = [name for name in clock_nets if name in b0_nets and b0_nets[name][0] != a0_nets[name][0]]
-    rewired = [name for name in clock_nets if name in b0_nets and not a0_nets[name][3]
-               and b0_nets[name][2] != a0_nets[name][2]]
+    rewired = [name for name in clock_nets if name in b0_nets and b0_nets[name][2] != a0_nets[name][2]]
     new_clock = [name for name, net in b0_nets.items() if net[1] and name not in a0_nets]
     for kind, names in (("is missing", missing), ("has other pins than in A0", new_pins),
                         ("has other wires than in A0", rewired), ("is new", new_clock)):
@@ -123,10 +121,9 @@ def compare_layouts(a0_def, b0_def, liberty):
         if len(names) > 5:
             fail(f"{len(names) - 5} more clock nets {kind.replace('is', 'are').replace('has', 'have')}")
     double = [name for name in clock_nets if a0_nets[name][3]]
-    rerouted_double = [name for name in double if name in b0_nets and b0_nets[name][2] != a0_nets[name][2]]
     if not missing and not new_pins and not rewired and not new_clock:
-        print(f"check_b0: ok   {len(clock_nets)} clock nets with A0's pins, the {len(clock_nets) - len(double)} "
-              f"leaf nets with A0's wires; {len(rerouted_double)} of {len(double)} double-width nets routed afresh")
+        print(f"check_b0: ok   {len(clock_nets)} clock nets with A0's pins and wires, {len(double)} of them "
+              f"under the double-width rule")
 
     added_set = set(added)
     edited = {name for name, net in b0_nets.items() if any(pin[0] in added_set or pin[0] in resized_set for pin in net[0])}
@@ -174,7 +171,7 @@ def main():
     parser.add_argument("--a0-clocks", type=pathlib.Path, required=True, help="A0's clock check logs")
     parser.add_argument("--b0-clocks", type=pathlib.Path, required=True, help="B0's clock check logs")
     parser.add_argument("--liberty", type=pathlib.Path, required=True, help="standard cells, for the register cells")
-    # The ECO routes the tree's double-width nets afresh, which moves arrivals by a few picoseconds
+    # New wires beside a clock net add to its capacitance, which moves arrivals by a few picoseconds
     parser.add_argument("--tolerance", type=float, default=0.010, help="ns on insertion delay and skew")
     arguments = parser.parse_args()
 

@@ -3,9 +3,10 @@ design = "design.json"
 # Every tool gets four times its default time-out, because the flat design holds 65,000 cells
 patience = 4
 
-# B0 is compared with A0's final netlist, which holds A0's scan chains
+# equiv compares B0 with A0's synthesized netlist in functional mode, and
+# [frozen] with A0's final layout, scan chains included
 [files]
-synth = "build/rfi/final.v"
+synth = "build/rfi/synth.v"
 odb = "build/rfi_b0/final.odb"
 gds = "build/rfi_b0/final.gds"
 
@@ -43,12 +44,12 @@ sdc = ["eco/rfi_b0_func.sdc"]
 name = "shift"
 sdc = ["eco/rfi_b0_shift.sdc"]
 
-# A0's final netlist already holds the scan chains, so equiv compares them too; rtl holds the RTL's functional mode
+# Scan ports stand in the RTL with their outputs tied low; A0's chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "scan chains and the scan enable of the synthesized clock gates were added in A0's layout, whose final netlist B0 is compared with"
+stage = "layout"
+reason = "scan chains and the scan enable of the synthesized clock gates are added after synthesis in A0's layout, which B0 keeps"
 
 # Lockup latch where the scan chain passes from pclk to clk
 [[allow]]
