@@ -4,7 +4,7 @@ override B0_BUILD := $(abspath $(B0_BUILD))
 B0_SDC_FUNC = $(CURDIR)/eco/rfi_b0_func.sdc
 B0_SDC_SHIFT = $(CURDIR)/eco/rfi_b0_shift.sdc
 B0_OPENROAD = BUILD=$(B0_BUILD) B0_SDC_FUNC=$(B0_SDC_FUNC) B0_SDC_SHIFT=$(B0_SDC_SHIFT) $(RUN_OPENROAD)
-B0_STEP_INPUTS = eco/load.tcl eco/reroute.tcl eco/rfi_b0_func.sdc flow/rfi_func.sdc
+B0_STEP_INPUTS = eco/load.tcl eco/reroute.tcl eco/wire_type.tcl eco/rfi_b0_func.sdc flow/rfi_func.sdc
 B0_LINES = grep -hE '^(b0|extract|route|hold|clock): '
 
 .PHONY: b0 b0-handoff b0-signoff b0-own-checks b0-compare
@@ -22,11 +22,8 @@ $(B0_BUILD)/start.sha: FORCE
 	@sha256sum $(B0_START_FILES) | cut -d' ' -f1 | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The copy's clock wires are written as FIXED, which the router leaves as
-# they are, and back as ROUTED in the finishing step.
-$(B0_BUILD)/0_a0.odb: $(B0_BUILD)/start.sha eco/wire_type.py
-	@mkdir -p $(B0_BUILD)/logs
-	$(OPENROAD) -python -exit eco/wire_type.py $(BUILD)/final.odb $@ FIXED 2>&1 | tee $(B0_BUILD)/logs/0_wire_type.log
+$(B0_BUILD)/0_a0.odb: $(B0_BUILD)/start.sha
+	cp $(BUILD)/final.odb $@
 	cp $(BUILD)/final.spef $(B0_BUILD)/0_a0.spef
 	cp $(BUILD)/final_slow.spef $(B0_BUILD)/0_a0_slow.spef
 	cp $(BUILD)/final_fast.spef $(B0_BUILD)/0_a0_fast.spef
@@ -61,12 +58,10 @@ $(B0_BUILD)/2_hold.odb: $(B0_BUILD)/hold.sha
 	$(B0_OPENROAD) eco/hold.tcl 2>&1 | tee $(B0_BUILD)/logs/2_hold.log
 
 # Fill, final database, DEF, netlist and the extraction of each corner
-$(B0_BUILD)/finish.sha: FORCE $(B0_BUILD)/2_hold.odb eco/finish.tcl eco/wire_type.py flow/parasitics.tcl
+$(B0_BUILD)/finish.sha: FORCE $(B0_BUILD)/2_hold.odb eco/finish.tcl eco/wire_type.tcl flow/parasitics.tcl
 	$(call stamp,)
 
 $(B0_BUILD)/final.odb: $(B0_BUILD)/finish.sha
-	$(OPENROAD) -python -exit eco/wire_type.py $(B0_BUILD)/2_hold.odb $(B0_BUILD)/3_clock_routed.odb ROUTED 2>&1 | \
-	  tee $(B0_BUILD)/logs/3_wire_type.log
 	$(B0_OPENROAD) eco/finish.tcl 2>&1 | tee $(B0_BUILD)/logs/3_finish.log
 
 $(B0_BUILD)/final.def $(B0_BUILD)/final.v $(B0_BUILD)/final.spef $(B0_BUILD)/final_slow.spef \
@@ -77,7 +72,7 @@ $(B0_BUILD)/final.txt: $(B0_BUILD)/final.odb eco/report.tcl eco/load.tcl eco/rfi
 	for mode in func shift; do \
 	  B0_MODE=$$mode $(B0_OPENROAD) eco/report.tcl 2>&1 | tee $(B0_BUILD)/logs/4_report_$$mode.log || exit 1; \
 	done
-	cd $(B0_BUILD)/logs && $(B0_LINES) 0_wire_type.log 1_transition.log 1_extract.log 2_hold.log 3_wire_type.log 3_finish.log 4_report_func.log \
+	cd $(B0_BUILD)/logs && $(B0_LINES) 1_transition.log 1_extract.log 2_hold.log 3_finish.log 4_report_func.log \
 	  4_report_shift.log > $@
 
 $(B0_BUILD)/final.gds: $(B0_BUILD)/final.odb
@@ -137,5 +132,5 @@ b0-own-checks:
 # B0 against A0: edits, registers, and the clock figures of both own checks
 b0-compare:
 	python3 scripts/check_b0.py --a0-def $(BUILD)/final.def --b0-def $(B0_BUILD)/final.def \
-	  --a0-clocks $(OWN_CHECKS)/clocks --b0-clocks $(B0_OWN_CHECKS)/clocks \
+	  --a0-clocks $(OWN_CHECKS)/clocks --b0-clocks $(B0_OWN_CHECKS)/clocks --b0-log $(B0_BUILD)/final.txt \
 	  --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib

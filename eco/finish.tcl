@@ -1,10 +1,12 @@
 # B0 finishing step: fill, final database, DEF and netlist, and the extraction of each corner
 source [file dirname [info script]]/../flow/parasitics.tcl
+source [file dirname [info script]]/wire_type.tcl
 set build $::env(BUILD)
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-read_db $build/3_clock_routed.odb
+read_db $build/2_hold.odb
+set_clock_wires [ord::get_db_block] ROUTED
 
 # Plain fill, as in A0. The database is written before the extraction,
 # which drops the router's patches.

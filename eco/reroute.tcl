@@ -1,4 +1,5 @@
 # Placement and routing of a B0 step's edits, leaving every other cell and wire as it is
+source [file dirname [info script]]/wire_type.tcl
 
 # Pins of every signal net, with their cells' masters and places
 proc net_pins {block} {
@@ -39,10 +40,15 @@ proc legalize_edits {block masters} {
 # Global and detailed routing of the nets whose pins changed or moved. The
 # global router's incremental pass must have started before the edits.
 #
-# Every clock net's wires were written as FIXED when B0 started (see
-# wire_type.py), so the router neither tears them up nor reroutes them around
-# the edits. In run b2, with the double-width nets routed afresh, five leaf
-# nets were rerouted and clk's earliest pin moved by 11 ps.
+# Every clock net's wires are FIXED (set_clock_wires), so the router
+# neither tears them up nor reroutes them around the edits. In run b2, with
+# the double-width nets routed afresh, five leaf nets were rerouted and
+# clk's earliest pin moved by 11 ps. The router may still tear up a data
+# net beside a clock wire and find no legal way back: in run b4 one Metal2
+# spacing marker between a trunk net and a scan-enable net stayed from
+# iteration 30 to 64. So the first pass stops at 30 iterations, and a
+# clock net still in a marker then is written as ROUTED and routed with
+# the rest in a second pass. Each such net is named in the log.
 proc route_edits {block before reports} {
   set changed 0
   foreach {name pins} [net_pins $block] {
@@ -62,7 +68,21 @@ proc route_edits {block before reports} {
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
+  set released {}
+  if {[detailed_route_num_drvs] > 0} {
+    set text [read [set file [open $reports/route_drc.rpt]]]
+    close $file
+    foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
+      set net [$block findNet [string range $name 4 end]]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
+        set_wire_type $net ROUTED
+        lappend released [$net getName]
+        puts "b0: clock net [$net getName] released to the router beside an edit"
+      }
+    }
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+  }
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
@@ -70,7 +90,8 @@ proc route_edits {block before reports} {
     incr rounds
   }
   check_antennas -report_file $reports/antennas.rpt
-  puts "b0: $changed changed nets routed, [detailed_route_num_drvs] router violations, $rounds antenna rounds"
+  puts "b0: $changed changed nets routed, [llength $released] clock nets released,\
+    [detailed_route_num_drvs] router violations, $rounds antenna rounds"
 }
 
 # Routing layers and the global router's capacities, as in A0's global route

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 report_b0_timing "A0 under B0's constraints"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+set_clock_wires $block FIXED
 set before [net_pins $block]
 set places [instance_places $block]
 

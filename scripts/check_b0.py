@@ -73,7 +73,7 @@ def read_def(path):
     return components, nets
 
 
-def compare_layouts(a0_def, b0_def, liberty):
+def compare_layouts(a0_def, b0_def, liberty, released):
     stateful = registers(liberty)
     if not stateful:
         fail(f"no register cells in {liberty}")
@@ -108,11 +108,12 @@ def compare_layouts(a0_def, b0_def, liberty):
     else:
         print(f"check_b0: ok   the same {len(b0_registers)} registers as A0")
 
-    # Every clock net keeps its pins and its wires
+    # Every clock net keeps its pins, and its wires unless the ECO's log names it as released to the router
     clock_nets = [name for name, net in a0_nets.items() if net[1]]
     missing = [name for name in clock_nets if name not in b0_nets]
     new_pins = [name for name in clock_nets if name in b0_nets and b0_nets[name][0] != a0_nets[name][0]]
-    rewired = [name for name in clock_nets if name in b0_nets and b0_nets[name][2] != a0_nets[name][2]]
+    rewired = [name for name in clock_nets if name in b0_nets and b0_nets[name][2] != a0_nets[name][2]
+               and name not in released]
     new_clock = [name for name, net in b0_nets.items() if net[1] and name not in a0_nets]
     for kind, names in (("is missing", missing), ("has other pins than in A0", new_pins),
                         ("has other wires than in A0", rewired), ("is new", new_clock)):
@@ -122,8 +123,10 @@ def compare_layouts(a0_def, b0_def, liberty):
             fail(f"{len(names) - 5} more clock nets {kind.replace('is', 'are').replace('has', 'have')}")
     double = [name for name in clock_nets if a0_nets[name][3]]
     if not missing and not new_pins and not rewired and not new_clock:
-        print(f"check_b0: ok   {len(clock_nets)} clock nets with A0's pins and wires, {len(double)} of them "
-              f"under the double-width rule")
+        print(f"check_b0: ok   {len(clock_nets)} clock nets with A0's pins, {len(double)} of them "
+              f"under the double-width rule; all but {len(released)} released to the router with A0's wires")
+    for name in sorted(released):
+        print(f"check_b0: note clock net {name} released to the router beside an edit")
 
     added_set = set(added)
     edited = {name for name, net in b0_nets.items() if any(pin[0] in added_set or pin[0] in resized_set for pin in net[0])}
@@ -171,16 +174,18 @@ def main():
     parser.add_argument("--a0-clocks", type=pathlib.Path, required=True, help="A0's clock check logs")
     parser.add_argument("--b0-clocks", type=pathlib.Path, required=True, help="B0's clock check logs")
     parser.add_argument("--liberty", type=pathlib.Path, required=True, help="standard cells, for the register cells")
+    parser.add_argument("--b0-log", type=pathlib.Path, required=True, help="key lines of the ECO's steps (final.txt)")
     # New wires beside a clock net add to its capacitance, which moves arrivals by a few picoseconds
     parser.add_argument("--tolerance", type=float, default=0.010, help="ns on insertion delay and skew")
     arguments = parser.parse_args()
 
-    for path in (arguments.a0_def, arguments.b0_def, arguments.liberty):
+    for path in (arguments.a0_def, arguments.b0_def, arguments.liberty, arguments.b0_log):
         if not path.is_file():
             fail(f"no file {path}")
     if failures:
         sys.exit(1)
-    compare_layouts(arguments.a0_def, arguments.b0_def, arguments.liberty)
+    released = set(re.findall(r"^b0: clock net (\S+) released to the router", arguments.b0_log.read_text(), re.M))
+    compare_layouts(arguments.a0_def, arguments.b0_def, arguments.liberty, released)
     compare_clocks(arguments.a0_clocks, arguments.b0_clocks, arguments.a0_def, arguments.b0_def, arguments.tolerance)
 
     if failures:
