@@ -47,8 +47,10 @@ proc legalize_edits {block masters} {
 # net beside a clock wire and find no legal way back: in run b4 one Metal2
 # spacing marker between a trunk net and a scan-enable net stayed from
 # iteration 30 to 64. So the first pass stops at 30 iterations, and a
-# clock net still in a marker then is written as ROUTED and routed with
-# the rest in a second pass. Each such net is named in the log.
+# clock net still in a marker then is routed afresh in a second pass, as
+# every double-width net was in run b2. Written back as ROUTED instead, the
+# trunk net of b4 left two spacing markers of its own (run b5). Each such
+# net is named in the log.
 proc route_edits {block before reports} {
   set changed 0
   foreach {name pins} [net_pins $block] {
@@ -76,7 +78,7 @@ proc route_edits {block before reports} {
     foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
       set net [$block findNet [string range $name 4 end]]
       if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-        set_wire_type $net ROUTED
+        odb::dbWire_destroy [$net getWire]
         lappend released [$net getName]
         puts "b0: clock net [$net getName] released to the router beside an edit"
       }
