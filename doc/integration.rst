@@ -14,8 +14,8 @@ excision stage specification*.
 Two steppings are delivered. A0 is the first layout. B0 is made from A0's
 routed database by a hold and transition ECO and keeps A0's outline, pins
 and clock tree (section Stepping B0). Figures taken from a layout are those
-of run a3 unless another run is named (*Closure of A0 (runs a3 to a5)*).
-Run a5, the layout handed over as A0, is run a3 with the later repair stage,
+of run a3 unless another run is named (*Closure of A0 (runs a3 to a6)*).
+Run a6, the layout handed over as A0 (byte for byte run a5's), is run a3 with the later repair stage,
 which added SRAM-input buffers and changed nothing else that is given
 here. Pin and strap positions were read from run a2, whose outline, ports
 and grid scripts run a3 shares.
@@ -309,7 +309,7 @@ constraints are these:
   func mode.
 
 The scan shift simulation passed through all eight chains on run a3's final
-netlist (*Closure of A0 (runs a3 to a5)*), and on run a5's and B0's.
+netlist (*Closure of A0 (runs a3 to a6)*), and on run a5's and B0's.
 
 Corners
 -------
@@ -348,7 +348,7 @@ extraction of the final layout, in the form that sign-off uses. Each via
 layer takes its resistance from the kit's technology LEF. Resistance is the
 same in all three views, and only the capacitance is scaled. In run a3 the
 flow's worst slack on these views at the slow and fast corners equals
-sign-off's. Sign-off's worst slack for A0 (run a5, with 40 ps of hold
+sign-off's. Sign-off's worst slack for A0 (run a6, with 40 ps of hold
 uncertainty) and B0 (run b2, with 60 ps), in ns:
 
 ========= ============ =========== ============ =========== =========== ===========
@@ -389,28 +389,24 @@ edits.
 Open items
 ----------
 
-The design is not signed off, and it will not be while any item below is
-open. The status at the head of the README is kept current, and this list
-follows it.
+A0 is signed off by the clean run a6. B0 is not, and both steppings are
+not delivered as signed off while any item below is open. The status at
+the head of the README is kept current, and this list follows it.
 
 - B0 (run b2) has five pins on two gate-driven nets at 0.841 ns against
-  its 0.8 ns transition limit. The ECO has been changed to buffer such
-  drivers, and that version has not yet been routed and signed off.
-- Sign-off's comparison of B0's netlist with the RTL reports five
-  registers and the SRAM clock pins unmatched, although B0 is proved equal
-  to A0's final netlist, which passes that comparison.
-- In B0 (run b2) five gated-clock leaf nets carry other wires than in A0,
-  and the earliest clk pin is 11 ps later at the slow corner, so the
+  its 0.8 ns transition limit. The ECO now buffers such drivers, and no
+  layout of that version has finished its routing.
+- In B0 (run b2) the ECO's routing gave 414 clock nets other wires than in
+  A0, and the earliest clk pin is 11 ps later at the slow corner, so the
   clock tree's timing is not A0's to within the 10 ps that the project's
-  comparison allows.
-- A0's whole sign-off in the clean run a5 failed only on a stale open-item
-  row for the SRAM-input slews that the layout now meets. With the row
-  removed, the electrical check passes on that layout, and a whole clean
-  run of both steppings is still to be made.
+  comparison allows. The ECO now holds every clock wire through its
+  routing, and its runs so far (b4 to b6) stopped on one router marker
+  beside two repair buffers in the APB block.
+- B0 has not been made and signed off inside one clean ``make signoff``.
 - A table read that ends normally less than three ``pclk`` cycles after
   ``rst_n`` falls can return 0 in ``TBL_DATA`` (*RFI excision stage
   interface*, section Table access). Software that finds
   ``IRQ_STATUS.CORE_RESET`` set after a read reads the word again.
 
-Sign-off did not run the density rules of the DRC deck on runs a3 and a5, so
+Sign-off did not run the density rules of the DRC deck on runs a3, a5 and a6, so
 density is not checked at the block level.

@@ -83,12 +83,14 @@ proc route_edits {block before reports} {
         puts "b0: clock net [$net getName] released to the router beside an edit"
       }
     }
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
   }
+
+  # The iteration limit stays set between calls (run b6), so each call gives its own
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
     incr rounds
   }
   check_antennas -report_file $reports/antennas.rpt

@@ -22,17 +22,26 @@ parasitics and works in three steps:
 3. Finishing: fill, the final database, DEF, netlist, the extraction of
    each corner, the figures of both modes and the GDS.
 
-The router reads A0's own wires of the 2,260 double-width clock nets back
-as spacing violations and tears them up, so each step routes those nets
-afresh with its edits. The tree's cells, its leaf nets and every other
-wire stay as they are. Sign-off compares B0 with A0 in ``signoff/rfi_b0.toml``:
-``equiv`` against A0's final netlist, a ``[frozen]`` table that keeps
-logic, clock tree, pins, pin order and outline, and goals on the edit
-count. ``make b0-compare`` (``scripts/check_b0.py``) checks that every
-added or resized cell is a buffer, delay cell or antenna diode, that the
-registers are A0's, and that each clock's insertion delay and skew stay
+Every clock net's wires are written as FIXED when the transition step
+starts (``eco/wire_type.tcl``) and back as ROUTED in the finishing step.
+The detailed router neither tears up nor reroutes a FIXED net, so the
+tree keeps A0's wires. Its first pass stops at 30 iterations, and a clock
+net still in a marker then is routed afresh in a second pass and named in
+the log (runs b4 to b6 below, none of which finished). Runs b1 and b2 instead routed all 2,260
+double-width clock nets afresh in each step, because the router reads
+A0's own wires of those nets back as spacing violations.
+
+Sign-off compares B0 with A0 in ``signoff/rfi_b0.toml``: ``equiv``
+against A0's synthesized netlist in functional mode, a ``[frozen]`` table
+that keeps logic (scan chains included), clock tree, pins, pin order and
+outline against A0's final layout, and goals on the edit count.
+``make b0-compare`` (``scripts/check_b0.py``) checks that every added or
+resized cell is a buffer, delay cell or antenna diode, that the registers
+are A0's, that every clock net keeps A0's pins and, unless the ECO's log
+names it, A0's wires, and that each clock's insertion delay and skew stay
 within 10 ps of A0's own check. It was seen to fail on run b0dev's layout
-against run a4's (40,849 failures).
+against run a4's (40,849 failures), and on run b2's against run a5's (414
+clock nets with other wires, clk's earliest pin 11 ps later).
 
 Run b1: the ECO on run a4
 -------------------------
@@ -122,6 +131,68 @@ limit tightened by the same 10% that ``repair_design`` keeps (commit
 d115be7). On b1's transition database the new hold step buffered 8 such
 drivers before routing. That trial's routed result was not read before
 this record was written, and B0 stays open in ``signoff/pending``.
+
+Runs b4 to b6: the clock wires held
+-----------------------------------
+
+The leaf nets that b2 rerouted were not changed by its edits. The router
+tore them up where it repaired markers around new wires, and nothing kept
+it off. A detailed routing pass on run a5's final database, with every
+clock net's wires written as FIXED and nothing to route, changed no wire
+and ended with no violation. Written back as ROUTED, the database is byte
+for byte run a5's.
+
+Run ``b4`` (commit 503f657) ran the ECO on run a5's final database with
+all clock wires held that way. In its transition step the router took the
+markers from 1,531 to 14 in eight iterations and to 1 by iteration 30,
+which stayed to iteration 64::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_5_0_0_clktrunk_net_425137 net:net27615
+        bbox = (190.4600, 413.0050) - (190.6600, 413.0800) on Layer Metal2
+
+``net27615`` is a scan-enable net that the ECO had not changed (its pins
+and cells are A0's). The router tore it up beside the trunk net and found
+no legal way back to the pin of ``fanout27615`` under the FIXED wire. The
+run was stopped, since each antenna round would have repeated those
+iterations. Run ``b5`` (commit 7778891) stopped the first pass at 30
+iterations and wrote the trunk net back as ROUTED for a second pass. That
+pass held two Metal2 spacing markers from its first iteration, as A0's
+double-width wires do when the router reads them back, so b5 was stopped
+too.
+
+Run ``b6`` (commit 73058d1) routed the released trunk net afresh from its
+guide in the second pass, as b2 did with every double-width net. The
+second pass started from 21 markers and ended with the same one as b4,
+at the same place. The iteration limit of the first call had stayed set,
+so the second pass also stopped at iteration 30, and so did the first
+antenna round, which began from 152 markers. The run was stopped there.
+
+The marker does not come from holding the clock wires. The trunk net
+routed afresh takes the same track, and two buffers of the transition
+repair sit beside ``fanout27615``: ``u_apb/wire28559`` (buf_2) one site
+to the right of its output pin in the same row, and ``u_apb/wire28571``
+(buf_2) in the row above. Run b2 has the same two buffers in the same
+places and ended with no marker, having routed every double-width net
+afresh and rerouted five leaf nets, one of them
+(``u_apb/_1762__clone_net_23``) in this part of the APB block. The next
+change is to move an edit cell that leaves such a marker off that
+spot and route its nets again, rather than release the clock net. Every
+later call of the router now gives its own iteration limit.
+
+B0's comparison with the RTL
+----------------------------
+
+Run b2's ``rtl`` failure came from the configuration. With A0's final
+netlist as ``files.synth`` and the scan listed as inserted at synthesis,
+the check left the cloned clock gates without a partner, and with them
+the SRAM clock pins and five ``u_det.u_mac.result`` bits. With A0's
+synthesized netlist as ``files.synth`` and the scan inserted at layout, as
+in A0's own configuration, a trial on b2's netlist passed every item of
+``rtl`` in 231 s, failing only on its then stale row in
+``signoff/pending``, and ``equiv`` passed 6 of 6 in 50 s. B0's
+configuration now reads that way, and ``[frozen]`` still compares the
+whole netlist, scan chains included, with A0's final layout.
 
 Figures
 -------

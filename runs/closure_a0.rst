@@ -1,4 +1,4 @@
-Closure of A0 (runs a3 to a5)
+Closure of A0 (runs a3 to a6)
 =============================
 
 Run ``a3`` rebuilt A0 from synthesis at commit f7fcb5f, with eight
@@ -91,6 +91,43 @@ layout meets. The row is now removed. ``signoff run signoff/rfi.toml
 yet signed off by one clean run. The lock check found no locked copy of
 the limits beside that checkout and compared nothing. In run a4's trial,
 run from the working checkout, it passed.
+
+Run a6: SIGNOFF PASS from a clean checkout
+------------------------------------------
+
+Run ``a6`` is ``make signoff`` from a clean checkout with an empty build
+folder, started at commit 2f0f689, the first with the stale row removed.
+The checkout stood where sign-off finds the locked limits beside it, so
+``lock`` compared them this time (2 of 2). Its synthesized netlist, the
+clock tree database, the repair database, the final database, the DEF and
+the netlist have the same SHA-256 as run a5's, so the layout is a5's and
+a4's, and the figures of ``runs/signoff.csv`` that it recorded equal a5's.
+The A0 part ended::
+
+    PASS  drc          3 of 3 items passed, 5954 s
+    SIGNOFF PASS rfi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Sign-off's worst slack, from ``sta.tsv`` of each mode and corner:
+
+====== ================ ============ ============
+mode   corner           setup (ns)   hold (ns)
+====== ================ ============ ============
+func   slow             +0.168       +0.066
+func   typical          +2.929       +0.038
+func   fast             +3.505       +0.020
+shift  slow             +18.595      +0.066
+shift  typical          +19.043      +0.038
+shift  fast             +19.292      +0.020
+====== ================ ============ ============
+
+The other checks read as in a5: mutants 26 of 30 and 17 of 20, rtl 7 of
+7 (13 of 27,537 compare points on random runs), equiv 6 of 6, gatesim 20
+of 20, LVS 14 of 14, routing 6 of 6, IR 0.13% on the worse rail and
+58.2 mW. The DRC deck did not run its density rules (``note: density was
+not checked``), and the SRAM macros are black boxes to DRC and LVS. A6's
+own B0 part ran the B0 scripts of commit 2f0f689, which the later B0 runs
+had replaced, so it was stopped in its first step; its sign-off and the
+comparison with A0 therefore failed, and ``runs/b0.rst`` has B0.
 
 Sign-off figures of run a3
 --------------------------

@@ -38,6 +38,11 @@ b1        33b0929    B0 final  4        +0.159   0.0           +0.073/-0.002  - 
 b1 (so)   33b0929    sign-off  4        +0.159   0.0           +0.073/-0.002  -          -     1.343
 b2        79b2508    B0 final  4        +0.158   0.0           +0.168/+0.025  -          0     1.344
 b2 (so)   79b2508    sign-off  4        +0.158   0.0           +0.168/+0.025  -          -     1.344
+a6        2f0f689    GDS       4        +0.168   0.0           +0.066/+0.020  0          0     1.341
+a6 (so)   2f0f689    sign-off  4        +0.168   0.0           +0.066/+0.020  0          0     1.342
+b4        503f657    B0 route  4        +0.168   0.0           +0.046/-0.000  -          1     -
+b5        7778891    B0 route  4        +0.168   0.0           +0.046/-0.000  -          1     -
+b6        73058d1    B0 route  4        +0.168   0.0           +0.046/-0.000  -          1     -
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -48,7 +53,17 @@ clock tree, with insertion delay about 4 ns against 3.0), ``clock_tree.rst``
 ``full_pass.rst`` (trial and a0), ``second_pass.rst`` (a1 and a2),
 ``own_checks.rst`` (the own checks seen to fail), ``rtl_pairing.rst``
 (the synthesis trials behind a3), ``closure_a0.rst`` (a3, its sign-off
-and worst paths, a4 and a5), ``b0.rst`` (the B0 runs b1 and b2).
+and worst paths, a4 and a5), ``b0.rst`` (the B0 runs b1 to b6).
+
+Run ``a6`` is ``make signoff`` from a clean checkout and an empty build
+folder, and its sign-off of A0 ended in SIGNOFF PASS. Its A0 layout is
+byte for byte run a5's. Its own B0 part ran older B0 scripts and was
+stopped in its first step. Runs b4 to b6 ran the ECO on run a5's final
+database with the clock wires held, and each was stopped in the routing of
+its transition step. Their slack and hold columns are A0's under B0's
+constraints before the edits, and their DRC column counts the router's
+markers at the end of the first pass, the same one in each run
+(``b0.rst``).
 
 Run ``a5`` is ``make signoff`` from a clean checkout and an empty build
 folder. Its A0 layout is byte for byte run a4's. Its own B0 part ran run

@@ -14,28 +14,25 @@ The design is one flat level, `rfi` (top `rfi_top`), in IHP SG13G2 at
 and full scan. Stepping A0 is the first layout and B0 a hold-hardened ECO of
 it.
 
-![A0 layout after routing, run a5](runs/layout.png)
+![A0 layout after routing, run a6](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit f068e8c and the
-outline is fixed by number. Run `a5` is `make signoff` from a clean
-checkout with an empty build folder, started at commit 33b0929. It rebuilt
-A0 from synthesis to GDS, byte for byte the layout of the earlier run a4.
-Its sign-off passed 27 checks and failed only electrical, and only on a
-stale row of `signoff/pending` for the SRAM-input slews that this layout
-meets. The row is removed, and the electrical check on the same files now
-passes 19 of 19, but no whole clean run has yet given SIGNOFF PASS.
+**Status: A0 signed off, B0 not signed off.** The RTL is frozen at commit
+f068e8c and the outline is fixed by number. Run `a6` is `make signoff`
+from a clean checkout with an empty build folder, started at commit
+2f0f689. It rebuilt A0 from synthesis to GDS, byte for byte the layout of
+runs a4 and a5, and its sign-off of level `rfi` ended in SIGNOFF PASS,
+with the locked limits compared. Every own check of A0 passed.
 
 B0 is made from A0's final database by the ECO in `eco/`. Its figures
-below come from run `b2` (commit 79b2508), the ECO on run a4's final
-database. The clean run's own B0 part was stopped, because it ran b2's
-scripts and b2's sign-off had already shown the miss below. B0 meets hold with 60 ps of
-uncertainty, setup at both corners, and its edit budget, and A0's logic,
-clock tree, pins and outline are kept. It misses the 0.8 ns transition
-limit on five pins of two gate-driven nets (0.841 ns). The ECO now buffers
-such drivers (commit d115be7), and that version has not been routed and
-signed off. Its comparison with the RTL also reports five registers and
-the SRAM clock pins unmatched, although equiv proves it equal to A0's
-final netlist, which passes that comparison. Release 1.0 has not been made. `runs/closure_a0.rst` and
+below come from run `b2` (commit 79b2508), the last B0 layout that was
+routed and signed off. B0 meets hold with 60 ps of uncertainty, setup at
+both corners, and its edit budget, and sign-off keeps A0's logic, clock
+tree, pins and outline. It misses the 0.8 ns transition limit on five pins
+of two gate-driven nets (0.841 ns), and its routing moved the clock tree's
+wires, so the project's comparison with A0 fails. The ECO now buffers such
+drivers and holds every clock wire through its routing, and the runs of
+that version (b4 to b6) stopped on one router marker in their first
+routing. Release 1.0 has not been made. `runs/closure_a0.rst` and
 `runs/b0.rst` have the records, and `signoff/pending` lists what is open.
 
 ## Targets and results
@@ -43,9 +40,9 @@ final netlist, which passes that comparison. Release 1.0 has not been made. `run
 The bench figures come from sign-off's bench check. Layout figures are
 sign-off's own extraction and timing where marked "sign-off", and the
 project's own checks on the same layout where marked "own check". A0's are
-from run a5 and B0's from run b2 (`runs/runs.rst`).
+from run a6 and B0's from run b2 (`runs/runs.rst`).
 
-| target (the specification's) | limit | A0, run a5 | B0, run b2 | state |
+| target (the specification's) | limit | A0, run a6 | B0, run b2 | state |
 |---|---|---|---|---|
 | FFT frame time, `fft_frame_cycles` | at most 3,000 cycles | 2,616 | 2,616 (same RTL) | met (bench workload) |
 | excision latency, `excision_latency_cycles` | at most 2,600 cycles | 1,809 | 1,809 (same RTL) | met (bench workload) |
@@ -62,8 +59,8 @@ from run a5 and B0's from run b2 (`runs/runs.rst`).
 | static IR drop per rail | at most 3% | 0.13% on the worse rail, supplies at the TopMetal1 pins (sign-off) | ir passes 2 of 2 (sign-off) | met |
 | signal layers, grid layers | Metal1 to Metal5; Metal5 and TopMetal1 grid, no TopMetal2 | routing on Metal2 to Metal5; no TopMetal2 shape in the GDS (own check) | no TopMetal2 shape in the GDS (own check) | met |
 | routing, DRC, LVS | no open, no marker, no error | router checker and net trace clean, KLayout DRC deck clean (density not checked), LVS 14 of 14 (sign-off) | routing 6 of 6 and LVS 14 of 14 (sign-off); the DRC deck was still running when this table was written | A0 met; B0 DRC not read |
-| netlist against RTL, and against synthesis | proved | rtl and equiv pass (sign-off) | equiv against A0's final netlist passes; rtl reports 5 registers and 10 SRAM clock pins unmatched (sign-off) | A0 met; B0 rtl open (`signoff/pending`) |
-| B0 edits, frozen parts | buffers and delay cells only, no flop, at most 3% of instances added or moved; clock tree frozen | - | 215 cells added (115 buffers, 90 delay cells, 10 antenna diodes), 37 resized, 18 moved: 0.27% of 86,029; A0's 8,498 registers; logic, clock tree, pins and outline kept (sign-off frozen check); 5 gated-clock leaf nets rerouted and the earliest clk pin 11 ps later at the slow corner (own comparison, 10 ps allowed) | edits met; own comparison open (`signoff/pending`) |
+| netlist against RTL, and against synthesis | proved | rtl and equiv pass (sign-off) | equiv against A0's final netlist passes; rtl reported 5 registers and 10 SRAM clock pins unmatched with A0's final netlist as the reference, and passes on b2's netlist with A0's synthesized netlist, as B0's configuration now reads (trial, sign-off) | A0 met; B0 met on b2's netlist (trial) |
+| B0 edits, frozen parts | buffers and delay cells only, no flop, at most 3% of instances added or moved; clock tree frozen | - | 215 cells added (115 buffers, 90 delay cells, 10 antenna diodes), 37 resized, 18 moved: 0.27% of 86,029; A0's 8,498 registers; logic, clock tree, pins and outline kept (sign-off frozen check); 414 clock nets with other wires than in A0 and the earliest clk pin 11 ps later at the slow corner (own comparison, 10 ps allowed) | edits met; own comparison open (`signoff/pending`) |
 | size | about 32,000 cells (estimate) | 65,755 cells synthesized at four slots; 86,019 instances placed (sign-off) | 86,244 instances, A0's 86,029 and 215 added, fill left out (own comparison's count) | over the estimate (runs/synth_cells.rst) |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | same RTL and bench | met (runs/mutants.rst) |
 
@@ -101,7 +98,7 @@ Nothing of the PDK is copied into the repository.
 | `make b0` | the B0 ECO on A0's final database: transition step, hold step, finishing, figures of both modes and GDS, in `build/rfi_b0` |
 | `make signoff` | A0 to GDS and its views, then A0's sign-off (`signoff run signoff/rfi.toml --record`) and own checks beside the B0 ECO, B0's sign-off (`signoff/rfi_b0.toml`), own checks and views, and last `make b0-compare` |
 | `make own-checks`, `make b0-own-checks` | the project's own checks on a stepping's final layout: scan shift simulation, four-state simulation, clock-pin slew at every corner and mode with insertion delay and skew, outline and hold-buffer share, no TopMetal2 |
-| `make b0-compare` | B0 against A0: only buffers, delay cells and antenna diodes added or resized, A0's registers, and each clock's insertion delay and skew within 10 ps of A0's |
+| `make b0-compare` | B0 against A0: only buffers, delay cells and antenna diodes added or resized, A0's registers, A0's clock wires except on nets that the ECO's log names, and each clock's insertion delay and skew within 10 ps of A0's |
 | `make model` | the model's self-check and the case files again |
 | `make formal` | the SBY proofs that three surviving mutants change no output |
 | `make picture` | `runs/place.png` and `runs/layout.png` from the placed and final databases |
