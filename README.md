@@ -25,7 +25,7 @@ with the locked limits compared. Every own check of A0 passed.
 
 B0 is made from A0's final database by the ECO in `eco/`. Its figures
 below come from run `b2` (commit 79b2508), the last B0 layout that was
-routed and signed off. B0 meets hold with 60 ps of uncertainty, setup at
+routed and run through sign-off, whose DRC deck was stopped before it ended. B0 meets hold with 60 ps of uncertainty, setup at
 both corners, and its edit budget, and sign-off keeps A0's logic, clock
 tree, pins and outline. It misses the 0.8 ns transition limit on five pins
 of two gate-driven nets (0.841 ns), and its routing moved the clock tree's
