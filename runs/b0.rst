@@ -177,8 +177,12 @@ places and ended with no marker, having routed every double-width net
 afresh and rerouted five leaf nets, one of them
 (``u_apb/_1762__clone_net_23``) in this part of the APB block. The next
 change is to move an edit cell that leaves such a marker off that
-spot and route its nets again, rather than release the clock net. Every
-later call of the router now gives its own iteration limit.
+spot and route its nets again, rather than release the clock net. A
+probe that moved the two buffers two rows down and legalized again was
+stopped before its routing, because the legalizer put them back into the
+free sites beside ``fanout27615``, so the move needs a placement blockage
+over the spot. Every later call of the router now gives its own iteration
+limit.
 
 B0's comparison with the RTL
 ----------------------------
