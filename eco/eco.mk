@@ -4,7 +4,7 @@ override B0_BUILD := $(abspath $(B0_BUILD))
 B0_SDC_FUNC = $(CURDIR)/eco/rfi_b0_func.sdc
 B0_SDC_SHIFT = $(CURDIR)/eco/rfi_b0_shift.sdc
 B0_OPENROAD = BUILD=$(B0_BUILD) B0_SDC_FUNC=$(B0_SDC_FUNC) B0_SDC_SHIFT=$(B0_SDC_SHIFT) $(RUN_OPENROAD)
-B0_STEP_INPUTS = eco/load.tcl eco/reroute.tcl eco/wire_type.tcl eco/rfi_b0_func.sdc flow/rfi_func.sdc
+B0_STEP_INPUTS = eco/load.tcl eco/reroute.tcl eco/edits.tcl eco/wire_type.tcl eco/rfi_b0_func.sdc flow/rfi_func.sdc
 B0_LINES = grep -hE '^(b0|extract|route|hold|clock): '
 
 .PHONY: b0 b0-handoff b0-signoff b0-own-checks b0-compare
@@ -30,35 +30,35 @@ $(B0_BUILD)/0_a0.odb: $(B0_BUILD)/start.sha
 
 $(B0_BUILD)/0_a0.spef $(B0_BUILD)/0_a0_slow.spef $(B0_BUILD)/0_a0_fast.spef: $(B0_BUILD)/0_a0.odb
 
-# Step 1: data transitions
-$(B0_BUILD)/transition.sha: FORCE $(B0_BUILD)/0_a0.odb $(B0_BUILD)/0_a0.spef $(B0_BUILD)/0_a0_slow.spef \
-  $(B0_BUILD)/0_a0_fast.spef eco/transition.tcl $(B0_STEP_INPUTS)
+# Step 1: data transitions, then hold, and the routing of both
+$(B0_BUILD)/repair.sha: FORCE $(B0_BUILD)/0_a0.odb $(B0_BUILD)/0_a0.spef $(B0_BUILD)/0_a0_slow.spef \
+  $(B0_BUILD)/0_a0_fast.spef eco/repair.tcl $(B0_STEP_INPUTS)
 	$(call stamp,$(DONT_USE_CELLS))
 
-$(B0_BUILD)/1_transition.odb: $(B0_BUILD)/transition.sha
+$(B0_BUILD)/1_repair.odb: $(B0_BUILD)/repair.sha
 	@mkdir -p $(B0_BUILD)/logs $(B0_BUILD)/reports
-	$(B0_OPENROAD) eco/transition.tcl 2>&1 | tee $(B0_BUILD)/logs/1_transition.log
+	$(B0_OPENROAD) eco/repair.tcl 2>&1 | tee $(B0_BUILD)/logs/1_repair.log
 
 # Parasitics of step 1, in a session of their own as in A0's repair stage
-$(B0_BUILD)/extract.sha: FORCE $(B0_BUILD)/1_transition.odb flow/load.tcl flow/extract.tcl flow/parasitics.tcl
+$(B0_BUILD)/extract.sha: FORCE $(B0_BUILD)/1_repair.odb flow/load.tcl flow/extract.tcl flow/parasitics.tcl
 	$(call stamp,)
 
-$(B0_BUILD)/1_transition.spef: $(B0_BUILD)/extract.sha
-	BUILD=$(B0_BUILD) EXTRACT_ODB=1_transition.odb EXTRACT_SPEF=$@ $(RUN_OPENROAD) flow/extract.tcl 2>&1 | \
+$(B0_BUILD)/1_repair.spef: $(B0_BUILD)/extract.sha
+	BUILD=$(B0_BUILD) EXTRACT_ODB=1_repair.odb EXTRACT_SPEF=$@ $(RUN_OPENROAD) flow/extract.tcl 2>&1 | \
 	  tee $(B0_BUILD)/logs/1_extract.log
 
-# Step 2: the rest of the transitions, then hold
-$(B0_BUILD)/1_transition_slow.spef $(B0_BUILD)/1_transition_fast.spef: $(B0_BUILD)/1_transition.spef
+# Step 2: what step 1 left, on that extraction, routed only if it edits
+$(B0_BUILD)/1_repair_slow.spef $(B0_BUILD)/1_repair_fast.spef: $(B0_BUILD)/1_repair.spef
 
-$(B0_BUILD)/hold.sha: FORCE $(B0_BUILD)/1_transition.odb $(B0_BUILD)/1_transition.spef $(B0_BUILD)/1_transition_slow.spef \
-  $(B0_BUILD)/1_transition_fast.spef eco/hold.tcl $(B0_STEP_INPUTS)
+$(B0_BUILD)/touch_up.sha: FORCE $(B0_BUILD)/1_repair.odb $(B0_BUILD)/1_repair.spef $(B0_BUILD)/1_repair_slow.spef \
+  $(B0_BUILD)/1_repair_fast.spef eco/touch_up.tcl $(B0_STEP_INPUTS)
 	$(call stamp,$(DONT_USE_CELLS))
 
-$(B0_BUILD)/2_hold.odb: $(B0_BUILD)/hold.sha
-	$(B0_OPENROAD) eco/hold.tcl 2>&1 | tee $(B0_BUILD)/logs/2_hold.log
+$(B0_BUILD)/2_touch_up.odb: $(B0_BUILD)/touch_up.sha
+	$(B0_OPENROAD) eco/touch_up.tcl 2>&1 | tee $(B0_BUILD)/logs/2_touch_up.log
 
 # Fill, final database, DEF, netlist and the extraction of each corner
-$(B0_BUILD)/finish.sha: FORCE $(B0_BUILD)/2_hold.odb eco/finish.tcl eco/wire_type.tcl flow/parasitics.tcl
+$(B0_BUILD)/finish.sha: FORCE $(B0_BUILD)/2_touch_up.odb eco/finish.tcl eco/wire_type.tcl flow/parasitics.tcl
 	$(call stamp,)
 
 $(B0_BUILD)/final.odb: $(B0_BUILD)/finish.sha
@@ -72,7 +72,7 @@ $(B0_BUILD)/final.txt: $(B0_BUILD)/final.odb eco/report.tcl eco/load.tcl eco/rfi
 	for mode in func shift; do \
 	  B0_MODE=$$mode $(B0_OPENROAD) eco/report.tcl 2>&1 | tee $(B0_BUILD)/logs/4_report_$$mode.log || exit 1; \
 	done
-	cd $(B0_BUILD)/logs && $(B0_LINES) 1_transition.log 1_extract.log 2_hold.log 3_finish.log 4_report_func.log \
+	cd $(B0_BUILD)/logs && $(B0_LINES) 1_repair.log 1_extract.log 2_touch_up.log 3_finish.log 4_report_func.log \
 	  4_report_shift.log > $@
 
 $(B0_BUILD)/final.gds: $(B0_BUILD)/final.odb

@@ -5,7 +5,7 @@ set build $::env(BUILD)
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-read_db $build/2_hold.odb
+read_db $build/2_touch_up.odb
 set_clock_wires [ord::get_db_block] ROUTED
 
 # Plain fill, as in A0. The database is written before the extraction,

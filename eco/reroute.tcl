@@ -37,21 +37,10 @@ proc legalize_edits {block masters} {
   global_connect
 }
 
-# Global and detailed routing of the nets whose pins changed or moved. The
-# global router's incremental pass must have started before the edits.
-#
-# Every clock net's wires are FIXED (set_clock_wires), so the router
-# neither tears them up nor reroutes them around the edits. In run b2, with
-# the double-width nets routed afresh, five leaf nets were rerouted and
-# clk's earliest pin moved by 11 ps. The router may still tear up a data
-# net beside a clock wire and find no legal way back: in run b4 one Metal2
-# spacing marker between a trunk net and a scan-enable net stayed from
-# iteration 30 to 64. So the first pass stops at 30 iterations, and a
-# clock net still in a marker then is routed afresh in a second pass, as
-# every double-width net was in run b2. Written back as ROUTED instead, the
-# trunk net of b4 left two spacing markers of its own (run b5). Each such
-# net is named in the log.
-proc route_edits {block before reports} {
+# Wires of the nets whose pins changed or moved since the record are torn
+# up, and the global router's incremental pass, which must have started
+# before the edits, routes them again
+proc tear_up_changed {block before reports} {
   set changed 0
   foreach {name pins} [net_pins $block] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
@@ -68,19 +57,192 @@ proc route_edits {block before reports} {
     }
   }
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  return $changed
+}
 
+# The router's markers, each as its layer, box in microns and nets
+proc router_markers {report} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set markers {}
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set nets [lmap source [regexp -all -inline {net:\S+} $sources] { string range $source 4 end }]
+    } elseif {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> \
+                 x0 y0 x1 y1 layer]} {
+      lappend markers [list $layer $x0 $y0 $x1 $y1 $nets]
+      set nets {}
+    }
+  }
+  if {[llength $markers] != [regexp -all -line {^violation type:} $text]} {
+    error "b0: $report has [regexp -all -line {^violation type:} $text] markers, [llength $markers] of them read"
+  }
+  return $markers
+}
+
+# Boxes in database units around the markers that touch a clock net
+proc clock_marker_zones {block report reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set zones {}
+  foreach marker [router_markers $report] {
+    lassign $marker layer x0 y0 x1 y1 nets
+    set clock 0
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set clock 1
+      }
+    }
+    if {$clock} {
+      lappend zones [lmap value [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]] {
+        expr {round($value * $dbu)}
+      }]
+    }
+  }
+  return $zones
+}
+
+proc boxes_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+proc inst_box {inst} {
+  set box [$inst getBBox]
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# The nearest row site, within 20 um and five rows, where the cell
+# overlaps no other cell, blockage or zone
+proc free_site {block inst zones} {
+  set dbu [$block getDbUnitsPerMicron]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  lassign [$inst getLocation] x y
+  set window [list [expr {$x - 25 * $dbu}] [expr {$y - 6 * $height}] [expr {$x + $width + 25 * $dbu}] \
+    [expr {$y + 7 * $height}]]
+  set taken $zones
+  foreach other [$block getInsts] {
+    if {$other ne $inst && [boxes_overlap [set box [inst_box $other]] $window]} {
+      lappend taken $box
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y [$box yMin]
+    if {abs($row_y - $y) > 5 * $height} {
+      continue
+    }
+    set site [[$row getSite] getWidth]
+    set start [expr {$x - ($x - [$box xMin]) % $site}]
+    for {set step 0} {$step <= 20 * $dbu / $site} {incr step} {
+      foreach site_x [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
+        set cost [expr {abs($site_x - $x) + abs($row_y - $y)}]
+        if {$site_x < [$box xMin] || $site_x + $width > [$box xMax] || ($best ne "" && $cost >= [lindex $best 0])} {
+          continue
+        }
+        set spot [list $site_x $row_y [expr {$site_x + $width}] [expr {$row_y + $height}]]
+        set free 1
+        foreach other $taken {
+          if {[boxes_overlap $spot $other]} {
+            set free 0
+            break
+          }
+        }
+        if {$free} {
+          set best [list $cost $site_x $row_y [$row getOrient]]
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "b0: no free site near [$inst getName]"
+  }
+  return [lrange $best 1 end]
+}
+
+# Cells that the ECO added or resized within reach of a marker on a clock
+# net move to the nearest free sites out of that reach, and their nets are
+# routed again. Returns the number of cells moved.
+proc move_edits_off_clock_markers {block places reports reach} {
+  set zones [clock_marker_zones $block $reports/route_drc.rpt $reach]
+  set moving {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $places $name] && [lindex [dict get $places $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach zone $zones {
+      if {[boxes_overlap [inst_box $inst] $zone]} {
+        lappend moving $inst
+        break
+      }
+    }
+  }
+  if {![llength $moving]} {
+    return 0
+  }
+
+  set before [net_pins $block]
+  global_route -start_incremental
+  foreach inst $moving {
+    lassign [free_site $block $inst $zones] x y orient
+    puts "b0: [$inst getName] moved from [$inst getLocation] to $x $y, out of a marker on a clock net"
+    $inst setOrient $orient
+    $inst setLocation $x $y
+  }
+  legalize_edits $block $places
+  tear_up_changed $block $before $reports
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+  return [llength $moving]
+}
+
+# Global and detailed routing of the nets whose pins changed or moved. The
+# global router's incremental pass must have started before the edits.
+#
+# Every clock net's wires are FIXED (set_clock_wires), so the router
+# neither tears them up nor reroutes them around the edits. It may still
+# tear up a data net beside a clock wire and find no legal way back. In
+# runs b4 to b6 one Metal2 spacing marker between a trunk net and a
+# scan-enable net stayed from iteration 30 to 64, beside two new buffers
+# that the legalizer had put next to the scan-enable net's driver. Written
+# back as ROUTED (b5) or routed afresh (b6), the trunk net did not clear
+# it. So the first pass stops at 30 iterations, and the new and resized
+# cells near a marker on a clock net then move away, first out of 4 um of
+# it and then out of 8 um. A clock net still in a marker after that is
+# routed afresh as a last resort, and named in the log.
+proc route_edits {block before places reports} {
+  set changed [tear_up_changed $block $before $reports]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
+
+  set moved 0
+  foreach reach {4 8} {
+    if {[detailed_route_num_drvs] == 0} {
+      break
+    }
+    incr moved [move_edits_off_clock_markers $block $places $reports $reach]
+  }
+
   set released {}
   if {[detailed_route_num_drvs] > 0} {
-    set text [read [set file [open $reports/route_drc.rpt]]]
-    close $file
-    foreach name [lsort -unique [regexp -all -inline {net:\S+} $text]] {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend released [$net getName]
-        puts "b0: clock net [$net getName] released to the router beside an edit"
+    foreach marker [router_markers $reports/route_drc.rpt] {
+      foreach name [lindex $marker 5] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && $name ni $released} {
+          odb::dbWire_destroy [$net getWire]
+          lappend released $name
+          puts "b0: clock net $name released to the router beside an edit"
+        }
       }
     }
     detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
@@ -94,8 +256,8 @@ proc route_edits {block before reports} {
     incr rounds
   }
   check_antennas -report_file $reports/antennas.rpt
-  puts "b0: $changed changed nets routed, [llength $released] clock nets released,\
-    [detailed_route_num_drvs] router violations, $rounds antenna rounds"
+  puts "b0: $changed changed nets routed, $moved edit cells moved off clock markers,\
+    [llength $released] clock nets released, [detailed_route_num_drvs] router violations, $rounds antenna rounds"
 }
 
 # Routing layers and the global router's capacities, as in A0's global route
@@ -105,59 +267,4 @@ proc start_edits {} {
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
   global_route -start_incremental
-}
-
-# Repair may only insert and size buffers and delay cells. Every other
-# cell of the library is barred, and so is buf_1, which repair sizes on a
-# wire load of zero because its new nets have no parasitics yet.
-proc allow_buffers_only {} {
-  set barred {}
-  foreach cell [get_lib_cells */sg13g2_*] {
-    if {![regexp {^sg13g2_(buf_(2|4|8|16)|dlygate4sd[123]_1)$} [get_name $cell]]} {
-      lappend barred $cell
-    }
-  }
-  set_dont_use $barred
-}
-
-# Nets that repair leaves near their transition limit because it may not
-# size their driver, a gate or a flop. A buf_4 beside the driver takes the
-# wire. The limit is tightened by the same margin as repair's while the
-# pins are found, because routing the edits can add a few tens of ps: in
-# run b2 two gate outputs passed at the hold step and read 0.82 and 0.84 ns
-# after routing. Macro outputs are left alone, since each SRAM read ends
-# in its wrapper flop with no cell between.
-proc buffer_weak_drivers {limit margin} {
-  set_max_transition [expr {$limit * (1.0 - $margin / 100.0)}] [current_design]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
-  set_max_transition $limit [current_design]
-
-  set drivers {}
-  foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      continue
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
-      set master [get_property [get_cells -of_objects $driver] ref_name]
-      if {[regexp {^sg13g2_} $master] && ![regexp {^sg13g2_(buf|dlygate)} $master]} {
-        dict set drivers [get_full_name $driver] $driver
-      }
-    }
-  }
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  dict for {name driver} $drivers {
-    set iterm [sta::sta_to_db_pin $driver]
-    lassign [$iterm getAvgXY] found x y
-    insert_buffer -net [get_nets -of_objects $driver] -buffer_cell sg13g2_buf_4 \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name transition_b0_ -net_name transition_b0_net_
-  }
-  puts "b0: [dict size $drivers] gate and flop outputs within $margin% of their limit buffered beside the driver"
 }
