@@ -209,18 +209,28 @@ proc move_edits_off_clock_markers {block places reports reach} {
 # Global and detailed routing of the nets whose pins changed or moved. The
 # global router's incremental pass must have started before the edits.
 #
-# Every clock net's wires are FIXED (set_clock_wires), so the router
-# neither tears them up nor reroutes them around the edits. It may still
-# tear up a data net beside a clock wire and find no legal way back. In
-# runs b4 to b6 one Metal2 spacing marker between a trunk net and a
-# scan-enable net stayed from iteration 30 to 64, beside two new buffers
-# that the legalizer had put next to the scan-enable net's driver. Written
-# back as ROUTED (b5) or routed afresh (b6), the trunk net did not clear
-# it. So the first pass stops at 30 iterations, and the new and resized
-# cells near a marker on a clock net then move away, first out of 4 um of
-# it and then out of 8 um. A clock net still in a marker after that is
-# routed afresh as a last resort, and named in the log.
+# The clock's leaf nets keep their wires FIXED (set_clock_wires), so the
+# router neither tears them up nor reroutes them around the edits. In run
+# b2, with nothing holding them, it rerouted five of them. The nets under
+# the clock's double-width rule are routed afresh with the edits, as in
+# A0's repair stage, because the router models A0's wires of those nets
+# wrongly. Read back as ROUTED, they gave spacing markers of their own (run
+# b5), and held as FIXED, they left shorts and spacing markers with data
+# nets routed beside them that no number of iterations cleared (runs b4,
+# b6 and b7, at the trunk and at a leaf driver's net). Each such net is
+# named in the log. The first pass stops at 30 iterations, and the new
+# and resized cells near a marker that is still on a clock net then move
+# away, first out of 4 um of it and then out of 8 um. A clock net still
+# in a marker after that is routed afresh as a last resort.
 proc route_edits {block before places reports} {
+  set double 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "b0: clock net [$net getName] released to the router, double-width rule"
+      incr double
+    }
+  }
   set changed [tear_up_changed $block $before $reports]
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
@@ -256,8 +266,9 @@ proc route_edits {block before places reports} {
     incr rounds
   }
   check_antennas -report_file $reports/antennas.rpt
-  puts "b0: $changed changed nets routed, $moved edit cells moved off clock markers,\
-    [llength $released] clock nets released, [detailed_route_num_drvs] router violations, $rounds antenna rounds"
+  puts "b0: $changed changed nets and $double double-width clock nets routed, $moved edit cells moved off\
+    clock markers, [llength $released] other clock nets released, [detailed_route_num_drvs] router violations,\
+    $rounds antenna rounds"
 }
 
 # Routing layers and the global router's capacities, as in A0's global route
