@@ -121,11 +121,15 @@ def compare_layouts(a0_def, b0_def, liberty, released):
             fail(f"clock net {name} {kind}")
         if len(names) > 5:
             fail(f"{len(names) - 5} more clock nets {kind.replace('is', 'are').replace('has', 'have')}")
-    double = [name for name in clock_nets if a0_nets[name][3]]
+    double = {name for name in clock_nets if a0_nets[name][3]}
+    strangers = sorted(name for name in released if name not in a0_nets or not a0_nets[name][1])
+    for name in strangers[:5]:
+        fail(f"the ECO's log releases {name}, which is not one of A0's clock nets")
     if not missing and not new_pins and not rewired and not new_clock:
         print(f"check_b0: ok   {len(clock_nets)} clock nets with A0's pins, {len(double)} of them "
               f"under the double-width rule; all but {len(released)} released to the router with A0's wires")
-    for name in sorted(released):
+    print(f"check_b0: note {len(released & double)} double-width clock nets released to the router")
+    for name in sorted(released - double):
         print(f"check_b0: note clock net {name} released to the router beside an edit")
 
     added_set = set(added)
