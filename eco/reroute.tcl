@@ -232,8 +232,10 @@ proc route_edits {block before places reports} {
     }
   }
   set changed [tear_up_changed $block $before $reports]
+  report_lost_clock_wires $block "the global route"
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
+  report_lost_clock_wires $block "the first detailed route"
 
   set moved 0
   foreach reach {4 8} {
@@ -262,8 +264,20 @@ proc route_edits {block before places reports} {
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    report_lost_clock_wires $block "antenna repair"
     detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    report_lost_clock_wires $block "the antenna round's detailed route"
     incr rounds
+  }
+
+  # In run b8 two leaf clock nets came out of this routing with no wire
+  # and no router marker, so the recorded wires go back in and the router
+  # clears what they then meet
+  if {[restore_clock_wires $block]} {
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    if {[report_lost_clock_wires $block "their restoring"]} {
+      error "b0: leaf clock nets lost their wires again"
+    }
   }
   check_antennas -report_file $reports/antennas.rpt
   puts "b0: $changed changed nets and $double double-width clock nets routed, $moved edit cells moved off\

@@ -10,6 +10,8 @@ check_annotation
 report_b0_timing "after the repair step"
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# Records the leaf clock wires, which step 1 left FIXED
+set_clock_wires $block FIXED
 set before [net_pins $block]
 set places [instance_places $block]
 start_edits

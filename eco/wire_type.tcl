@@ -10,9 +10,8 @@ proc raw_wire {wire} {
   return $raw
 }
 
-# Encode the net's wire again, point for point, with every path of the
-# given type, and return the number of paths whose type changed
-proc set_wire_type {net type} {
+# A net's wire as its raw operations, its decoded operations and its patches
+proc wire_record {net} {
   set wire [$net getWire]
   set before [raw_wire $wire]
 
@@ -60,6 +59,17 @@ proc set_wire_type {net type} {
       } default {
         error "b0: the wire of [$net getName] holds operation $op, which is not handled"
       }
+  }
+  return [list $before $ops $rects]
+}
+
+# Encode a recorded wire into the net's wire, point for point, with every
+# path of the given type, and return the number of paths whose type changed
+proc encode_wire {net record type} {
+  lassign $record before ops rects
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    set wire [odb::dbWire_create $net]
   }
 
   # Points carry no property in these wires; with three arguments addPoint
@@ -129,17 +139,60 @@ proc set_wire_type {net type} {
   return $changed
 }
 
+proc set_wire_type {net type} {
+  return [encode_wire $net [wire_record $net] $type]
+}
+
+# Leaf clock nets (no double-width rule) are recorded as they are written,
+# so that a wire that a later command drops can be written back
+set leaf_clock_wires {}
+
 proc set_clock_wires {block type} {
+  global leaf_clock_wires
   set nets 0
   set changed 0
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
       incr changed [set_wire_type $net $type]
       incr nets
+      if {[$net getNonDefaultRule] eq "NULL"} {
+        dict set leaf_clock_wires [$net getName] [list $type [wire_record $net]]
+      }
     }
   }
   if {$nets == 0} {
     error "b0: no routed clock net"
   }
   puts "b0: wires of $nets clock nets written as $type, $changed paths changed type"
+}
+
+# Recorded leaf clock nets whose wire is gone or differs from the record
+proc lost_clock_wires {block} {
+  global leaf_clock_wires
+  set lost {}
+  dict for {name entry} $leaf_clock_wires {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL" || [raw_wire $wire] ne [lindex $entry 1 0]} {
+      lappend lost $name
+    }
+  }
+  return $lost
+}
+
+proc report_lost_clock_wires {block where} {
+  set lost [lost_clock_wires $block]
+  puts "b0: [llength $lost] leaf clock nets without their recorded wires after $where[expr {[llength $lost] ? " (first [lindex $lost 0])" : ""}]"
+  return [llength $lost]
+}
+
+# The recorded wires written back where they were dropped or changed
+proc restore_clock_wires {block} {
+  global leaf_clock_wires
+  set lost [lost_clock_wires $block]
+  foreach name $lost {
+    lassign [dict get $leaf_clock_wires $name] type record
+    encode_wire [$block findNet $name] $record $type
+    puts "b0: clock net $name written back with its recorded wires"
+  }
+  return [llength $lost]
 }
