@@ -349,15 +349,15 @@ layer takes its resistance from the kit's technology LEF. Resistance is the
 same in all three views, and only the capacitance is scaled. In run a3 the
 flow's worst slack on these views at the slow and fast corners equals
 sign-off's. Sign-off's worst slack for A0 (run a6, with 40 ps of hold
-uncertainty) and B0 (run b2, with 60 ps), in ns:
+uncertainty) and B0 (run b9's trial sign-off, with 60 ps), in ns:
 
 ========= ============ =========== ============ =========== =========== ===========
 corner    A0 func      A0 func     A0 shift     A0 shift    B0 func     B0 func
           setup        hold        setup        hold        setup       hold
 ========= ============ =========== ============ =========== =========== ===========
-slow      +0.168       +0.066      +18.595      +0.066      +0.158      +0.168
-typical   +2.929       +0.038      +19.043      +0.038      +2.929      +0.090
-fast      +3.505       +0.020      +19.292      +0.020      +3.505      +0.025
+slow      +0.168       +0.066      +18.595      +0.066      +0.152      +0.184
+typical   +2.929       +0.038      +19.043      +0.038      +2.928      +0.103
+fast      +3.505       +0.020      +19.292      +0.020      +3.504      +0.029
 ========= ============ =========== ============ =========== =========== ===========
 
 Stepping B0
@@ -376,15 +376,17 @@ function, the clock tree, the macros and the pins are frozen, so B0 has A0's
 outline, pin positions, supply straps, scan chains and port budgets, and
 takes A0's place on the chip without a change to the floorplan.
 
-In run b2 the ECO on A0's final database added 215 cells (115 buffers, 90
-delay cells and 10 antenna diodes), resized 37 buffers and moved 18, which
-is 0.27% of A0's 86,029 instances. Every delay cell is at an SRAM input or
+In run b9 the ECO on A0's final database added 248 cells (149 buffers, 90
+delay cells and 9 antenna diodes), resized 37 buffers and moved 17, which
+is 0.31% of A0's 86,029 instances. Every delay cell is at an SRAM input or
 a sample register, none on the eight-cycle loop, and setup at the slow
-corner moved from +0.168 to +0.158 ns. At the slow corner the latest clk
-pin is at 2.339 ns and the skew is 0.238 ns (2.337 and 0.246 ns in A0's run
-a3), and hold buffers take 0.94% of the cell area (0.85% in run a3). The B0 integrator sees the same pins, the same abstract
-outline and obstructions, and timing models that differ from A0's by these
-edits.
+corner moved from +0.168 to +0.152 ns in the flow's timing. The clock
+tree keeps its cells, connections and leaf wires, and the ECO routes its
+2,260 double-width nets afresh. At the slow corner the latest clk pin is
+at 2.339 ns and the skew is 0.237 ns (2.340 and 0.249 ns in A0), and hold
+buffers take 0.94% of the cell area (0.85% in A0). The B0 integrator sees
+the same pins, the same abstract outline and obstructions, and timing
+models that differ from A0's by these edits.
 
 Open items
 ----------
@@ -393,15 +395,11 @@ A0 is signed off by the clean run a6. B0 is not, and both steppings are
 not delivered as signed off while any item below is open. The status at
 the head of the README is kept current, and this list follows it.
 
-- B0 (run b2) has five pins on two gate-driven nets at 0.841 ns against
-  its 0.8 ns transition limit. The ECO now buffers such drivers, and no
-  layout of that version has finished its routing.
-- In B0 (run b2) the ECO's routing gave 414 clock nets other wires than in
-  A0, and the earliest clk pin is 11 ps later at the slow corner, so the
-  clock tree's timing is not A0's to within the 10 ps that the project's
-  comparison allows. The ECO now holds every clock wire through its
-  routing, and its runs so far (b4 to b6) stopped on one router marker
-  beside two repair buffers in the APB block.
+- In B0 (run b9) the earliest clk pin at the slow corner is 12 ps later
+  than in A0, because the ECO routes the double-width clock nets afresh,
+  so the clock tree's timing is not A0's to within the 10 ps that the
+  project's comparison allows. The latest pin and the other corners are
+  within 4 ps.
 - B0 has not been made and signed off inside one clean ``make signoff``.
 - A table read that ends normally less than three ``pclk`` cycles after
   ``rst_n`` falls can return 0 in ``TBL_DATA`` (*RFI excision stage

@@ -7,29 +7,40 @@ and a 0.8 ns transition limit on data nets instead of 1.2 ns. The ECO is
 the make target ``b0`` (``eco/``), which copies A0's final database and
 parasitics and works in three steps:
 
-1. Transition. ``repair_design`` with only buffers (buf_2 to buf_16) and
-   delay cells allowed, aimed 10% under each limit. A net that it leaves
-   within 10% of the limit because its driver is a gate or a flop, which
-   the ECO may not resize, gets a buf_4 beside the driver (in runs b1 and
-   b2 only nets over the limit did). The new and resized cells
+1. Repair (``eco/repair.tcl``). ``repair_design`` with only buffers
+   (buf_2 to buf_16) and delay cells allowed, aimed 10% under each limit.
+   A net that it leaves within 10% of the limit because its driver is a
+   gate or a flop, which the ECO may not resize, gets a buf_4 beside the
+   driver (in runs b1 and b2 only nets over the limit did). Then a delay
+   cell goes in front of each endpoint under 50 ps of hold slack at any
+   corner, on that pin's own branch. Where setup through the pin can't
+   carry the cell, it moves up the hold path. The new and resized cells
    are legalized with every other cell locked, and only the nets whose
    pins changed are routed, then extracted at each corner.
-2. Hold. The rest of the transitions on the new extraction, then a delay
-   cell in front of each endpoint under the hold margin at any corner,
-   placed on that pin's own branch. Where setup through the pin can't
-   carry the cell, it moves up the hold path. The edits are legalized and
-   routed as in step 1.
+2. Touch-up (``eco/touch_up.tcl``). On that extraction, transitions are
+   repaired again 5% under the limit and hold 20 ps above zero. The step
+   routes only if it made an edit.
 3. Finishing: fill, the final database, DEF, netlist, the extraction of
    each corner, the figures of both modes and the GDS.
 
-Every clock net's wires are written as FIXED when the transition step
-starts (``eco/wire_type.tcl``) and back as ROUTED in the finishing step.
-The detailed router neither tears up nor reroutes a FIXED net, so the
-tree keeps A0's wires. Its first pass stops at 30 iterations, and a clock
-net still in a marker then is routed afresh in a second pass and named in
-the log (runs b4 to b6 below, none of which finished). Runs b1 and b2 instead routed all 2,260
-double-width clock nets afresh in each step, because the router reads
-A0's own wires of those nets back as spacing violations.
+Up to run b6 the transition and hold repairs were two steps, each with
+its own routing and extraction. They now share one routing, and the
+hold repair sees the transition buffers' nets with no wire yet, which
+makes their delays short and errs on the side of hold.
+
+Every clock net's wires are written as FIXED when the repair step starts
+(``eco/wire_type.tcl``) and back as ROUTED in the finishing step. The
+detailed router neither tears up nor reroutes a FIXED net, so the 3,789
+leaf nets keep A0's wires. The 2,260 nets under the clock's double-width
+rule are routed afresh with the edits, as in A0's repair stage, because
+the router reads A0's wires of those nets back wrongly (runs b4 to b8
+below), and each is named in the log. After every routing command the
+step compares the leaf wires with their record, and it writes back any
+that a command dropped (run b9). The router's first pass stops at 30
+iterations. New and resized cells within 4 um of a marker on a clock net,
+and then within 8 um, are then moved to the nearest free site out of that
+reach and their nets routed again, and a clock net still in a marker
+after that is routed afresh and named in the log.
 
 Sign-off compares B0 with A0 in ``signoff/rfi_b0.toml``: ``equiv``
 against A0's synthesized netlist in functional mode, a ``[frozen]`` table
@@ -41,7 +52,9 @@ are A0's, that every clock net keeps A0's pins and, unless the ECO's log
 names it, A0's wires, and that each clock's insertion delay and skew stay
 within 10 ps of A0's own check. It was seen to fail on run b0dev's layout
 against run a4's (40,849 failures), and on run b2's against run a5's (414
-clock nets with other wires, clk's earliest pin 11 ps later).
+clock nets with other wires, clk's earliest pin 11 ps later). A name in
+the log that is not one of A0's clock nets fails it, as seen with a log
+that released the data net ``net27630``.
 
 Run b1: the ECO on run a4
 -------------------------
@@ -184,6 +197,152 @@ free sites beside ``fanout27615``, so the move needs a placement blockage
 over the spot. Every later call of the router now gives its own iteration
 limit.
 
+Run b7: edit cells moved off the markers
+----------------------------------------
+
+Run ``b7`` (commit f95bd7e) was the first run of the ECO with one routing
+for both repairs, on run a5's final database with eight threads. Its
+repair step added 145 transition buffers and then 89 delay cells on 88
+hold endpoints, all at SRAM inputs except one sample register::
+
+    b0: transition repair: 145 cells added (76 sg13g2_buf_2, 56 sg13g2_buf_4, 13 sg13g2_buf_8), 36 resized, 0 moved, 0 removed
+    b0: hold pass 1, 88 endpoints under 50.0 ps
+    b0: after the edits, on the estimate of the new nets
+    b0: slow  setup +0.168 ns (TNS 0.000), hold +0.155 ns (TNS 0.000)
+    b0: fast  setup +3.505 ns (TNS 0.000), hold +0.050 ns (TNS 0.000)
+    b0: 40 pins over their transition limit, 0 over capacitance
+
+The 40 pins are an artefact of the estimate. A net that the repair split
+keeps its name and A0's extracted parasitics, so the timer still sees the
+whole old wire behind the driver, now loaded by the new buffer alone
+(``u_apb/wire28541`` reads 0.91 ns at its input, as its net did in A0).
+
+The router's first pass went from 1,933 markers to 18 by iteration 6 and
+to 4 by iteration 23, which stayed to iteration 30. All four were Metal2
+shorts between a double-width clock net, held FIXED, and a data net::
+
+    violation type: Short
+        srcs: net:_034_ net:clknet_8_145__leaf_clktrunk_net_425137
+        bbox = (1443.7650, 561.4400) - (1443.9400, 561.7300) on Layer Metal2
+    violation type: Short
+        srcs: net:clknet_5_0_0_clktrunk_net_425137 net:net27630
+        bbox = (189.5550, 413.5450) - (189.7550, 414.2650) on Layer Metal2
+
+A0's leaf wire runs on Metal2 along x = 1443.84 um there, and ``_034_``
+joins two pins 430 um apart (half-perimeter), and the repair split it with
+two buffers beside that wire.
+``net27630`` is the input net of ``fanout27615``, at the same spot as the
+marker of runs b4 to b6. The ECO moved the four buffers nearest the
+markers by 4 to 15 um, and again out of 8 um, and routed their nets
+again. Both passes ended on the same four markers at the same places, up
+to iteration 60, so the run was stopped there. Moving the edits did not
+help, and neither had releasing the trunk net in b6. Every marker of runs
+b4 to b7 is on a net under the double-width rule, and the leaf nets held
+FIXED gave none. The router reads these nets' wires back wrongly (as
+spacing markers when they are ROUTED, run b5), and it routes data wires
+into them when they are FIXED. A0's repair stage and run b2 route them
+afresh for that reason, and b2 ended with no marker at these spots.
+
+Run b8: the double-width nets routed afresh
+-------------------------------------------
+
+Run ``b8`` (commit aed0a8b) routed the 2,260 nets under the double-width
+rule afresh with the edits, as b2 did, and kept the 3,789 leaf clock nets
+FIXED. Its edits were b7's, and the first pass went from 7,051 markers to
+none by iteration 4. One antenna round added 9 diodes, and the step ended
+clean in 38 minutes::
+
+    b0: 494 changed nets and 2260 double-width clock nets routed, 0 edit cells moved off clock markers, 0 other clock nets released, 0 router violations, 1 antenna rounds
+    b0: repair step: 243 cells added (9 sg13g2_antennanp, 76 sg13g2_buf_2, 56 sg13g2_buf_4, 13 sg13g2_buf_8, 59 sg13g2_dlygate4sd1_1, 29 sg13g2_dlygate4sd2_1, 1 sg13g2_dlygate4sd3_1), 36 resized, 17 moved, 0 removed
+
+The touch-up step then stopped on the extraction::
+
+    Error: touch_up.tcl, 8 b0: 2 loaded drivers without parasitics (first u_dfb/u_clock_gate/u_cell_clone_11/GCLK), 0 with a part of them
+
+Two leaf clock nets, ``u_dfb/u_clock_gate/u_cell_clone_net_11`` (a bank
+clock pin and one flop) and ``u_exc/u_clock_gate/u_cell_clone_net_224``
+(one flop), had no wire in the repair step's database, and the router had
+reported no marker and no open. Every other leaf net had A0's wires
+exactly. No cell on those nets was added, resized or moved, and the
+inputs of both gates are driven by double-width nets that the step routed
+afresh. The step now records every leaf clock wire when it writes it as
+FIXED, logs after each routing command how many differ from the record,
+and writes the recorded wires back before a last routing pass.
+
+Run b9: the leaf clock wires written back
+-----------------------------------------
+
+Run ``b9`` (commit 564802e) repeated b8 with the leaf clock wires checked
+after every routing command. The global route and the first detailed
+route left them all as recorded. The antenna repair, which found eight
+nets over their ratio and added nine diodes, dropped the two wires that
+b8 lost, and the router's pass after it did not route those nets again::
+
+    b0: 0 leaf clock nets without their recorded wires after the first detailed route
+    b0: 2 leaf clock nets without their recorded wires after antenna repair (first u_dfb/u_clock_gate/u_cell_clone_net_11)
+    b0: clock net u_dfb/u_clock_gate/u_cell_clone_net_11 written back with its recorded wires
+    b0: clock net u_exc/u_clock_gate/u_cell_clone_net_224 written back with its recorded wires
+    b0: 0 leaf clock nets without their recorded wires after their restoring
+    b0: 494 changed nets and 2260 double-width clock nets routed, 0 edit cells moved off clock markers, 0 other clock nets released, 0 router violations, 1 antenna rounds
+
+The last pass routed the data nets around the restored wires and ended
+with no marker, and the antenna check then found no violation, as on A0's
+database with the same wires. Why the repair dropped two nets that it
+did not give a diode has not been traced.
+
+On the step's own extraction, five pins were over 0.8 ns and one endpoint
+under the touch-up's 20 ps of hold slack::
+
+    b0: after the repair step
+    b0: slow  setup +0.156 ns (TNS 0.000), hold +0.184 ns (TNS 0.000)
+    b0: fast  setup +3.504 ns (TNS 0.000), hold +0.038 ns (TNS 0.000)
+    b0: 5 pins over their transition limit, 0 over capacitance
+    b0: touch-up: 5 cells added (2 sg13g2_buf_2, 2 sg13g2_buf_4, 1 sg13g2_dlygate4sd2_1), 1 resized, 0 moved, 0 removed
+
+The worst pin, 0.89 ns at ``u_exc/u_sym_mem1/place19509/A``, is on the
+net of b2's miss, driven by the gate ``u_exc/_15528_``. It passed in the
+repair step on the estimate, because the timer read that net's A0
+parasitics. The touch-up buffered it and routed its edits, again with
+the double-width nets afresh.
+
+The touch-up routed its 11 changed nets with no marker, and B0's final
+figures with its own constraints are these::
+
+    b0: final, func mode
+    b0: slow  setup +0.152 ns (TNS 0.000), hold +0.184 ns (TNS 0.000)
+    b0: typ   setup +2.927 ns (TNS 0.000), hold +0.103 ns (TNS 0.000)
+    b0: fast  setup +3.504 ns (TNS 0.000), hold +0.029 ns (TNS 0.000)
+    b0: 0 pins over their transition limit, 0 over capacitance
+    b0: 265 of A0's 86029 instances added or moved (0.31%, at most 3%)
+
+The whole ECO took 83 minutes with eight threads: the repair step 52, the
+touch-up with its routing 20, and extraction, finishing, GDS and the
+reports of both modes 11.
+
+A trial sign-off of b9 (``signoff/rfi_b0.toml`` with the paths pointed at
+b9's files) ran every group but ``drc`` in one run, which took 30 minutes,
+and ``drc`` in a run of its own beside it. The first run passed 28
+groups: slack at every mode and corner, ``frozen`` with logic, clock
+tree, pins, pin order and outline kept, ``equiv`` against A0's
+synthesized netlist, ``rtl`` 7 of 7, LVS 14 of 14, routing, antennas,
+``ir`` and the goals. ``electrical`` passed every pin and failed only on
+the row of b2's slew miss in ``signoff/pending``, which nothing failed
+under any more::
+
+    fail pending/slew/*: nothing fails under the pending row rfi_b0:electrical:slew/*: remove the row
+    SIGNOFF FAIL rfi_b0 (not signed off): 28 passed; failed: electrical; not run: drc, rebuilt, levels, faults, record
+
+The row is removed. The second run passed the DRC deck in 4,304 s::
+
+    PASS  drc          3 of 3 items passed, 4304 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, ... (the kit's)
+            note: density was not checked
+
+With the stale row gone, every check that sign-off makes passed on b9 in
+these two runs. B0 is still not signed off, because the project's
+comparison with A0 fails (section Figures below) and B0 has not been
+built and signed off inside one ``make signoff``.
+
 B0's comparison with the RTL
 ----------------------------
 
@@ -200,6 +359,60 @@ whole netlist, scan chains included, with A0's final layout.
 
 Figures
 -------
+
+A0 is run a5 (the same layout as a4 and a6), B0 is run b9. Transition
+violations count pins over B0's 0.8 ns in the flow's extraction with B0's
+constraints, before and after the ECO. Hold-buffer share is the delay and
+buffer cells on hold paths over the standard-cell area, from the own
+layout check. Slack is the flow's, on its own extraction of each corner
+(``b0:`` lines of ``final.txt``), with B0's 60 ps of hold uncertainty in
+the B0 column.
+
+=========================== ====================== ======================
+figure                      A0 (a5)                B0 (b9)
+=========================== ====================== ======================
+hold buffers, share of area 696, 0.85%             786, 0.94%
+transition, pins over 0.8   163                    0
+setup slack, slow corner    +0.168 ns              +0.152 ns
+setup slack, fast corner    +3.505 ns              +3.504 ns
+hold slack, fast corner     +0.020 ns (40 ps)      +0.029 ns (60 ps)
+hold slack, slow corner     +0.066 ns (40 ps)      +0.184 ns (60 ps)
+instances added             -                      248 (9 antenna diodes)
+instances resized           -                      37
+instances moved             -                      17
+=========================== ====================== ======================
+
+The ECO's 90 delay cells sit at SRAM inputs and on two ``u_win`` sample
+registers, none on a path of the eight-cycle loop. The worst setup
+endpoint at the slow corner is the same in both, the enable of the clock
+gate ``u_exc/_20298__clone_14``. Its data arrive at about 9.98 ns in
+both, and its required time fell by 16 ps, so the change lies on the
+gate's clock side, where the double-width nets were routed afresh. The
+clock path was not read in full. Its 149
+buffers and 37 resized buffers fixed all 163 transition pins. It added or
+moved 265 of A0's 86,029 instances (0.31%) and added no register.
+
+B0's own checks (``make b0-own-checks`` with b9's files and the trial
+sign-off's extraction) passed: scan shift through all eight chains, the
+four-state run (0 unknown of 17,520 samples), clock-pin slews at every
+corner and mode (0.238 ns worst at the slow corner), the outline (54.14%,
+1.303), the hold-buffer share and no TopMetal2. ``make b0-compare`` found
+A0's 8,498 registers, every leaf clock net with A0's wires, and one
+figure out of its 10 ps::
+
+    check_b0: 86029 cells in A0, 248 added, 37 resized, 17 moved, 0 removed (fill left out)
+    check_b0: ok   the same 8498 registers as A0
+    check_b0: note 2260 double-width clock nets released to the router
+    check_b0: FAIL clk at slow differs from A0 by more than 0.01 ns: clock pins 7894 to 7894, min 2.09 to 2.102, mean 2.192 to 2.194, max 2.34 to 2.339, skew 0.249 to 0.237
+
+The earliest clk pin at the slow corner is 12 ps later, and the skew 12
+ps smaller, because the double-width nets were routed afresh. The latest
+pin, the typical and fast corners and ``pclk`` are within 4 ps of A0.
+Routing only the double-width nets near an edit afresh would keep more of
+A0's tree, and is the next change to try.
+
+Run b2 against A0
+-----------------
 
 A0 is run a5 (the same layout as a4), B0 is run b2. Transition violations
 count pins over B0's 0.8 ns in the flow's extraction with B0's constraints,
@@ -254,6 +467,6 @@ final netlist, and the same check passes A0's final netlist (run a5, 7 of
 netlist, most likely around the cloned clock gates. It has not been traced.
 The DRC deck on b2 had not finished when this record was written.
 
-What the ECO did not fix: the five slew pins above and the clock-tree
-comparison, so B0 is not signed off. It added no flop and removed no cell,
-and all its hold cells sit at SRAM inputs and two sample registers.
+In b2 the ECO did not fix the five slew pins above or the clock-tree
+comparison. It added no flop and removed no cell, and all its hold cells
+sat at SRAM inputs and two sample registers.

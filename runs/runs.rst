@@ -43,6 +43,10 @@ a6 (so)   2f0f689    sign-off  4        +0.168   0.0           +0.066/+0.020  0 
 b4        503f657    B0 route  4        +0.168   0.0           +0.046/-0.000  -          1     -
 b5        7778891    B0 route  4        +0.168   0.0           +0.046/-0.000  -          1     -
 b6        73058d1    B0 route  4        +0.168   0.0           +0.046/-0.000  -          1     -
+b7        f95bd7e    B0 route  4        +0.168   0.0           +0.046/-0.000  -          4     -
+b8        aed0a8b    B0 step 2 4        +0.168   0.0           +0.046/-0.000  -          0     -
+b9        564802e    B0 final  4        +0.152   0.0           +0.184/+0.029  -          0     1.345
+b9 (so)   564802e    sign-off  4        +0.152   0.0           +0.184/+0.029  -          0     1.346
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -53,7 +57,7 @@ clock tree, with insertion delay about 4 ns against 3.0), ``clock_tree.rst``
 ``full_pass.rst`` (trial and a0), ``second_pass.rst`` (a1 and a2),
 ``own_checks.rst`` (the own checks seen to fail), ``rtl_pairing.rst``
 (the synthesis trials behind a3), ``closure_a0.rst`` (a3, its sign-off
-and worst paths, a4 and a5), ``b0.rst`` (the B0 runs b1 to b6).
+and worst paths, a4 and a5), ``b0.rst`` (the B0 runs b1 to b9).
 
 Run ``a6`` is ``make signoff`` from a clean checkout and an empty build
 folder, and its sign-off of A0 ended in SIGNOFF PASS. Its A0 layout is
@@ -64,6 +68,16 @@ its transition step. Their slack and hold columns are A0's under B0's
 constraints before the edits, and their DRC column counts the router's
 markers at the end of the first pass, the same one in each run
 (``b0.rst``).
+
+Runs b7 to b9 ran the ECO with one routing for both repairs, on run a5's
+final database. b7 held every clock wire and stopped on four shorts
+between double-width clock nets and data nets, its DRC column again
+counting the router's markers. b8 routed the double-width nets afresh and
+routed cleanly, but stopped in its second step on two leaf clock nets that
+the antenna repair had left without wires. b9 wrote those wires back and
+ran through, and its row gives the flow's final figures with B0's
+constraints. The row ``b9 (so)`` is its trial sign-off in two runs,
+whose DRC column is the KLayout deck's, with no marker.
 
 Run ``a5`` is ``make signoff`` from a clean checkout and an empty build
 folder. Its A0 layout is byte for byte run a4's. Its own B0 part ran run

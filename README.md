@@ -23,45 +23,46 @@ from a clean checkout with an empty build folder, started at commit
 runs a4 and a5, and its sign-off of level `rfi` ended in SIGNOFF PASS,
 with the locked limits compared. Every own check of A0 passed.
 
-B0 is made from A0's final database by the ECO in `eco/`. Its figures
-below come from run `b2` (commit 79b2508), the last B0 layout that was
-routed and run through sign-off, whose DRC deck was stopped before it ended. B0 meets hold with 60 ps of uncertainty, setup at
-both corners, and its edit budget, and sign-off keeps A0's logic, clock
-tree, pins and outline. It misses the 0.8 ns transition limit on five pins
-of two gate-driven nets (0.841 ns), and its routing moved the clock tree's
-wires, so the project's comparison with A0 fails. The ECO now buffers such
-drivers and holds every clock wire through its routing, and the runs of
-that version (b4 to b6) stopped on one router marker in their first
-routing. Release 1.0 has not been made. `runs/closure_a0.rst` and
-`runs/b0.rst` have the records, and `signoff/pending` lists what is open.
+B0 is made from A0's final database by the ECO in `eco/`. Run `b9`
+(commit 564802e) ran it through on run a5's final database, which is run
+a6's A0 byte for byte. A trial sign-off of b9, with B0's configuration
+pointed at b9's files, passed every check and failed only on a stale row
+of `signoff/pending`, which is now removed. Its DRC deck ran on its own
+and passed too (density not checked), and B0's own checks passed. The
+project's comparison with A0 fails on one figure: the earliest clk pin at the slow corner is 12 ps later than in A0,
+against the 10 ps allowed, because the ECO routes the double-width clock
+nets afresh. B0 has not yet been built and signed off inside one clean
+`make signoff`, so release 1.0 has not been made. `runs/closure_a0.rst`
+and `runs/b0.rst` have the records, and `signoff/pending` lists what is
+open.
 
 ## Targets and results
 
 The bench figures come from sign-off's bench check. Layout figures are
 sign-off's own extraction and timing where marked "sign-off", and the
 project's own checks on the same layout where marked "own check". A0's are
-from run a6 and B0's from run b2 (`runs/runs.rst`).
+from run a6 and B0's from run b9 and its trial sign-off (`runs/runs.rst`).
 
-| target (the specification's) | limit | A0, run a6 | B0, run b2 | state |
+| target (the specification's) | limit | A0, run a6 | B0, run b9 | state |
 |---|---|---|---|---|
 | FFT frame time, `fft_frame_cycles` | at most 3,000 cycles | 2,616 | 2,616 (same RTL) | met (bench workload) |
 | excision latency, `excision_latency_cycles` | at most 2,600 cycles | 1,809 | 1,809 (same RTL) | met (bench workload) |
-| setup, slow corner, 0.26 ns uncertainty, 5% OCV | slack of 0 or more | +0.168 ns func, +18.595 ns shift (sign-off) | +0.158 ns func (sign-off) | met |
-| setup, fast corner (B0) | slack of 0 or more | +3.505 ns (sign-off) | +3.505 ns (sign-off) | met |
-| hold, 40 ps uncertainty in A0, 60 ps in B0, every corner | slack of 0 or more | +0.066 ns slow, +0.038 ns typical, +0.020 ns fast (sign-off) | +0.168 ns slow, +0.090 ns typical, +0.025 ns fast (sign-off) | met |
+| setup, slow corner, 0.26 ns uncertainty, 5% OCV | slack of 0 or more | +0.168 ns func, +18.595 ns shift (sign-off) | +0.152 ns func, +18.597 ns shift (sign-off) | met |
+| setup, fast corner (B0) | slack of 0 or more | +3.505 ns (sign-off) | +3.504 ns (sign-off) | met |
+| hold, 40 ps uncertainty in A0, 60 ps in B0, every corner | slack of 0 or more | +0.066 ns slow, +0.038 ns typical, +0.020 ns fast (sign-off) | +0.184 ns slow, +0.103 ns typical, +0.029 ns fast (sign-off) | met |
 | port budgets: 3.5 ns samples, 3.9 ns bins in, 4.3 ns bins out, 9 ns APB | as written | sdc and constrained checks pass (sign-off) | sdc and constrained checks pass (sign-off) | met |
-| max transition, data nets | 1.2 ns in A0, 0.8 ns in B0 | 0 pins over; SRAM inputs within their own 0.595 ns limit, 0.562 ns worst (sign-off) | 5 pins over 0.8 ns on two gate-driven nets, 0.841 ns worst (sign-off) | A0 met; B0 open (`signoff/pending`) |
-| max transition, clock nets | 0.5 ns | 0.238 ns slow, 0.181 ns typical, 0.152 ns fast (own check) | 0.239 ns slow, 0.181 ns typical, 0.152 ns fast (own check) | met |
+| max transition, data nets | 1.2 ns in A0, 0.8 ns in B0 | 0 pins over; SRAM inputs within their own 0.595 ns limit, 0.562 ns worst (sign-off) | 0 pins over; SRAM inputs within their own 0.595 ns limit, 0.558 ns worst (sign-off) | met |
+| max transition, clock nets | 0.5 ns | 0.238 ns slow, 0.181 ns typical, 0.152 ns fast (own check) | 0.238 ns slow, 0.181 ns typical, 0.152 ns fast (own check) | met |
 | clock insertion delay | at most 3.0 ns | 2.340 ns at the latest clk pin, slow (own check) | 2.339 ns at the latest clk pin, slow (own check) | met |
-| clock skew | at most 0.6 ns | 0.249 ns clk, 0.132 ns pclk, slow (own check) | 0.238 ns clk, 0.132 ns pclk, slow (own check) | met |
+| clock skew | at most 0.6 ns | 0.249 ns clk, 0.132 ns pclk, slow (own check) | 0.237 ns clk, 0.133 ns pclk, slow (own check) | met |
 | hold buffers | under 8% of cell area | 0.85% (696 buffers, own check) | 0.94% (786 buffers, own check) | met |
 | starting utilization, aspect | 54%, 1.3:1 | 54.14%, 1.303 (2,167.2 x 1,663.2 um core, 3.69 mm2 die) | A0's outline (sign-off's frozen check) | met, fixed at RTL freeze |
-| static IR drop per rail | at most 3% | 0.13% on the worse rail, supplies at the TopMetal1 pins (sign-off) | ir passes 2 of 2 (sign-off) | met |
+| static IR drop per rail | at most 3% | 0.13% on the worse rail, supplies at the TopMetal1 pins (sign-off) | 0.13% on the worse rail (sign-off) | met |
 | signal layers, grid layers | Metal1 to Metal5; Metal5 and TopMetal1 grid, no TopMetal2 | routing on Metal2 to Metal5; no TopMetal2 shape in the GDS (own check) | no TopMetal2 shape in the GDS (own check) | met |
-| routing, DRC, LVS | no open, no marker, no error | router checker and net trace clean, KLayout DRC deck clean (density not checked), LVS 14 of 14 (sign-off) | routing 6 of 6 and LVS 14 of 14 (sign-off); the DRC deck was still running when this table was written | A0 met; B0 DRC not read |
-| netlist against RTL, and against synthesis | proved | rtl and equiv pass (sign-off) | equiv against A0's final netlist passes; rtl reported 5 registers and 10 SRAM clock pins unmatched with A0's final netlist as the reference, and passes on b2's netlist with A0's synthesized netlist, as B0's configuration now reads (trial, sign-off) | A0 met; B0 met on b2's netlist (trial) |
-| B0 edits, frozen parts | buffers and delay cells only, no flop, at most 3% of instances added or moved; clock tree frozen | - | 215 cells added (115 buffers, 90 delay cells, 10 antenna diodes), 37 resized, 18 moved: 0.27% of 86,029; A0's 8,498 registers; logic, clock tree, pins and outline kept (sign-off frozen check); 414 clock nets with other wires than in A0 and the earliest clk pin 11 ps later at the slow corner (own comparison, 10 ps allowed) | edits met; own comparison open (`signoff/pending`) |
-| size | about 32,000 cells (estimate) | 65,755 cells synthesized at four slots; 86,019 instances placed (sign-off) | 86,244 instances, A0's 86,029 and 215 added, fill left out (own comparison's count) | over the estimate (runs/synth_cells.rst) |
+| routing, DRC, LVS | no open, no marker, no error | router checker and net trace clean, KLayout DRC deck clean (density not checked), LVS 14 of 14 (sign-off) | routing 6 of 6 and LVS 14 of 14 (sign-off); KLayout DRC deck clean (density not checked, separate trial run) | met |
+| netlist against RTL, and against synthesis | proved | rtl and equiv pass (sign-off) | rtl 7 of 7 and equiv 6 of 6 pass, equiv against A0's synthesized netlist (sign-off) | met |
+| B0 edits, frozen parts | buffers and delay cells only, no flop, at most 3% of instances added or moved; clock tree frozen | - | 248 cells added (149 buffers, 90 delay cells, 9 antenna diodes), 37 resized, 17 moved: 0.31% of 86,029; A0's 8,498 registers; logic, clock tree, pins, pin order and outline kept (sign-off frozen check); leaf clock wires kept, 2,260 double-width clock nets rerouted, earliest clk pin 12 ps later at the slow corner (own comparison, 10 ps allowed) | edits met; own comparison open (`signoff/pending`) |
+| size | about 32,000 cells (estimate) | 65,755 cells synthesized at four slots; 86,019 instances placed (sign-off) | 86,267 instances placed (sign-off) | over the estimate (runs/synth_cells.rst) |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | same RTL and bench | met (runs/mutants.rst) |
 
 ## Layout of the repository
@@ -95,7 +96,7 @@ Nothing of the PDK is copied into the repository.
 | `make bench` | the testbench runs alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the last one whose inputs changed; `route` includes the repair on the routed wires |
 | `make handoff` | for each stepping, GDS, abstract LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and the SDC of each mode, in `build/rfi/handoff` (A0) and `build/rfi_b0/handoff` (B0) |
-| `make b0` | the B0 ECO on A0's final database: transition step, hold step, finishing, figures of both modes and GDS, in `build/rfi_b0` |
+| `make b0` | the B0 ECO on A0's final database: repair step (transitions and hold, one routing), touch-up step, finishing, figures of both modes and GDS, in `build/rfi_b0` |
 | `make signoff` | A0 to GDS and its views, then A0's sign-off (`signoff run signoff/rfi.toml --record`) and own checks beside the B0 ECO, B0's sign-off (`signoff/rfi_b0.toml`), own checks and views, and last `make b0-compare` |
 | `make own-checks`, `make b0-own-checks` | the project's own checks on a stepping's final layout: scan shift simulation, four-state simulation, clock-pin slew at every corner and mode with insertion delay and skew, outline and hold-buffer share, no TopMetal2 |
 | `make b0-compare` | B0 against A0: only buffers, delay cells and antenna diodes added or resized, A0's registers, A0's clock wires except on nets that the ECO's log names, and each clock's insertion delay and skew within 10 ps of A0's |
