@@ -348,8 +348,8 @@ extraction of the final layout, in the form that sign-off uses. Each via
 layer takes its resistance from the kit's technology LEF. Resistance is the
 same in all three views, and only the capacitance is scaled. In run a3 the
 flow's worst slack on these views at the slow and fast corners equals
-sign-off's. Sign-off's worst slack for A0 (run a6, with 40 ps of hold
-uncertainty) and B0 (run b9's trial sign-off, with 60 ps), in ns:
+sign-off's. Sign-off's worst slack in the release run r1 for A0 (with 40 ps
+of hold uncertainty) and B0 (with 60 ps), in ns:
 
 ========= ============ =========== ============ =========== =========== ===========
 corner    A0 func      A0 func     A0 shift     A0 shift    B0 func     B0 func
@@ -376,35 +376,34 @@ function, the clock tree, the macros and the pins are frozen, so B0 has A0's
 outline, pin positions, supply straps, scan chains and port budgets, and
 takes A0's place on the chip without a change to the floorplan.
 
-In run b9 the ECO on A0's final database added 248 cells (149 buffers, 90
-delay cells and 9 antenna diodes), resized 37 buffers and moved 17, which
-is 0.31% of A0's 86,029 instances. Every delay cell is at an SRAM input or
-a sample register, none on the eight-cycle loop, and setup at the slow
-corner moved from +0.168 to +0.152 ns in the flow's timing. The clock
-tree keeps its cells, connections and leaf wires, and the ECO routes its
-2,260 double-width nets afresh. At the slow corner the latest clk pin is
-at 2.339 ns and the skew is 0.237 ns (2.340 and 0.249 ns in A0), and hold
-buffers take 0.94% of the cell area (0.85% in A0). The B0 integrator sees
-the same pins, the same abstract outline and obstructions, and timing
-models that differ from A0's by these edits.
+In run b9, and byte for byte in the release run r1, the ECO on A0's final
+database added 248 cells (149 buffers, 90 delay cells and 9 antenna
+diodes), resized 37 buffers and moved 17, which is 0.31% of A0's 86,029
+instances. Every delay cell is at an SRAM input or a sample register, none
+on the eight-cycle loop, and setup at the slow corner moved from +0.168 to
++0.152 ns in the flow's timing. The clock tree keeps its cells, connections
+and leaf wires, and the ECO routes its 2,260 double-width nets afresh. At
+the slow corner the latest clk pin is at 2.339 ns and the skew is 0.237 ns
+(2.340 and 0.249 ns in A0), and hold buffers take 0.94% of the cell area
+(0.85% in A0). The B0 integrator sees the same pins, the same abstract
+outline and obstructions, and timing models that differ from A0's by these
+edits.
 
 Open items
 ----------
 
-A0 is signed off by the clean run a6. B0 is not, and both steppings are
-not delivered as signed off while any item below is open. The status at
-the head of the README is kept current, and this list follows it.
+Release 1.0 is the clean run r1, in which sign-off passed both A0 and
+B0. The design is not signed off while the first item below is open. The
+status at the head of the README is kept current, and this list follows it.
 
-- In B0 (run b9) the earliest clk pin at the slow corner is 12 ps later
-  than in A0, because the ECO routes the double-width clock nets afresh,
-  so the clock tree's timing is not A0's to within the 10 ps that the
-  project's comparison allows. The latest pin and the other corners are
-  within 4 ps.
-- B0 has not been made and signed off inside one clean ``make signoff``.
+- In B0 the earliest clk pin at the slow corner is 12 ps later than in
+  A0, because the ECO routes the double-width clock nets afresh, so the
+  clock tree's timing is not A0's to within the 10 ps that the project's
+  comparison allows. The latest pin and the other corners are within 4 ps.
 - A table read that ends normally less than three ``pclk`` cycles after
   ``rst_n`` falls can return 0 in ``TBL_DATA`` (*RFI excision stage
   interface*, section Table access). Software that finds
   ``IRQ_STATUS.CORE_RESET`` set after a read reads the word again.
 
-Sign-off did not run the density rules of the DRC deck on runs a3, a5 and a6, so
+Sign-off did not run the density rules of the DRC deck on runs a3, a5, a6 and r1, so
 density is not checked at the block level.

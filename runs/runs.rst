@@ -47,6 +47,10 @@ b7        f95bd7e    B0 route  4        +0.168   0.0           +0.046/-0.000  - 
 b8        aed0a8b    B0 step 2 4        +0.168   0.0           +0.046/-0.000  -          0     -
 b9        564802e    B0 final  4        +0.152   0.0           +0.184/+0.029  -          0     1.345
 b9 (so)   564802e    sign-off  4        +0.152   0.0           +0.184/+0.029  -          0     1.346
+r1a0      1c4cca0    GDS       4        +0.168   0.0           +0.066/+0.020  0          0     1.341
+r1a0 (so) 1c4cca0    sign-off  4        +0.168   0.0           +0.066/+0.020  0          0     1.342
+r1b0      1c4cca0    B0 final  4        +0.152   0.0           +0.184/+0.029  -          0     1.345
+r1b0 (so) 1c4cca0    sign-off  4        +0.152   0.0           +0.184/+0.029  -          0     1.346
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -57,7 +61,8 @@ clock tree, with insertion delay about 4 ns against 3.0), ``clock_tree.rst``
 ``full_pass.rst`` (trial and a0), ``second_pass.rst`` (a1 and a2),
 ``own_checks.rst`` (the own checks seen to fail), ``rtl_pairing.rst``
 (the synthesis trials behind a3), ``closure_a0.rst`` (a3, its sign-off
-and worst paths, a4 and a5), ``b0.rst`` (the B0 runs b1 to b9).
+and worst paths, a4 and a5), ``b0.rst`` (the B0 runs b1 to b9),
+``release.rst`` (r1).
 
 Run ``a6`` is ``make signoff`` from a clean checkout and an empty build
 folder, and its sign-off of A0 ended in SIGNOFF PASS. Its A0 layout is
@@ -100,3 +105,8 @@ open nets (354) that sign-off found, not the KLayout deck. In the row
 the KLayout deck was not run on a1 (``second_pass.rst``). In the row
 ``a2 (so)`` the router checker, the net trace and the KLayout deck all
 found nothing.
+
+Run ``r1`` is ``make signoff`` from a clean checkout of commit 1c4cca0,
+the release run of 1.0. Its rows ``r1a0`` are A0 and ``r1b0`` are B0. A0's
+layout is run a6's and B0's is run b9's, byte for byte, and both levels'
+sign-off ended in SIGNOFF PASS (``release.rst``).

@@ -1,0 +1,85 @@
+Release 1.0 (run r1)
+====================
+
+Run ``r1`` is ``make NUM_CORES=8 signoff`` on a fresh clone of commit
+1c4cca0, with an empty build folder and the locked limits beside the
+checkout. It built A0 from synthesis to GDS and its views, ran A0's
+sign-off and own checks beside the B0 ECO, then B0's sign-off, own
+checks and views, and last ``make b0-compare``. The whole run took
+about six hours.
+
+A0 is run a6's layout byte for byte (the same SHA-256 for the final
+database and DEF), and B0 is run b9's (the same for its final database
+and DEF), so the figures below repeat those runs' from a clean start.
+
+Sign-off
+--------
+
+Both levels passed::
+
+    PASS  drc          3 of 3 items passed, 5036 s
+    SIGNOFF PASS rfi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    PASS  frozen       5 of 5 items passed, 1215 s
+    PASS  equiv        6 of 6 items passed, 1476 s
+    PASS  rtl          7 of 7 items passed, 1767 s
+    PASS  lvs          14 of 14 items passed, 2117 s
+    PASS  drc          3 of 3 items passed, 5899 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS rfi_b0: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The DRC deck did not run its density rules at either level (``note:
+density was not checked``), and the SRAM macros are black boxes to DRC
+and LVS. Sign-off's worst slack, with 40 ps of hold uncertainty in A0 and
+60 ps in B0:
+
+====== ========= ========== ========= ========== =========
+mode   corner    A0 setup   A0 hold   B0 setup   B0 hold
+====== ========= ========== ========= ========== =========
+func   slow      +0.168     +0.066    +0.152     +0.184
+func   typical   +2.929     +0.038    +2.928     +0.103
+func   fast      +3.505     +0.020    +3.504     +0.029
+shift  slow      +18.595    +0.066    +18.597    +0.184
+shift  typical   +19.043    +0.038    +19.045    +0.103
+shift  fast      +19.292    +0.020    +19.293    +0.029
+====== ========= ========== ========= ========== =========
+
+B0's edits, as sign-off counts them: 239 cells added, 37 resized and 17
+moved, 0.298% of A0's instances against the 3% goal, and none removed.
+IR drop is 0.13% on the worse rail in both, and power 58.2 mW.
+``runs/signoff.csv`` holds the figures that both runs recorded.
+
+Own checks
+----------
+
+Every own check of A0 passed: scan shift through the eight chains, the
+four-state run (0 unknown of 17,520 samples), clocks at every corner and
+mode (clk at the slow corner from 2.090 to 2.340 ns, skew 0.249 ns, worst
+slew 0.238 ns), the outline (54.14%, 1.303) with 696 hold buffers at
+0.85%, and no TopMetal2.
+
+Every own check of B0 passed too: scan shift, four-state (0 unknown of
+17,520 samples), clocks at every corner and mode (clk at the slow corner
+from 2.102 to 2.339 ns, skew 0.237 ns, worst slew 0.238 ns), the outline
+with 786 hold buffers at 0.94%, and no TopMetal2. The hand-off views of
+both steppings were built.
+
+Misses
+------
+
+``make b0-compare`` failed on one figure, as it did for run b9::
+
+    check_b0: 86029 cells in A0, 248 added, 37 resized, 17 moved, 0 removed (fill left out)
+    check_b0: ok   the same 8498 registers as A0
+    check_b0: note 2260 double-width clock nets released to the router
+    check_b0: FAIL clk at slow differs from A0 by more than 0.01 ns: clock pins 7894 to 7894, min 2.09 to 2.102, mean 2.192 to 2.194, max 2.34 to 2.339, skew 0.249 to 0.237
+
+clk's earliest pin at the slow corner is 12 ps later than in A0, against
+the 10 ps that the comparison allows, because the ECO routes the 2,260
+double-width clock nets afresh. The latest pin, the typical and fast
+corners and ``pclk`` are within 4 ps, and every leaf clock net keeps A0's
+wires. So the whole target exited with status 2 (``real 359m16.741s``),
+from this comparison alone.
+
+Because of this miss the design is not signed off. It stands as the row
+``b0`` in ``signoff/pending``.

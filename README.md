@@ -14,36 +14,31 @@ The design is one flat level, `rfi` (top `rfi_top`), in IHP SG13G2 at
 and full scan. Stepping A0 is the first layout and B0 a hold-hardened ECO of
 it.
 
-![A0 layout after routing, run a6](runs/layout.png)
+![A0 layout after routing, runs a6 and r1](runs/layout.png)
 
-**Status: A0 signed off, B0 not signed off.** The RTL is frozen at commit
-f068e8c and the outline is fixed by number. Run `a6` is `make signoff`
-from a clean checkout with an empty build folder, started at commit
-2f0f689. It rebuilt A0 from synthesis to GDS, byte for byte the layout of
-runs a4 and a5, and its sign-off of level `rfi` ended in SIGNOFF PASS,
-with the locked limits compared. Every own check of A0 passed.
-
-B0 is made from A0's final database by the ECO in `eco/`. Run `b9`
-(commit 564802e) ran it through on run a5's final database, which is run
-a6's A0 byte for byte. A trial sign-off of b9, with B0's configuration
-pointed at b9's files, passed every check and failed only on a stale row
-of `signoff/pending`, which is now removed. Its DRC deck ran on its own
-and passed too (density not checked), and B0's own checks passed. The
-project's comparison with A0 fails on one figure: the earliest clk pin at the slow corner is 12 ps later than in A0,
-against the 10 ps allowed, because the ECO routes the double-width clock
-nets afresh. B0 has not yet been built and signed off inside one clean
-`make signoff`, so release 1.0 has not been made. `runs/closure_a0.rst`
-and `runs/b0.rst` have the records, and `signoff/pending` lists what is
-open.
+**Status: release 1.0, both levels SIGNOFF PASS, not signed off.** Run
+`r1` is `make signoff` from a clean checkout of commit 1c4cca0 with an
+empty build folder. It rebuilt A0 from synthesis (run a6's layout byte for
+byte) and B0 by the ECO in `eco/` (run b9's layout byte for byte), and
+sign-off ended in SIGNOFF PASS for both `rfi` and `rfi_b0`, with the
+locked limits compared. Every own check of both steppings passed except
+one. The project's comparison of B0 with A0 (`make b0-compare`) finds
+clk's earliest pin at the slow corner 12 ps later than in A0, against the
+10 ps it allows, because the ECO routes the double-width clock nets
+afresh. The design is therefore not signed off, and `signoff/pending`
+lists the miss. The RTL is frozen at commit f068e8c and the outline is
+fixed by number. `runs/release.rst` records run r1, and
+`runs/closure_a0.rst` and `runs/b0.rst` the runs before it.
 
 ## Targets and results
 
 The bench figures come from sign-off's bench check. Layout figures are
 sign-off's own extraction and timing where marked "sign-off", and the
-project's own checks on the same layout where marked "own check". A0's are
-from run a6 and B0's from run b9 and its trial sign-off (`runs/runs.rst`).
+project's own checks on the same layout where marked "own check". Both
+columns are from the release run r1 (`runs/release.rst`), whose layouts are
+those of runs a6 and b9.
 
-| target (the specification's) | limit | A0, run a6 | B0, run b9 | state |
+| target (the specification's) | limit | A0, run r1 | B0, run r1 | state |
 |---|---|---|---|---|
 | FFT frame time, `fft_frame_cycles` | at most 3,000 cycles | 2,616 | 2,616 (same RTL) | met (bench workload) |
 | excision latency, `excision_latency_cycles` | at most 2,600 cycles | 1,809 | 1,809 (same RTL) | met (bench workload) |
@@ -59,7 +54,7 @@ from run a6 and B0's from run b9 and its trial sign-off (`runs/runs.rst`).
 | starting utilization, aspect | 54%, 1.3:1 | 54.14%, 1.303 (2,167.2 x 1,663.2 um core, 3.69 mm2 die) | A0's outline (sign-off's frozen check) | met, fixed at RTL freeze |
 | static IR drop per rail | at most 3% | 0.13% on the worse rail, supplies at the TopMetal1 pins (sign-off) | 0.13% on the worse rail (sign-off) | met |
 | signal layers, grid layers | Metal1 to Metal5; Metal5 and TopMetal1 grid, no TopMetal2 | routing on Metal2 to Metal5; no TopMetal2 shape in the GDS (own check) | no TopMetal2 shape in the GDS (own check) | met |
-| routing, DRC, LVS | no open, no marker, no error | router checker and net trace clean, KLayout DRC deck clean (density not checked), LVS 14 of 14 (sign-off) | routing 6 of 6 and LVS 14 of 14 (sign-off); KLayout DRC deck clean (density not checked, separate trial run) | met |
+| routing, DRC, LVS | no open, no marker, no error | router checker and net trace clean, KLayout DRC deck clean (density not checked), LVS 14 of 14 (sign-off) | routing 6 of 6, KLayout DRC deck clean (density not checked), LVS 14 of 14 (sign-off) | met |
 | netlist against RTL, and against synthesis | proved | rtl and equiv pass (sign-off) | rtl 7 of 7 and equiv 6 of 6 pass, equiv against A0's synthesized netlist (sign-off) | met |
 | B0 edits, frozen parts | buffers and delay cells only, no flop, at most 3% of instances added or moved; clock tree frozen | - | 248 cells added (149 buffers, 90 delay cells, 9 antenna diodes), 37 resized, 17 moved: 0.31% of 86,029; A0's 8,498 registers; logic, clock tree, pins, pin order and outline kept (sign-off frozen check); leaf clock wires kept, 2,260 double-width clock nets rerouted, earliest clk pin 12 ps later at the slow corner (own comparison, 10 ps allowed) | edits met; own comparison open (`signoff/pending`) |
 | size | about 32,000 cells (estimate) | 65,755 cells synthesized at four slots; 86,019 instances placed (sign-off) | 86,267 instances placed (sign-off) | over the estimate (runs/synth_cells.rst) |
