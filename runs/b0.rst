@@ -343,6 +343,89 @@ these two runs. B0 is still not signed off, because the project's
 comparison with A0 fails (section Figures below) and B0 has not been
 built and signed off inside one ``make signoff``.
 
+Runs b10 to b12: the double-width nets near the edits only
+----------------------------------------------------------
+
+Run b9's comparison failed because routing all 2,260 double-width nets
+afresh changes their delays. clk's earliest pin, ``u_det/d_im[8]``, is 12
+ps later in b9 because the level-5 net
+``clknet_5_27_0_clktrunk_net_425137`` took a longer path to one of its
+loads (4 fF more). We read the two markers of runs b7 and b10 against the
+layout. At the first, the new buffer ``wire28538`` sits with its input pin
+under A0's Metal2 clock wire at x = 1443.84 um, so every access to that pin
+lands on the clock wire. At the second, the changed net ``net27630``
+reaches the input pin of the A0 cell ``fanout27615`` beside
+``clknet_5_0_0_clktrunk_net_425137``.
+
+Runs b10 to b12 ran with four threads on run a5's final database, beside
+the release run r1, with changes to ``route_edits`` that are described here
+and are not in ``eco/``. Run ``b10`` held every clock wire in the first
+pass, as b7 did, and then released only the double-width nets within 2 um
+of each marker (three nets) and routed 64 more iterations. The four shorts
+came back at exactly the same places, as in b6, so the run was stopped. A
+clock net released after the data nets have their wires does not clear the
+marker.
+
+Run ``b11`` released, before the first pass, the double-width nets that
+pass within 2 um of any cell with a pin on a changed net, 296 of the 2,260.
+The first pass went from 3,452 markers to none by iteration 4. The antenna
+repair then dropped the wires of three held double-width nets as well as
+b9's two leaf nets. Only the leaf nets were recorded, so three nets reached
+the extraction with no wire and the touch-up stopped::
+
+    Error: touch_up.tcl, 8 b0: 3 loaded drivers without parasitics (first clkbuf_leaf_157_clktrunk_net_425137/X), 0 with a part of them
+
+Run ``b12`` recorded every clock net that keeps its wire, and a net that is
+released left the record. The five dropped wires were written back and
+routed around with no marker::
+
+    b0: 296 double-width clock nets pass within 2 um of a cell on a changed net
+    b0: 5 clock nets without their recorded wires after antenna repair (first u_dfb/u_clock_gate/u_cell_clone_net_11)
+    b0: clock net clknet_leaf_157_clktrunk_net_425137 written back with its recorded wires
+    b0: 494 changed nets and 296 double-width clock nets routed, 0 router violations, 1 antenna rounds
+
+The edits are b9's, since the repairs before the routing are unchanged,
+apart from one more antenna diode. The touch-up repaired the same five pins
+and one hold endpoint and released 7 double-width nets for them. B0's
+figures with its own constraints, on the flow's extraction::
+
+    b0: slow  setup +0.164 ns (TNS 0.000), hold +0.183 ns (TNS 0.000)
+    b0: typ   setup +2.929 ns (TNS 0.000), hold +0.103 ns (TNS 0.000)
+    b0: fast  setup +3.506 ns (TNS 0.000), hold +0.037 ns (TNS 0.000)
+    b0: 0 pins over their transition limit, 0 over capacitance
+    b0: 266 of A0's 86029 instances added or moved (0.31%, at most 3%)
+
+The clock check was run on b12 and on A0 with the flow's extraction of each
+corner. For A0 it gives the same figures as on sign-off's extraction, and
+so does b9. ``check_b0.py`` then passed on b12 against A0::
+
+    check_b0: ok   6049 clock nets with A0's pins, 2260 of them under the double-width rule; all but 296 released to the router with A0's wires
+    check_b0: ok   clk at slow as in A0 within 0.01 ns: clock pins 7894 to 7894, min 2.09 to 2.087, mean 2.192 to 2.193, max 2.34 to 2.336, skew 0.249 to 0.249
+    check_b0: ok   clk at typical as in A0 within 0.01 ns: clock pins 7894 to 7894, min 1.319 to 1.316, mean 1.382 to 1.382, max 1.485 to 1.487, skew 0.166 to 0.171
+    check_b0: PASS
+
+A trial sign-off of b12, with B0's configuration pointed at b12's files and
+without ``drc`` and the RTL-level groups, passed slack, ``frozen``,
+``equiv``, ``rtl``, LVS, ``electrical`` and the rest. It failed ``routing``
+on two spacing markers of sign-off's own router check, both on double-width
+nets::
+
+    fail rules/Metal_Spacing/Metal2: 1 in .../routing/violations.txt: clknet_4_6__leaf_pclk and clknet_leaf_7_pclk at 199.490 395.850 um
+    fail rules/Metal_Spacing/Metal3: 1 in .../routing/violations.txt: clknet_leaf_157_clktrunk_net_425137 and u_dfb/weight_rdata[5] at 862.773 698.720 um
+    note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The first lies between a net routed afresh (``clknet_leaf_7_pclk``) and one
+held with A0's wire, and the second at a wire that the antenna repair
+dropped and the step wrote back. The detailed router reported no marker at
+either, so it does not space data and clock wires from a held double-width
+wire the way sign-off's check does. (``goals`` also failed, only because
+the bench figures were not measured in a run without ``bench``.) b12
+therefore meets the comparison and fails sign-off, while b9 passes sign-off
+and misses the comparison by 2 ps, so ``eco/`` keeps b9's routing. This is
+the third attempt at the comparison after b2 and b9. A next attempt would
+release the double-width nets that touch a held double-width wire too, and
+route the written-back wires' neighbours again.
+
 B0's comparison with the RTL
 ----------------------------
 
@@ -408,8 +491,8 @@ figure out of its 10 ps::
 The earliest clk pin at the slow corner is 12 ps later, and the skew 12
 ps smaller, because the double-width nets were routed afresh. The latest
 pin, the typical and fast corners and ``pclk`` are within 4 ps of A0.
-Routing only the double-width nets near an edit afresh would keep more of
-A0's tree, and is the next change to try.
+Routing only the double-width nets near an edit afresh keeps more of
+A0's tree, but left routing markers at sign-off (runs b10 to b12 above).
 
 Run b2 against A0
 -----------------

@@ -51,6 +51,10 @@ r1a0      1c4cca0    GDS       4        +0.168   0.0           +0.066/+0.020  0 
 r1a0 (so) 1c4cca0    sign-off  4        +0.168   0.0           +0.066/+0.020  0          0     1.342
 r1b0      1c4cca0    B0 final  4        +0.152   0.0           +0.184/+0.029  -          0     1.345
 r1b0 (so) 1c4cca0    sign-off  4        +0.152   0.0           +0.184/+0.029  -          0     1.346
+b10       -          B0 route  4        +0.168   0.0           +0.046/-0.000  -          4     -
+b11       -          B0 step 2 4        -        -             -              -          0     -
+b12       -          B0 final  4        +0.164   0.0           +0.183/+0.037  -          0     1.345
+b12 (so)  -          sign-off  4        +0.164   0.0           +0.183/+0.037  -          2     1.346
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -110,3 +114,9 @@ Run ``r1`` is ``make signoff`` from a clean checkout of commit 1c4cca0,
 the release run of 1.0. Its rows ``r1a0`` are A0 and ``r1b0`` are B0. A0's
 layout is run a6's and B0's is run b9's, byte for byte, and both levels'
 sign-off ended in SIGNOFF PASS (``release.rst``).
+
+Runs b10 to b12 ran with four threads beside r1, with changes to the
+ECO's routing that are not in ``eco/`` (``b0.rst``), so they have no
+commit. b10 was stopped on the four markers of b7, and b11 stopped at its
+touch-up. The DRC column of ``b12 (so)`` counts the two spacing markers of
+sign-off's router check; its trial sign-off did not run the DRC deck.

@@ -28,7 +28,8 @@ clk's earliest pin at the slow corner 12 ps later than in A0, against the
 afresh. The design is therefore not signed off, and `signoff/pending`
 lists the miss. The RTL is frozen at commit f068e8c and the outline is
 fixed by number. `runs/release.rst` records run r1, and
-`runs/closure_a0.rst` and `runs/b0.rst` the runs before it.
+`runs/closure_a0.rst` and `runs/b0.rst` the runs before it. Release 1.0
+is commit db72f97, and the commits after it change only the records.
 
 ## Targets and results
 
