@@ -3,7 +3,13 @@ B0_BUILD ?= build/rfi_b0
 override B0_BUILD := $(abspath $(B0_BUILD))
 B0_SDC_FUNC = $(CURDIR)/eco/rfi_b0_func.sdc
 B0_SDC_SHIFT = $(CURDIR)/eco/rfi_b0_shift.sdc
-B0_OPENROAD = BUILD=$(B0_BUILD) B0_SDC_FUNC=$(B0_SDC_FUNC) B0_SDC_SHIFT=$(B0_SDC_SHIFT) $(RUN_OPENROAD)
+# Which double-width clock nets the ECO's routing may route afresh, and
+# whether it holds the unchanged data nets near the edits (eco/reroute.tcl)
+B0_CLOCK_NETS ?= all
+B0_HOLD_DATA_NETS ?= 0
+B0_ROUTING = $(B0_CLOCK_NETS) $(B0_HOLD_DATA_NETS)
+B0_OPENROAD = BUILD=$(B0_BUILD) B0_SDC_FUNC=$(B0_SDC_FUNC) B0_SDC_SHIFT=$(B0_SDC_SHIFT) B0_CLOCK_NETS=$(B0_CLOCK_NETS) \
+  B0_HOLD_DATA_NETS=$(B0_HOLD_DATA_NETS) $(RUN_OPENROAD)
 B0_STEP_INPUTS = eco/load.tcl eco/reroute.tcl eco/edits.tcl eco/wire_type.tcl eco/rfi_b0_func.sdc flow/rfi_func.sdc
 B0_LINES = grep -hE '^(b0|extract|route|hold|clock): '
 
@@ -33,7 +39,7 @@ $(B0_BUILD)/0_a0.spef $(B0_BUILD)/0_a0_slow.spef $(B0_BUILD)/0_a0_fast.spef: $(B
 # Step 1: data transitions, then hold, and the routing of both
 $(B0_BUILD)/repair.sha: FORCE $(B0_BUILD)/0_a0.odb $(B0_BUILD)/0_a0.spef $(B0_BUILD)/0_a0_slow.spef \
   $(B0_BUILD)/0_a0_fast.spef eco/repair.tcl $(B0_STEP_INPUTS)
-	$(call stamp,$(DONT_USE_CELLS))
+	$(call stamp,$(DONT_USE_CELLS) $(B0_ROUTING))
 
 $(B0_BUILD)/1_repair.odb: $(B0_BUILD)/repair.sha
 	@mkdir -p $(B0_BUILD)/logs $(B0_BUILD)/reports
@@ -52,7 +58,7 @@ $(B0_BUILD)/1_repair_slow.spef $(B0_BUILD)/1_repair_fast.spef: $(B0_BUILD)/1_rep
 
 $(B0_BUILD)/touch_up.sha: FORCE $(B0_BUILD)/1_repair.odb $(B0_BUILD)/1_repair.spef $(B0_BUILD)/1_repair_slow.spef \
   $(B0_BUILD)/1_repair_fast.spef eco/touch_up.tcl $(B0_STEP_INPUTS)
-	$(call stamp,$(DONT_USE_CELLS))
+	$(call stamp,$(DONT_USE_CELLS) $(B0_ROUTING))
 
 $(B0_BUILD)/2_touch_up.odb: $(B0_BUILD)/touch_up.sha
 	$(B0_OPENROAD) eco/touch_up.tcl 2>&1 | tee $(B0_BUILD)/logs/2_touch_up.log

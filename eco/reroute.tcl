@@ -115,15 +115,15 @@ proc inst_box {inst} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
-# The nearest row site, within 20 um and five rows, where the cell
-# overlaps no other cell, blockage or zone
-proc free_site {block inst zones} {
+# The nearest row site, within span (um) and a number of rows, where the
+# cell overlaps no other cell, blockage or zone
+proc free_site {block inst zones {span 20} {rows 5}} {
   set dbu [$block getDbUnitsPerMicron]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   lassign [$inst getLocation] x y
-  set window [list [expr {$x - 25 * $dbu}] [expr {$y - 6 * $height}] [expr {$x + $width + 25 * $dbu}] \
-    [expr {$y + 7 * $height}]]
+  set window [list [expr {$x - ($span + 5) * $dbu}] [expr {$y - ($rows + 1) * $height}] \
+    [expr {$x + $width + ($span + 5) * $dbu}] [expr {$y + ($rows + 2) * $height}]]
   set taken $zones
   foreach other [$block getInsts] {
     if {$other ne $inst && [boxes_overlap [set box [inst_box $other]] $window]} {
@@ -139,12 +139,12 @@ proc free_site {block inst zones} {
   foreach row [$block getRows] {
     set box [$row getBBox]
     set row_y [$box yMin]
-    if {abs($row_y - $y) > 5 * $height} {
+    if {abs($row_y - $y) > $rows * $height} {
       continue
     }
     set site [[$row getSite] getWidth]
     set start [expr {$x - ($x - [$box xMin]) % $site}]
-    for {set step 0} {$step <= 20 * $dbu / $site} {incr step} {
+    for {set step 0} {$step <= $span * $dbu / $site} {incr step} {
       foreach site_x [list [expr {$start - $step * $site}] [expr {$start + $step * $site}]] {
         set cost [expr {abs($site_x - $x) + abs($row_y - $y)}]
         if {$site_x < [$box xMin] || $site_x + $width > [$box xMax] || ($best ne "" && $cost >= [lindex $best 0])} {
@@ -206,31 +206,371 @@ proc move_edits_off_clock_markers {block places reports reach} {
   return [llength $moving]
 }
 
+# Boxes in database units along every path of a net's wire; a branch
+# starts at the point that its junction names
+proc wire_boxes {net} {
+  set boxes {}
+  set points {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set last {}
+  while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$op == $::odb::dbWireDecoder_PATH} {
+      set last {}
+    } elseif {$op == $::odb::dbWireDecoder_JUNCTION || $op == $::odb::dbWireDecoder_SHORT
+              || $op == $::odb::dbWireDecoder_VWIRE} {
+      set last {}
+      if {[dict exists $points [$decoder getJunctionValue]]} {
+        set last [dict get $points [$decoder getJunctionValue]]
+      }
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      if {$op == $::odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } else {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      }
+      dict set points [$decoder getJunctionId] $point
+      if {$last eq ""} {
+        set last $point
+      }
+      lassign $last x0 y0
+      lassign $point x1 y1
+      lappend boxes [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+      set last $point
+    }
+  }
+  return $boxes
+}
+
+# Boxes in database units, each grown by reach (um), in a grid of 20 um
+# buckets so that long wires are tested against nearby boxes only
+proc box_grid {block boxes reach} {
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {round($reach * $dbu)}]
+  set step [expr {20 * $dbu}]
+  set grid [dict create]
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set box [list [expr {$x0 - $grow}] [expr {$y0 - $grow}] [expr {$x1 + $grow}] [expr {$y1 + $grow}]]
+    lassign $box x0 y0 x1 y1
+    for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
+      for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
+        dict lappend grid $gx,$gy $box
+      }
+    }
+  }
+  return [list $step $grid]
+}
+
+proc wire_meets_grid {net grid} {
+  lassign $grid step buckets
+  foreach box [wire_boxes $net] {
+    lassign $box x0 y0 x1 y1
+    for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
+      for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
+        if {![dict exists $buckets $gx,$gy]} {
+          continue
+        }
+        foreach zone [dict get $buckets $gx,$gy] {
+          if {[boxes_touch $box $zone]} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Boxes that meet on an edge or a line (a straight segment has no area)
+proc boxes_touch {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# Routed nets under the double-width rule whose wire passes within reach
+# of one of the boxes
+proc double_width_nets_near {block boxes reach} {
+  set grid [box_grid $block $boxes $reach]
+  set found {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" && [wire_meets_grid $net $grid]} {
+      lappend found [$net getName]
+    }
+  }
+  return $found
+}
+
+# Every cell with a pin on a net whose pins changed or moved since the record
+proc cells_of_changed_nets {block before} {
+  set cells {}
+  foreach {name pins} [net_pins $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    foreach iterm [[$block findNet $name] getITerms] {
+      dict set cells [[$iterm getInst] getName] [inst_box [$iterm getInst]]
+    }
+  }
+  return [dict values $cells]
+}
+
+proc marker_boxes {block report} {
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
+  foreach marker [router_markers $report] {
+    lassign $marker layer x0 y0 x1 y1 nets
+    lappend boxes [lmap value [list $x0 $y0 $x1 $y1] { expr {round($value * $dbu)} }]
+  }
+  return $boxes
+}
+
+proc release_double_width {block names} {
+  foreach name $names {
+    release_clock_wire [$block findNet $name]
+    puts "b0: clock net $name released to the router, double-width rule"
+  }
+  return [llength $names]
+}
+
+# Metal2 shapes, wires and via pads, of every routed clock net
+proc clock_metal2_boxes {block} {
+  set boxes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $iterator begin [$net getWire]
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        } else {
+          set layers [list [[$shape getTechLayer] getName]]
+        }
+        if {"Metal2" in $layers} {
+          lappend boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Zones of a box grid that overlap a box
+proc zones_at {grid box} {
+  lassign $grid step buckets
+  lassign $box x0 y0 x1 y1
+  set found {}
+  for {set gx [expr {$x0 / $step}]} {$gx <= $x1 / $step} {incr gx} {
+    for {set gy [expr {$y0 / $step}]} {$gy <= $y1 / $step} {incr gy} {
+      if {[dict exists $buckets $gx,$gy]} {
+        foreach zone [dict get $buckets $gx,$gy] {
+          if {[boxes_overlap $box $zone] && $zone ni $found} {
+            lappend found $zone
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# New and resized cells
+proc edit_cells {block places} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $places $name] || [lindex [dict get $places $name] 0] ne [[$inst getMaster] getName]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+# Edit cells that overlap A0's Metal2 clock wiring, grown by reach (um),
+# move to the nearest free site out of it before their nets are routed. A
+# pin under such a wire has no access that the router can reach once the
+# clock wire is held (runs b7 and b10).
+proc move_edits_off_clock_wires {block places reach} {
+  set grid [box_grid $block [clock_metal2_boxes $block] $reach]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set stuck {}
+  foreach inst [edit_cells $block $places] {
+    if {![llength [zones_at $grid [inst_box $inst]]]} {
+      continue
+    }
+    # A wider search where the clock wiring is dense
+    lassign [inst_box $inst] x0 y0 x1 y1
+    set found 0
+    foreach {span rows} {20 5 60 15} {
+      set window [list [expr {$x0 - ($span + 10) * $dbu}] [expr {$y0 - ($span + 10) * $dbu}] \
+        [expr {$x1 + ($span + 10) * $dbu}] [expr {$y1 + ($span + 10) * $dbu}]]
+      if {![catch {free_site $block $inst [zones_at $grid $window] $span $rows} site]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      lappend stuck [$inst getName]
+      continue
+    }
+    lassign $site x y orient
+    puts "b0: [$inst getName] moved from [$inst getLocation] to $x $y, off a clock wire"
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr moved
+  }
+  legalize_edits $block $places
+  foreach inst [edit_cells $block $places] {
+    if {[llength [zones_at $grid [inst_box $inst]]] && [$inst getName] ni $stuck} {
+      lappend stuck [$inst getName]
+    }
+  }
+  puts "b0: $moved edit cells moved off A0's clock wires, [llength $stuck] left on them[expr {[llength $stuck] ? " (first [lindex $stuck 0])" : ""}]"
+  return $moved
+}
+
+# Unchanged data nets whose wires pass within reach (um) of a cell on a
+# changed net are held FIXED while the edits are routed, so that the router
+# routes around them instead of tearing them up (run b4)
+proc hold_data_wires {block before reach} {
+  set grid [box_grid $block [cells_of_changed_nets $block $before] $reach]
+  set pins [net_pins $block]
+  set held {}
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {![dict exists $before $name] || [dict get $before $name] ne [dict get $pins $name]} {
+      continue
+    }
+    set box [[$net getWire] getBBox]
+    if {[llength [zones_at $grid [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]]} {
+      set_wire_type $net FIXED
+      lappend held $name
+    }
+  }
+  puts "b0: wires of [llength $held] unchanged data nets near the edits held as FIXED"
+  return $held
+}
+
+proc release_data_wires {block held} {
+  set lost 0
+  foreach name $held {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL"} {
+      incr lost
+      continue
+    }
+    set_wire_type $net ROUTED
+  }
+  puts "b0: wires of [llength $held] held data nets written back as ROUTED, $lost of them without a wire"
+}
+
+# Data nets in the router's markers lose their wires
+proc tear_up_marker_nets {block report} {
+  set torn 0
+  foreach marker [router_markers $report] {
+    foreach name [lindex $marker 5] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr torn
+      }
+    }
+  }
+  return $torn
+}
+
+proc release_double_width_all {block} {
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      lappend names [$net getName]
+    }
+  }
+  return [release_double_width $block $names]
+}
+
+# Antenna rounds. The repair has dropped the wires of clock nets that it
+# did not repair (runs b8 and b11), with no router marker. With
+# restore_first the recorded wires go back in before the round's detailed
+# route, so that no data wire takes their place; otherwise they go back in
+# after the last round and the router clears what they then meet.
+proc antenna_rounds {block reports restore_first} {
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    report_lost_clock_wires $block "antenna repair"
+    if {$restore_first} {
+      restore_clock_wires $block
+    }
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    report_lost_clock_wires $block "the antenna round's detailed route"
+    incr rounds
+  }
+  if {[restore_clock_wires $block]} {
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    if {[report_lost_clock_wires $block "their restoring"]} {
+      error "b0: clock nets lost their wires again"
+    }
+  }
+  check_antennas -report_file $reports/antennas.rpt
+  return $rounds
+}
+
 # Global and detailed routing of the nets whose pins changed or moved. The
 # global router's incremental pass must have started before the edits.
 #
-# The clock's leaf nets keep their wires FIXED (set_clock_wires), so the
+# Every clock net's wires are written as FIXED (set_clock_wires), so the
 # router neither tears them up nor reroutes them around the edits. In run
-# b2, with nothing holding them, it rerouted five of them. The nets under
-# the clock's double-width rule are routed afresh with the edits, as in
-# A0's repair stage, because the router models A0's wires of those nets
-# wrongly. Read back as ROUTED, they gave spacing markers of their own (run
-# b5), and held as FIXED, they left shorts and spacing markers with data
-# nets routed beside them that no number of iterations cleared (runs b4,
-# b6 and b7, at the trunk and at a leaf driver's net). Each such net is
-# named in the log. The first pass stops at 30 iterations, and the new
-# and resized cells near a marker that is still on a clock net then move
-# away, first out of 4 um of it and then out of 8 um. A clock net still
-# in a marker after that is routed afresh as a last resort.
+# b2, with nothing holding them, it rerouted five leaf nets. What happens
+# to the nets under the double-width rule is set by B0_CLOCK_NETS:
+#
+#   all      every double-width net is routed afresh with the edits (runs
+#            b8 and b9, the default)
+#   near     those that pass within 2 um of a cell on a changed net (runs
+#            b11 and b12)
+#   markers  those within 2 um, then 10 um, of a marker left by the first
+#            pass (run b10)
+#   none     none; the edit cells keep off A0's clock wiring (run b13)
+#
+# The router reads A0's double-width wires back wrongly. As ROUTED they
+# gave spacing markers of their own (run b5), and held as FIXED they left
+# shorts with data nets routed beside them that no number of iterations
+# cleared (runs b4, b6, b7 and b10). Routing them all afresh clears that
+# but moved clk's earliest pin by 12 ps in b9. Each released clock net is
+# named in the log.
 proc route_edits {block before places reports} {
-  set double 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      puts "b0: clock net [$net getName] released to the router, double-width rule"
-      incr double
-    }
+  set mode all
+  if {[info exists ::env(B0_CLOCK_NETS)] && $::env(B0_CLOCK_NETS) ne ""} {
+    set mode $::env(B0_CLOCK_NETS)
   }
+  if {$mode ni {all near markers none}} {
+    error "b0: B0_CLOCK_NETS is $mode, not all, near, markers or none"
+  }
+  puts "b0: double-width clock nets: $mode"
+  route_edits_$mode $block $before $places $reports
+}
+
+# The first pass stops at 30 iterations, and the new and resized cells
+# near a marker that is still on a clock net then move away, first out of
+# 4 um of it and then out of 8 um. A clock net still in a marker after that
+# is routed afresh as a last resort.
+proc route_edits_all {block before places reports} {
+  set double [release_double_width_all $block]
   set changed [tear_up_changed $block $before $reports]
   report_lost_clock_wires $block "the global route"
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
@@ -251,7 +591,7 @@ proc route_edits {block before places reports} {
       foreach name [lindex $marker 5] {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && $name ni $released} {
-          odb::dbWire_destroy [$net getWire]
+          release_clock_wire $net
           lappend released $name
           puts "b0: clock net $name released to the router beside an edit"
         }
@@ -261,28 +601,106 @@ proc route_edits {block before places reports} {
   }
 
   # The iteration limit stays set between calls (run b6), so each call gives its own
-  set rounds 0
-  while {[check_antennas] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    report_lost_clock_wires $block "antenna repair"
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
-    report_lost_clock_wires $block "the antenna round's detailed route"
-    incr rounds
-  }
-
-  # In run b8 two leaf clock nets came out of this routing with no wire
-  # and no router marker, so the recorded wires go back in and the router
-  # clears what they then meet
-  if {[restore_clock_wires $block]} {
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
-    if {[report_lost_clock_wires $block "their restoring"]} {
-      error "b0: leaf clock nets lost their wires again"
-    }
-  }
-  check_antennas -report_file $reports/antennas.rpt
+  set rounds [antenna_rounds $block $reports 0]
   puts "b0: $changed changed nets and $double double-width clock nets routed, $moved edit cells moved off\
     clock markers, [llength $released] other clock nets released, [detailed_route_num_drvs] router violations,\
     $rounds antenna rounds"
+}
+
+# Should markers remain, the data nets in them and the double-width nets
+# within 10 um are routed again, and as a last resort every double-width net
+proc route_edits_near {block before places reports} {
+  set near [double_width_nets_near $block [cells_of_changed_nets $block $before] 2]
+  puts "b0: [llength $near] double-width clock nets pass within 2 um of a cell on a changed net"
+  set double [release_double_width $block $near]
+  set changed [tear_up_changed $block $before $reports]
+  report_lost_clock_wires $block "the global route"
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
+  report_lost_clock_wires $block "the first detailed route"
+
+  if {[detailed_route_num_drvs] > 0} {
+    set names [double_width_nets_near $block [marker_boxes $block $reports/route_drc.rpt] 10]
+    set torn [tear_up_marker_nets $block $reports/route_drc.rpt]
+    puts "b0: [detailed_route_num_drvs] router violations, $torn data nets in them torn up,\
+      [llength $names] double-width clock nets within 10 um"
+    incr double [release_double_width $block $names]
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    report_lost_clock_wires $block "the detailed route near the markers"
+  }
+  if {[detailed_route_num_drvs] > 0} {
+    incr double [release_double_width_all $block]
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    report_lost_clock_wires $block "the detailed route of every double-width net"
+  }
+
+  set rounds [antenna_rounds $block $reports 0]
+  puts "b0: $changed changed nets and $double double-width clock nets routed, [detailed_route_num_drvs] router\
+    violations, $rounds antenna rounds"
+}
+
+# Every clock wire is held through the first pass, and the double-width
+# nets near its markers are then released, first within 2 um and then
+# within 10 um
+proc route_edits_markers {block before places reports} {
+  set changed [tear_up_changed $block $before $reports]
+  report_lost_clock_wires $block "the global route"
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
+  report_lost_clock_wires $block "the first detailed route"
+
+  set double 0
+  foreach reach {2 10} {
+    if {[detailed_route_num_drvs] == 0} {
+      break
+    }
+    set names [double_width_nets_near $block [marker_boxes $block $reports/route_drc.rpt] $reach]
+    puts "b0: [detailed_route_num_drvs] router violations, [llength $names] double-width clock nets within $reach um"
+    incr double [release_double_width $block $names]
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    report_lost_clock_wires $block "the detailed route of the released nets"
+  }
+
+  set rounds [antenna_rounds $block $reports 0]
+  puts "b0: $changed changed nets and $double double-width clock nets routed, [detailed_route_num_drvs] router\
+    violations, $rounds antenna rounds"
+}
+
+# No clock net is released. Edit cells move off A0's Metal2 clock wiring
+# before routing, and with B0_HOLD_DATA_NETS=1 the unchanged data nets
+# near the edits are held as well. Markers left by the first pass move the
+# edit cells near them, as in mode all, and then tear up the data nets in
+# them. Markers left after that stay, and the step reports them.
+proc route_edits_none {block before places reports} {
+  set moved [move_edits_off_clock_wires $block $places 0.5]
+  set held {}
+  if {[info exists ::env(B0_HOLD_DATA_NETS)] && $::env(B0_HOLD_DATA_NETS) eq "1"} {
+    set held [hold_data_wires $block $before 10]
+  }
+  set changed [tear_up_changed $block $before $reports]
+  report_lost_clock_wires $block "the global route"
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
+  report_lost_clock_wires $block "the first detailed route"
+
+  set shifted 0
+  foreach reach {4 8} {
+    if {[detailed_route_num_drvs] == 0} {
+      break
+    }
+    incr shifted [move_edits_off_clock_markers $block $places $reports $reach]
+  }
+  if {[detailed_route_num_drvs] > 0} {
+    set torn [tear_up_marker_nets $block $reports/route_drc.rpt]
+    puts "b0: [detailed_route_num_drvs] router violations, $torn data nets in them torn up"
+    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    report_lost_clock_wires $block "the detailed route of the torn nets"
+  }
+
+  set rounds [antenna_rounds $block $reports 1]
+  release_data_wires $block $held
+  puts "b0: $changed changed nets routed, every clock net held, $moved edit cells moved off clock wires and\
+    $shifted off markers, [detailed_route_num_drvs] router violations, $rounds antenna rounds"
 }
 
 # Routing layers and the global router's capacities, as in A0's global route

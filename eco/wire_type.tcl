@@ -143,21 +143,20 @@ proc set_wire_type {net type} {
   return [encode_wire $net [wire_record $net] $type]
 }
 
-# Leaf clock nets (no double-width rule) are recorded as they are written,
-# so that a wire that a later command drops can be written back
-set leaf_clock_wires {}
+# Every clock net is recorded as it is written, so that a wire that a
+# later command drops can be written back. A net released to the router
+# leaves the record.
+set kept_clock_wires {}
 
 proc set_clock_wires {block type} {
-  global leaf_clock_wires
+  global kept_clock_wires
   set nets 0
   set changed 0
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} {
       incr changed [set_wire_type $net $type]
       incr nets
-      if {[$net getNonDefaultRule] eq "NULL"} {
-        dict set leaf_clock_wires [$net getName] [list $type [wire_record $net]]
-      }
+      dict set kept_clock_wires [$net getName] [list $type [wire_record $net]]
     }
   }
   if {$nets == 0} {
@@ -166,11 +165,17 @@ proc set_clock_wires {block type} {
   puts "b0: wires of $nets clock nets written as $type, $changed paths changed type"
 }
 
-# Recorded leaf clock nets whose wire is gone or differs from the record
+proc release_clock_wire {net} {
+  global kept_clock_wires
+  odb::dbWire_destroy [$net getWire]
+  dict unset kept_clock_wires [$net getName]
+}
+
+# Recorded clock nets whose wire is gone or differs from the record
 proc lost_clock_wires {block} {
-  global leaf_clock_wires
+  global kept_clock_wires
   set lost {}
-  dict for {name entry} $leaf_clock_wires {
+  dict for {name entry} $kept_clock_wires {
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL" || [raw_wire $wire] ne [lindex $entry 1 0]} {
       lappend lost $name
@@ -181,16 +186,16 @@ proc lost_clock_wires {block} {
 
 proc report_lost_clock_wires {block where} {
   set lost [lost_clock_wires $block]
-  puts "b0: [llength $lost] leaf clock nets without their recorded wires after $where[expr {[llength $lost] ? " (first [lindex $lost 0])" : ""}]"
+  puts "b0: [llength $lost] clock nets without their recorded wires after $where[expr {[llength $lost] ? " (first [lindex $lost 0])" : ""}]"
   return [llength $lost]
 }
 
 # The recorded wires written back where they were dropped or changed
 proc restore_clock_wires {block} {
-  global leaf_clock_wires
+  global kept_clock_wires
   set lost [lost_clock_wires $block]
   foreach name $lost {
-    lassign [dict get $leaf_clock_wires $name] type record
+    lassign [dict get $kept_clock_wires $name] type record
     encode_wire [$block findNet $name] $record $type
     puts "b0: clock net $name written back with its recorded wires"
   }

@@ -108,12 +108,12 @@ def compare_layouts(a0_def, b0_def, liberty, released):
     else:
         print(f"check_b0: ok   the same {len(b0_registers)} registers as A0")
 
-    # Every clock net keeps its pins, and its wires unless the ECO's log names it as released to the router
+    # Every clock net keeps its pins and its wires. The nets that the ECO's log
+    # names as released to the router are counted, and they fail like any other.
     clock_nets = [name for name, net in a0_nets.items() if net[1]]
     missing = [name for name in clock_nets if name not in b0_nets]
     new_pins = [name for name in clock_nets if name in b0_nets and b0_nets[name][0] != a0_nets[name][0]]
-    rewired = [name for name in clock_nets if name in b0_nets and b0_nets[name][2] != a0_nets[name][2]
-               and name not in released]
+    rewired = [name for name in clock_nets if name in b0_nets and b0_nets[name][2] != a0_nets[name][2]]
     new_clock = [name for name, net in b0_nets.items() if net[1] and name not in a0_nets]
     for kind, names in (("is missing", missing), ("has other pins than in A0", new_pins),
                         ("has other wires than in A0", rewired), ("is new", new_clock)):
@@ -122,15 +122,18 @@ def compare_layouts(a0_def, b0_def, liberty, released):
         if len(names) > 5:
             fail(f"{len(names) - 5} more clock nets {kind.replace('is', 'are').replace('has', 'have')}")
     double = {name for name in clock_nets if a0_nets[name][3]}
+    kept = len(clock_nets) - len(missing) - len(rewired)
+    kept_double = len([name for name in double if name in b0_nets and b0_nets[name][2] == a0_nets[name][2]])
+    status = "ok  " if kept == len(clock_nets) else "FAIL"
+    print(f"check_b0: {status} {kept} of A0's {len(clock_nets)} clock nets keep their wires, "
+          f"{kept_double} of the {len(double)} under the double-width rule")
     strangers = sorted(name for name in released if name not in a0_nets or not a0_nets[name][1])
     for name in strangers[:5]:
         fail(f"the ECO's log releases {name}, which is not one of A0's clock nets")
-    if not missing and not new_pins and not rewired and not new_clock:
-        print(f"check_b0: ok   {len(clock_nets)} clock nets with A0's pins, {len(double)} of them "
-              f"under the double-width rule; all but {len(released)} released to the router with A0's wires")
-    print(f"check_b0: note {len(released & double)} double-width clock nets released to the router")
-    for name in sorted(released - double):
-        print(f"check_b0: note clock net {name} released to the router beside an edit")
+    if not missing and not new_pins and not new_clock:
+        print(f"check_b0: ok   {len(clock_nets)} clock nets with A0's pins")
+    print(f"check_b0: note the ECO's log releases {len(released & double)} double-width clock nets to the router"
+          f" and {len(released - double)} others")
 
     added_set = set(added)
     edited = {name for name, net in b0_nets.items() if any(pin[0] in added_set or pin[0] in resized_set for pin in net[0])}
