@@ -202,6 +202,7 @@ signoff:
 	$(MAKE) --no-print-directory $(BUILD)/handoff/rfi_top.lef || status=1; \
 	$(MAKE) --no-print-directory -k -j2 a0-signoff b0-signoff || status=1; \
 	$(MAKE) --no-print-directory b0-compare || status=1; \
+	$(MAKE) --no-print-directory handoff-notes || status=1; \
 	exit $$status
 
 a0-signoff: $(BUILD)/handoff/rfi_top.lef
@@ -268,6 +269,26 @@ runs/layout.png: $(BUILD)/final.def scripts/layout_picture.py
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ klayout -zz -r scripts/layout_picture.py
 
 picture: runs/place.png runs/layout.png
+
+# Layout tables of the integration notes and the hand-off pictures, from
+# both steppings' final layouts, own checks and sign-off outputs. The target
+# has no prerequisites, so that it never rebuilds a layout that it reads:
+# it can run on a kept copy of a delivered build.
+HANDOFF_COMMIT ?= $(shell git rev-parse --short=7 HEAD 2>/dev/null)$(if $(shell git status --porcelain --untracked-files=no 2>/dev/null),-dirty)
+HANDOFF_RUN ?=
+HANDOFF_TABLES = python3 scripts/layout_tables.py --commit '$(HANDOFF_COMMIT)' --run '$(HANDOFF_RUN)'
+
+.PHONY: handoff-notes
+handoff-notes:
+	status=0; \
+	$(HANDOFF_TABLES) --stepping A0 --build $(BUILD) --signoff $(SIGNOFF_OUT) --output doc/layout_a0.rst || status=1; \
+	$(HANDOFF_TABLES) --stepping B0 --build $(B0_BUILD) --signoff $(B0_SIGNOFF_OUT) \
+	  --reference-def $(BUILD)/final.def --output doc/layout_b0.rst || status=1; \
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=runs/clock_a0.png \
+	  klayout -zz -r scripts/clock_picture.py || status=1; \
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(B0_BUILD)/final.def PICTURE_REFERENCE_DEF=$(BUILD)/final.def \
+	  PICTURE_PNG=runs/edits_b0.png klayout -zz -r scripts/edits_picture.py || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

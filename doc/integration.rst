@@ -13,25 +13,26 @@ excision stage specification*.
 
 Two steppings are delivered. A0 is the first layout. B0 is made from A0's
 routed database by a hold and transition ECO and keeps A0's outline, pins
-and clock tree (section Stepping B0). Figures taken from a layout are those
-of run a3 unless another run is named (*Closure of A0 (runs a3 to a6)*).
-Run a6, the layout handed over as A0 (byte for byte run a5's), is run a3 with the later repair stage,
-which added SRAM-input buffers and changed nothing else that is given
-here. Pin and strap positions were read from run a2, whose outline, ports
-and grid scripts run a3 shares.
+and clock tree (section Stepping B0). The layouts handed over are run a6
+for A0 and run b9 for B0, which the release run r1 rebuilt byte for byte
+from a clean checkout (*Release 1.0 (run r1)*). The figures read from
+these layouts, such as pin positions, clock arrivals and IR drops, stand in
+the tables of section Layout figures, which ``make signoff`` writes from
+each stepping's final files, and the text below refers to them.
 
 Outline and views
 -----------------
 
 The block is 2,187.36 x 1,687.14 um, set by number in the flow. Its core is 2,167.2 x 1,663.2 um, from
 (10.08, 11.34) to (2,177.28, 1,674.54) um in block coordinates, and was fixed
-at RTL freeze to 54% starting utilization in a 1.3:1 rectangle (54.14% and
-1.303 in run a3). The SRAM macros stand in rows along the north and south
+at RTL freeze to 54% starting utilization in a 1.3:1 rectangle (the core's
+ratio is 1.303). The SRAM macros stand in rows along the north and south
 edges, and the southwest corner is kept free of macros over 200 um for the
 clock entry and the south-edge pins (*RFI excision stage specification*,
 section Floorplan). The abstract obstructs Metal1 to TopMetal1 over the
-full width from the south edge up to y = 1,675.17 um, the top of the supply
-straps, so the chip routes across the block on TopMetal2 only.
+full width from the south edge up to the top of the supply straps (the
+strap tables of section Layout figures), so the chip routes across the
+block on TopMetal2 only.
 
 Each stepping is handed over as the views below. None of them is committed.
 
@@ -82,61 +83,51 @@ Pins
 Every signal pin stands on the block's edge, on Metal2 along the south edge
 and on Metal3 along the west and east edges, at least two tracks apart. The
 north edge has no pins. The flow places each group inside a region that
-follows the macro rows, so positions can move between runs of A0, and B0
-keeps A0's. The spans below are those of run a2, in um from the block's
-southwest corner.
+follows the macro rows, as below, so a rebuild of A0 from changed scripts
+could move a pin inside its region. The positions that the chip must use
+are those of the delivered layouts, and B0 keeps A0's. The pin tables of
+section Layout figures give each group's count and the span in which its
+pins are placed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 9 27 7 27 22
+   :widths: 8 9 35 48
 
    * - edge
      - layer
      - ports
-     - pins
      - region
-     - run a2
    * - south
      - Metal2
      - ``clk``
-     - 1
      - 2.4 um east of the core's west edge
-     - x = 12.48
    * - south
      - Metal2
      - ``scan_``, ``test_mode``, ``rst_n``, ``presetn``, ``pclk``, ``apb_``
-     - 103
      - 6 um east of the core's west edge to the end of the corner keep-out
        (x = 200.08)
-     - x = 16.32 to 199.68
    * - west
      - Metal3
      - ``smp_``
-     - 17
      - 10 to 60 um below the overlap buffer
-     - y = 1,076.04 to 1,089.48
    * - west
      - Metal3
      - ``bin_in_``
-     - 46
      - the west mouth of the excision channel, from 20 um above the symbol
        buffers to 20 um below the weight bank
-     - y = 424.20 to 462.00
    * - east
      - Metal3
      - ``bin_out_``
-     - 47
      - the east mouth of the excision channel, as for ``bin_in_``
-     - y = 223.44 to 462.00
 
 The clock enters at the southwest corner, beside the modem's clock
 generator. ``clk`` is the westernmost pin of the south edge, and the block's
 clock trunk runs from it north along the west edge and then east through
-the middle band to the centre of the die. East of ``clk`` the south edge of
-run a2 holds ``scan_out``, ``apb_paddr[1:0]`` and ``scan_in`` from x =
-16.32 to 32.64 um, then ``apb_irq``, ``test_mode``, ``scan_en``, ``rst_n``,
-``presetn`` and ``pclk`` from 119.04 to 123.84 um, and the other APB pins up
-to 199.68 um.
+the middle band to the centre of the die. East of ``clk`` the south edge
+holds the scan, test, reset and APB pins in the order of the south-edge
+tables of section Layout figures. The pin placer does not keep the bits of
+a bus in index order, so the chip takes each pin's position from the
+abstract.
 
 Clocks and resets
 -----------------
@@ -151,10 +142,18 @@ mode             ``clk``                      ``pclk``                      held
 Both clocks carry 0.26 ns of setup uncertainty and 40 ps of hold
 uncertainty in A0 (60 ps in B0), and clock paths are held to 0.5 ns of
 transition. Each clock pin drives one ``sg13g2_buf_16`` beside it, so the
-chip's clock driver sees one buffer input and a short wire. In run a3 the
-``clk`` edge reaches the registers and macro clock pins 2.091 to 2.337 ns
-after the pin at the slow corner, with 0.246 ns of skew and at most 0.238 ns
-of transition at any clock pin, and ``pclk`` has 0.132 ns of skew.
+chip's clock driver sees one buffer input and a short wire. The earliest and
+latest arrival of each clock at its register and macro clock pins, its skew
+and the worst transition in its tree, at every corner, are in the clock
+tables of section Layout figures, as the project's own clock check measures
+them on the final layout with sign-off's parasitics. The picture shows
+``clk``'s tree in A0. B0 keeps its cells and connections.
+
+.. figure:: ../runs/clock_a0.png
+   :width: 100%
+
+   The ``clk`` tree of A0, from the pin at the southwest corner, over the
+   die and the SRAM macros.
 
 In func mode the clocks are asynchronous. Every crossing ends in a
 synchronizer or in a register loaded after a synchronized toggle, and the
@@ -184,9 +183,10 @@ Port budgets
 A budget is counted from the mean arrival of the port's clock at the
 block's registers, not from the edge at the clock pin. An input with 3.5 ns
 of input delay, for example, must settle at the pin within 3.5 ns of the
-clock edge as it reaches the registers, which at the slow corner of run a3
-is 2.091 to 2.337 ns after the edge at ``clk``. The written SDC expresses
-this with a reference pin on one register's clock pin in each domain.
+clock edge as it reaches the registers. At the slow corner that edge
+reaches them between the earliest and the latest ``clk`` arrival of the
+clock tables (section Layout figures). The written SDC expresses this with
+a reference pin on one register's clock pin in each domain.
 Minimum delays are 0 on every port. Every input, the clocks included, is
 timed with an ``sg13g2_buf_4`` driver and every output with a 10 fF load.
 
@@ -254,13 +254,13 @@ Supplies
 --------
 
 The block has one supply pair, ``VDD`` and ``VSS``. Its supply pins are
-vertical TopMetal1 straps 2.2 um wide over the full core height. Each net
-has a strap every 75.6 um, and VDD and VSS alternate 37.8 um apart. In run
-a2 VSS has 29 straps from x = 22.58 to 2,141.58 um and VDD 28 straps from
-x = 60.38 to 2,103.78 um, and they run from y = 10.71 to 1,675.17 um. The
-chip connects its grid to these straps from TopMetal2. TopMetal2 is left to
-the chip, and the block has no shape on it, as the project's own check
-found on run a3's GDS.
+vertical TopMetal1 straps over the full core height, and the straps of VDD
+and VSS alternate at half the pitch of each net. Their count, the first and
+last strap's centre, the pitch, the width and the height they span are in
+the strap tables of section Layout figures. The chip connects its grid to
+these straps from TopMetal2. TopMetal2 is left to the chip, and the block
+has no shape on it, as the project's own check found on the GDS of both
+steppings in the release run.
 
 Inside the block the grid has Metal1 rails along the standard-cell rows,
 joined to the TopMetal1 straps. Over each SRAM macro, pairs of Metal5
@@ -271,20 +271,20 @@ because IHP's decap cells break rule M1.b.
 
 The specification's limit of 3% static IR drop per rail is shared between
 the chip and the block, because their drops add. The chip's drop up to the
-straps and the block's drop inside them must together stay within 3%. With
-the supplies applied at its TopMetal1 pins, the block drops at most 0.13%
-on either rail in run a3, as sign-off measures it, and sign-off reports
-58.2 mW for that run on the bench's workload.
+straps and the block's drop inside them must together stay within 3%.
+Sign-off applies the supplies at the block's TopMetal1 pins, and the drop
+that it measures on each rail and the total power on the bench's workload
+are in the IR tables of section Layout figures.
 
 Scan
 ----
 
-Every flop is a scan flop, 8,497 of them in run a3, in eight chains of 1,062
-or 1,063 flops. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, with a
-buffer at each pin. The APB domain's flops come first in the scan order and
-the core's after them, so one chain (chain 0 in run a3) passes from
-``pclk`` to ``clk``, and it has a lockup latch there (``sg13g2_dllrq_1`` on
-``pclk``, open while ``pclk`` is low). ``scan_en`` drives the scan enable of
+Every flop is a scan flop, in eight chains balanced to within one flop.
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, with a buffer at each
+pin. The APB domain's flops come first in the scan order and the core's
+after them, so one chain passes from ``pclk`` to ``clk``, and it has a
+lockup latch there (``sg13g2_dllrq_1`` on ``pclk``, open while ``pclk`` is
+low). ``scan_en`` drives the scan enable of
 every flop and of every clock gate. ``test_mode`` bypasses both reset
 synchronizers, so that the tester controls reset through ``rst_n`` and
 ``presetn``. Each chain ends on a flop with a reset, so ``scan_out`` is
@@ -308,8 +308,11 @@ constraints are these:
 - Drivers, loads, uncertainty, OCV and the transition limits are those of
   func mode.
 
-The scan shift simulation passed through all eight chains on run a3's final
-netlist (*Closure of A0 (runs a3 to a6)*), and on run a5's and B0's.
+The scan chain tables of section Layout figures give each chain's length,
+its flops on ``pclk`` and its lockup latch, traced in the final DEF. The
+scan shift simulation runs through all eight chains on each stepping's
+final netlist at sign-off, and it passed on both delivered layouts
+(*Release 1.0 (run r1)*, section Own checks).
 
 Corners
 -------
@@ -346,19 +349,11 @@ The kit ships the SRAM macros' fast view only at -55 C, so the fast corner
 pairs it with the cells' -40 C view. The parasitics are the flow's own
 extraction of the final layout, in the form that sign-off uses. Each via
 layer takes its resistance from the kit's technology LEF. Resistance is the
-same in all three views, and only the capacitance is scaled. In run a3 the
-flow's worst slack on these views at the slow and fast corners equals
-sign-off's. Sign-off's worst slack in the release run r1 for A0 (with 40 ps
-of hold uncertainty) and B0 (with 60 ps), in ns:
-
-========= ============ =========== ============ =========== =========== ===========
-corner    A0 func      A0 func     A0 shift     A0 shift    B0 func     B0 func
-          setup        hold        setup        hold        setup       hold
-========= ============ =========== ============ =========== =========== ===========
-slow      +0.168       +0.066      +18.595      +0.066      +0.152      +0.184
-typical   +2.929       +0.038      +19.043      +0.038      +2.928      +0.103
-fast      +3.505       +0.020      +19.292      +0.020      +3.504      +0.029
-========= ============ =========== ============ =========== =========== ===========
+same in all three views, and only the capacitance is scaled. Sign-off's
+worst slack in each mode and corner, with 40 ps of hold uncertainty in A0
+and 60 ps in B0, is in the slack tables of section Layout figures. In the
+delivered A0 the flow's own worst slack on these views at the slow and fast
+corners is within 1 ps of sign-off's.
 
 Stepping B0
 -----------
@@ -376,18 +371,34 @@ function, the clock tree, the macros and the pins are frozen, so B0 has A0's
 outline, pin positions, supply straps, scan chains and port budgets, and
 takes A0's place on the chip without a change to the floorplan.
 
-In run b9, and byte for byte in the release run r1, the ECO on A0's final
-database added 248 cells (149 buffers, 90 delay cells and 9 antenna
-diodes), resized 37 buffers and moved 17, which is 0.31% of A0's 86,029
-instances. Every delay cell is at an SRAM input or a sample register, none
-on the eight-cycle loop, and setup at the slow corner moved from +0.168 to
-+0.152 ns in the flow's timing. The clock tree keeps its cells, connections
-and leaf wires, and the ECO routes its 2,260 double-width nets afresh. At
-the slow corner the latest clk pin is at 2.339 ns and the skew is 0.237 ns
-(2.340 and 0.249 ns in A0), and hold buffers take 0.94% of the cell area
-(0.85% in A0). The B0 integrator sees the same pins, the same abstract
-outline and obstructions, and timing models that differ from A0's by these
-edits.
+The cells that the ECO on A0's final database added, resized and moved
+are counted in B0's table of cells against A0 (section Layout figures), and
+the picture marks where they stand. Every delay cell is at an SRAM input or
+a sample register, none on the eight-cycle loop. The clock tree keeps its
+cells, connections and leaf wires, and the ECO routes its double-width
+nets (counted in the cells tables) afresh. B0's clock figures, hold-buffer
+share and slack stand in its own tables beside A0's. The B0 integrator sees
+the same pins, the same abstract outline and obstructions, and timing
+models that differ from A0's by these edits.
+
+.. figure:: ../runs/edits_b0.png
+   :width: 100%
+
+   The ECO's edits in B0, over the die, the SRAM macros and the standard
+   cells. Added cells are filled, and resized or moved ones are outlined.
+
+Layout figures
+--------------
+
+The tables below are read from each stepping's final DEF and database, its
+own checks and its sign-off outputs. ``make signoff`` writes them at its
+end, and ``make handoff-notes`` writes them again from any kept build. The
+head of each table set names the commit and the build it was read from, and
+it says that sign-off's report was made from the same database.
+
+.. include:: layout_a0.rst
+
+.. include:: layout_b0.rst
 
 Open items
 ----------
@@ -405,5 +416,5 @@ status at the head of the README is kept current, and this list follows it.
   interface*, section Table access). Software that finds
   ``IRQ_STATUS.CORE_RESET`` set after a read reads the word again.
 
-Sign-off did not run the density rules of the DRC deck on runs a3, a5, a6 and r1, so
-density is not checked at the block level.
+Sign-off did not run the density rules of the DRC deck on the delivered
+layouts, so density is not checked at the block level.
