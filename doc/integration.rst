@@ -374,9 +374,11 @@ takes A0's place on the chip without a change to the floorplan.
 The cells that the ECO on A0's final database added, resized and moved
 are counted in B0's table of cells against A0 (section Layout figures), and
 the picture marks where they stand. Every delay cell is at an SRAM input or
-a sample register, none on the eight-cycle loop. The clock tree keeps its
-cells, connections and leaf wires, and the ECO routes its double-width
-nets (counted in the cells tables) afresh. B0's clock figures, hold-buffer
+a sample register, none on the eight-cycle loop. In the delivered B0
+(release 1.0) the clock tree keeps its cells, connections and leaf wires,
+and the ECO routed its double-width nets (counted in the cells tables)
+afresh. The ECO in the repository now keeps every clock wire of A0, and
+the next release's B0 will be made that way. B0's clock figures, hold-buffer
 share and slack stand in its own tables beside A0's. The B0 integrator sees
 the same pins, the same abstract outline and obstructions, and timing
 models that differ from A0's by these edits.
@@ -407,10 +409,12 @@ Release 1.0 is the clean run r1, in which sign-off passed both A0 and
 B0. The design is not signed off while the first item below is open. The
 status at the head of the README is kept current, and this list follows it.
 
-- In B0 the earliest clk pin at the slow corner is 12 ps later than in
-  A0, because the ECO routes the double-width clock nets afresh, so the
-  clock tree's timing is not A0's to within the 10 ps that the project's
-  comparison allows. The latest pin and the other corners are within 4 ps.
+- In the delivered B0 the earliest clk pin at the slow corner is 12 ps
+  later than in A0, because its ECO routed the double-width clock nets
+  afresh, so the clock tree's timing is not A0's to within the 10 ps that
+  the project's comparison allows. The latest pin and the other corners
+  are within 4 ps. The ECO now keeps every clock wire, and its B0 meets
+  the comparison (run b13), but no release run has built it yet.
 - A table read that ends normally less than three ``pclk`` cycles after
   ``rst_n`` falls can return 0 in ``TBL_DATA`` (*RFI excision stage
   interface*, section Table access). Software that finds

@@ -5,7 +5,7 @@ B0_SDC_FUNC = $(CURDIR)/eco/rfi_b0_func.sdc
 B0_SDC_SHIFT = $(CURDIR)/eco/rfi_b0_shift.sdc
 # Which double-width clock nets the ECO's routing may route afresh, and
 # whether it holds the unchanged data nets near the edits (eco/reroute.tcl)
-B0_CLOCK_NETS ?= all
+B0_CLOCK_NETS ?= none
 B0_HOLD_DATA_NETS ?= 0
 B0_ROUTING = $(B0_CLOCK_NETS) $(B0_HOLD_DATA_NETS)
 B0_OPENROAD = BUILD=$(B0_BUILD) B0_SDC_FUNC=$(B0_SDC_FUNC) B0_SDC_SHIFT=$(B0_SDC_SHIFT) B0_CLOCK_NETS=$(B0_CLOCK_NETS) \

@@ -441,7 +441,24 @@ proc move_edits_off_clock_wires {block places reach} {
   return $moved
 }
 
-# Unchanged data nets whose wires pass within reach (um) of a cell on a
+# Box around a net's cells and ports, where its wire nearly always lies
+proc pin_extent {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [inst_box [$iterm getInst]] x0 y0 x1 y1
+    lappend xs $x0 $x1
+    lappend ys $y0 $y1
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+# Unchanged data nets whose cells lie within reach (um) of a cell on a
 # changed net are held FIXED while the edits are routed, so that the router
 # routes around them instead of tearing them up (run b4)
 proc hold_data_wires {block before reach} {
@@ -456,8 +473,7 @@ proc hold_data_wires {block before reach} {
     if {![dict exists $before $name] || [dict get $before $name] ne [dict get $pins $name]} {
       continue
     }
-    set box [[$net getWire] getBBox]
-    if {[llength [zones_at $grid [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]]} {
+    if {[llength [zones_at $grid [pin_extent $net]]]} {
       set_wire_type $net FIXED
       lappend held $name
     }
@@ -539,22 +555,24 @@ proc antenna_rounds {block reports restore_first} {
 # b2, with nothing holding them, it rerouted five leaf nets. What happens
 # to the nets under the double-width rule is set by B0_CLOCK_NETS:
 #
+#   none     none; the edit cells keep off A0's clock wiring (runs b13
+#            and b15, the default)
 #   all      every double-width net is routed afresh with the edits (runs
-#            b8 and b9, the default)
+#            b8 and b9)
 #   near     those that pass within 2 um of a cell on a changed net (runs
 #            b11 and b12)
 #   markers  those within 2 um, then 10 um, of a marker left by the first
 #            pass (run b10)
-#   none     none; the edit cells keep off A0's clock wiring (run b13)
 #
 # The router reads A0's double-width wires back wrongly. As ROUTED they
 # gave spacing markers of their own (run b5), and held as FIXED they left
 # shorts with data nets routed beside them that no number of iterations
-# cleared (runs b4, b6, b7 and b10). Routing them all afresh clears that
-# but moved clk's earliest pin by 12 ps in b9. Each released clock net is
-# named in the log.
+# cleared (runs b4, b6, b7 and b10). Those shorts came from edit cells
+# with a pin under a double-width wire, which mode none moves away first.
+# Routing them all afresh also clears them, but moved clk's earliest pin
+# by 12 ps in b9. Each released clock net is named in the log.
 proc route_edits {block before places reports} {
-  set mode all
+  set mode none
   if {[info exists ::env(B0_CLOCK_NETS)] && $::env(B0_CLOCK_NETS) ne ""} {
     set mode $::env(B0_CLOCK_NETS)
   }

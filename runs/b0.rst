@@ -30,17 +30,28 @@ makes their delays short and errs on the side of hold.
 
 Every clock net's wires are written as FIXED when the repair step starts
 (``eco/wire_type.tcl``) and back as ROUTED in the finishing step. The
-detailed router neither tears up nor reroutes a FIXED net, so the 3,789
-leaf nets keep A0's wires. The 2,260 nets under the clock's double-width
-rule are routed afresh with the edits, as in A0's repair stage, because
-the router reads A0's wires of those nets back wrongly (runs b4 to b8
-below), and each is named in the log. After every routing command the
-step compares the leaf wires with their record, and it writes back any
-that a command dropped (run b9). The router's first pass stops at 30
-iterations. New and resized cells within 4 um of a marker on a clock net,
-and then within 8 um, are then moved to the nearest free site out of that
-reach and their nets routed again, and a clock net still in a marker
-after that is routed afresh and named in the log.
+detailed router neither tears up nor reroutes a FIXED net. Every clock
+net is recorded at that point, and after every routing command the step
+compares the wires with the record and writes back any that a command
+dropped. What happens to the 2,260 nets under the clock's double-width
+rule is chosen by ``B0_CLOCK_NETS`` in ``eco/eco.mk``, and each mode is
+the method of a run recorded below:
+
+=========== ============================================================== ========
+mode        double-width clock nets                                        runs
+=========== ============================================================== ========
+``none``    none is released, and edit cells move off A0's Metal2 clock    b13, b15
+            wiring before routing (the default)
+``all``     all are routed afresh with the edits                           b8, b9
+``near``    those within 2 um of a cell on a changed net                   b11, b12
+``markers`` those within 2 um, then 10 um, of a marker of the first pass   b10
+=========== ============================================================== ========
+
+In every mode the router's first pass stops at 30 iterations. In modes
+``none`` and ``all``, new and resized cells within 4 um of a marker on a
+clock net, and then within 8 um, are then moved to the nearest free site out of that reach and their
+nets routed again. What the modes do after that is given in
+``eco/reroute.tcl``, and each released clock net is named in the log.
 
 Sign-off compares B0 with A0 in ``signoff/rfi_b0.toml``: ``equiv``
 against A0's synthesized netlist in functional mode, a ``[frozen]`` table
@@ -48,13 +59,15 @@ that keeps logic (scan chains included), clock tree, pins, pin order and
 outline against A0's final layout, and goals on the edit count.
 ``make b0-compare`` (``scripts/check_b0.py``) checks that every added or
 resized cell is a buffer, delay cell or antenna diode, that the registers
-are A0's, that every clock net keeps A0's pins and, unless the ECO's log
-names it, A0's wires, and that each clock's insertion delay and skew stay
-within 10 ps of A0's own check. It was seen to fail on run b0dev's layout
-against run a4's (40,849 failures), and on run b2's against run a5's (414
-clock nets with other wires, clk's earliest pin 11 ps later). A name in
-the log that is not one of A0's clock nets fails it, as seen with a log
-that released the data net ``net27630``.
+are A0's, that every clock net keeps A0's pins and wires, and that each
+clock's insertion delay and skew stay within 10 ps of A0's own check. It
+counts the clock nets that keep A0's wires, and the nets that the ECO's
+log names as released fail like any other. It was seen to fail on run
+b0dev's layout against run a4's (40,849 failures), on run b2's against
+run a5's (414 clock nets with other wires, clk's earliest pin 11 ps
+later), and on release 1.0's B0 (398 clock nets with other wires, 5,651
+of 6,049 kept). A name in the log that is not one of A0's clock nets
+fails it, as seen with a log that released the data net ``net27630``.
 
 Run b1: the ECO on run a4
 -------------------------
@@ -425,6 +438,76 @@ and misses the comparison by 2 ps, so ``eco/`` keeps b9's routing. This is
 the third attempt at the comparison after b2 and b9. A next attempt would
 release the double-width nets that touch a held double-width wire too, and
 route the written-back wires' neighbours again.
+
+Runs b13 to b15: every clock wire kept
+--------------------------------------
+
+Runs b10 to b12 ran from scripts that were never committed. Their
+methods are now the modes ``markers`` (b10) and ``near`` (b12) of
+``route_edits`` (commit 83840d6). b10's script was lost, so its mode was
+written again from its log and has not been run since. b11 was ``near``
+with only the leaf nets recorded, which is why three double-width wires
+were lost there, and the record of every clock net now covers that case.
+
+Mode ``none`` releases no clock net. The markers of runs b7 and b10 came
+from edit cells with a pin under or beside A0's Metal2 clock wires, so
+before any routing every new or resized cell that overlaps a Metal2
+shape of a clock net (wire or via pad), grown by 0.5 um, moves to the
+nearest free site out of those zones (the double-width rule's Metal2
+spacing is 0.42 um). With b9's edits 51 cells moved, 30 of them by less
+than 5 um and none by more than 26 um (``u_exc/place22276``, a resized
+buffer beside a symbol buffer's clock leaf). ``wire28538``, the buffer
+of b7's first marker, moved 5 um east, off the Metal2 wire of
+``clknet_8_145__leaf``, and the two buffers beside ``fanout27615``
+moved 19 um away. The antenna
+repair again dropped the wires of clock nets that it did not repair,
+eight this time, and they now go back in before the round's detailed
+route rather than after the last round, so that no data wire takes
+their place (the cause of b12's second marker at sign-off).
+
+Run ``b13`` ran mode ``none`` with four threads on release 1.0's A0 (run
+r1's final database, byte for byte run a6's). The edits before routing
+are b9's. The first pass went from 1,983 markers to none by its third
+iteration, and the antenna round (9 diodes) from 168 to none::
+
+    b0: double-width clock nets: none
+    b0: 51 edit cells moved off A0's clock wires, 0 left on them
+    b0: 0 clock nets without their recorded wires after the first detailed route
+    b0: 8 clock nets without their recorded wires after antenna repair (first u_dfb/u_clock_gate/u_cell_clone_net_11)
+    b0: 0 clock nets without their recorded wires after the antenna round's detailed route
+    b0: 494 changed nets routed, every clock net held, 51 edit cells moved off clock wires and 0 off markers, 0 router violations, 1 antenna rounds
+
+The touch-up buffered two weak drivers (four cells) and routed them
+with no marker. B0's figures with its own constraints, on the flow's
+extraction::
+
+    b0: slow  setup +0.163 ns (TNS 0.000), hold +0.184 ns (TNS 0.000)
+    b0: typ   setup +2.929 ns (TNS 0.000), hold +0.100 ns (TNS 0.000)
+    b0: fast  setup +3.505 ns (TNS 0.000), hold +0.029 ns (TNS 0.000)
+    b0: 0 pins over their transition limit, 0 over capacitance
+    b0: 265 of A0's 86029 instances added or moved (0.31%, at most 3%)
+
+A trial sign-off of b13 (``signoff/rfi_b0.toml`` with its paths pointed
+at b13's files, every group but ``lock``, ``bench``, ``coverage``,
+``mutants``, ``crossings`` and ``drc``) passed every group it ran,
+``routing`` 6 of 6 among them, where b12 had failed. B0's own checks on
+that run's extraction all passed, and ``make b0-compare`` passed for the
+first time::
+
+    check_b0: ok   6049 of A0's 6049 clock nets keep their wires, 2260 of the 2260 under the double-width rule
+    check_b0: ok   clk at slow as in A0 within 0.01 ns: clock pins 7894 to 7894, min 2.09 to 2.09, mean 2.192 to 2.193, max 2.34 to 2.342, skew 0.249 to 0.252
+    check_b0: PASS
+
+Run ``b14`` was b13 with ``B0_HOLD_DATA_NETS=1``, which also holds the
+21,338 unchanged data nets whose cells lie within 10 um of a changed
+net's cells, so that the router cannot tear them up as it did
+``net27615`` in b4. The first pass stalled at 126 markers (1,984, 276,
+211, 140, 131, 128, 126, 126 over iterations 0 to 7), because the changed
+nets could no longer push a neighbour aside, and the run was stopped.
+The option stays in ``eco/`` and is off by default.
+
+Mode ``none`` is now the default. Run ``b15`` is ``make b0`` with that
+default and eight threads, as ``make signoff`` runs it, on the same A0.
 
 B0's comparison with the RTL
 ----------------------------

@@ -51,10 +51,13 @@ r1a0      1c4cca0    GDS       4        +0.168   0.0           +0.066/+0.020  0 
 r1a0 (so) 1c4cca0    sign-off  4        +0.168   0.0           +0.066/+0.020  0          0     1.342
 r1b0      1c4cca0    B0 final  4        +0.152   0.0           +0.184/+0.029  -          0     1.345
 r1b0 (so) 1c4cca0    sign-off  4        +0.152   0.0           +0.184/+0.029  -          0     1.346
-b10       -          B0 route  4        +0.168   0.0           +0.046/-0.000  -          4     -
-b11       -          B0 step 2 4        -        -             -              -          0     -
-b12       -          B0 final  4        +0.164   0.0           +0.183/+0.037  -          0     1.345
-b12 (so)  -          sign-off  4        +0.164   0.0           +0.183/+0.037  -          2     1.346
+b10       83840d6    B0 route  4        +0.168   0.0           +0.046/-0.000  -          4     -
+b11       83840d6    B0 step 2 4        -        -             -              -          0     -
+b12       83840d6    B0 final  4        +0.164   0.0           +0.183/+0.037  -          0     1.345
+b12 (so)  83840d6    sign-off  4        +0.164   0.0           +0.183/+0.037  -          2     1.346
+b13       83840d6    B0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.345
+b13 (so)  83840d6    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.346
+b14       83840d6    B0 route  4        -        -             -              -          126   -
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -116,7 +119,18 @@ layout is run a6's and B0's is run b9's, byte for byte, and both levels'
 sign-off ended in SIGNOFF PASS (``release.rst``).
 
 Runs b10 to b12 ran with four threads beside r1, with changes to the
-ECO's routing that are not in ``eco/`` (``b0.rst``), so they have no
-commit. b10 was stopped on the four markers of b7, and b11 stopped at its
-touch-up. The DRC column of ``b12 (so)`` counts the two spacing markers of
-sign-off's router check; its trial sign-off did not run the DRC deck.
+ECO's routing that were committed only later, as the modes ``markers``
+(b10) and ``near`` (b11, b12) of commit 83840d6 (``b0.rst``). b10's mode
+was written again from its log and has not been run since. b10 was
+stopped on the four markers of b7, and b11 stopped at its touch-up. The
+DRC column of ``b12 (so)`` counts the two spacing markers of sign-off's
+router check; its trial sign-off did not run the DRC deck.
+
+Runs b13 and b14 ran the mode ``none`` of commit 83840d6, which keeps
+every clock wire of A0, with four threads on r1's A0. The DRC column of
+``b13 (so)`` is sign-off's router check and its KLayout deck, run as a
+trial. b14 also held the data nets near the edits and was stopped in its
+first pass at 126 markers. Its first start stopped on a Tcl error in that
+option, and it ran with the fix that the commit after 83840d6's records
+holds, which changes nothing outside that option. Run b15 is the same mode at eight threads,
+as ``make signoff`` runs it.

@@ -16,20 +16,31 @@ it.
 
 ![A0 layout after routing, runs a6 and r1](runs/layout.png)
 
+A0's clk tree (`runs/clock_a0.png`) and B0's edit cells (`runs/edits_b0.png`)
+are drawn by `make handoff-notes` from release 1.0's layouts.
+
 **Status: release 1.0, both levels SIGNOFF PASS, not signed off.** Run
 `r1` is `make signoff` from a clean checkout of commit 1c4cca0 with an
 empty build folder. It rebuilt A0 from synthesis (run a6's layout byte for
 byte) and B0 by the ECO in `eco/` (run b9's layout byte for byte), and
 sign-off ended in SIGNOFF PASS for both `rfi` and `rfi_b0`, with the
 locked limits compared. Every own check of both steppings passed except
-one. The project's comparison of B0 with A0 (`make b0-compare`) finds
-clk's earliest pin at the slow corner 12 ps later than in A0, against the
-10 ps it allows, because the ECO routes the double-width clock nets
-afresh. The design is therefore not signed off, and `signoff/pending`
-lists the miss. The RTL is frozen at commit f068e8c and the outline is
-fixed by number. `runs/release.rst` records run r1, and
-`runs/closure_a0.rst` and `runs/b0.rst` the runs before it. Release 1.0
-is commit db72f97, and the commits after it change only the records.
+the project's comparison of B0 with A0 (`make b0-compare`). That ECO
+routed the 2,260 double-width clock nets afresh, so 398 clock nets have
+other wires than in A0 and clk's earliest pin at the slow corner is 12 ps
+later, against the 10 ps allowed. Release 1.0 is commit db72f97.
+
+Since then the ECO releases no clock net (mode `none` of `eco/reroute.tcl`,
+now the default). Its edit cells move off A0's Metal2 clock wiring before
+they are routed. On release 1.0's A0, run b13 kept all 6,049 clock nets
+with A0's wires, passed `make b0-compare` (clk within 3 ps at every
+corner) and every sign-off group of a trial run, and run b15 repeated it
+with eight threads as `make signoff` runs it (`runs/b0.rst`). A clean
+`make signoff` of this state has not been run yet, so the design is not
+signed off and `signoff/pending` keeps the row `b0`. The RTL is frozen at
+commit f068e8c and the outline is fixed by number. `runs/release.rst`
+records run r1, and `runs/closure_a0.rst` and `runs/b0.rst` the runs
+around it.
 
 ## Targets and results
 
@@ -57,7 +68,7 @@ those of runs a6 and b9.
 | signal layers, grid layers | Metal1 to Metal5; Metal5 and TopMetal1 grid, no TopMetal2 | routing on Metal2 to Metal5; no TopMetal2 shape in the GDS (own check) | no TopMetal2 shape in the GDS (own check) | met |
 | routing, DRC, LVS | no open, no marker, no error | router checker and net trace clean, KLayout DRC deck clean (density not checked), LVS 14 of 14 (sign-off) | routing 6 of 6, KLayout DRC deck clean (density not checked), LVS 14 of 14 (sign-off) | met |
 | netlist against RTL, and against synthesis | proved | rtl and equiv pass (sign-off) | rtl 7 of 7 and equiv 6 of 6 pass, equiv against A0's synthesized netlist (sign-off) | met |
-| B0 edits, frozen parts | buffers and delay cells only, no flop, at most 3% of instances added or moved; clock tree frozen | - | 248 cells added (149 buffers, 90 delay cells, 9 antenna diodes), 37 resized, 17 moved: 0.31% of 86,029; A0's 8,498 registers; logic, clock tree, pins, pin order and outline kept (sign-off frozen check); leaf clock wires kept, 2,260 double-width clock nets rerouted, earliest clk pin 12 ps later at the slow corner (own comparison, 10 ps allowed) | edits met; own comparison open (`signoff/pending`) |
+| B0 edits, frozen parts | buffers and delay cells only, no flop, at most 3% of instances added or moved; clock tree frozen | - | 248 cells added (149 buffers, 90 delay cells, 9 antenna diodes), 37 resized, 17 moved: 0.31% of 86,029; A0's 8,498 registers; logic, clock tree, pins, pin order and outline kept (sign-off frozen check); leaf clock wires kept, 2,260 double-width clock nets rerouted (398 of them with other wires), earliest clk pin 12 ps later at the slow corner (own comparison, 10 ps allowed) | edits met; own comparison open in r1 (`signoff/pending`), met by run b13 outside a release run |
 | size | about 32,000 cells (estimate) | 65,755 cells synthesized at four slots; 86,019 instances placed (sign-off) | 86,267 instances placed (sign-off) | over the estimate (runs/synth_cells.rst) |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | same RTL and bench | met (runs/mutants.rst) |
 
@@ -70,7 +81,7 @@ those of runs a6 and b9.
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | directed cases written by the model (generated, committed) |
 | `flow/` | ORFS synthesis settings, constraints by mode, and our own floorplan, grid, placement, scan, clock tree, routing, repair, finishing and hand-off stages |
-| `scripts/` | the floorplan and scan check, the own sign-off checks (scan shift, four-state, clocks, outline and hold buffers, TopMetal2), cell count, layout picture |
+| `scripts/` | the floorplan and scan check, the own sign-off checks (scan shift, four-state, clocks, outline and hold buffers, TopMetal2), the B0 comparison, cell count, the layout tables and pictures |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `doc/` | specification, interface, verification plan, design review, integration notes |
 | `eco/` | the B0 ECO stage on A0's final database, with its constraints for each mode |
@@ -92,10 +103,11 @@ Nothing of the PDK is copied into the repository.
 | `make bench` | the testbench runs alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the last one whose inputs changed; `route` includes the repair on the routed wires |
 | `make handoff` | for each stepping, GDS, abstract LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and the SDC of each mode, in `build/rfi/handoff` (A0) and `build/rfi_b0/handoff` (B0) |
-| `make b0` | the B0 ECO on A0's final database: repair step (transitions and hold, one routing), touch-up step, finishing, figures of both modes and GDS, in `build/rfi_b0` |
+| `make b0` | the B0 ECO on A0's final database: repair step (transitions and hold, one routing), touch-up step, finishing, figures of both modes and GDS, in `build/rfi_b0`; `B0_CLOCK_NETS` chooses which double-width clock nets its routing may route afresh (`none` by default) |
 | `make signoff` | A0 to GDS and its views, then A0's sign-off (`signoff run signoff/rfi.toml --record`) and own checks beside the B0 ECO, B0's sign-off (`signoff/rfi_b0.toml`), own checks and views, and last `make b0-compare` |
 | `make own-checks`, `make b0-own-checks` | the project's own checks on a stepping's final layout: scan shift simulation, four-state simulation, clock-pin slew at every corner and mode with insertion delay and skew, outline and hold-buffer share, no TopMetal2 |
-| `make b0-compare` | B0 against A0: only buffers, delay cells and antenna diodes added or resized, A0's registers, A0's clock wires except on nets that the ECO's log names, and each clock's insertion delay and skew within 10 ps of A0's |
+| `make b0-compare` | B0 against A0: only buffers, delay cells and antenna diodes added or resized, A0's registers, every clock net with A0's pins and wires, and each clock's insertion delay and skew within 10 ps of A0's |
+| `make handoff-notes` | the layout tables of the integration notes (`doc/layout_a0.rst`, `doc/layout_b0.rst`) and the pictures `runs/clock_a0.png` and `runs/edits_b0.png`, from both steppings' final layouts, own checks and sign-off outputs; `make signoff` ends with it |
 | `make model` | the model's self-check and the case files again |
 | `make formal` | the SBY proofs that three surviving mutants change no output |
 | `make picture` | `runs/place.png` and `runs/layout.png` from the placed and final databases |
