@@ -490,9 +490,15 @@ extraction::
 A trial sign-off of b13 (``signoff/rfi_b0.toml`` with its paths pointed
 at b13's files, every group but ``lock``, ``bench``, ``coverage``,
 ``mutants``, ``crossings`` and ``drc``) passed every group it ran,
-``routing`` 6 of 6 among them, where b12 had failed. B0's own checks on
-that run's extraction all passed, and ``make b0-compare`` passed for the
-first time::
+``routing`` 6 of 6 among them, where b12 had failed. Its ``goals``
+group stopped on the two bench figures, which only a run with ``bench``
+measures; the edit goal passed at 0.298%. The DRC deck, in a run of its
+own, passed 3 of 3 in 7,250 s (density not checked). Sign-off's worst
+slack is +0.163 ns setup at the slow corner and +0.184, +0.100 and
++0.029 ns hold at the slow, typical and fast corners, as in the flow's
+figures. B0's own checks on that run's extraction all passed (scan shift,
+four-state, clocks, outline with 785 hold buffers at 0.94%, no TopMetal2),
+and ``make b0-compare`` passed for the first time::
 
     check_b0: ok   6049 of A0's 6049 clock nets keep their wires, 2260 of the 2260 under the double-width rule
     check_b0: ok   clk at slow as in A0 within 0.01 ns: clock pins 7894 to 7894, min 2.09 to 2.09, mean 2.192 to 2.193, max 2.34 to 2.342, skew 0.249 to 0.252
@@ -506,8 +512,19 @@ net's cells, so that the router cannot tear them up as it did
 nets could no longer push a neighbour aside, and the run was stopped.
 The option stays in ``eco/`` and is off by default.
 
-Mode ``none`` is now the default. Run ``b15`` is ``make b0`` with that
-default and eight threads, as ``make signoff`` runs it, on the same A0.
+Mode ``none`` is now the default (commit a265c65). Run ``b15`` is
+``make NUM_CORES=8 b0`` in that mode on the same A0, with eight threads
+as ``make signoff`` runs it. Its repair database, final database, DEF and
+netlist have b13's SHA-256, and its GDS differs only in the dates of
+the library and structure headers. The thread count does not change the
+ECO's result, so b13's trial sign-off, DRC and comparison hold for b15's
+layout. A second trial on b15's files ran the groups that b13's left
+out. ``lock``, ``bench`` (14 of 14), ``coverage``, ``crossings`` and
+``mutants`` passed, and its ``goals`` met the bench figures (2,616 and
+1,809 cycles) but stopped on the layout figures, which only the other
+groups measure. Every group of B0's sign-off has therefore passed on
+this layout, in three runs, and no single run has given SIGNOFF PASS.
+No clean ``make signoff`` has built this B0 yet.
 
 B0's comparison with the RTL
 ----------------------------
@@ -526,27 +543,29 @@ whole netlist, scan chains included, with A0's final layout.
 Figures
 -------
 
-A0 is run a5 (the same layout as a4 and a6), B0 is run b9. Transition
-violations count pins over B0's 0.8 ns in the flow's extraction with B0's
-constraints, before and after the ECO. Hold-buffer share is the delay and
-buffer cells on hold paths over the standard-cell area, from the own
-layout check. Slack is the flow's, on its own extraction of each corner
-(``b0:`` lines of ``final.txt``), with B0's 60 ps of hold uncertainty in
-the B0 column.
+A0 is run a5 (the same layout as a4 and a6). B0 is run b9, release
+1.0's B0, and run b13 (the same layout as b15), the ECO of mode ``none``.
+Transition violations count pins over B0's 0.8 ns in the flow's
+extraction with B0's constraints, before and after the ECO. Hold-buffer
+share is the delay and buffer cells on hold paths over the standard-cell
+area, from the own layout check. Slack is the flow's, on its own
+extraction of each corner (``b0:`` lines of ``final.txt``), with B0's
+60 ps of hold uncertainty in the B0 columns.
 
-=========================== ====================== ======================
-figure                      A0 (a5)                B0 (b9)
-=========================== ====================== ======================
-hold buffers, share of area 696, 0.85%             786, 0.94%
-transition, pins over 0.8   163                    0
-setup slack, slow corner    +0.168 ns              +0.152 ns
-setup slack, fast corner    +3.505 ns              +3.504 ns
-hold slack, fast corner     +0.020 ns (40 ps)      +0.029 ns (60 ps)
-hold slack, slow corner     +0.066 ns (40 ps)      +0.184 ns (60 ps)
-instances added             -                      248 (9 antenna diodes)
-instances resized           -                      37
-instances moved             -                      17
-=========================== ====================== ======================
+=========================== ================== ================== ==================
+figure                      A0 (a5)            B0 (b9)            B0 (b13)
+=========================== ================== ================== ==================
+hold buffers, share of area 696, 0.85%         786, 0.94%         785, 0.94%
+transition, pins over 0.8   163                0                  0
+setup slack, slow corner    +0.168 ns          +0.152 ns          +0.163 ns
+setup slack, fast corner    +3.505 ns          +3.504 ns          +3.505 ns
+hold slack, fast corner     +0.020 ns (40 ps)  +0.029 ns (60 ps)  +0.029 ns (60 ps)
+hold slack, slow corner     +0.066 ns (40 ps)  +0.184 ns (60 ps)  +0.184 ns (60 ps)
+instances added             -                  248 (9 diodes)     247 (9 diodes)
+instances resized           -                  37                 36
+instances moved             -                  17                 18
+clock nets with A0's wires  6,049              5,651              6,049
+=========================== ================== ================== ==================
 
 The ECO's 90 delay cells sit at SRAM inputs and on two ``u_win`` sample
 registers, none on a path of the eight-cycle loop. The worst setup

@@ -58,6 +58,7 @@ b12 (so)  83840d6    sign-off  4        +0.164   0.0           +0.183/+0.037  - 
 b13       83840d6    B0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.345
 b13 (so)  83840d6    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.346
 b14       83840d6    B0 route  4        -        -             -              -          126   -
+b15       a265c65    B0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.345
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -131,6 +132,8 @@ every clock wire of A0, with four threads on r1's A0. The DRC column of
 ``b13 (so)`` is sign-off's router check and its KLayout deck, run as a
 trial. b14 also held the data nets near the edits and was stopped in its
 first pass at 126 markers. Its first start stopped on a Tcl error in that
-option, and it ran with the fix that the commit after 83840d6's records
-holds, which changes nothing outside that option. Run b15 is the same mode at eight threads,
-as ``make signoff`` runs it.
+option, and it ran with the fix of commit a265c65, which changes nothing
+outside that option. Run b15 is ``make NUM_CORES=8 b0`` in mode ``none``
+with the ECO scripts of commit a265c65 (mode ``none`` given on the command
+line, before it became the default). Its final database, DEF and netlist
+are b13's byte for byte, so b13's trial sign-off and DRC stand for it.

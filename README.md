@@ -33,9 +33,12 @@ later, against the 10 ps allowed. Release 1.0 is commit db72f97.
 Since then the ECO releases no clock net (mode `none` of `eco/reroute.tcl`,
 now the default). Its edit cells move off A0's Metal2 clock wiring before
 they are routed. On release 1.0's A0, run b13 kept all 6,049 clock nets
-with A0's wires, passed `make b0-compare` (clk within 3 ps at every
-corner) and every sign-off group of a trial run, and run b15 repeated it
-with eight threads as `make signoff` runs it (`runs/b0.rst`). A clean
+with A0's wires and passed `make b0-compare` (clk within 3 ps at every
+corner). A trial sign-off of b13 passed the 23 layout and netlist groups
+it ran, routing among them, and the DRC deck. It did not run lock,
+bench, coverage, mutants and crossings, and its goals group stopped on
+the two bench figures that only bench measures. Run b15, `make b0` with eight threads as `make
+signoff` runs it, gave b13's layout byte for byte (`runs/b0.rst`). A clean
 `make signoff` of this state has not been run yet, so the design is not
 signed off and `signoff/pending` keeps the row `b0`. The RTL is frozen at
 commit f068e8c and the outline is fixed by number. `runs/release.rst`
