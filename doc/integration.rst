@@ -13,9 +13,10 @@ excision stage specification*.
 
 Two steppings are delivered. A0 is the first layout. B0 is made from A0's
 routed database by a hold and transition ECO and keeps A0's outline, pins
-and clock tree (section Stepping B0). The layouts handed over are run a6
-for A0 and run b9 for B0, which the release run r1 rebuilt byte for byte
-from a clean checkout (*Release 1.0 (run r1)*). The figures read from
+and clock tree (section Stepping B0). The layouts handed over are those of
+the release run r3, made by ``make signoff`` from a clean checkout
+(*Releases*, section Release 1.1 (run r3)). They are byte for byte the
+layouts of runs a6 (A0) and b15 (B0). The figures read from
 these layouts, such as pin positions, clock arrivals and IR drops, stand in
 the tables of section Layout figures, which ``make signoff`` writes from
 each stepping's final files, and the text below refers to them.
@@ -312,7 +313,7 @@ The scan chain tables of section Layout figures give each chain's length,
 its flops on ``pclk`` and its lockup latch, traced in the final DEF. The
 scan shift simulation runs through all eight chains on each stepping's
 final netlist at sign-off, and it passed on both delivered layouts
-(*Release 1.0 (run r1)*, section Own checks).
+(*Releases*, section Release 1.1 (run r3)).
 
 Corners
 -------
@@ -374,11 +375,12 @@ takes A0's place on the chip without a change to the floorplan.
 The cells that the ECO on A0's final database added, resized and moved
 are counted in B0's table of cells against A0 (section Layout figures), and
 the picture marks where they stand. Every delay cell is at an SRAM input or
-a sample register, none on the eight-cycle loop. In the delivered B0
-(release 1.0) the clock tree keeps its cells, connections and leaf wires,
-and the ECO routed its double-width nets (counted in the cells tables)
-afresh. The ECO in the repository now keeps every clock wire of A0, and
-the next release's B0 will be made that way. B0's clock figures, hold-buffer
+a sample register, none on the eight-cycle loop. In the delivered B0 the
+clock tree keeps A0's cells, connections, wires and vias, on the leaf and
+the double-width nets alike. The ECO routes no clock net, and it moves
+each edit cell off A0's Metal2 clock wiring before it routes the edits,
+so clk's insertion delay and skew stay within a few picoseconds of A0's.
+B0's clock figures, hold-buffer
 share and slack stand in its own tables beside A0's. The B0 integrator sees
 the same pins, the same abstract outline and obstructions, and timing
 models that differ from A0's by these edits.
@@ -405,20 +407,15 @@ it says that sign-off's report was made from the same database.
 Open items
 ----------
 
-Release 1.0 is the clean run r1, in which sign-off passed both A0 and
-B0. The design is not signed off while the first item below is open. The
-status at the head of the README is kept current, and this list follows it.
+Release 1.1 is the clean run r3, in which sign-off passed both A0 and
+B0 and every own check of both steppings passed, the comparison of B0
+with A0 among them, so the design is signed off. The status at the head
+of the README is kept current, and this section follows it.
 
-- In the delivered B0 the earliest clk pin at the slow corner is 12 ps
-  later than in A0, because its ECO routed the double-width clock nets
-  afresh, so the clock tree's timing is not A0's to within the 10 ps that
-  the project's comparison allows. The latest pin and the other corners
-  are within 4 ps. The ECO now keeps every clock wire, and its B0 meets
-  the comparison (run b13), but no release run has built it yet.
-- A table read that ends normally less than three ``pclk`` cycles after
-  ``rst_n`` falls can return 0 in ``TBL_DATA`` (*RFI excision stage
-  interface*, section Table access). Software that finds
-  ``IRQ_STATUS.CORE_RESET`` set after a read reads the word again.
+One case is left to software. A table read that ends normally less than
+three ``pclk`` cycles after ``rst_n`` falls can return 0 in ``TBL_DATA``
+(*RFI excision stage interface*, section Table access). Software that
+finds ``IRQ_STATUS.CORE_RESET`` set after a read reads the word again.
 
 Sign-off did not run the density rules of the DRC deck on the delivered
 layouts, so density is not checked at the block level.

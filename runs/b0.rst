@@ -523,8 +523,10 @@ out. ``lock``, ``bench`` (14 of 14), ``coverage``, ``crossings`` and
 ``mutants`` passed, and its ``goals`` met the bench figures (2,616 and
 1,809 cycles) but stopped on the layout figures, which only the other
 groups measure. Every group of B0's sign-off has therefore passed on
-this layout, in three runs, and no single run has given SIGNOFF PASS.
-No clean ``make signoff`` has built this B0 yet.
+this layout, in three runs. The release run r3 then built the same B0
+from a clean checkout, byte for byte, and its sign-off gave SIGNOFF PASS
+with ``make b0-compare`` passing (*Releases*, section Release 1.1 (run
+r3)).
 
 B0's comparison with the RTL
 ----------------------------

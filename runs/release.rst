@@ -1,5 +1,98 @@
+Releases
+========
+
+Release 1.1 (run r3)
+--------------------
+
+Run ``r3`` is ``make NUM_CORES=8 signoff`` on a fresh clone of commit
+79a93fb, with an empty build folder and the locked limits beside the
+checkout. It built A0 from synthesis to GDS and its views, ran A0's
+sign-off and own checks beside the B0 ECO, then B0's sign-off, own
+checks and views, ``make b0-compare`` and last ``make handoff-notes``.
+The whole run took 326 minutes and the make ended with status 0
+(``real 325m47.177s``, ``make rc=0``).
+
+A0 is again run a6's layout byte for byte (the final database, DEF and
+netlist have the SHA-256 of r1's). B0 is run b15's, made by the ECO's
+mode ``none``, which releases no clock net to the router. Its repair
+database, final database, DEF and netlist have b15's SHA-256.
+
+Sign-off
+~~~~~~~~
+
+Both levels passed::
+
+    PASS  drc          3 of 3 items passed, 4583 s
+    SIGNOFF PASS rfi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    PASS  frozen       5 of 5 items passed, 603 s
+    PASS  equiv        6 of 6 items passed, 1158 s
+    PASS  rtl          7 of 7 items passed, 1326 s
+    PASS  lvs          14 of 14 items passed, 1571 s
+    PASS  drc          3 of 3 items passed, 4018 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS rfi_b0: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The DRC deck did not run its density rules at either level (``note:
+density was not checked``), and the SRAM macros are black boxes to DRC
+and LVS. Sign-off's worst slack, with 40 ps of hold uncertainty in A0 and
+60 ps in B0:
+
+====== ========= ========== ========= ========== =========
+mode   corner    A0 setup   A0 hold   B0 setup   B0 hold
+====== ========= ========== ========= ========== =========
+func   slow      +0.168     +0.066    +0.163     +0.184
+func   typical   +2.929     +0.038    +2.929     +0.100
+func   fast      +3.505     +0.020    +3.505     +0.029
+shift  slow      +18.595    +0.066    +18.594    +0.184
+shift  typical   +19.043    +0.038    +19.043    +0.100
+shift  fast      +19.292    +0.020    +19.292    +0.029
+====== ========= ========== ========= ========== =========
+
+B0's edits, as sign-off counts them: 238 cells added, 36 resized and 18
+moved, 0.298% of A0's instances against the 3% goal, and none removed.
+The worst data transition is 0.562 ns in A0 and 0.557 ns in B0, both at
+an SRAM input with its own limit of 0.595 ns. IR drop is 0.13% on the
+worse rail in both, and power 58.2 mW. ``runs/signoff.csv`` holds the
+figures that both runs recorded.
+
+Own checks
+~~~~~~~~~~
+
+Every own check of A0 passed: scan shift through the eight chains, the
+four-state run (0 unknown of 17,520 samples), clocks at every corner and
+mode (clk at the slow corner from 2.090 to 2.340 ns, skew 0.249 ns, worst
+slew 0.238 ns), the outline (54.14%, 1.303) with 696 hold buffers at
+0.85%, and no TopMetal2.
+
+Every own check of B0 passed too: scan shift, four-state (0 unknown of
+17,520 samples), clocks at every corner and mode (clk at the slow corner
+from 2.090 to 2.342 ns, skew 0.252 ns, worst slew 0.238 ns), the outline
+with 785 hold buffers at 0.94%, and no TopMetal2. The hand-off views of
+both steppings were built.
+
+``make b0-compare`` passed::
+
+    check_b0: 86029 cells in A0, 247 added, 36 resized, 18 moved, 0 removed (fill left out)
+    check_b0: ok   the same 8498 registers as A0
+    check_b0: ok   6049 of A0's 6049 clock nets keep their wires, 2260 of the 2260 under the double-width rule
+    check_b0: note the ECO's log releases 0 double-width clock nets to the router and 0 others
+    check_b0: ok   clk at slow as in A0 within 0.01 ns: clock pins 7894 to 7894, min 2.09 to 2.09, mean 2.192 to 2.193, max 2.34 to 2.342, skew 0.249 to 0.252
+    check_b0: PASS
+
+Every clock net of B0, leaf and double-width, keeps A0's wires and vias,
+and each clock's insertion delay and skew is within 3 ps of A0's at every
+corner. The comparison counts 247 added cells and sign-off 238, and the
+difference is the number of antenna diodes (nine). The hand-off tables of
+the integration notes and the pictures ``runs/clock_a0.png`` and
+``runs/edits_b0.png`` were written by this run from its own layouts, and
+written again from the same build with the run's name in their heads.
+
+With this run the design is signed off. Release 1.1 is the commit that
+records it. No item is open, so the file ``signoff/pending`` is removed.
+
 Release 1.0 (run r1)
-====================
+--------------------
 
 Run ``r1`` is ``make NUM_CORES=8 signoff`` on a fresh clone of commit
 1c4cca0, with an empty build folder and the locked limits beside the
@@ -13,7 +106,7 @@ database and DEF), and B0 is run b9's (the same for its final database
 and DEF), so the figures below repeat those runs' from a clean start.
 
 Sign-off
---------
+~~~~~~~~
 
 Both levels passed::
 
@@ -50,7 +143,7 @@ IR drop is 0.13% on the worse rail in both, and power 58.2 mW.
 ``runs/signoff.csv`` holds the figures that both runs recorded.
 
 Own checks
-----------
+~~~~~~~~~~
 
 Every own check of A0 passed: scan shift through the eight chains, the
 four-state run (0 unknown of 17,520 samples), clocks at every corner and
@@ -65,7 +158,7 @@ with 786 hold buffers at 0.94%, and no TopMetal2. The hand-off views of
 both steppings were built.
 
 Misses
-------
+~~~~~~
 
 ``make b0-compare`` failed on one figure, as it did for run b9::
 
@@ -81,5 +174,5 @@ corners and ``pclk`` are within 4 ps, and every leaf clock net keeps A0's
 wires. So the whole target exited with status 2 (``real 359m16.741s``),
 from this comparison alone.
 
-Because of this miss the design is not signed off. It stands as the row
-``b0`` in ``signoff/pending``.
+Because of this miss release 1.0 was not signed off, and the miss stood
+as the row ``b0`` in ``signoff/pending`` until release 1.1.

@@ -59,6 +59,10 @@ b13       83840d6    B0 final  4        +0.163   0.0           +0.184/+0.029  - 
 b13 (so)  83840d6    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.346
 b14       83840d6    B0 route  4        -        -             -              -          126   -
 b15       a265c65    B0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.345
+r3a0      79a93fb    GDS       4        +0.168   0.0           +0.066/+0.020  0          0     1.341
+r3a0 (so) 79a93fb    sign-off  4        +0.168   0.0           +0.066/+0.020  0          0     1.342
+r3b0      79a93fb    B0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.345
+r3b0 (so) 79a93fb    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.346
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -70,7 +74,7 @@ clock tree, with insertion delay about 4 ns against 3.0), ``clock_tree.rst``
 ``own_checks.rst`` (the own checks seen to fail), ``rtl_pairing.rst``
 (the synthesis trials behind a3), ``closure_a0.rst`` (a3, its sign-off
 and worst paths, a4 and a5), ``b0.rst`` (the B0 runs b1 to b9),
-``release.rst`` (r1).
+``release.rst`` (r1 and r3).
 
 Run ``a6`` is ``make signoff`` from a clean checkout and an empty build
 folder, and its sign-off of A0 ended in SIGNOFF PASS. Its A0 layout is
@@ -137,3 +141,9 @@ outside that option. Run b15 is ``make NUM_CORES=8 b0`` in mode ``none``
 with the ECO scripts of commit a265c65 (mode ``none`` given on the command
 line, before it became the default). Its final database, DEF and netlist
 are b13's byte for byte, so b13's trial sign-off and DRC stand for it.
+
+Run ``r3`` is ``make signoff`` from a clean checkout of commit 79a93fb,
+the release run of 1.1. Its rows ``r3a0`` are A0 and ``r3b0`` are B0.
+A0's layout is run a6's and B0's is run b15's, byte for byte. Both
+levels' sign-off ended in SIGNOFF PASS, and the DRC column of the sign-off
+rows is the router checker's and the KLayout deck's (``release.rst``).

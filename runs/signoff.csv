@@ -17,16 +17,16 @@ rfi,wire_length_um,3.76544e+06
 rfi_b0,b0_edit_percent,0.297578
 rfi_b0,bench_excision_latency_cycles,1809
 rfi_b0,bench_fft_frame_cycles,2616
-rfi_b0,cell_area_um2,1.3456e+06
+rfi_b0,cell_area_um2,1.34559e+06
 rfi_b0,core_area_um2,3.60449e+06
 rfi_b0,die_area_um2,3.69038e+06
 rfi_b0,excepted_endpoints,5946
 rfi_b0,exceptions,20
-rfi_b0,hold_slack_ns,0.029159
+rfi_b0,hold_slack_ns,0.028533
 rfi_b0,max_delays_ns,68.695
 rfi_b0,period_ns,8.695
-rfi_b0,power_mw,58.2265
-rfi_b0,setup_slack_ns,0.151566
+rfi_b0,power_mw,58.2208
+rfi_b0,setup_slack_ns,0.163065
 rfi_b0,synth_cells,65755
 rfi_b0,timed_endpoints,46284
-rfi_b0,wire_length_um,3.76453e+06
+rfi_b0,wire_length_um,3.76484e+06

@@ -14,65 +14,54 @@ The design is one flat level, `rfi` (top `rfi_top`), in IHP SG13G2 at
 and full scan. Stepping A0 is the first layout and B0 a hold-hardened ECO of
 it.
 
-![A0 layout after routing, runs a6 and r1](runs/layout.png)
+![A0 layout after routing, runs a6, r1 and r3](runs/layout.png)
 
 A0's clk tree (`runs/clock_a0.png`) and B0's edit cells (`runs/edits_b0.png`)
-are drawn by `make handoff-notes` from release 1.0's layouts.
+are drawn by `make handoff-notes` from release 1.1's layouts.
 
-**Status: release 1.0, both levels SIGNOFF PASS, not signed off.** Run
-`r1` is `make signoff` from a clean checkout of commit 1c4cca0 with an
-empty build folder. It rebuilt A0 from synthesis (run a6's layout byte for
-byte) and B0 by the ECO in `eco/` (run b9's layout byte for byte), and
-sign-off ended in SIGNOFF PASS for both `rfi` and `rfi_b0`, with the
-locked limits compared. Every own check of both steppings passed except
-the project's comparison of B0 with A0 (`make b0-compare`). That ECO
-routed the 2,260 double-width clock nets afresh, so 398 clock nets have
-other wires than in A0 and clk's earliest pin at the slow corner is 12 ps
-later, against the 10 ps allowed. Release 1.0 is commit db72f97.
-
-Since then the ECO releases no clock net (mode `none` of `eco/reroute.tcl`,
-now the default). Its edit cells move off A0's Metal2 clock wiring before
-they are routed. On release 1.0's A0, run b13 kept all 6,049 clock nets
-with A0's wires and passed `make b0-compare` (clk within 3 ps at every
-corner). A trial sign-off of b13 passed the 23 layout and netlist groups
-it ran, routing among them, and the DRC deck. It did not run lock,
-bench, coverage, mutants and crossings, and its goals group stopped on
-the two bench figures that only bench measures. Run b15, `make b0` with eight threads as `make
-signoff` runs it, gave b13's layout byte for byte (`runs/b0.rst`). A clean
-`make signoff` of this state has not been run yet, so the design is not
-signed off and `signoff/pending` keeps the row `b0`. The RTL is frozen at
-commit f068e8c and the outline is fixed by number. `runs/release.rst`
-records run r1, and `runs/closure_a0.rst` and `runs/b0.rst` the runs
-around it.
+**Status: release 1.1, signed off.** Run `r3` is `make signoff` from a
+clean checkout of commit 79a93fb with an empty build folder. It rebuilt A0
+from synthesis (run a6's layout byte for byte) and B0 by the ECO in `eco/`
+(run b15's layout byte for byte), and sign-off ended in SIGNOFF PASS for
+both `rfi` and `rfi_b0`, with the locked limits compared. Every own check
+of both steppings passed, and so did the comparison of B0 with A0
+(`make b0-compare`). B0's ECO releases no clock net to the router, so
+all 6,049 clock nets keep A0's wires and vias, and clk's insertion delay
+and skew are within 3 ps of A0's at every corner. No item is open, so
+the file `signoff/pending` is removed. The RTL is frozen at commit
+f068e8c and the outline is fixed by number. `runs/release.rst` records
+runs r3 and r1 (release 1.0, commit db72f97, whose B0 routed the
+double-width clock nets afresh), and `runs/closure_a0.rst` and
+`runs/b0.rst` the runs around them.
 
 ## Targets and results
 
 The bench figures come from sign-off's bench check. Layout figures are
 sign-off's own extraction and timing where marked "sign-off", and the
 project's own checks on the same layout where marked "own check". Both
-columns are from the release run r1 (`runs/release.rst`), whose layouts are
-those of runs a6 and b9.
+columns are from the release run r3 of commit 79a93fb (`runs/release.rst`),
+whose layouts are those of runs a6 and b15.
 
-| target (the specification's) | limit | A0, run r1 | B0, run r1 | state |
+| target (the specification's) | limit | A0, run r3 | B0, run r3 | state |
 |---|---|---|---|---|
 | FFT frame time, `fft_frame_cycles` | at most 3,000 cycles | 2,616 | 2,616 (same RTL) | met (bench workload) |
 | excision latency, `excision_latency_cycles` | at most 2,600 cycles | 1,809 | 1,809 (same RTL) | met (bench workload) |
-| setup, slow corner, 0.26 ns uncertainty, 5% OCV | slack of 0 or more | +0.168 ns func, +18.595 ns shift (sign-off) | +0.152 ns func, +18.597 ns shift (sign-off) | met |
-| setup, fast corner (B0) | slack of 0 or more | +3.505 ns (sign-off) | +3.504 ns (sign-off) | met |
-| hold, 40 ps uncertainty in A0, 60 ps in B0, every corner | slack of 0 or more | +0.066 ns slow, +0.038 ns typical, +0.020 ns fast (sign-off) | +0.184 ns slow, +0.103 ns typical, +0.029 ns fast (sign-off) | met |
+| setup, slow corner, 0.26 ns uncertainty, 5% OCV | slack of 0 or more | +0.168 ns func, +18.595 ns shift (sign-off) | +0.163 ns func, +18.594 ns shift (sign-off) | met |
+| setup, fast corner (B0) | slack of 0 or more | +3.505 ns (sign-off) | +3.505 ns (sign-off) | met |
+| hold, 40 ps uncertainty in A0, 60 ps in B0, every corner | slack of 0 or more | +0.066 ns slow, +0.038 ns typical, +0.020 ns fast (sign-off) | +0.184 ns slow, +0.100 ns typical, +0.029 ns fast (sign-off) | met |
 | port budgets: 3.5 ns samples, 3.9 ns bins in, 4.3 ns bins out, 9 ns APB | as written | sdc and constrained checks pass (sign-off) | sdc and constrained checks pass (sign-off) | met |
-| max transition, data nets | 1.2 ns in A0, 0.8 ns in B0 | 0 pins over; SRAM inputs within their own 0.595 ns limit, 0.562 ns worst (sign-off) | 0 pins over; SRAM inputs within their own 0.595 ns limit, 0.558 ns worst (sign-off) | met |
+| max transition, data nets | 1.2 ns in A0, 0.8 ns in B0 | 0 pins over; SRAM inputs within their own 0.595 ns limit, 0.562 ns worst (sign-off) | 0 pins over; SRAM inputs within their own 0.595 ns limit, 0.557 ns worst (sign-off) | met |
 | max transition, clock nets | 0.5 ns | 0.238 ns slow, 0.181 ns typical, 0.152 ns fast (own check) | 0.238 ns slow, 0.181 ns typical, 0.152 ns fast (own check) | met |
-| clock insertion delay | at most 3.0 ns | 2.340 ns at the latest clk pin, slow (own check) | 2.339 ns at the latest clk pin, slow (own check) | met |
-| clock skew | at most 0.6 ns | 0.249 ns clk, 0.132 ns pclk, slow (own check) | 0.237 ns clk, 0.133 ns pclk, slow (own check) | met |
-| hold buffers | under 8% of cell area | 0.85% (696 buffers, own check) | 0.94% (786 buffers, own check) | met |
+| clock insertion delay | at most 3.0 ns | 2.340 ns at the latest clk pin, slow (own check) | 2.342 ns at the latest clk pin, slow (own check) | met |
+| clock skew | at most 0.6 ns | 0.249 ns clk, 0.132 ns pclk, slow (own check) | 0.252 ns clk, 0.132 ns pclk, slow (own check) | met |
+| hold buffers | under 8% of cell area | 0.85% (696 buffers, own check) | 0.94% (785 buffers, own check) | met |
 | starting utilization, aspect | 54%, 1.3:1 | 54.14%, 1.303 (2,167.2 x 1,663.2 um core, 3.69 mm2 die) | A0's outline (sign-off's frozen check) | met, fixed at RTL freeze |
 | static IR drop per rail | at most 3% | 0.13% on the worse rail, supplies at the TopMetal1 pins (sign-off) | 0.13% on the worse rail (sign-off) | met |
 | signal layers, grid layers | Metal1 to Metal5; Metal5 and TopMetal1 grid, no TopMetal2 | routing on Metal2 to Metal5; no TopMetal2 shape in the GDS (own check) | no TopMetal2 shape in the GDS (own check) | met |
 | routing, DRC, LVS | no open, no marker, no error | router checker and net trace clean, KLayout DRC deck clean (density not checked), LVS 14 of 14 (sign-off) | routing 6 of 6, KLayout DRC deck clean (density not checked), LVS 14 of 14 (sign-off) | met |
 | netlist against RTL, and against synthesis | proved | rtl and equiv pass (sign-off) | rtl 7 of 7 and equiv 6 of 6 pass, equiv against A0's synthesized netlist (sign-off) | met |
-| B0 edits, frozen parts | buffers and delay cells only, no flop, at most 3% of instances added or moved; clock tree frozen | - | 248 cells added (149 buffers, 90 delay cells, 9 antenna diodes), 37 resized, 17 moved: 0.31% of 86,029; A0's 8,498 registers; logic, clock tree, pins, pin order and outline kept (sign-off frozen check); leaf clock wires kept, 2,260 double-width clock nets rerouted (398 of them with other wires), earliest clk pin 12 ps later at the slow corner (own comparison, 10 ps allowed) | edits met; own comparison open in r1 (`signoff/pending`), met by run b13 outside a release run |
-| size | about 32,000 cells (estimate) | 65,755 cells synthesized at four slots; 86,019 instances placed (sign-off) | 86,267 instances placed (sign-off) | over the estimate (runs/synth_cells.rst) |
+| B0 edits, frozen parts | buffers and delay cells only, no flop, at most 3% of instances added or moved; clock tree frozen | - | 247 cells added (149 buffers, 89 delay cells, 9 antenna diodes), 36 resized, 18 moved: 0.31% of 86,029 (own comparison; sign-off's edit goal 0.298%); A0's 8,498 registers; logic, clock tree, pins, pin order and outline kept (sign-off frozen check); all 6,049 clock nets keep A0's wires, and clk's insertion delay and skew are within 3 ps of A0's at every corner (own comparison, 10 ps allowed) | met |
+| size | about 32,000 cells (estimate) | 65,755 cells synthesized at four slots; 86,019 instances placed (sign-off) | 86,266 instances placed (sign-off) | over the estimate (runs/synth_cells.rst) |
 | mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | same RTL and bench | met (runs/mutants.rst) |
 
 ## Layout of the repository
@@ -85,7 +74,7 @@ those of runs a6 and b9.
 | `tests/cases/` | directed cases written by the model (generated, committed) |
 | `flow/` | ORFS synthesis settings, constraints by mode, and our own floorplan, grid, placement, scan, clock tree, routing, repair, finishing and hand-off stages |
 | `scripts/` | the floorplan and scan check, the own sign-off checks (scan shift, four-state, clocks, outline and hold buffers, TopMetal2), the B0 comparison, cell count, the layout tables and pictures |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, verification plan, design review, integration notes |
 | `eco/` | the B0 ECO stage on A0's final database, with its constraints for each mode |
 | `formal/` | equivalence proofs of surviving mutants |
@@ -107,7 +96,7 @@ Nothing of the PDK is copied into the repository.
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the last one whose inputs changed; `route` includes the repair on the routed wires |
 | `make handoff` | for each stepping, GDS, abstract LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and the SDC of each mode, in `build/rfi/handoff` (A0) and `build/rfi_b0/handoff` (B0) |
 | `make b0` | the B0 ECO on A0's final database: repair step (transitions and hold, one routing), touch-up step, finishing, figures of both modes and GDS, in `build/rfi_b0`; `B0_CLOCK_NETS` chooses which double-width clock nets its routing may route afresh (`none` by default) |
-| `make signoff` | A0 to GDS and its views, then A0's sign-off (`signoff run signoff/rfi.toml --record`) and own checks beside the B0 ECO, B0's sign-off (`signoff/rfi_b0.toml`), own checks and views, and last `make b0-compare` |
+| `make signoff` | A0 to GDS and its views, then A0's sign-off (`signoff run signoff/rfi.toml --record`) and own checks beside the B0 ECO, B0's sign-off (`signoff/rfi_b0.toml`), own checks and views, then `make b0-compare` and `make handoff-notes` |
 | `make own-checks`, `make b0-own-checks` | the project's own checks on a stepping's final layout: scan shift simulation, four-state simulation, clock-pin slew at every corner and mode with insertion delay and skew, outline and hold-buffer share, no TopMetal2 |
 | `make b0-compare` | B0 against A0: only buffers, delay cells and antenna diodes added or resized, A0's registers, every clock net with A0's pins and wires, and each clock's insertion delay and skew within 10 ps of A0's |
 | `make handoff-notes` | the layout tables of the integration notes (`doc/layout_a0.rst`, `doc/layout_b0.rst`) and the pictures `runs/clock_a0.png` and `runs/edits_b0.png`, from both steppings' final layouts, own checks and sign-off outputs; `make signoff` ends with it |
