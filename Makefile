@@ -187,27 +187,35 @@ $(BUILD)/handoff/rfi_top.lef: $(BUILD)/final.gds flow/handoff.tcl flow/rfi_func.
 
 handoff: $(BUILD)/handoff/rfi_top.lef
 
-# Sign-off of both steppings. A0 is built to its hand-off views first,
-# because B0 starts from A0's final database. A0's sign-off then runs beside
-# the B0 ECO and B0's sign-off. Each level's own checks follow its sign-off
-# run, which extracts the parasitics that they read, and the B0 comparison
-# with A0 comes last. Every part runs even when one before it failed, and
-# the target fails if any did.
+# Sign-off of the three steppings. A0 is built to its hand-off views while
+# C0's patched RTL is synthesized beside it. A0's sign-off then runs beside
+# the B0 ECO, and B0's sign-off beside the C0 ECO, which starts as soon as
+# B0's final database exists and is signed off last. Each level's own checks
+# follow its sign-off run, which extracts the parasitics that they read, and
+# the comparisons of B0 with A0 and of C0 with B0 come at the end. Every part
+# runs even when one before it failed, and the target fails if any did.
+#
+# The cores are shared out so that no more than the machine's 15 are asked
+# for at once: an ECO takes its own fixed thread count (8 for B0, 4 for C0),
+# and each sign-off run the rest.
 SIGNOFF_OUT = build/signoff/rfi
 OWN_CHECKS = $(BUILD)/own
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
+SIGNOFF_CORES ?= 5
+A0_SIGNOFF_CORES ?= 7
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory $(BUILD)/handoff/rfi_top.lef || status=1; \
-	$(MAKE) --no-print-directory -k -j2 a0-signoff b0-signoff || status=1; \
+	$(MAKE) --no-print-directory -k -j2 $(BUILD)/handoff/rfi_top.lef c0-synth || status=1; \
+	$(MAKE) --no-print-directory -k -j3 a0-signoff b0-signoff c0-after-b0 || status=1; \
 	$(MAKE) --no-print-directory b0-compare || status=1; \
+	$(MAKE) --no-print-directory c0-compare || status=1; \
 	$(MAKE) --no-print-directory handoff-notes || status=1; \
 	exit $$status
 
 a0-signoff: $(BUILD)/handoff/rfi_top.lef
 	status=0; \
-	$(SIGNOFF) run signoff/rfi.toml --record || status=1; \
+	$(SIGNOFF) run signoff/rfi.toml --record -j $(A0_SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -229,8 +237,12 @@ own-checks:
 check-floorplan: $(BUILD)/3_place.odb
 	$(RUN_OPENROAD) scripts/check_floorplan.tcl
 
-early: $(BUILD)/3_place.odb
+# B0 and C0 place nothing of their own, so their constraints are held to
+# their limits on A0's placed database
+early: $(BUILD)/3_place.odb c0-sources
 	$(SIGNOFF) run signoff/rfi.toml --early $(BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/rfi_b0.toml --early $(BUILD)/3_place.odb
+	$(SIGNOFF) run signoff/rfi_c0.toml --early $(BUILD)/3_place.odb
 
 ci-flow:
 	$(MAKE) --no-print-directory place
@@ -254,9 +266,11 @@ model:
 formal:
 	sh formal/run.sh $(dir $(BUILD))formal
 
-# Landing checks, as CI runs them
+# Landing checks, as CI runs them. C0's bench runs on its patched copies of
+# the RTL and bench, so that the patches keep applying and passing.
 ci:
 	$(SIGNOFF) run signoff/rfi.toml --only lock,design,bench,coverage,mutants
+	$(MAKE) --no-print-directory c0-bench
 	$(MAKE) --no-print-directory ci-flow
 
 # Layout picture for the README
@@ -271,7 +285,7 @@ runs/layout.png: $(BUILD)/final.def scripts/layout_picture.py
 picture: runs/place.png runs/layout.png
 
 # Layout tables of the integration notes and the hand-off pictures, from
-# both steppings' final layouts, own checks and sign-off outputs. The target
+# the three steppings' final layouts, own checks and sign-off outputs. The target
 # has no prerequisites, so that it never rebuilds a layout that it reads:
 # it can run on a kept copy of a delivered build.
 HANDOFF_COMMIT ?= $(shell git rev-parse --short=7 HEAD 2>/dev/null)$(if $(shell git status --porcelain --untracked-files=no 2>/dev/null),-dirty)
@@ -288,8 +302,13 @@ handoff-notes:
 	  klayout -zz -r scripts/clock_picture.py || status=1; \
 	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(B0_BUILD)/final.def PICTURE_REFERENCE_DEF=$(BUILD)/final.def \
 	  PICTURE_PNG=runs/edits_b0.png klayout -zz -r scripts/edits_picture.py || status=1; \
+	$(HANDOFF_TABLES) --stepping C0 --build $(C0_BUILD) --signoff $(C0_SIGNOFF_OUT) \
+	  --reference-def $(B0_BUILD)/final.def --output doc/layout_c0.rst || status=1; \
+	PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(C0_BUILD)/final.def PICTURE_REFERENCE_DEF=$(B0_BUILD)/final.def \
+	  PICTURE_STEPPING=C0 PICTURE_PNG=runs/edits_c0.png klayout -zz -r scripts/edits_picture.py || status=1; \
 	exit $$status
 
 clean:
 	rm -rf $(BUILD)
 include eco/eco.mk
+include eco/c0.mk

@@ -10,7 +10,9 @@ gives the failing case, its severity, the fix taken into the specification,
 and the test or run that covers it. Findings R1 to R12 come from that first
 check. S1 to S6 come from a second pass over the specification's special
 cases (acquisition, input scaling, core reset, slot order and the two
-resets). Cases named in the last column are the verification plan's
+resets). C1 to C4 come from the same kind of check, made later on the C0
+change against the design as built, which found no fault in the table read
+fix itself. Cases named in the last column are the verification plan's
 (*Verification plan*, section Cases).
 
 .. list-table::
@@ -166,7 +168,7 @@ resets). Cases named in the last column are the verification plan's
      - model self-check sweep of carrier position; cases ``sloped`` and
        ``band_edges``
    * - P2
-     - The centre move by largest |Y| picked loaded data tones unless the
+     - The centre move by largest ``|Y|`` picked loaded data tones unless the
        carrier was near full scale.
      - medium
      - The move measures the slicer error and chooses the strongest pair.
@@ -241,3 +243,50 @@ resets). Cases named in the last column are the verification plan's
      - The read flops share the macro's gate and stay within 0.15 ns of its
        clock pin.
      - the clock stage's macro leaf report
+   * - C1
+     - C0 can only start from B0's final database (B0's ECO took 83
+       minutes in run b9), and then needs its own routed edit, extraction,
+       fill, GDS and a full sign-off, whose DRC took 4,018 s for B0. Added
+       to run r3's 326 minutes with two sign-off slots, a clean
+       ``make signoff`` ends near 375 minutes, and past 400 at run r1's
+       pace.
+     - medium
+     - ``make signoff`` runs the synthesis of the patched RTL beside A0's
+       flow and starts C0's ECO as soon as B0's final database exists, and
+       one clean run is timed.
+     - the release run's time (*Releases*, section Release 1.2)
+   * - C2
+     - A0 and B0 are the delivered steppings, but the design counts as
+       signed off only when one run passes every level. One routing marker
+       left by C0's edit, like the one run b12 left at
+       ``clknet_4_6__leaf_pclk`` in the corner where these registers stand,
+       would fail ``make signoff`` with A0 and B0 unchanged.
+     - medium
+     - Each level keeps its own verdict and its own status in the README.
+       A C0 miss is a pending row of ``rfi_c0`` alone, and release 1.1
+       stays the signed-off release until a clean run passes all three.
+     - the status of each stepping at the head of the README; the pending
+       list, whose C0 rows are keyed ``rfi_c0`` only
+   * - C3
+     - The specification's C0 section had the copy loaded on reads only,
+       while the RTL loads ``table_read_core`` on every table acknowledge
+       (``table_wait & tbl_ack``). A patch that added ``~tbl_we`` to that
+       enable would make the reference netlist hold the register on a write
+       acknowledge, while the edit, which moves only ``RESET_B``, keeps B0's
+       load, and equivalence fails on all 32 bits.
+     - low
+     - The patch changes only the reset, and the specification says that
+       both load enables stay as they are.
+     - sign-off's ``equiv`` and ``rtl`` checks at level ``rfi_c0``
+   * - C4
+     - ``status_core`` is cleared by the core reset as ``table_read_core``
+       was. A reset that falls less than two ``pclk`` cycles before the
+       copy of a snapshot in flight lets ``status_reg`` take the cleared
+       word up to two ``pclk`` cycles before ``CORE_RESET`` is set, and a
+       clear inside the copy's setup window tears the snapshot, which can
+       show a slot active at a centre that never existed.
+     - low
+     - The same patch takes the core reset off ``status_core``.
+     - the C0 testbench's core reset sweep over status transfers in
+       ``test=crossing``, and its table read sweep, which requires the word
+       at every point; both fail on B0's RTL (*Stepping C0*, the run record)

@@ -412,10 +412,14 @@ B0 and every own check of both steppings passed, the comparison of B0
 with A0 among them, so the design is signed off. The status at the head
 of the README is kept current, and this section follows it.
 
-One case is left to software. A table read that ends normally less than
-three ``pclk`` cycles after ``rst_n`` falls can return 0 in ``TBL_DATA``
-(*RFI excision stage interface*, section Table access). Software that
-finds ``IRQ_STATUS.CORE_RESET`` set after a read reads the word again.
+A0 and B0 leave two cases under a core reset to software, and both are
+their errata (*RFI excision stage interface*, section Errata of A0 and B0).
+A table read that ends normally just after ``rst_n`` falls can return 0 in
+``TBL_DATA``, and the status registers can show a cleared or torn snapshot
+in the cycles before ``IRQ_STATUS.CORE_RESET`` is set. Software that finds
+``CORE_RESET`` set after a read reads again. Stepping C0, a functional ECO
+on B0's routed database, fixes both, because the core reset no longer
+clears the core's copy of the read word or its status snapshot.
 
 Sign-off did not run the density rules of the DRC deck on the delivered
 layouts, so density is not checked at the block level.

@@ -3,7 +3,9 @@ RFI excision stage interface
 
 This document gives what is seen at the ports and registers of ``rfi_top``,
 fully enough to verify the block from outside. The function behind it is in
-the specification (*RFI excision stage specification*).
+the specification (*RFI excision stage specification*). It describes stepping
+C0. A0 and B0 behave in the same way except in two cases under a core reset,
+which are their errata (section Errata of A0 and B0).
 
 Ports
 -----
@@ -159,8 +161,8 @@ Each reset must be held low for at least 100 ns with both clocks running.
   access). ``rst_n`` is asynchronous to ``clk``, though, so a table access on
   the ``clk`` edge next to its fall is not safe in silicon, and software
   reloads the table before it sets ``EXC_EN`` again.
-  ``STATUS.CORE_READY`` is 0 from the reset until that configuration is
-  applied.
+  ``STATUS.CORE_READY`` is 0 from the ``pclk`` edge that sets
+  ``CORE_RESET`` until that configuration is applied (see Status).
 - APB reset alone: every register returns to its reset value and pending
   interrupts are cleared. The core keeps running on the configuration it last
   applied. The defaults are not sent to the core until the next write to a
@@ -232,16 +234,18 @@ during a write:
   loop was idle and ``rst_n`` fell after the latest. Between the two it holds
   either value, and which one is not defined.
 
-A read during which ``rst_n`` falls ends with ``apb_pslverr`` and leaves
-``TBL_DATA``, ``TBL_ADDR`` and ``TBL_DONE`` as they were, or ends normally
-with ``TBL_ADDR`` incremented and ``TBL_DONE`` set. A read that ends normally
-less than three ``pclk`` cycles after ``rst_n`` falls can return 0 in
-``TBL_DATA`` in place of the word, because the reset clears the core's copy
-of the result before the APB side takes it. Software that finds
-``IRQ_STATUS.CORE_RESET`` set after a read therefore reads the word again.
-With both resets together the registers return to their reset values, no
-result is reported, and a word being written follows the rules of a core
-reset alone.
+A read during which ``rst_n`` falls ends in one of two ways. If the core's
+acknowledge reaches the APB side before the reset does, the read ends
+normally with the word in ``TBL_DATA``, ``TBL_ADDR`` incremented and
+``TBL_DONE`` set, however soon after ``rst_n`` fell it ends. Otherwise it
+ends with ``apb_pslverr`` when the APB side sees the reset, and leaves
+``TBL_DATA``, ``TBL_ADDR`` and ``TBL_DONE`` as they were. The acknowledge
+passes one synchronizer stage more than the reset, so an acknowledge sent as
+``rst_n`` falls always gives the second outcome. The core holds the word it
+read in a register that the core reset does not clear, so a read that ends
+normally always returns the word. With both resets together the registers
+return to their reset values, no result is reported, and a word being
+written follows the rules of a core reset alone.
 
 Interrupts
 ~~~~~~~~~~
@@ -264,16 +268,43 @@ bit               event
 Status
 ~~~~~~
 
-``STATUS.SLOT_ACTIVE``, ``FFT_STAT`` and ``SLOTs`` are a snapshot that the
-core refreshes at least every 64 ``clk`` cycles plus 8 ``pclk`` cycles.
-During a core reset they read 0. After an APB reset alone they read 0, as
-does ``STATUS.CORE_READY``, until the first snapshot arrives within the same
-bound after ``presetn`` rises. They then read what the running core holds,
-and no configuration is sent. ``FFT_MAX_CYCLES`` is the largest frame time
-since the core reset, from a frame's completion to its last butterfly write.
-``SLOTs.CENTRE`` is the tone after the excision unit's centre move, or 4kb
-before it. The block is built with four slots, so ``SLOT4`` to ``SLOT7``
-read 0.
+``STATUS.CORE_READY``, ``STATUS.SLOT_ACTIVE``, ``FFT_STAT`` and ``SLOTs``
+are a snapshot that the core refreshes at least every 64 ``clk`` cycles plus
+8 ``pclk`` cycles. Each read gives the fields of one whole snapshot, and two
+reads in a row can come from successive snapshots. ``FFT_MAX_CYCLES`` is the
+largest frame time since the core reset, from a frame's completion to its
+last butterfly write. ``SLOTs.CENTRE`` is the tone after the excision unit's
+centre move, or 4kb before it. The block is built with four slots, so
+``SLOT4`` to ``SLOT7`` read 0.
+
+A core reset reaches the status registers on the ``pclk`` edge at which the
+APB side sets ``IRQ_STATUS.CORE_RESET``, up to three ``pclk`` cycles after
+``rst_n`` falls. A read set up on that edge still gets a snapshot, and a read
+of ``IRQ_STATUS`` set up on the same edge still shows ``CORE_RESET`` as it
+was before. The core holds its snapshot in a register that the core reset
+does not clear, so a transfer in flight when ``rst_n`` falls brings a whole
+snapshot taken before the reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - phase
+     - ``CORE_READY``, ``SLOT_ACTIVE``, ``FFT_STAT`` and ``SLOTs`` read
+   * - from the fall of ``rst_n`` to the edge that sets ``CORE_RESET``
+     - a whole snapshot taken before ``rst_n`` fell, either the one the APB
+       side already held or the one in flight
+   * - from that edge to the first snapshot after the core leaves reset
+     - 0, their reset values
+   * - after the core leaves reset
+     - the restarted core's snapshots, the first within 64 ``clk`` cycles
+       plus 8 ``pclk`` cycles after ``rst_n`` rises, with no slot active,
+       ``FFT_STAT`` at 0 and ``CORE_READY`` at 0 until the configuration
+       sent again has been applied
+
+After an APB reset alone they read 0 until the first snapshot arrives within
+the same bound after ``presetn`` rises. They then read what the running core
+holds, and no configuration is sent.
 
 Scan
 ~~~~
@@ -282,3 +313,43 @@ In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 25 MHz in phase. Data shifts from ``scan_in[i]`` to ``scan_out[i]`` through
 chain i. ``test_mode`` bypasses both reset synchronizers, so the reset ports
 drive the flops' resets directly.
+
+Errata of A0 and B0
+-------------------
+
+In A0 and B0 the core reset clears the core's copy of a table read's word
+(``table_read_core``) and its status snapshot (``status_core``). The toggle
+that tells the APB side to take either one can already be on its way when
+the reset lands, so that side can take the cleared register in the cycles
+before it sees the reset. Neither erratum affects the bins or the core's
+function. C0 keeps both registers through a core reset and fixes both
+errata, with no other change in behaviour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 32 28
+
+   * - erratum
+     - case
+     - what is seen
+     - workaround
+   * - table read
+     - A ``TBL_CMD.READ`` ends normally less than three ``pclk`` cycles
+       after ``rst_n`` falls.
+     - ``TBL_DATA`` holds 0 in place of the word, while ``TBL_ADDR`` has
+       incremented and ``TBL_DONE`` is set.
+     - Software that finds ``CORE_RESET`` set after a read reads the word
+       again once the core is back. Bit-loading words survive the reset,
+       but the histories are cleared, so a history word read again comes
+       from the restarted detector.
+   * - status snapshot
+     - ``rst_n`` falls while a snapshot is on its way to the APB side, less
+       than two ``pclk`` cycles before that side copies it.
+     - From the copy until ``CORE_RESET`` is set, up to two ``pclk``
+       cycles, ``CORE_READY``, ``SLOT_ACTIVE``, ``FFT_STAT`` and ``SLOTs``
+       read 0, the cleared snapshot, as if the reset had already been seen.
+       When the clear lands in the copy's setup window the snapshot is
+       torn, each bit either old or 0, and a slot can be shown active at a
+       centre that was never assigned.
+     - Software that finds ``CORE_RESET`` set after reading the status
+       registers discards what it read and reads them again.

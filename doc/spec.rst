@@ -14,7 +14,9 @@ weights from symbol to symbol.
 The block is one flat level, ``rfi``, with top module ``rfi_top``. It is
 built in IHP SG13G2 with a 115 MHz core clock, about 32,000 cells and ten
 SRAMs. Stepping A0 is the first layout. Stepping B0 is made from the routed
-A0 database by a hold and transition ECO.
+A0 database by a hold and transition ECO. Stepping C0 is made from the
+routed B0 database by a functional ECO that fixes two errata of the
+crossings under a core reset (section Stepping C0).
 
 Ports, registers and their behaviour as seen from outside are in the
 interface document (*RFI excision stage interface*). This document covers the
@@ -505,6 +507,15 @@ snapshot that the core side refreshes continuously. Events (``OVERRUN``,
 synchronizers. Table accesses use a request and acknowledge pair of toggles
 with the address and data held stable across the transfer.
 
+The data that go from the core to the APB side, the read word of a table
+access (``table_read_core``) and the status snapshot (``status_core``), are
+held in ``clk`` registers that the core reset does not clear in C0. Each is
+stable from its toggle until the APB side has copied it, so the APB side
+takes a whole word, and after a core reset at most the last word that was
+sent. In A0 and B0 the core reset clears both, which gives the two errata
+of the interface document (*RFI excision stage interface*, section Errata
+of A0 and B0).
+
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -583,8 +594,8 @@ than the true corner.
 
 Both steppings share the setup uncertainty of 0.26 ns and the port budgets
 of the interface. A0 has 40 ps of hold uncertainty and a 1.2 ns limit on
-data transitions. B0 has 60 ps and 0.8 ns. Clock nets are held to 0.5 ns in
-both.
+data transitions. B0 and C0 have 60 ps and 0.8 ns. Clock nets are held to
+0.5 ns in all three.
 
 Unit interfaces
 ---------------
@@ -693,3 +704,28 @@ width and spacing.
 Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps
 that also cross the macros' Metal4 supply pins, and TopMetal1 straps, which
 are the block's supply pins. The block has no TopMetal2.
+
+Stepping C0
+-----------
+
+C0 fixes two errata of A0 and B0 without a new layout. In both, the core
+reset clears a ``clk`` register whose word the APB side may still be about
+to copy. A table read that ends normally just after ``rst_n`` falls then
+returns 0, and a status read just before ``IRQ_STATUS.CORE_RESET`` is set
+can show the cleared snapshot, or a torn one when the clear lands in the
+copy's setup window. C0 takes the core reset off both registers,
+``u_apb.table_read_core`` (32 bits) and ``u_apb.status_core`` (33 + 23 bits
+a slot, 125 at four slots). Each keeps its load enable: the read word loads
+on every table acknowledge, writes included, and ``TBL_DATA`` takes it only
+after a read. Nothing else in the function changes.
+
+The frozen RTL and bench stay as they are, and the change is a pair of
+patches that make applies to copies of them, so A0 and B0 still build from
+the frozen sources. The ECO runs on B0's final database. IHP flops all have
+a reset pin, so the 157 registers keep their cells and places, and each
+``RESET_B`` moves from the core reset net to a tie-high cell placed beside
+it. A reset buffer left without a load is removed. The clock tree keeps
+B0's cells and every wire, and the macros, pins, pin order and outline are
+B0's. No register is added or renamed and no other cell moves. C0 is
+signed off at level ``rfi_c0`` with B0's limits and constraints, against
+the synthesized netlist of the patched RTL.

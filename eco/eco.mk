@@ -112,11 +112,12 @@ handoff: b0-handoff
 B0_SIGNOFF_OUT ?= build/signoff/rfi_b0
 B0_SIGNOFF_SPEF = $(B0_SIGNOFF_OUT)/parasitics
 B0_OWN_CHECKS = $(B0_BUILD)/own
+B0_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 A0_FLOORPLAN ?= $(BUILD)/2_floorplan.odb
 
 b0-signoff: b0
 	status=0; \
-	$(SIGNOFF) run signoff/rfi_b0.toml --record || status=1; \
+	$(SIGNOFF) run signoff/rfi_b0.toml --record -j $(B0_SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory b0-own-checks || status=1; \
 	$(MAKE) --no-print-directory b0-handoff || status=1; \
 	exit $$status

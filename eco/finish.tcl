@@ -5,7 +5,12 @@ set build $::env(BUILD)
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-read_db $build/2_touch_up.odb
+# B0 finishes its touch-up step, C0 its edit step
+set start 2_touch_up.odb
+if {[info exists ::env(ECO_FINISH_START)]} {
+  set start $::env(ECO_FINISH_START)
+}
+read_db $build/$start
 set_clock_wires [ord::get_db_block] ROUTED
 
 # Plain fill, as in A0. The database is written before the extraction,

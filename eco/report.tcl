@@ -39,10 +39,16 @@ if {[llength $hold_cells]} {
     -fields {slew cap fanout} -digits 3
 }
 
-# Edits against A0's final database
-set a0 [odb::dbDatabase_create]
-odb::read_db $a0 $build/0_a0.odb
-set a0_places [instance_places [[$a0 getChip] getBlock]]
-lassign [report_edits "B0 against A0" $a0_places [instance_places [ord::get_db_block]]] added resized moved removed
-puts [format "b0: %d of A0's %d instances added or moved (%.2f%%, at most 3%%)" [expr {$added + $moved}] \
-  [dict size $a0_places] [expr {100.0 * ($added + $moved) / [dict size $a0_places]}]]
+# Edits against the start: A0's final database for B0, B0's for C0
+set start_odb 0_a0.odb
+set start_name A0
+set stepping B0
+if {[info exists ::env(ECO_START)]} {
+  lassign $::env(ECO_START) start_odb start_name stepping
+}
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $build/$start_odb
+set start_places [instance_places [[$start_db getChip] getBlock]]
+lassign [report_edits "$stepping against $start_name" $start_places [instance_places [ord::get_db_block]]] added resized moved removed
+puts [format "b0: %d of %s's %d instances added or moved (%.2f%%, at most 3%%)" [expr {$added + $moved}] $start_name \
+  [dict size $start_places] [expr {100.0 * ($added + $moved) / [dict size $start_places]}]]

@@ -7,7 +7,8 @@ PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
 export DESIGN_NAME = rfi_top
 export PLATFORM = ihp-sg13g2
 DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
-export VERILOG_FILES := $(shell python3 -c 'import json, os, sys; path = os.path.abspath(sys.argv[1]); print(" ".join(os.path.join(os.path.dirname(path), name) for name in json.load(open(path))["files"]))' $(DESIGN_JSON))
+# The design's files are named from the project's root, as sign-off reads them
+export VERILOG_FILES := $(shell python3 -c 'import json, os, sys; print(" ".join(os.path.join(sys.argv[2], name) for name in json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) $(PROJECT_ROOT))
 export SDC_FILE = $(FLOW_DIR)/rfi_func.sdc
 
 # Memories, with their views at both corners

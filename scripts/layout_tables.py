@@ -4,6 +4,7 @@
 import argparse
 import hashlib
 import json
+import os
 import pathlib
 import re
 import sys
@@ -28,8 +29,20 @@ SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 LATCH = re.compile(r"^sg13g2_dl[lh]")
 CLOCK_GATE = re.compile(r"^sg13g2_\w*gcp")
 SCAN_PATH_CELL = re.compile(r"^sg13g2_(buf_\d+|dlygate\w+)$")
-EDIT_KINDS = [("buffers", re.compile(r"^sg13g2_buf_\d+$")), ("delay cells", re.compile(r"^sg13g2_dlygate\w+$")),
-              ("antenna diodes", re.compile(r"^sg13g2_antennanp$"))]
+BUFFERS = ("buffers", re.compile(r"^sg13g2_buf_\d+$"))
+DELAY_CELLS = ("delay cells", re.compile(r"^sg13g2_dlygate\w+$"))
+DIODES = ("antenna diodes", re.compile(r"^sg13g2_antennanp$"))
+TIES = ("tie-high cells", re.compile(r"^sg13g2_tiehi$"))
+
+# Each ECO stepping starts from the final layout of the one before it. B0
+# adds hold and transition buffers, and C0 adds tie cells and removes the
+# reset buffers left without a load.
+STEPPINGS = {
+    "A0": {"reference": None, "added": [], "removed": []},
+    "B0": {"reference": "A0", "added": [BUFFERS, DELAY_CELLS, DIODES], "removed": []},
+    "C0": {"reference": "B0", "added": [TIES, DIODES], "removed": [BUFFERS]},
+}
+HOLD_CELL = re.compile(r"^hold")
 
 CLOCK_FIGURES = re.compile(
     r"^check_clocks: (?:ok|FAIL)\s+func (\w+) (\w+): .*?(\d+) clock pins, "
@@ -252,24 +265,37 @@ def hold_figures(build):
     return int(count), int(area), int(total), float(share)
 
 
-def edit_rows(layout, reference, reference_name):
-    """Cells added, resized or moved against the reference stepping."""
+def hold_cells(layout):
+    return {name for name in layout.components if HOLD_CELL.match(name.split("/")[-1])}
+
+
+def kind_rows(names, cells, kinds, verb):
+    rows = []
+    for kind, pattern in kinds:
+        rows.append([f"{kind} {verb}", f"{sum(1 for name in names if pattern.match(cells[name][0])):,}"])
+    others = [name for name in names if not any(pattern.match(cells[name][0]) for _, pattern in kinds)]
+    if others:
+        rows.append([f"other cells {verb}", f"{len(others):,} (first {code(others[0])})"])
+    return rows
+
+
+def edit_rows(layout, reference, reference_name, stepping):
+    """Cells added, resized, moved or removed against the reference stepping."""
     before, after = reference.components, layout.components
     removed = [name for name in before if name not in after]
     added = [name for name in after if name not in before]
     kept = [name for name in after if name in before]
     resized = [name for name in kept if before[name][0] != after[name][0]]
     moved = [name for name in kept if before[name][1:] != after[name][1:]]
-    rows = []
-    for kind, pattern in EDIT_KINDS:
-        rows.append([f"{kind} added", f"{sum(1 for name in added if pattern.match(after[name][0])):,}"])
-    others = [name for name in added if not any(pattern.match(after[name][0]) for _, pattern in EDIT_KINDS)]
-    if others:
-        rows.append(["other cells added", f"{len(others):,} (first {code(others[0])})"])
+    rows = kind_rows(added, after, STEPPINGS[stepping]["added"], "added")
     rows.append(["cells added in all", f"{len(added):,}"])
     rows.append(["cells resized", f"{len(resized):,}"])
     rows.append(["cells moved", f"{len(moved):,}"])
-    rows.append(["cells removed", f"{len(removed):,}"])
+    if STEPPINGS[stepping]["removed"]:
+        rows += kind_rows(removed, before, STEPPINGS[stepping]["removed"], "removed")
+        rows.append(["cells removed in all", f"{len(removed):,}"])
+    else:
+        rows.append(["cells removed", f"{len(removed):,}"])
     share = 100.0 * (len(added) + len(moved)) / len(before)
     rows.append([f"added or moved, of {reference_name}'s instances", f"{share:.2f}% of {len(before):,}"])
     return rows
@@ -403,11 +429,33 @@ def table(title, header, rows, widths=None):
     return "\n".join(lines) + "\n"
 
 
-def relative(path):
+CHECKOUT = pathlib.Path(__file__).resolve().parent.parent
+
+
+def in_checkout(path):
+    """A folder's path within the checkout, without following links, so that a build reads as build/NAME."""
+    absolute = pathlib.Path(os.path.abspath(path))
     try:
-        return str(path.resolve().relative_to(pathlib.Path.cwd().resolve()))
+        return str(absolute.relative_to(CHECKOUT))
     except ValueError:
-        return str(path.resolve())
+        pass
+
+    # A folder reached through a link of the checkout, such as build
+    target = absolute.resolve()
+    for entry in sorted(CHECKOUT.iterdir()):
+        if entry.is_symlink() and entry.is_dir():
+            try:
+                return str(entry.name / target.relative_to(entry.resolve()))
+            except ValueError:
+                continue
+
+    # A kept copy of another checkout's build folder
+    parts = absolute.parts
+    if "build" in parts:
+        index = len(parts) - 1 - parts[::-1].index("build")
+        return str(pathlib.Path(*parts[index:]))
+    raise Failure(f"{path} is not inside the checkout {CHECKOUT} nor in a folder named build, "
+                  f"so the tables could not name it")
 
 
 def main():
@@ -416,7 +464,7 @@ def main():
     parser.add_argument("--build", type=pathlib.Path, required=True, help="the stepping's build folder")
     parser.add_argument("--signoff", type=pathlib.Path, required=True, help="the stepping's sign-off output folder")
     parser.add_argument("--reference-def", type=pathlib.Path, help="final DEF of the stepping that an ECO started from")
-    parser.add_argument("--reference", default="A0", help="name of that stepping")
+    parser.add_argument("--reference", help="name of that stepping, by default the one that the stepping starts from")
     parser.add_argument("--commit", required=True, help="commit that built the layout")
     parser.add_argument("--run", default="", help="name of the run that built the layout, if it has one")
     parser.add_argument("--output", type=pathlib.Path, required=True)
@@ -425,7 +473,17 @@ def main():
     try:
         if not arguments.commit.strip():
             raise Failure("no commit given (--commit), so the tables could not name what built the layout")
+        if arguments.stepping not in STEPPINGS:
+            raise Failure(f"unknown stepping {arguments.stepping}, not one of {', '.join(STEPPINGS)}")
+        reference_name = arguments.reference or STEPPINGS[arguments.stepping]["reference"]
+        if arguments.reference_def and not reference_name:
+            raise Failure(f"{arguments.stepping} starts from no other stepping, so it takes no --reference-def")
+        if STEPPINGS[arguments.stepping]["reference"] and not arguments.reference_def:
+            raise Failure(f"{arguments.stepping} is an ECO on {reference_name}, so it needs {reference_name}'s "
+                          f"final DEF (--reference-def)")
         build = arguments.build
+        build_name = in_checkout(build)
+        signoff_name = in_checkout(arguments.signoff)
         layout = def_read.Layout(need_file(build / "final.def", "final DEF"))
         if layout.design != "rfi_top":
             raise Failure(f"{layout.path} holds design {layout.design}, not rfi_top")
@@ -448,26 +506,30 @@ def main():
         power = figure(report, "power_mw", report_path)
         timing = timing_rows(report, report_path)
         edits = None
+        hold_label = "hold buffers, from the flow's final report"
         if arguments.reference_def:
-            reference = def_read.Layout(need_file(arguments.reference_def, f"{arguments.reference}'s final DEF"))
-            edits = edit_rows(layout, reference, arguments.reference)
+            reference = def_read.Layout(need_file(arguments.reference_def, f"{reference_name}'s final DEF"))
+            edits = edit_rows(layout, reference, reference_name, arguments.stepping)
+            if hold_cells(layout) <= hold_cells(reference):
+                hold_label = f"hold buffers, all of them {reference_name}'s, from the final report"
     except (Failure, def_read.Failure) as failure:
         print(f"layout_tables: FAIL {failure}")
         return 1
 
     stepping = arguments.stepping
     run = f"run {arguments.run}, " if arguments.run else ""
+    head = f"Run {arguments.run}, commit" if arguments.run else "Commit"
     text = [
         ".. Generated by scripts/layout_tables.py through make handoff-notes. Do not edit it by hand,",
         "   because the next make signoff writes it again.",
-        f"   Commit {arguments.commit}, build {relative(build)}, sign-off {relative(arguments.signoff)}.",
+        f"   {head} {arguments.commit}, build {build_name}, sign-off {signoff_name}.",
         "",
         f"{stepping} as delivered",
         "~" * len(f"{stepping} as delivered"),
         "",
         textwrap.fill(
             f"These tables are read from {stepping}'s final layout ({run}commit {arguments.commit}, "
-            f"build folder ``{relative(build)}``). Its final database has the SHA-256 ``{digest[:16]}``, "
+            f"build folder ``{build_name}``). Its final database has the SHA-256 ``{digest[:16]}``, "
             f"which sign-off's report names as its input, and sign-off gave {report['verdict']} on it. "
             f"Positions are in um from the block's southwest corner, at the centre of each pin or strap.",
             width=78, break_on_hyphens=False),
@@ -491,7 +553,7 @@ def main():
                ["clock nets of both trees, of them at double width",
                 f"{len(clk_nets) + len(pclk_nets):,}, "
                 f"{sum(1 for name in clk_nets | pclk_nets if layout.nets[name].double):,}"],
-               ["hold buffers, from the flow's final report",
+               [hold_label,
                 f"{hold_count:,}, {hold_area:,} of {cell_area:,} um2 of cell area ({hold_share:.2f}%)"],
                ["scan shift simulation of the final netlist", f"ran to its end, {cycles:,} cycles"]],
               [60, 40]),
@@ -503,7 +565,7 @@ def main():
               [25, 25, 25, 25]),
     ]
     if edits:
-        text.append(table(f"{stepping} cells against {arguments.reference}, fill left out", ["edit", "cells"], edits,
+        text.append(table(f"{stepping} cells against {reference_name}, fill left out", ["edit", "cells"], edits,
                           [60, 40]))
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     arguments.output.write_text("\n".join(text).rstrip() + "\n")
