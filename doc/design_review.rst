@@ -254,7 +254,8 @@ fix itself. Cases named in the last column are the verification plan's
      - ``make signoff`` runs the synthesis of the patched RTL beside A0's
        flow and starts C0's ECO as soon as B0's final database exists, and
        one clean run is timed.
-     - the release run's time (*Releases*, section Release 1.2)
+     - the time of the release run of 1.2, to be recorded in *Releases*;
+       that run has not been made yet, so this finding is still open
    * - C2
      - A0 and B0 are the delivered steppings, but the design counts as
        signed off only when one run passes every level. One routing marker

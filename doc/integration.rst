@@ -391,6 +391,28 @@ models that differ from A0's by these edits.
    The ECO's edits in B0, over the die, the SRAM macros and the standard
    cells. Added cells are filled, and resized or moved ones are outlined.
 
+Stepping C0
+-----------
+
+C0 is B0 with two errata fixed (*RFI excision stage interface*, section
+Errata of A0 and B0). It has B0's limits and constraints, and it is made by
+a functional ECO on B0's routed database. The core reset no longer clears
+``u_apb.table_read_core`` or ``u_apb.status_core``, so the 157 registers
+keep their cells and places and take ``RESET_B`` from a tie-high cell
+beside each one, and the six reset buffers that drove only them are
+removed. Everything else of B0 stays: the clock tree's cells and wires, the
+macros, the pins and their order, the outline, the supply straps, the scan
+chains and every other cell in its place. The C0 integrator sees B0's pins,
+abstract outline and obstructions, and timing models that differ from B0's
+by these edits. The registers without a reset are unknown after power-up
+until the core loads them, and no port shows them before then.
+
+.. figure:: ../runs/edits_c0.png
+   :width: 100%
+
+   The ECO's edits in C0 against B0: the tie-high cells and the removed
+   reset buffers.
+
 Layout figures
 --------------
 
@@ -403,6 +425,8 @@ it says that sign-off's report was made from the same database.
 .. include:: layout_a0.rst
 
 .. include:: layout_b0.rst
+
+.. include:: layout_c0.rst
 
 Open items
 ----------

@@ -208,6 +208,16 @@ The core reset run also cuts one write while the loop is running. The reset
 tests as a whole, and what they leave out, are listed in the run record of
 the reset tests.
 
+C0's bench is this bench with a patch (``eco/c0/rfi_tb.patch``) that
+changes the crossing run in two places. A table read that ends normally
+under a core reset must return the word at every point, where the frozen
+bench accepts 0 when ``rst_n`` fell less than three ``pclk`` cycles before
+the end. A core reset is also placed in each ``clk`` cycle of a status
+transfer, and ``STATUS``, ``SLOT0`` and ``FFT_STAT`` are read back to back
+until ``IRQ_STATUS.CORE_RESET`` is set. Each read must give the last
+snapshot from before the reset, or 0 once ``CORE_RESET`` is set, and never a
+mix. Both checks fail on the frozen RTL of A0 and B0.
+
 Every case run reads ``FFT_STAT`` after its last frame, and so does the
 crossing run before its long core reset. Samples arrive at the real rate, so
 no stage 2 waits for the detector, ``OVERRUNS`` must be 0 and

@@ -101,10 +101,46 @@ the end, five points of the 28. The register file's comment says that the
 acknowledge always loses to the abort, which holds for an acknowledge that
 toggles as the reset falls but not for one that toggled up to two ``pclk``
 cycles before. The RTL is frozen, so the interface document
-(*RFI excision stage interface*, Table access) states the behaviour and how
-software copes with it, and the bench accepts 0 only in that window. A fix
-would hold the result in a register that the core reset does not clear, as
-the configuration's holding register is held.
+(*RFI excision stage interface*, section Errata of A0 and B0) states the
+behaviour and how software copes with it, and the frozen bench accepts 0
+only in that window. The status snapshot (``status_core``) has the same
+race. Stepping C0 holds both in registers that the core reset does not
+clear, as the configuration's holding register is held, and its bench
+requires the word at every point.
+
+C0's bench
+----------
+
+C0's patch to the bench (``eco/c0/rfi_tb.patch``) changes the crossing run
+in two places:
+
+- The core reset sweep over a table read no longer accepts 0. A read that
+  ends normally must return the word at every point.
+- A new sweep puts a core reset in each ``clk`` cycle of a status transfer.
+  The status handshake restarts when each reset is released, so each
+  release is placed a whole number of common periods of the two clocks
+  (34.78 us) after the one before, and reset k is k ``clk`` cycles shorter
+  than the first, which moves its fall k cycles later in the same
+  transfer. Points 0 to 9 cover the nine cycles of a transfer. Before each
+  point a slot is active and ``FFT_STAT`` is not 0. ``STATUS``, ``SLOT0``
+  and ``FFT_STAT`` are then read back to back from 80 ns before ``rst_n``
+  falls until ``apb_irq`` shows ``CORE_RESET``, and each read must give the
+  snapshot from before the reset or 0, and 0 only once ``CORE_RESET`` is
+  set. ``apb_irq`` is watched because a read of ``IRQ_STATUS`` after a read
+  of 0 always finds the bit already set.
+
+On B0's RTL the table read sweep fails at points 9 to 13, the five points
+that the frozen bench accepts, and the status sweep at points 0, 1, 5, 7
+and 8, where ``STATUS`` or ``FFT_STAT`` reads 0 before ``CORE_RESET`` is
+set (*Stepping C0*, the run record). Point 6 also takes the cleared
+snapshot, but the APB master's reads, which sample every second ``pclk``
+edge, miss the one edge on which it shows. The check has no margin, since
+it rests on the read data being sampled at the setup edge and on
+``apb_irq`` being registered one cycle after ``IRQ_STATUS``. A snapshot
+torn by a clear in the copy's setup window cannot occur in zero-delay
+simulation, and ``SLOT1`` to ``SLOT3`` are not read, because with one tone
+they read 0 either way. The sweep adds about 1 ms of simulated time, and
+the ten bench runs take about 40 s in all.
 
 What the tests leave out
 ------------------------

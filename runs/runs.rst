@@ -63,6 +63,8 @@ r3a0      79a93fb    GDS       4        +0.168   0.0           +0.066/+0.020  0 
 r3a0 (so) 79a93fb    sign-off  4        +0.168   0.0           +0.066/+0.020  0          0     1.342
 r3b0      79a93fb    B0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.345
 r3b0 (so) 79a93fb    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.346
+c1        ccd3db0    C0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.347
+c1 (so)   ccd3db0    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.347
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -147,3 +149,9 @@ the release run of 1.1. Its rows ``r3a0`` are A0 and ``r3b0`` are B0.
 A0's layout is run a6's and B0's is run b15's, byte for byte. Both
 levels' sign-off ended in SIGNOFF PASS, and the DRC column of the sign-off
 rows is the router checker's and the KLayout deck's (``release.rst``).
+
+Run ``c1`` is ``make c0`` and ``make c0-signoff`` at commit ccd3db0 on a
+copy of run r3's B0, with C0's ECO at its fixed four threads and sign-off
+at 13. Its rows are stepping C0. The edit added 157 tie-high cells,
+removed six reset buffers and moved nothing, and sign-off ended in SIGNOFF
+PASS at ``rfi_c0`` (``c0.rst``). It is not a release run.

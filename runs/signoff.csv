@@ -30,3 +30,19 @@ rfi_b0,setup_slack_ns,0.163065
 rfi_b0,synth_cells,65755
 rfi_b0,timed_endpoints,46284
 rfi_b0,wire_length_um,3.76484e+06
+rfi_c0,bench_excision_latency_cycles,1809
+rfi_c0,bench_fft_frame_cycles,2616
+rfi_c0,c0_edit_percent,0.182008
+rfi_c0,cell_area_um2,1.34669e+06
+rfi_c0,core_area_um2,3.60449e+06
+rfi_c0,die_area_um2,3.69038e+06
+rfi_c0,excepted_endpoints,5632
+rfi_c0,exceptions,20
+rfi_c0,hold_slack_ns,0.028534
+rfi_c0,max_delays_ns,68.695
+rfi_c0,period_ns,8.695
+rfi_c0,power_mw,58.2209
+rfi_c0,setup_slack_ns,0.163066
+rfi_c0,synth_cells,65823
+rfi_c0,timed_endpoints,45970
+rfi_c0,wire_length_um,3.76552e+06
