@@ -31,22 +31,22 @@ Data flow
 
 Two streams enter on the west edge and one leaves on the east edge.
 
-================== =========== ============================================== ======================
-unit               module      function                                       memories
-================== =========== ============================================== ======================
-window and overlap ``win_ovl`` pairs samples into words, keeps the last 1,024  ``u_ovl_mem``
-                               samples, windows a frame on its way to the FFT
-FFT engine         ``fft_eng`` 512-point complex radix-2 DIF, one butterfly   ``u_fft_bank0..3``
-                               per cycle
-tone detector      ``tone_det`` real-FFT split, bin power, averaged history,  ``u_hist_mem``
-                               candidate search, slot assignment
-excision unit      ``exc_unit`` captures a symbol, subtracts each slot's      ``u_sym_mem0..1``
-                               leakage, sends corrected bins in index order
-decision feedback  ``dfb_unit`` slices corrected bins, updates slot amplitudes ``u_wgt_mem``,
-                               and weights                                    ``u_bits_mem``
-APB register file  ``apb_regs`` configuration, status, interrupts, table      none
-                               access, clock-domain crossings
-================== =========== ============================================== ======================
+================== ============= ============================================== ======================
+unit               module        function                                       memories
+================== ============= ============================================== ======================
+window and overlap ``win_ovl``   pairs samples into words, keeps the last 1,024 ``u_ovl_mem``
+                                 samples, windows a frame on its way to the FFT
+FFT engine         ``fft_eng``   512-point complex radix-2 DIF, one butterfly   ``u_fft_bank0..3``
+                                 per cycle
+tone detector      ``tone_det``  real-FFT split, bin power, averaged history,   ``u_hist_mem``
+                                 candidate search, slot assignment
+excision unit      ``exc_unit``  captures a symbol, subtracts each slot's       ``u_sym_mem0..1``
+                                 leakage, sends corrected bins in index order
+decision feedback  ``dfb_unit``  slices corrected bins, updates slot amplitudes ``u_wgt_mem``,
+                                 and weights                                    ``u_bits_mem``
+APB register file  ``apb_regs``  configuration, status, interrupts, table       none
+                                 access, clock-domain crossings
+================== ============= ============================================== ======================
 
 A frame is 1,024 real samples at 50% overlap, so a new frame completes every
 512 samples. At 17.664 Msps and 115 MHz a sample arrives every 6.51 cycles,
@@ -337,7 +337,7 @@ table, four bits a tone, tone x in word x >> 2 at bits 4(x mod 4)+3..4(x mod 4).
 In each symbol, an active slot runs, in this order:
 
 1. Centre move, new slots only: for each tone x of 4kb-2..4kb+2 (within
-   0..2047) the unit measures m(x) = |E.r| + |E.i|, with E = Y - slice(Y, b)
+   0..2047) the unit measures m(x) = ``|E.r| + |E.i|``, with E = Y - slice(Y, b)
    where b > 0 and E = Y where b = 0. c is set to the x of 4kb-2..4kb+1 with
    the largest m(x) + m(x+1), the lowest on a tie, so the carrier lies
    between c and c+1. The data on loaded tones count only by their distance

@@ -40,16 +40,16 @@ Detailed routing then finished with 0 router violations and 0 antenna
 violations after two rounds of antenna repair, signals on Metal2 to Metal5
 only, and fill without decap cells, ``final.odb`` and a GDS followed.
 
-=============================== ============ ============ ============
-figure (slow unless marked)     after tree   global route routed
-=============================== ============ ============ ============
-clk insertion, slow / fast      4.09 / 2.07  4.18 / 1.98  3.69 / 1.63
-clk skew, slow / fast           0.259/0.222  0.564/0.352  0.431/0.197
-worst clock-pin slew            0.225        0.411        0.192
-setup WNS, slow                 -0.062       -0.061       +0.345
+=============================== ============= ============= =============
+figure (slow unless marked)     after tree    global route  routed
+=============================== ============= ============= =============
+clk insertion, slow / fast      4.09 / 2.07   4.18 / 1.98   3.69 / 1.63
+clk skew, slow / fast           0.259/0.222   0.564/0.352   0.431/0.197
+worst clock-pin slew            0.225         0.411         0.192
+setup WNS, slow                 -0.062        -0.061        +0.345
 hold WNS, slow / fast           +0.008/-0.003 +0.010/+0.011 -0.130/-0.064
-hold buffers, share of area     0.76%        0.88%        0.88%
-=============================== ============ ============ ============
+hold buffers, share of area     0.76%         0.88%         0.88%
+=============================== ============= ============= =============
 
 The routed figures come from one nominal extraction used for both corners,
 so they are estimates, and neither ``signoff`` nor the KLayout decks were
