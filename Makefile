@@ -197,7 +197,10 @@ handoff: $(BUILD)/handoff/rfi_top.lef
 #
 # The cores are shared out so that no more than the machine's 15 are asked
 # for at once: an ECO takes its own fixed thread count (8 for B0, 4 for C0),
-# and each sign-off run the rest.
+# and each sign-off run the rest. Memory sets no tighter bound. C0's
+# sign-off used at most 19.7 GB at 13 cores (run c1) and an ECO session
+# about 7 GB, so a sign-off at 7 cores beside one at 5 and an ECO stays well
+# inside the machine's 47 GB.
 SIGNOFF_OUT = build/signoff/rfi
 OWN_CHECKS = $(BUILD)/own
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics

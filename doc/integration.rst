@@ -11,9 +11,11 @@ tone slots. Its behaviour at the ports and registers is given in *RFI
 excision stage interface*, and its function and physical plan in *RFI
 excision stage specification*.
 
-Two steppings are delivered. A0 is the first layout. B0 is made from A0's
-routed database by a hold and transition ECO and keeps A0's outline, pins
-and clock tree (section Stepping B0). The layouts handed over are those of
+Two steppings are delivered in release 1.1. A0 is the first layout. B0 is
+made from A0's routed database by a hold and transition ECO and keeps A0's
+outline, pins and clock tree (section Stepping B0). A third, C0, fixes two
+errata by a functional ECO on B0's routed database (section Stepping C0).
+It is signed off in run c1 but has not yet been built in a release run. The layouts handed over are those of
 the release run r3, made by ``make signoff`` from a clean checkout
 (*Releases*, section Release 1.1 (run r3)). They are byte for byte the
 layouts of runs a6 (A0) and b15 (B0). The figures read from
@@ -419,8 +421,10 @@ Layout figures
 The tables below are read from each stepping's final DEF and database, its
 own checks and its sign-off outputs. ``make signoff`` writes them at its
 end, and ``make handoff-notes`` writes them again from any kept build. The
-head of each table set names the commit and the build it was read from, and
-it says that sign-off's report was made from the same database.
+head of each table set names the run, the commit and the build folder
+within the checkout that it was read from, and it says that sign-off's
+report was made from the same database. A0's and B0's tables are from the
+release run r3, and C0's from run c1, which started from a copy of r3's B0.
 
 .. include:: layout_a0.rst
 
@@ -433,8 +437,12 @@ Open items
 
 Release 1.1 is the clean run r3, in which sign-off passed both A0 and
 B0 and every own check of both steppings passed, the comparison of B0
-with A0 among them, so the design is signed off. The status at the head
-of the README is kept current, and this section follows it.
+with A0 among them, so A0 and B0 are signed off. C0 passed sign-off, its
+own checks and its comparison with B0 in run c1, which started from a copy
+of r3's B0. Release 1.2, one clean ``make signoff`` that builds and signs
+off all three steppings, has not been run yet, so release 1.1 is still the
+release. The status at the head of the README is kept current, and this
+section follows it.
 
 A0 and B0 leave two cases under a core reset to software, and both are
 their errata (*RFI excision stage interface*, section Errata of A0 and B0).
