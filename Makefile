@@ -187,10 +187,10 @@ $(BUILD)/handoff/rfi_top.lef: $(BUILD)/final.gds flow/handoff.tcl flow/rfi_func.
 
 handoff: $(BUILD)/handoff/rfi_top.lef
 
-# Sign-off of the three steppings. A0 is built to its hand-off views while
-# C0's patched RTL is synthesized beside it. A0's sign-off then runs beside
-# the B0 ECO, and B0's sign-off beside the C0 ECO, which starts as soon as
-# B0's final database exists and is signed off last. Each level's own checks
+# Sign-off of the three steppings. A0 is built to its GDS while C0's
+# patched RTL is synthesized beside it. A0's views and sign-off then run
+# beside the B0 ECO, and B0's sign-off beside the C0 ECO, which starts as
+# soon as B0's final database exists and is signed off last. Each level's own checks
 # follow its sign-off run, which extracts the parasitics that they read, and
 # the comparisons of B0 with A0 and of C0 with B0 come at the end. Every part
 # runs even when one before it failed, and the target fails if any did.
@@ -209,7 +209,7 @@ A0_SIGNOFF_CORES ?= 7
 
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j2 $(BUILD)/handoff/rfi_top.lef c0-synth || status=1; \
+	$(MAKE) --no-print-directory -k -j2 $(BUILD)/final.gds c0-synth || status=1; \
 	$(MAKE) --no-print-directory -k -j3 a0-signoff b0-signoff c0-after-b0 || status=1; \
 	$(MAKE) --no-print-directory b0-compare || status=1; \
 	$(MAKE) --no-print-directory c0-compare || status=1; \

@@ -132,7 +132,9 @@ C0_SIGNOFF_SPEF = $(C0_SIGNOFF_OUT)/parasitics
 C0_OWN_CHECKS = $(C0_BUILD)/own
 C0_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
 
-c0-signoff: c0
+# The figures of c0 are not read by sign-off, so make signoff builds them
+# beside it (c0-after-b0)
+c0-signoff: $(C0_BUILD)/final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/rfi_c0.toml --record -j $(C0_SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory c0-own-checks || status=1; \
@@ -157,7 +159,7 @@ c0-own-checks:
 # own sign-off in make signoff
 .PHONY: c0-after-b0
 c0-after-b0: $(B0_BUILD)/final.odb
-	$(MAKE) --no-print-directory c0-signoff
+	$(MAKE) --no-print-directory -j2 c0-signoff $(C0_BUILD)/final.txt
 
 # C0 against B0: only the tie cells and the removed reset buffers, B0's
 # registers and connections elsewhere, every clock net with B0's pins and

@@ -100,6 +100,17 @@ instances added or moved               -                          157 of 86,276 
 The registers that lose their reset also lose their recovery and removal
 checks, so sign-off times 314 endpoints fewer than in B0 (45,970).
 
+Run c2: the same ECO again
+--------------------------
+
+Run ``c2`` is ``make C0_BUILD=build/rfi_c0_repeat c0`` at commit 6c86969,
+whose ECO scripts are those of ccd3db0, on the same copy of r3's B0, from
+new patched copies of the sources. Its synthesized netlist and register
+list equal run c1's, and so do the edit database, the final database, the
+DEF and the netlist, byte for byte (final database SHA-256
+452042648dd83fdf). The ECO at its fixed four threads therefore gives the
+same layout from the same B0, which the release run relies on.
+
 Sign-off
 --------
 

@@ -65,6 +65,7 @@ r3b0      79a93fb    B0 final  4        +0.163   0.0           +0.184/+0.029  - 
 r3b0 (so) 79a93fb    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.346
 c1        ccd3db0    C0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.347
 c1 (so)   ccd3db0    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.347
+c2        6c86969    C0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.347
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -154,4 +155,6 @@ Run ``c1`` is ``make c0`` and ``make c0-signoff`` at commit ccd3db0 on a
 copy of run r3's B0, with C0's ECO at its fixed four threads and sign-off
 at 13. Its rows are stepping C0. The edit added 157 tie-high cells,
 removed six reset buffers and moved nothing, and sign-off ended in SIGNOFF
-PASS at ``rfi_c0`` (``c0.rst``). It is not a release run.
+PASS at ``rfi_c0`` (``c0.rst``). It is not a release run. Run ``c2``
+built C0 again in another folder from the same B0 and gave c1's final
+database, DEF and netlist byte for byte.
