@@ -199,12 +199,14 @@ handoff: $(BUILD)/handoff/rfi_top.lef
 # for at once: an ECO takes its own fixed thread count (8 for B0, 4 for C0),
 # and each sign-off run the rest. Memory sets no tighter bound. C0's
 # sign-off used at most 19.7 GB at 13 cores (run c1) and an ECO session
-# about 7 GB, so a sign-off at 7 cores beside one at 5 and an ECO stays well
-# inside the machine's 47 GB.
+# about 7 GB, so two sign-offs and an ECO stay well inside the machine's
+# 47 GB. A sign-off runs as many checks at once as it has cores, and its
+# DRC, which takes over an hour, starts only when a worker is free: at 5
+# cores C0's DRC started 42 minutes into the run, at 13 within minutes.
+# C0's sign-off ends the run, so it gets the larger share once A0's is done.
 SIGNOFF_OUT = build/signoff/rfi
 OWN_CHECKS = $(BUILD)/own
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
-SIGNOFF_CORES ?= 5
 A0_SIGNOFF_CORES ?= 7
 
 signoff:

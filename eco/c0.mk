@@ -130,7 +130,7 @@ handoff: c0-handoff
 C0_SIGNOFF_OUT ?= build/signoff/rfi_c0
 C0_SIGNOFF_SPEF = $(C0_SIGNOFF_OUT)/parasitics
 C0_OWN_CHECKS = $(C0_BUILD)/own
-C0_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
+C0_SIGNOFF_CORES ?= 9
 
 # The figures of c0 are not read by sign-off, so make signoff builds them
 # beside it (c0-after-b0)

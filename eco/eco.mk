@@ -112,7 +112,7 @@ handoff: b0-handoff
 B0_SIGNOFF_OUT ?= build/signoff/rfi_b0
 B0_SIGNOFF_SPEF = $(B0_SIGNOFF_OUT)/parasitics
 B0_OWN_CHECKS = $(B0_BUILD)/own
-B0_SIGNOFF_CORES ?= $(SIGNOFF_CORES)
+B0_SIGNOFF_CORES ?= 6
 A0_FLOORPLAN ?= $(BUILD)/2_floorplan.odb
 
 b0-signoff: b0

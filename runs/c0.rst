@@ -111,6 +111,11 @@ DEF and the netlist, byte for byte (final database SHA-256
 452042648dd83fdf). The ECO at its fixed four threads therefore gives the
 same layout from the same B0, which the release run relies on.
 
+B0's finishing step reads its start database from a variable now, so that
+C0 shares it. Run again on r3's B0 touch-up database with that change, it
+gave r3's B0 final database, DEF and netlist byte for byte (final
+database SHA-256 b5dd0324...).
+
 Sign-off
 --------
 
@@ -174,6 +179,17 @@ DEF with one cell moved or one tie taken out, and on clock logs changed by
 20 ps or by one clock pin. ``scripts/c0_registers.py`` was seen to fail
 when given A0's synthesized netlist in place of the patched one (``c0: 0
 registers lose their reset, not 157``).
+
+Sign-off at five cores
+----------------------
+
+``make c0-after-b0``, the part of ``make signoff`` that runs C0, was run
+on run c1's layout with sign-off at five cores, the share first planned
+for each of the three sign-offs. Sign-off runs as many checks at once as
+it has cores, and its DRC started only 42 minutes into the run, after the
+bench, coverage, mutants, simulation and proofs, where at 13 cores it had
+started within minutes. C0's sign-off ends ``make signoff``, so it now gets
+nine cores, B0's six and A0's seven, each beside an ECO's fixed threads.
 
 What this run leaves open
 -------------------------
