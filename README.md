@@ -47,6 +47,8 @@ Run `c1` is `make c0` and `make c0-signoff` at commit ccd3db0 on a copy of
 run r3's B0 (`runs/c0.rst`). The ECO moved the `RESET_B` pins of 157
 registers to tie-high cells, removed six reset buffers, moved no cell and
 kept every clock wire, and `rfi_c0` gave SIGNOFF PASS with B0's limits.
+Run `c2` built C0 again from the same B0 and gave c1's layout byte for
+byte.
 Release 1.2 needs one clean `make signoff` that builds and signs off all
 three steppings. It has not been run, so release 1.1 stays the release.
 Nothing is on the pending list, so the file `signoff/pending` does not
