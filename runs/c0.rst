@@ -186,10 +186,13 @@ Sign-off at five cores
 ``make c0-after-b0``, the part of ``make signoff`` that runs C0, was run
 on run c1's layout with sign-off at five cores, the share first planned
 for each of the three sign-offs. Sign-off runs as many checks at once as
-it has cores, and its DRC started only 42 minutes into the run, after the
-bench, coverage, mutants, simulation and proofs, where at 13 cores it had
-started within minutes. C0's sign-off ends ``make signoff``, so it now gets
-nine cores, B0's six and A0's seven, each beside an ECO's fixed threads.
+it has cores. Its DRC check started 26 minutes into the run and the
+KLayout deck 42 minutes in, after the bench, coverage, simulation and
+proofs had taken the workers, and the sign-off took 104 minutes (SIGNOFF
+PASS again, DRC 4,702 s) against about 69 at 13 cores. C0's sign-off ends
+``make signoff``, so it now gets nine cores, B0's six and A0's seven, each
+beside an ECO's fixed threads. First running B0's finishing step again
+with the edited script, this run gave r3's B0 byte for byte, as above.
 
 What this run leaves open
 -------------------------
