@@ -189,34 +189,53 @@ handoff: $(BUILD)/handoff/rfi_top.lef
 
 # Sign-off of the three steppings. A0 is built to its GDS while C0's
 # patched RTL is synthesized beside it. A0's views and sign-off then run
-# beside the B0 ECO, and B0's sign-off beside the C0 ECO, which starts as
-# soon as B0's final database exists and is signed off last. Each level's own checks
-# follow its sign-off run, which extracts the parasitics that they read, and
-# the comparisons of B0 with A0 and of C0 with B0 come at the end. Every part
-# runs even when one before it failed, and the target fails if any did.
+# beside the B0 ECO. C0's ECO starts as soon as B0's final database exists,
+# beside A0's sign-off, and B0's sign-off starts when A0's has ended, beside
+# C0's. Each level's own checks follow its sign-off run, which extracts the
+# parasitics that they read, and the comparisons of B0 with A0 and of C0
+# with B0 come at the end. Every part runs even when one before it failed,
+# and the target fails if any did: a0-signoff-ended notes A0's failure in a
+# file instead of failing, so that B0's sign-off, which waits for it, still
+# runs.
 #
 # The cores are shared out so that no more than the machine's 15 are asked
-# for at once: an ECO takes its own fixed thread count (8 for B0, 4 for C0),
-# and each sign-off run the rest. Memory sets no tighter bound. C0's
-# sign-off used at most 19.7 GB at 13 cores (run c1) and an ECO session
-# about 7 GB, so two sign-offs and an ECO stay well inside the machine's
-# 47 GB. A sign-off runs as many checks at once as it has cores, and its
-# DRC, which takes over an hour, starts only when a worker is free: at 5
-# cores C0's DRC started 42 minutes into the run, at 13 within minutes.
-# C0's sign-off ends the run, so it gets the larger share once A0's is done.
+# for at once, apart from B0's eight-thread views of a few minutes: an ECO
+# takes its own fixed thread count (8 for B0, 4 for C0), and each sign-off
+# the rest, so A0's 7 beside B0's ECO and then beside C0's, and B0's 6
+# beside C0's 9. C0's report comes after its sign-off. In run r4 B0's
+# sign-off started beside A0's, while C0's ECO and both ECOs' eight-thread
+# reports ran too, about 25 threads on 15 cores. Its rtl check then ended
+# only 3,701 s into the run and failed, while the same check alone on the
+# same files passed in 202 s (runs/release.rst, section Run r4).
+# Memory sets no tighter bound. C0's sign-off used at most 19.7 GB at 13
+# cores (run c1) and an ECO session about 7 GB, so two sign-offs and an ECO
+# stay well inside the machine's 47 GB. A sign-off runs as many checks at
+# once as it has cores, and its DRC, which takes over an hour, starts only
+# when a worker is free: at 5 cores C0's DRC started 42 minutes into the
+# run, at 13 within minutes.
 SIGNOFF_OUT = build/signoff/rfi
 OWN_CHECKS = $(BUILD)/own
 SIGNOFF_SPEF = $(SIGNOFF_OUT)/parasitics
 A0_SIGNOFF_CORES ?= 7
 
 signoff:
+	rm -f $(A0_SIGNOFF_FAILED); \
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 $(BUILD)/final.gds c0-synth || status=1; \
-	$(MAKE) --no-print-directory -k -j3 a0-signoff b0-signoff c0-after-b0 || status=1; \
+	$(MAKE) --no-print-directory -k -j3 B0_SIGNOFF_AFTER=a0-signoff-ended \
+	  a0-signoff-ended b0-signoff c0-after-b0 || status=1; \
+	if [ -e $(A0_SIGNOFF_FAILED) ]; then cat $(A0_SIGNOFF_FAILED); status=1; fi; \
 	$(MAKE) --no-print-directory b0-compare || status=1; \
 	$(MAKE) --no-print-directory c0-compare || status=1; \
 	$(MAKE) --no-print-directory handoff-notes || status=1; \
 	exit $$status
+
+# A0's sign-off for make signoff: a failure is written to a file, which
+# make signoff reads at its end, so that what waits for it still runs
+A0_SIGNOFF_FAILED = $(BUILD)/a0_signoff.failed
+.PHONY: a0-signoff-ended
+a0-signoff-ended:
+	$(MAKE) --no-print-directory a0-signoff || echo "make signoff: A0's sign-off or own checks failed" > $(A0_SIGNOFF_FAILED)
 
 a0-signoff: $(BUILD)/handoff/rfi_top.lef
 	status=0; \

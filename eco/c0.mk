@@ -155,11 +155,15 @@ c0-own-checks:
 	$${PYTHON_EXE:-python3} scripts/check_topmetal.py $(C0_BUILD)/final.gds || status=1; \
 	exit $$status
 
-# C0's ECO and sign-off as soon as B0's final database exists, beside B0's
-# own sign-off in make signoff
+# C0's ECO and sign-off as soon as B0's final database exists, beside A0's
+# and then B0's sign-off in make signoff, and C0's report after its
+# sign-off, so that its eight threads do not come on top of two sign-offs
 .PHONY: c0-after-b0
 c0-after-b0: $(B0_BUILD)/final.odb
-	$(MAKE) --no-print-directory -j2 c0-signoff $(C0_BUILD)/final.txt
+	status=0; \
+	$(MAKE) --no-print-directory c0-signoff || status=1; \
+	$(MAKE) --no-print-directory $(C0_BUILD)/final.txt || status=1; \
+	exit $$status
 
 # C0 against B0: only the tie cells and the removed reset buffers, B0's
 # registers and connections elsewhere, every clock net with B0's pins and

@@ -115,7 +115,9 @@ B0_OWN_CHECKS = $(B0_BUILD)/own
 B0_SIGNOFF_CORES ?= 6
 A0_FLOORPLAN ?= $(BUILD)/2_floorplan.odb
 
-b0-signoff: b0
+# make signoff sets B0_SIGNOFF_AFTER, so that B0's sign-off waits for A0's
+B0_SIGNOFF_AFTER ?=
+b0-signoff: b0 $(B0_SIGNOFF_AFTER)
 	status=0; \
 	$(SIGNOFF) run signoff/rfi_b0.toml --record -j $(B0_SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory b0-own-checks || status=1; \

@@ -1,7 +1,11 @@
 include = "signoff/rfi.limits.toml"
 design = "design.json"
-# Every tool gets four times its default time-out, because the flat design holds 65,000 cells
-patience = 4
+# Every tool gets eight times its default time-out, because the flat design
+# holds 65,000 cells and make signoff runs two sign-offs and an ECO side by
+# side. At four, B0's rtl check in run r4 ended 3,701 s into its sign-off run,
+# on a second reading of the RTL, and failed; alone on the same files it
+# passed in 202 s.
+patience = 8
 
 [files]
 synth = "build/rfi/synth.v"
