@@ -206,7 +206,7 @@ handoff: $(BUILD)/handoff/rfi_top.lef
 # sign-off started beside A0's, while C0's ECO and both ECOs' eight-thread
 # reports ran too, about 25 threads on 15 cores. Its rtl check then ended
 # only 3,701 s into the run and failed, while the same check alone on the
-# same files passed in 202 s (runs/release.rst, section Run r4).
+# same files passed in 202 s (Releases, section Run r4).
 # Memory sets no tighter bound. C0's sign-off used at most 19.7 GB at 13
 # cores (run c1) and an ECO session about 7 GB, so two sign-offs and an ECO
 # stay well inside the machine's 47 GB. A sign-off runs as many checks at

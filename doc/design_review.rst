@@ -254,8 +254,10 @@ fix itself. Cases named in the last column are the verification plan's
      - ``make signoff`` runs the synthesis of the patched RTL beside A0's
        flow and starts C0's ECO as soon as B0's final database exists, and
        one clean run is timed.
-     - the time of the release run of 1.2, to be recorded in *Releases*;
-       that run has not been made yet, so this finding is still open
+     - the time of the release run of 1.2, to be recorded in *Releases*.
+       Run r4 of ``make signoff`` took 311 minutes, against the 326 of run r3 for A0 and B0 alone, but ``rfi_b0`` failed its
+       ``rtl`` check under the run's load, so it is not a release (*Releases*,
+       section Run r4), and this finding is still open
    * - C2
      - A0 and B0 are the delivered steppings, but the design counts as
        signed off only when one run passes every level. One routing marker

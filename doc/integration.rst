@@ -15,7 +15,9 @@ Two steppings are delivered in release 1.1. A0 is the first layout. B0 is
 made from A0's routed database by a hold and transition ECO and keeps A0's
 outline, pins and clock tree (section Stepping B0). A third, C0, fixes two
 errata by a functional ECO on B0's routed database (section Stepping C0).
-It is signed off in run c1 but has not yet been built in a release run. The layouts handed over are those of
+It is signed off in run c1, and again in run r4, a clean ``make signoff``
+in which B0's sign-off failed, so it is not yet in a release. The layouts
+handed over are those of
 the release run r3, made by ``make signoff`` from a clean checkout
 (*Releases*, section Release 1.1 (run r3)). They are byte for byte the
 layouts of runs a6 (A0) and b15 (B0). The figures read from
@@ -439,9 +441,13 @@ Release 1.1 is the clean run r3, in which sign-off passed both A0 and
 B0 and every own check of both steppings passed, the comparison of B0
 with A0 among them, so A0 and B0 are signed off. C0 passed sign-off, its
 own checks and its comparison with B0 in run c1, which started from a copy
-of r3's B0. Release 1.2, one clean ``make signoff`` that builds and signs
-off all three steppings, has not been run yet, so release 1.1 is still the
-release. The status at the head of the README is kept current, and this
+of r3's B0. Release 1.2 needs one clean ``make signoff`` that builds and
+signs off all three steppings. Its first run, r4, rebuilt the three layouts
+byte for byte and passed ``rfi`` and ``rfi_c0``, but ``rfi_b0`` failed its
+``rtl`` check while the machine was overloaded, and the same check alone on
+the same files passed (*Releases*, section Run r4). So release 1.1 is still
+the release, and the next release run, with the schedule changed so that
+B0's sign-off follows A0's, has not been made. The status at the head of the README is kept current, and this
 section follows it.
 
 A0 and B0 leave two cases under a core reset to software, and both are

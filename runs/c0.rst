@@ -200,7 +200,10 @@ What this run leaves open
 Run c1 started from a copy of release 1.1's B0, not from a B0 that the
 same ``make signoff`` built, so it is not a release. Release 1.2 needs one
 clean ``make signoff`` that builds and signs off all three steppings, and
-release 1.1 stays the signed-off release until then. C0 adds no antenna
+release 1.1 stays the signed-off release until then. In run r4, such a
+run, C0 was built from the B0 of the same run and gave c1's layout byte
+for byte and SIGNOFF PASS at ``rfi_c0`` again, but B0's sign-off failed its
+``rtl`` check (*Releases*, section Run r4). C0 adds no antenna
 diode in this run, so the diode path of ``check_c0`` has only been run
 with a count of zero. A snapshot load that ``rst_n`` cuts at a ``clk``
 edge could still be torn, but the APB side copies it only when the

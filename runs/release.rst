@@ -1,6 +1,118 @@
 Releases
 ========
 
+Run r4 (release 1.2 not made)
+-----------------------------
+
+Run ``r4`` is ``make NUM_CORES=8 signoff`` on a fresh clone of commit
+5dc1808, with an empty build folder and the locked limits beside the
+checkout, meant as the release run of 1.2. It synthesized A0 and, beside
+A0's flow, C0's patched RTL, built A0 to GDS and its views, ran A0's
+sign-off and own checks beside the B0 ECO, then B0's sign-off beside C0's
+ECO, which started once B0's final database existed, and C0's sign-off,
+each stepping's own checks and views, ``make b0-compare``,
+``make c0-compare`` and ``make handoff-notes``. The whole run took 311 minutes
+(``real 310m37.759s``) and the make ended with status 2 (``make rc=2``),
+from B0's sign-off alone (``eco/eco.mk:119: b0-signoff] Error 1``).
+
+All three layouts are those of the runs before, byte for byte. A0's final
+database has run r3's SHA-256 (a6fffb6c...), B0's final database, DEF and
+netlist have r3's (b5dd0324... for the database), and C0's synthesized
+netlist, final database, DEF and netlist have run c1's (45204264... for
+the database).
+
+Sign-off
+~~~~~~~~
+
+A0 and C0 passed, and B0 failed on its ``rtl`` check alone::
+
+    PASS  drc          3 of 3 items passed, 5045 s
+    SIGNOFF PASS rfi: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+    FAIL  rtl          4 of 6 items passed, 3701 s
+    PASS  drc          3 of 3 items passed, 4561 s
+    SIGNOFF FAIL rfi_b0 (not signed off): 29 passed; failed: rtl; not applicable: rebuilt, levels, faults, record
+
+    PASS  drc          3 of 3 items passed, 4220 s
+    PASS  goals        9 of 9 items passed, 0 s
+    SIGNOFF PASS rfi_c0: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Every figure that sign-off reports for the three levels is the one of
+release 1.1 (A0 and B0) and of run c1 (C0): the same slack at every corner
+and mode, transitions, IR drop (0.13%), power (58.2 mW) and edit counts.
+The DRC deck again did not run its density rules.
+
+B0's ``rtl`` check. Its items read, in this run::
+
+    registers  5 of 8535 registers' next states differ from the RTL: u_det.u_mac.result[33] ... [37]
+    macros     10 of 1900 macro inputs differ from the RTL: u_win.u_ovl_mem.u_macro/A_CLK, ...
+    note: 53 registers of the RTL have no partner: u_dfb.amp_prod_re_10[13], ...
+
+and the item ``random`` is missing. In run r3 the same check on the same
+final netlist read the RTL once (its folder ``read_slang-written``) and
+proved 8,531 of 8,547 registers and 1,900 of 1,900 macro inputs. In r4 the
+check read the RTL that way 8 minutes into the run, wrote nothing more for
+56 minutes, then read it a second time with synthesis passes
+(``read_slang-optimised``) that merge and rename registers, and compared
+against that reading. The same check alone (``signoff run
+signoff/rfi_b0.toml --only rtl -j 2``, in the same checkout on the same
+build, its own ``--out``) passed in 202 s, 7 of 7, with the first
+reading only::
+
+    PASS  rtl          7 of 7 items passed, 202 s
+
+So the failure most likely follows from the load and not from B0. It
+reads as if a step of the check ran out of time and the check then fell
+back on a second reading of the RTL whose register names do not match; the
+check's files do not say so, and no time-out is reported. The run asked for more cores than the machine
+has while this check ran. From B0's final database (04:18) to A0's end
+(04:52), A0's sign-off (7 cores), B0's sign-off (6), C0's ECO (4) and B0's
+eight-thread report and views ran at once, and after that C0's eight-thread
+report beside both sign-offs. B0's checks ended far later than in r3
+(``macros`` 3,567 s against 306 s, ``equiv`` 3,681 s against 1,158 s).
+
+What was changed for the next release run, in commit 5528b7a:
+
+- B0's sign-off starts when A0's has ended, beside C0's ECO and then C0's
+  sign-off, so the sign-offs ask for 7 + 4 and then 6 + 9 cores. A0's
+  failure is written to a file, so B0's sign-off still runs and the target
+  still fails.
+- C0's report (``final.txt``) is made after C0's sign-off.
+- ``patience`` is 8 instead of 4 at all three levels, which doubles every
+  tool's time-out.
+
+Neither change touches a layout or a limit, and the schedule was tried on a
+small copy of its make rules (B0 waits for A0, A0's failure is reported at
+the end, ``make b0-signoff`` alone does not run A0). A whole release run
+with them has not been made.
+
+Own checks
+~~~~~~~~~~
+
+Every own check of the three steppings passed: scan shift, the four-state
+run (0 unknown of 17,520 samples), clocks at every corner and mode, the
+outline (54.14%, 1.303) with 696 hold buffers in A0 and 785 in B0 and C0,
+and no TopMetal2, with r3's figures for A0 and B0 and c1's for C0 (clk at
+the slow corner from 2.090 to 2.340 ns in A0 and to 2.342 ns in B0 and
+C0). Both comparisons passed::
+
+    check_b0: 86029 cells in A0, 247 added, 36 resized, 18 moved, 0 removed (fill left out)
+    check_b0: ok   6049 of A0's 6049 clock nets keep their wires, 2260 of the 2260 under the double-width rule
+    check_b0: PASS
+    check_c0: 86276 cells in B0, 157 added (157 tie-high cells, 0 antenna diodes), 0 resized, 0 moved, 6 removed (fill left out)
+    check_c0: ok   6049 clock nets with B0's pins and wires (2260 under the double-width rule), none new
+    check_c0: ok   clk at slow as in B0 within 0.01 ns: clock pins 7894 to 7894, min 2.090 to 2.090, mean 2.193 to 2.193, max 2.342 to 2.342, skew 0.252 to 0.252
+    check_c0: PASS
+
+``make handoff-notes`` wrote the layout tables and the pictures again. The
+pictures are byte for byte the committed ones, and the tables differ only in
+the run and commit that they name and, for B0, in the verdict (FAIL), so
+the committed tables, which name release 1.1's run r3 (A0, B0) and run c1
+(C0), were kept. The hand-off views of the three steppings were built.
+
+Release 1.1 stays the signed-off release, since B0 did not pass in the
+same run as A0 and C0.
+
 Release 1.1 (run r3)
 --------------------
 

@@ -66,6 +66,12 @@ r3b0 (so) 79a93fb    sign-off  4        +0.163   0.0           +0.184/+0.029  - 
 c1        ccd3db0    C0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.347
 c1 (so)   ccd3db0    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.347
 c2        6c86969    C0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.347
+r4a0      5dc1808    GDS       4        +0.168   0.0           +0.066/+0.020  0          0     1.341
+r4a0 (so) 5dc1808    sign-off  4        +0.168   0.0           +0.066/+0.020  0          0     1.342
+r4b0      5dc1808    B0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.345
+r4b0 (so) 5dc1808    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.346
+r4c0      5dc1808    C0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.347
+r4c0 (so) 5dc1808    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.347
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -77,7 +83,7 @@ clock tree, with insertion delay about 4 ns against 3.0), ``clock_tree.rst``
 ``own_checks.rst`` (the own checks seen to fail), ``rtl_pairing.rst``
 (the synthesis trials behind a3), ``closure_a0.rst`` (a3, its sign-off
 and worst paths, a4 and a5), ``b0.rst`` (the B0 runs b1 to b9),
-``release.rst`` (r1 and r3).
+``release.rst`` (r1, r3 and r4).
 
 Run ``a6`` is ``make signoff`` from a clean checkout and an empty build
 folder, and its sign-off of A0 ended in SIGNOFF PASS. Its A0 layout is
@@ -158,3 +164,10 @@ removed six reset buffers and moved nothing, and sign-off ended in SIGNOFF
 PASS at ``rfi_c0`` (``c0.rst``). It is not a release run. Run ``c2``
 built C0 again in another folder from the same B0 and gave c1's final
 database, DEF and netlist byte for byte.
+
+Run ``r4`` is ``make signoff`` from a clean checkout of commit 5dc1808,
+meant as the release run of 1.2. Its rows ``r4a0``, ``r4b0`` and ``r4c0``
+are A0, B0 and C0, whose layouts are r3's A0 and B0 and c1's C0 byte for
+byte. Sign-off passed ``rfi`` and ``rfi_c0``, and failed ``rfi_b0`` on its
+``rtl`` check alone, which passed when run again alone on the same files,
+so release 1.2 was not made (``release.rst``, section Run r4).

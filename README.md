@@ -29,6 +29,7 @@ signed off in run c1, but not yet in a release run.**
 | A0 | signed off, release 1.1 | r3 | 79a93fb |
 | B0 | signed off, release 1.1 | r3 | 79a93fb |
 | C0 | SIGNOFF PASS at `rfi_c0`, own checks and `make c0-compare` pass; not in a release yet | c1 | ccd3db0 |
+| A0, B0, C0 | release run of 1.2: `rfi` and `rfi_c0` pass, `rfi_b0` fails its `rtl` check under the run's load; not a release | r4 | 5dc1808 |
 
 Run `r3` is `make signoff` from a clean checkout of commit 79a93fb with an
 empty build folder. It rebuilt A0 from synthesis (run a6's layout byte for
@@ -50,7 +51,16 @@ kept every clock wire, and `rfi_c0` gave SIGNOFF PASS with B0's limits.
 Run `c2` built C0 again from the same B0 and gave c1's layout byte for
 byte.
 Release 1.2 needs one clean `make signoff` that builds and signs off all
-three steppings. It has not been run, so release 1.1 stays the release.
+three steppings. Run `r4` was that run, from a clean checkout of commit
+5dc1808. It rebuilt all three layouts byte for byte (A0 and B0 as in r3, C0
+as in c1) and gave SIGNOFF PASS at `rfi` and `rfi_c0`, and every own check
+of the three steppings passed, but `rfi_b0` ended in SIGNOFF FAIL on its
+`rtl` check alone. That check failed while the run asked for about 25
+threads on the 15 cores, and alone on the same files it passed 7 of 7 in
+202 s. So release 1.2 is not made and release 1.1 stays the release.
+Commit 5528b7a starts B0's sign-off only when A0's has ended and doubles
+the tools' time-outs (`patience` 8) for the next release run, which has not
+been made (`runs/release.rst`, section Run r4).
 Nothing is on the pending list, so the file `signoff/pending` does not
 exist.
 
