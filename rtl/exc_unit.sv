@@ -1,9 +1,10 @@
 // Excision unit
 // Bins are captured two to a word into the symbol buffer, each slot's operations run through the
 // correcting multiply Z = Y - wA, and corrected bins leave in index order. Slot s issues in cycle
-// phase s of eight, or 2s of sixteen while a weight-update symbol is in progress. An operation is
-// issued only when its word has been captured and every slot with a higher centre covering the word
-// has written it back, which gives the result of running the slots in descending order of centre.
+// phase s of eight, and in the even phases 2s and 2s+8 of sixteen, the second shared with slot s+4,
+// while a weight-update symbol is in progress. An operation is issued only when its word has been
+// captured and every slot with a higher centre covering the word has written it back, which gives the
+// result of running the slots in descending order of centre.
 module exc_unit #(
   parameter int SLOTS = 8
 ) (
@@ -426,8 +427,56 @@ module exc_unit #(
 
   assign turn_cycle = phase + 4'd2;
   assign turn_wu = (phase >= 4'd14) ? frame_wu_next : frame_wu;
-  assign turn_slot = turn_wu ? turn_cycle[3:1] : turn_cycle[2:0];
-  assign turn_open = (~turn_wu | ~turn_cycle[0]) & ({1'b0, turn_slot} < 4'(SLOTS));
+
+  // Turn owners
+  // Even phase 2j of a weight-update frame belongs to slot j, and passes to slot j xor 4 when slot j
+  // is missing, has nothing to do or had a turn less than eight cycles ago. With four slots or fewer
+  // every slot then issues once in eight cycles in weight-update symbols as well, which keeps stacked
+  // windows inside the latency limit. A turn within seven cycles of the slot's last one stays closed,
+  // because its loop closes in eight; this happens only where the frame kind changes.
+  logic [7:0]       slot_present;
+  logic [7:0]       slot_wants;
+  logic [7:0]       slot_recent;
+  logic [7:1]       turn_hist_valid;
+  logic [7:1][2:0]  turn_hist_slot;
+  logic [2:0]       wu_primary;
+  logic [2:0]       wu_partner;
+  logic             wu_primary_ok;
+
+  for (genvar s = 0; s < 8; s++) begin : g_turn_owner
+    logic [7:1] hit;
+
+    for (genvar h = 1; h <= 7; h++) begin : g_hist
+      assign hit[h] = turn_hist_valid[h] & (turn_hist_slot[h] == 3'(s));
+    end
+
+    assign slot_recent[s] = |hit;
+    if (s < SLOTS) begin : g_present
+      assign slot_present[s] = 1'b1;
+      assign slot_wants[s] = (slot_state[s] != ST_IDLE) | (slot_sym[s] != snap_latest);
+    end else begin : g_missing
+      assign slot_present[s] = 1'b0;
+      assign slot_wants[s] = 1'b0;
+    end
+  end
+
+  assign wu_primary = turn_cycle[3:1];
+  assign wu_partner = {~turn_cycle[3], turn_cycle[2:1]};
+  assign wu_primary_ok = slot_wants[wu_primary] & ~slot_recent[wu_primary];
+  assign turn_slot = ~turn_wu ? turn_cycle[2:0] : ((wu_primary_ok | ~slot_present[wu_partner]) ? wu_primary : wu_partner);
+  assign turn_open = (~turn_wu | ~turn_cycle[0]) & slot_present[turn_slot] & ~slot_recent[turn_slot];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn_hist_valid <= '0;
+    end else begin
+      turn_hist_valid <= {turn_hist_valid[6:1], turn_open};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    turn_hist_slot <= {turn_hist_slot[6:1], turn_slot};
+  end
 
   assign t_state = slot_state[turn_slot];
   assign t_step = slot_step[turn_slot];
