@@ -114,7 +114,10 @@ def check_latency_bound():
     update = model.latency_bound({"weight_update": True, "slots": [entry]}, 1)
     fresh = model.latency_bound({"weight_update": False, "slots": [dict(entry, new=True)]}, 1)
     empty = model.latency_bound(None, 1)
-    check(update - plain >= 72 * 8 and fresh - plain >= 5 * 8 and empty < 100,
+
+    # Up to four slots keep a turn every eight cycles in a weight-update symbol
+    rate = update == plain if model.SLOTS <= 4 else update - plain >= 72 * 8
+    check(rate and fresh - plain >= 5 * 8 and empty < 100,
           "latency bound of a slot at tone 2,020: %d plain, %d in a weight-update symbol, %d new, %d with no slot"
           % (plain, update, fresh, empty))
 

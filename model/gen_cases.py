@@ -703,6 +703,72 @@ def case_workload():
     raise RuntimeError("workload move not placed")
 
 
+# Stacked windows
+# Four carriers on detector bins 2 to 4 apart take four new slots whose windows all overlap, so each
+# slot's probes and acquisition wait for the sweep of the slot above it. The samples hold the
+# carriers alone, of equal level and neighbours in opposite phase. Each carrier lies a quarter to
+# three quarters of a tone above tone 4kb, and the centre move then follows the data. The line's
+# 4 bits set only the bin noise (0.0125 of full scale), and the table's loads are drawn apart from it.
+STACK_SAMPLE_LEVEL = 0.04 * 32768
+STACK_BIN_LEVEL = 0.05 * 32768
+STACK_OFFSETS = (0.3, 0.7, 0.45, 0.6)
+STACK_LINE = [4] * model.SYMBOL_BINS
+STACK_SYMBOLS = 12
+
+# At the top of the band every window clamps to tones 1,984 to 2,047, so the four sweeps run one
+# after another. Of all stacks with spacings of 2 to 4 bins this gives the largest latency bound.
+# Above bin 499 the local floor has only its lower side, which holds the carriers below, so the
+# upper two carriers are made stronger in the samples for the detector to take them.
+STACK_TOP = (504, 506, 508, 510)
+STACK_TOP_LEVELS = (1.0, 1.0, 1.4, 2.0)
+
+
+def stack_loads(rng):
+    return [int(rng.integers(2, 9)) if rng.random() < 0.9 else 0 for _ in range(model.SYMBOL_BINS)]
+
+
+def case_stack(name, bins, seed, summary, levels=(1.0, 1.0, 1.0, 1.0)):
+    carriers = [Carrier(tone(4 * k + offset), level * STACK_SAMPLE_LEVEL, STACK_BIN_LEVEL, phase=math.pi * (i % 2),
+                        depth=0.0)
+                for i, (k, offset, level) in enumerate(zip(bins, STACK_OFFSETS, levels))]
+    loads = stack_loads(np.random.default_rng(seed))
+    return build(name, carriers, STACK_LINE, [0] + ["b2b"] * (STACK_SYMBOLS - 1), seed=seed, rms=0.0,
+                 det=det_cfg(3, 160, 1, 4), loop=loop_cfg(0, 0, 2), loads=loads, summary=summary)
+
+
+# Stack moved to the bottom
+# Four carriers at the top of the band hold every slot, with overlapping windows, until they stop
+# together. Four carriers at the bottom start in their place, so one commit moves every slot. The
+# weight-update symbol before that commit and the one after it are back to back. The lowest carrier
+# at the top starts first and so takes slot 0, and the strongest at the bottom takes slot 0 again.
+# The slot that finishes the top stack last then leads the chain of windows at the bottom.
+MOVE_TOP = (501, 504, 510, 507)
+MOVE_BOTTOM = (21, 18, 15, 12)
+MOVE_BOTTOM_LEVELS = (5000, 4700, 4400, 4100)
+MOVE_TOP_START = 3000
+MOVE_STOP = 12200
+
+
+def case_stack_move():
+    carriers = [Carrier(tone(4 * k + 0.6), 3300, 14000, phase=0.4 * i, start=0 if i == 0 else MOVE_TOP_START,
+                        stop=MOVE_STOP)
+                for i, k in enumerate(MOVE_TOP)]
+    carriers += [Carrier(tone(4 * k + 0.6), level, 14000, phase=1.0 + 0.5 * i, start=MOVE_STOP)
+                 for i, (k, level) in enumerate(zip(MOVE_BOTTOM, MOVE_BOTTOM_LEVELS))]
+
+    # The top stack's second weight-update symbol takes its bin 0 just ahead of the move's commit window
+    def plan(changes, start):
+        late = [c for c in changes if c > start]
+        if len(late) != 1:
+            raise RuntimeError("stack_move table changes %s" % late)
+        return [0, "b2b", ("at", model.placement_window(late[0])[0] - 1), "b2b", "b2b"]
+
+    return build("stack_move", carriers, FLAT, plan, seed=118, det=det_cfg(1, 32, 1, 1, 255),
+                 loop=loop_cfg(0, 0, 2),
+                 summary="four slots at the top of the band, all moved to the bottom between a weight-update "
+                         "symbol and the next, back to back")
+
+
 CASES = {
     "workload": case_workload,
     "phase_step": case_phase_step,
@@ -716,6 +782,14 @@ CASES = {
     "overlap_gap1": lambda: case_overlap("overlap_gap1", 1, 0xACE1),
     "overlap_gap14": lambda: case_overlap("overlap_gap14", 14, 0),
     "ranking": case_ranking,
+    "stack_a": lambda: case_stack("stack_a", (337, 340, 343, 346), 115,
+                                  "four new slots 12 tones apart in a weight-update symbol, twelve symbols back to back"),
+    "stack_b": lambda: case_stack("stack_b", (453, 455, 457, 459), 116,
+                                  "four new slots 8 tones apart in a weight-update symbol, twelve symbols back to back"),
+    "stack_top": lambda: case_stack("stack_top", STACK_TOP, 117,
+                                    "four new slots 8 tones apart at the top of the band, every window at 1,984, "
+                                    "twelve symbols back to back", STACK_TOP_LEVELS),
+    "stack_move": case_stack_move,
 }
 
 
@@ -765,6 +839,10 @@ EXPECTED_BINS = {
     "overlap_gap1": {100, 103, 106},
     "overlap_gap14": {100, 103, 106},
     "workload": {58, 193, 352, 510},
+    "stack_a": {337, 340, 343, 346},
+    "stack_b": {453, 455, 457, 459},
+    "stack_top": set(STACK_TOP),
+    "stack_move": set(MOVE_TOP),
 }
 
 
@@ -846,7 +924,7 @@ def check_case(case, expected, details):
     first_bins = {kb for active, kb, _ in symbols[0]["table"] if active}
     assert first_bins == EXPECTED_BINS[name], "%s: slots at %s" % (name, sorted(first_bins))
     for symbol in symbols[1:]:
-        if name != "workload":
+        if name not in ("workload", "stack_move"):
             assert symbol["table"] == symbols[0]["table"], "%s: table changes between symbols" % name
 
     if name in EXPECTED_CENTRES:
@@ -877,6 +955,46 @@ def check_case(case, expected, details):
         for symbol in symbols:
             for entry in symbol["trace"]["slots"]:
                 assert 1624 <= entry["centre"] <= 1669
+    if name in ("stack_a", "stack_b", "stack_top"):
+        first = symbols[0]["trace"]
+        assert first["weight_update"] and len(first["slots"]) == model.SLOTS and all(e["new"] for e in first["slots"]), (
+            "%s: symbol 0 is not a weight-update symbol with four new slots" % name)
+        starts = [model.window_start(e["centre"]) for e in first["slots"]]
+        assert max(starts) - min(starts) < model.WINDOW_TONES, "%s: windows from %s do not all overlap" % (name, starts)
+        centres = sorted(e["centre"] for e in first["slots"])
+        cycles = case.data["sym_cycles"]
+        assert all(b == a + 1 for a, b in zip(cycles, cycles[1:])), "%s: symbols are not back to back" % name
+        alone = [model.latency_bound(symbol["trace"], 1) for symbol in symbols[:3]]
+        case.notes.append("centres %s, windows from %s, bounds of symbols 0 to 2 if each came alone %s"
+                          % (centres, sorted(starts), alone))
+    if name == "stack_move":
+        moved = [n for n in range(len(symbols) - 1)
+                 if all(symbols[n]["table"][s][0] and symbols[n + 1]["table"][s][0] for s in range(model.SLOTS))
+                 and {kb for _, kb, _ in symbols[n]["table"]} == set(MOVE_TOP)
+                 and {kb for _, kb, _ in symbols[n + 1]["table"]} == set(MOVE_BOTTOM)]
+        assert len(moved) == 1, "stack_move: no two symbols with every slot moved from %s to %s" % (MOVE_TOP,
+                                                                                                 MOVE_BOTTOM)
+        n = moved[0]
+        for m in range(1, len(symbols)):
+            if m != n + 1:
+                assert symbols[m]["table"] == symbols[m - 1]["table"], "stack_move: table changes at symbol %d" % m
+        before = symbols[n]["trace"]
+        after = symbols[n + 1]["trace"]
+        starts = [model.window_start(e["centre"]) for e in before["slots"]]
+        assert before["weight_update"] and len(before["slots"]) == model.SLOTS, (
+            "stack_move: symbol %d is not a weight-update symbol with four slots" % n)
+        assert max(starts) - min(starts) < model.WINDOW_TONES, "stack_move: windows from %s do not all overlap" % starts
+        assert len(after["slots"]) == model.SLOTS and all(e["new"] for e in after["slots"])
+        cycles = case.data["sym_cycles"]
+        assert cycles[n + 1] == cycles[n] + 1, "stack_move: symbols %d and %d are not back to back" % (n, n + 1)
+        assert symbols[n]["bin0"][0] == symbols[n]["bin0"][1]
+        assert symbols[n + 1]["bin0"][0] == symbols[n]["bin0"][0] + model.SYMBOL_BINS
+        assert after["slots"][0]["slot"] == before["slots"][-1]["slot"], (
+            "stack_move: the slot that finishes symbol %d last does not lead symbol %d" % (n, n + 1))
+        change = [f["done"] for f in details["frames"] if f["changed"] and f["done"] < cycles[n + 1]][-1]
+        case.notes.append("symbol %d, centres %s from %s, symbol %d, centres %s, frm_done at %d, bin 0 at %d and %d"
+                          % (n, [e["centre"] for e in before["slots"]], sorted(starts), n + 1,
+                             [e["centre"] for e in after["slots"]], change, cycles[n], symbols[n + 1]["bin0"][0]))
     if name == "workload":
         moved = None
         for n in range(1, len(symbols)):

@@ -580,7 +580,9 @@ def symbol_timing(case):
 #
 # - Bins are offered a gap apart at the earliest, so bin x was accepted by -(2047 - x) * gap. An
 #   operation reads the word of two bins, which is captured once its odd bin is in (CAPTURE).
-# - A slot gets a turn every PERIOD cycles, 8 in a plain symbol and 16 in a weight-update symbol.
+# - A slot gets a turn every PERIOD cycles, 8 in a plain symbol. A weight-update symbol issues on
+#   even cycles only, and an even phase whose slot is missing or idle passes to slot s xor 4, so
+#   with four slots or fewer every slot still gets a turn every 8 cycles. More slots take 16.
 #   An operation that is ready issues at the slot's next turn, so it issues by
 #   max(previous + PERIOD, ready + PERIOD).
 # - A slot runs its turns in the specification's order: five probes for a new slot, then the
@@ -613,7 +615,7 @@ def latency_bound(record, gap):
     """Upper bound on the latency of one isolated symbol from its loop trace record (None: excision off)."""
     if record is None:
         record = {"weight_update": False, "slots": []}
-    period = 16 if record["weight_update"] else 8
+    period = 16 if record["weight_update"] and SLOTS > 4 else 8
 
     def accepted(x):
         return -(SYMBOL_BINS - 1 - min(x, SYMBOL_BINS - 1)) * gap

@@ -429,6 +429,9 @@ module rfi_tb;
   int     chk_end = 0;
   bit     chk_latency = 1'b0;
   longint latency_max = -1;
+  longint latency_run_max = -1;
+  int     fft_frame_max = -1;
+  string  latency_list = "";
   int     bounded_symbols = 0;
   int     win_count = 0;
   int     win_first = -1;
@@ -493,6 +496,7 @@ module rfi_tb;
         latency = taken_at - src_last_accept[symbol];
         if (chk_latency) begin
           if (latency > latency_max) latency_max = latency;
+          latency_list = {latency_list, $sformatf(" %0d", latency)};
           if (latency > LATENCY_LIMIT) begin
             fail($sformatf("case %s symbol %0d: excision latency %0d cycles, over the limit of %0d",
                            case_name, symbol, latency, LATENCY_LIMIT));
@@ -972,6 +976,7 @@ module rfi_tb;
     sink_lfsr = case_backpressure;
     sink_backpressure = case_backpressure != 0;
     latency_max = -1;
+    latency_list = "";
     checker_plan(CHK_CASE, 0, case_expected, case_backpressure == 0);
   endtask
 
@@ -1178,6 +1183,11 @@ module rfi_tb;
     end
     first_sym = case_symbols > 0 ? longint'(sym_mem[0][31:0]) : 0;
     last_sym = case_symbols > 0 ? longint'(sym_mem[case_symbols - 1][31:0]) : 0;
+
+    // Symbols offered back to back start only as the one before has gone in
+    if (case_symbols > 1 && last_sym < first_sym + longint'(case_symbols - 1) * SYMBOL_BINS * case_gap) begin
+      last_sym = first_sym + longint'(case_symbols - 1) * SYMBOL_BINS * case_gap;
+    end
     last_frame = case_frames > 0 ? frame_done(case_frames - 1) + SLOT_READ_DELAY : 0;
     first_frame = sample_cycle(case_first_sample, 1023);
     watchdog({"case ", name}, (last_sym > last_frame ? last_sym : last_frame) + 4 * SYMBOL_BINS * case_gap + 80000);
@@ -1259,6 +1269,7 @@ module rfi_tb;
       smp_base = cyc0 + case_first_sample;
       sink_lfsr = case_backpressure;
       latency_max = -1;
+      latency_list = "";
       checker_plan(CHK_CASE, 0, case_expected, case_backpressure == 0);
       replay_ready = 1'b0;
       fork
@@ -1300,6 +1311,8 @@ module rfi_tb;
     if (latency_max >= 0) begin
       $display("case %s: %0d output bins checked, largest latency %0d cycles, %0d symbols within their bounds",
                name, chk_ptr - chk_base, latency_max, bounded_symbols);
+      $display("case %s: latency of each symbol%s", name, latency_list);
+      if (latency_max > latency_run_max) latency_run_max = latency_max;
     end else begin
       $display("case %s: %0d output bins checked", name, chk_ptr - chk_base);
     end
@@ -1335,8 +1348,7 @@ module rfi_tb;
       apb_read(REG_FFT_STAT, data);
       if (data[15:0] == 0) fail("workload: FFT_MAX_CYCLES is 0");
       if (latency_max < 0) fail("workload: no symbol latency measured");
-      $display("FIGURE fft_frame_cycles %0d", data[15:0]);
-      $display("FIGURE excision_latency_cycles %0d", latency_max);
+      fft_frame_max = int'(data[15:0]);
     end
   endtask
 
@@ -2190,7 +2202,7 @@ module rfi_tb;
     variant = $test$plusargs("apb_reset") ? RUN_APB_RESET : RUN_PLAIN;
     $display("test %s, clk %0d ps, pclk %0d ps", test, clk_period_ps, PCLK_PERIOD_PS);
 
-    if (test == "workload") add_cases("workload", RUN_PLAIN);
+    if (test == "workload") add_cases("workload,stack_a,stack_b,stack_top,stack_move", RUN_PLAIN);
     else if (test == "cases") add_cases(list, variant);
     else if (test == "core_reset") add_cases(list, RUN_CORE_RESET);
     else if (test == "overlap") add_cases("overlap_gap1,overlap_gap14", RUN_PLAIN);
@@ -2199,6 +2211,15 @@ module rfi_tb;
     else if (test == "power_up") test_power_up($test$plusargs("core_first"));
     else fail($sformatf("unknown test %s", test));
     for (int i = 0; i < case_count; i++) run_case(case_list[i], case_variant[i]);
+
+    // Figures go out after every case, also after a failed one. The latency covers the stacked
+    // windows as well as the workload.
+    if (test == "workload") begin
+      if (fft_frame_max < 0) fail("workload: FFT_STAT not read");
+      else $display("FIGURE fft_frame_cycles %0d", fft_frame_max);
+      if (latency_run_max < 0) fail("workload: no latency measured in the run");
+      else $display("FIGURE excision_latency_cycles %0d", latency_run_max);
+    end
 
     if (errors != 0 || mismatches != 0) begin
       $display("BENCH FAIL with %0d errors, %0d mismatched bins", errors, mismatches);
