@@ -53,8 +53,18 @@ Samples
 
 A sample is taken in every cycle with ``smp_valid`` high, and consecutive
 strobes are at least six cycles apart. There is no back-pressure. Samples
-are lost while the core is in reset and while ``DET_EN`` is 0 they are still
-stored but frames are not analysed.
+are lost while the core is in reset. A strobe sampled on the first or second
+``clk`` edge after ``rst_n`` rises is lost as well, and so is one on the third
+when ``rst_n`` rises just before an edge. The first strobe after them is
+sample 0. While ``DET_EN`` is 0 samples are still stored, but frames are not
+analysed.
+
+The FFT engine and the detector together keep up with a frame every 3,129
+cycles, which is a mean strobe spacing of 6.11 cycles. At the nominal 6.51
+cycles no frame is dropped and the frame time is 2,616 cycles. Closer
+strobes, down to the six-cycle minimum, make frames wait for the detector and
+then drop some with ``OVERRUN``. ``FFT_MAX_CYCLES`` includes that wait and
+can then exceed 3,000.
 
 Bins in
 ~~~~~~~
@@ -64,9 +74,10 @@ high. The source holds a bin stable until it is accepted. Bins arrive in
 ascending index order, 0 to 2,047, and symbols follow each other with no
 required gap. ``bin_in_ready`` is low during core reset and while capture
 would overwrite bins of the previous symbol that have not yet left. After a
-core reset, bins are accepted and discarded until the first bin with index 0.
-The block counts bins itself: a bin whose index is not the expected one
-raises ``SEQ_ERR`` and is stored as the expected bin.
+core reset, bins are accepted and discarded until the first bin with index 0,
+and the discarded bins raise no ``SEQ_ERR``. The block counts bins itself:
+a bin whose index is not the expected one raises ``SEQ_ERR`` and is stored
+as the expected bin.
 
 The bins must be equalized: for b bits of loading, the constellation points
 lie on the grid of the specification's slicer, within +-0.5 of full scale on
@@ -78,7 +89,13 @@ Bins out
 A corrected bin is offered with ``bin_out_valid`` and is held until
 ``bin_out_ready`` takes it. Bins leave in index order with their index.
 The last corrected bin of a symbol leaves at most 2,600 cycles after that
-symbol's last bin was accepted, as long as ``bin_out_ready`` stays high.
+symbol's last bin was accepted, as long as ``bin_out_ready`` stays high,
+with one known exception. When the slots of a stack of windows at the top
+of the band all move to a stack at the bottom between back-to-back symbols,
+the later symbol takes up to about 3,100 cycles (*RFI excision stage
+specification*, section Latency). Layouts of the RTL of commit f068e8c
+(release 1.1 and C0 of that RTL) also take up to about 4,000 cycles with
+four stacked windows in weight-update symbols.
 With ``EXC_EN`` clear in a symbol's snapshot the symbol leaves unchanged,
 with ``bin_out_erasure`` low. ``bin_out_valid`` is low during core reset,
 and bins in flight at a core reset are dropped. While ``bin_out_valid`` is
@@ -153,22 +170,27 @@ Each reset must be held low for at least 100 ns with both clocks running.
 - Core reset alone: the core restarts, bins in flight are dropped,
   ``bin_in_ready`` and ``bin_out_valid`` are low while it lasts, and the slot
   table, histories and amplitudes are cleared. In the APB registers,
-  ``CTRL.EXC_EN`` is cleared and ``IRQ_STATUS.CORE_RESET`` is set. Every other
-  register keeps its value. When the core leaves reset the APB side sends the
-  configuration again, so the core runs with the programmed detector and loop
-  fields but with excision off. A core reset changes no word of the
-  bit-loading table except the word of a write that it cuts (see Table
+  ``CTRL.EXC_EN`` is cleared and ``IRQ_STATUS.CORE_RESET`` is set. ``EXC_EN``
+  is held at 0 while the APB side sees the core in reset, so a write of 1 in
+  that time is lost, although the write ends normally and its other fields are
+  taken. Every other register keeps its value. When the core leaves reset the
+  APB side sends the configuration again, so the core runs with the programmed
+  detector and loop fields but with excision off. A core reset changes no word
+  of the bit-loading table except the word of a write that it cuts (see Table
   access). ``rst_n`` is asynchronous to ``clk``, though, so a table access on
   the ``clk`` edge next to its fall is not safe in silicon, and software
-  reloads the table before it sets ``EXC_EN`` again.
-  ``STATUS.CORE_READY`` is 0 from the ``pclk`` edge that sets
-  ``CORE_RESET`` until that configuration is applied (see Status).
+  reloads the table before it sets ``EXC_EN`` again. ``STATUS.CORE_READY`` is
+  0 from the ``pclk`` edge that sets ``CORE_RESET`` until that configuration
+  is applied (see Status).
 - APB reset alone: every register returns to its reset value and pending
   interrupts are cleared. The core keeps running on the configuration it last
   applied. The defaults are not sent to the core until the next write to a
   configuration register. A table access in flight is completed in the core
   or not started, never done in part, and its result is not reported.
 - Both together: as a core reset, with the registers at their reset values.
+  ``IRQ_STATUS.CORE_RESET`` is then set or clear depending on which reset
+  ends first. It is set when the APB side leaves its reset while it still
+  sees the core in reset, so software clears it after power-up.
 
 The first APB access after ``presetn`` rises may start on the next ``pclk``
 edge. The APB reset synchronizer is still holding its reset then, so that
@@ -208,7 +230,11 @@ detector has averaged, for example to choose ``THRESH`` and ``MIN_POWER``.
 
 Every table access holds ``apb_pready`` low until the core has done it, then
 ``TBL_ADDR`` increments by one (wrapping at 512 within the same table) and
-``IRQ_STATUS.TBL_DONE`` is set.
+``IRQ_STATUS.TBL_DONE`` is set. ``STATUS.TBL_BUSY`` is high in the cycles in
+which a table access holds ``apb_pready`` low, so a read of ``STATUS`` on the
+bus always finds it 0. A write of 0 to ``TBL_CMD`` starts no access and
+changes nothing. It ends with ``apb_pslverr`` only where a write of 1 would,
+while the core is in reset or with ``TABLE`` = 2 or 3.
 
 The excision loop reads the table during symbols. A table write waits for a
 cycle in which the loop does not read the table, at the latest until the
@@ -250,10 +276,14 @@ written follows the rules of a core reset alone.
 Interrupts
 ~~~~~~~~~~
 
-``apb_irq`` is high while any bit of ``IRQ_STATUS`` and the same bit of
-``IRQ_ENABLE`` are both set. A bit of ``IRQ_STATUS`` is set by its event and
-cleared by writing 1 to it. An event that arrives in the cycle of the
-clearing write sets the bit again.
+``apb_irq`` is a register. On every ``pclk`` edge it goes high if some bit
+is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, and low otherwise, so it
+shows them as they stood one ``pclk`` cycle earlier. Like every register
+write, a write to either register takes effect on the setup edge of its
+transfer (section Table access), so a write that clears the last enabled bit
+takes ``apb_irq`` low on the edge that ends the transfer. A bit of
+``IRQ_STATUS`` is set by its event and cleared by writing 1 to it. An event
+that arrives in the cycle of the clearing write sets the bit again.
 
 ================= =========================================================
 bit               event
@@ -274,7 +304,13 @@ are a snapshot that the core refreshes at least every 64 ``clk`` cycles plus
 reads in a row can come from successive snapshots. ``FFT_MAX_CYCLES`` is the
 largest frame time since the core reset, from a frame's completion to its
 last butterfly write. ``SLOTs.CENTRE`` is the tone after the excision unit's
-centre move, or 4kb before it. The block is built with four slots, so
+centre move, or 4kb before it. ``TRAINED`` and ``AGE`` are the slot's state
+after the last symbol that it processed with ``EXC_EN`` set, and ``ERASING``
+tells whether that symbol erased its window. A slot assigned since then
+shows these values until its first processed symbol starts, which clears
+``AGE`` and ``TRAINED``, and ``ERASING`` changes when that symbol ends. The
+fields other than ``ACTIVE`` of an inactive slot are undefined. The block is
+built with four slots, so
 ``SLOT4`` to ``SLOT7`` read 0.
 
 A core reset reaches the status registers on the ``pclk`` edge at which the
