@@ -12,8 +12,15 @@ check. S1 to S6 come from a second pass over the specification's special
 cases (acquisition, input scaling, core reset, slot order and the two
 resets). C1 to C4 come from the same kind of check, made later on the C0
 change against the design as built, which found no fault in the table read
-fix itself. Cases named in the last column are the verification plan's
-(*Verification plan*, section Cases).
+fix itself. T1 to T4 come from a check of the turn schedule of the
+excision unit (*RFI excision stage specification*, section Loop timing), in which a
+weight-update frame passes a slot's idle turn to its partner slot, against
+requirement 3's latency limit. That check ran a randomized harness of the
+excision and decision-feedback units outside the repository (320 runs at 4 to
+8 slots with random pacing, frame kind changes and clock gate stops) and
+found no slot issuing twice within eight cycles, no port collision and no
+output that differs from the model. Cases named in the last column are the
+verification plan's (*Verification plan*, section Cases).
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +300,44 @@ fix itself. Cases named in the last column are the verification plan's
      - the C0 testbench's core reset sweep over status transfers in
        ``test=crossing``, and its table read sweep, which requires the word
        at every point; both fail on B0's RTL (*Stepping C0*, the run record)
+   * - T1
+     - Four stacked windows at the top of the band in a weight-update symbol
+       N, whose four slots all move to a stack at the bottom for the
+       back-to-back N+1. A slot starts N+1 only after its END of N, and N+1's
+       highest slot is the one that finished N last, so N+1's chain starts
+       about 1,940 cycles after N's last bin and its output about 3,500.
+       The latency of N+1 is 3,074 cycles. Every slot already runs once in
+       eight cycles, so no turn schedule mends it.
+     - high
+     - None yet. The mend is a second context for each slot, in which a new
+       slot's first symbol runs while the slot's old tone finishes the
+       symbol before, with its own amplitude and its own half of the weight
+       bank. It changes the architecture and needs its own review.
+     - ``stack_move`` in the run ``test=workload``, which fails on it; the
+       pending list
+   * - T2
+     - With eight slots, eight windows 8 tones apart overlap in a chain.
+       Each lower slot waits for about 35 operations of the slot above, so
+       even a plain symbol needs about 2,700 cycles of dependent operations,
+       and the harness gave 2,640 (middle of the band) to 3,016 cycles (top)
+       for one symbol, and more in weight-update symbols.
+     - high for a build with more slots; none as built
+     - The specification says that a build with more than four slots cannot
+       meet the latency limit (section Latency). The block is built with
+       four.
+     - none in the repository; the harness runs only
+   * - T3
+     - With five to eight slots, a slot held by the interlock still has
+       work, so it keeps the phase that it shares with slot s xor 4 and
+       wastes it. Two overlapping windows took 1,464 cycles on slots 0 and 4
+       against 834 on slots 0 and 1 in the harness.
+     - medium for a build with more slots; none as built
+     - None, because such a build misses the limit anyway (T2).
+     - none in the repository; the harness runs only
+   * - T4
+     - The equivalence proof of the surviving mutant ``~wqa_word[0]`` stuck
+       at 1 failed its induction at depth 14 on the new schedule, and its
+       line reference was stale.
+     - low
+     - The proof runs at depth 20 under the mutant's new line (822).
+     - ``formal/run.sh``, which passes

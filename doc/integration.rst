@@ -446,9 +446,17 @@ signs off all three steppings. Its first run, r4, rebuilt the three layouts
 byte for byte and passed ``rfi`` and ``rfi_c0``, but ``rfi_b0`` failed its
 ``rtl`` check while the machine was overloaded, and the same check alone on
 the same files passed (*Releases*, section Run r4). So release 1.1 is still
-the release, and the next release run, with the schedule changed so that
-B0's sign-off follows A0's, has not been made. The status at the head of the README is kept current, and this
+the release. The status at the head of the README is kept current, and this
 section follows it.
+
+The excision latency limit of 2,600 cycles is missed when windows stack.
+On the RTL of the delivered layouts four stacked windows in weight-update
+symbols take up to 3,964 cycles. The RTL since commit 54852ef brings those
+cases within the limit, but when the slots of a stack at the top of the
+band all move to the bottom between back-to-back symbols, the later symbol
+takes 3,074 cycles, and that RTL has no signed-off layout yet (*Excision
+latency with stacked windows*, the run record). The demapper's schedule
+must allow for these latencies until a mended release is delivered.
 
 A0 and B0 leave two cases under a core reset to software, and both are
 their errata (*RFI excision stage interface*, section Errata of A0 and B0).

@@ -83,6 +83,15 @@ address j mod 512 when sample 2j+1 arrives. A sample arriving while the core
 is in reset is lost. Consecutive ``smp_valid`` strobes are at least six
 cycles apart.
 
+Stage 2 of a frame cannot start until the detector releases the previous
+result, 1,031 cycles after that result's ``fft_done``, and the frame's own
+``fft_done`` then comes at least 2,098 cycles after the release. The engine
+and the detector together therefore keep up with a frame every 3,129 cycles,
+a mean strobe spacing of 6.11 cycles. Closer strobes, down to the six-cycle
+minimum, make each frame wait longer at stage 2 until one completes while
+the engine is busy and is dropped (section Schedule). The frame time then
+includes the wait and can exceed 3,000 cycles.
+
 Frame f (f >= 0) is words 256f to 256f+511. It completes when word 256f+511
 is written, which raises ``frm_done`` for one cycle in that cycle. The first
 frame therefore completes after 1,024 samples, and each later one after 512
@@ -267,8 +276,8 @@ The block counts bins itself. The expected index starts at 0 and wraps after
 2,047. A bin whose index differs from the expected one raises ``SEQ_ERR`` and
 is stored as the expected bin. After a core reset, bins are accepted and
 discarded until one with index 0 arrives, and that bin starts the first
-symbol. A source that carries on through a core reset therefore never gets a
-symbol spliced from two.
+symbol. The discarded bins raise no ``SEQ_ERR``. A source that carries on
+through a core reset therefore never gets a symbol spliced from two.
 
 Corrected bins leave in index order with their index on ``bin_out_index``.
 Bin x of symbol N leaves once every slot whose window covers x has finished
@@ -287,7 +296,11 @@ own. Configuration written later applies from the next symbol.
 A slot is new in symbol N when it is active in the snapshot and was inactive,
 or had another generation bit or another bin, in the previous processed
 symbol's snapshot. A kept slot never changes its bin, so a slot released and
-given to a new tone twice between two snapshots is still seen as new. A
+given to a new tone between the snapshots of two processed symbols is seen
+as new, except when it was assigned twice and the second assignment put it
+back on its old bin. Its generation bit is then back where it was, so by the
+rule above the slot is kept, with its amplitude, weights, age, ``trained``
+and centre. A
 new slot starts with A = 0, age 0 and ``trained`` clear, and its centre is
 moved as described below.
 
@@ -393,8 +406,8 @@ reading the values that the slots before it wrote. For the order, a new slot
 counts with its centre 4kb before the move, which cannot change the order
 because centres are at least 5 tones apart.
 
-The hardware interleaves the slots, slot s in cycle phase s of eight, and
-enforces the order with an interlock: an operation of slot s on tone x waits
+The hardware interleaves the slots (section Loop timing) and enforces the
+order with an interlock: an operation of slot s on tone x waits
 until x has been captured and until every slot with a higher centre whose
 window covers x has written x back. A slot reads the word of two bins for its
 first bin, keeps it, and writes it back after its second, and no other slot
@@ -404,11 +417,21 @@ input's pacing and of ``bin_out_ready``.
 Loop timing
 ~~~~~~~~~~~
 
-Each slot gets one operation every eight cycles. The loop from A through
-the correction, the slicer and the amplitude update closes in the eight
-stages of its phase, with each complex multiply in two stages. In a
-weight-update symbol the unit runs one operation every two cycles overall
-(one every 16 per slot), so that the weight bank can be read and written.
+The loop from A through the correction, the slicer and the amplitude update
+closes in eight stages, with each complex multiply in two, so a slot gets at
+most one operation every eight cycles. Turns are handed out in frames of 16
+cycles. In a plain frame slot s has phases s and s+8. A weight-update frame
+runs operations on even cycles only, so that the weight bank can be read on
+even cycles and written on odd ones. Its even phase 2j belongs to slot j and
+passes to slot j xor 4 when slot j does not exist, has nothing to do, or had
+a turn less than eight cycles before. A turn that would come less than eight
+cycles after the same slot's previous one stays closed, which happens only in
+the first frame after the kind of frame changes. A frame is a weight-update
+frame when any slot works on, or is about to start, a weight-update symbol.
+
+With the four slots that are built, every slot therefore gets a turn every
+eight cycles in both kinds of symbol. With more slots, slots s and s+4 share
+two turns in 16 cycles of a weight-update frame whenever both have work.
 
 Traffic on the symbol buffer is at most 0.5 capture writes, 0.5 loop reads,
 0.5 loop writes and 0.5 output reads per cycle, spread over the two macros by
@@ -419,31 +442,55 @@ Latency
 
 ``excision_latency_cycles`` counts from the cycle in which a symbol's last
 bin is accepted to the cycle in which its last corrected bin leaves with
-``bin_out_ready`` high. The specification's limit is 2,600. The worst case is
-back-to-back symbols where slot s ends symbol N at the top of the band in a
-weight-update symbol and is moved to the bottom for N+1. Slot s starts N at
-its centre near tone 2,019 and needs 72 operations at 16 cycles, so it
-finishes about 1,120 cycles after N's last bin. N+1's window at tones 0 to 63
-then takes 72 x 8 = 576 cycles, and every bin of N+1 waits behind bin 0. Its
-output starts about 1,700 cycles after N's last bin and takes 2,048 cycles,
-so its last bin leaves about 1,700 cycles after N+1's last bin arrived. With
-pipeline and lost output cycles the budget is 1,800 cycles.
+``bin_out_ready`` high. The specification's limit is 2,600. A slot's work
+in a symbol is at most 78 operations (five probes, eight acquisition turns,
+64 sweep operations and the end turn), and with four slots each takes eight
+cycles in both kinds of symbol.
 
-The budget holds for a single window. The workload measures 1,809 cycles.
+A single window is fast. The longest case for one slot is back-to-back
+symbols in which slot s ends symbol N at the top of the band and is moved to
+the bottom for N+1. Slot s starts N at its centre near tone 2,019 and
+finishes about 600 cycles after N's last bin. N+1's window at tones 0 to 63
+then takes another 600 cycles, and every bin of N+1 waits behind bin 0, so
+N+1's last bin leaves about 1,200 cycles after it arrived. The bench's
+workload measures 1,232.
+
 Stacked windows serialize, because a lower slot's probes and acquisition
-wait for the higher slot's sweep: three overlapping windows in a
-weight-update symbol reached 2,528 cycles in the unit runs, inside the
-limit but over the budget. A symbol that follows a delayed one also waits
-for the single-symbol buffer, since capture holds back until the earlier
+wait for the higher slot's sweep to pass its centre. Four windows whose
+centres are 8 to 12 tones apart give 1,542 to 1,636 cycles in every symbol
+of a back-to-back run. At the top of the band all four windows clamp to
+tones 1,984 to 2,047, each lower slot waits for about 48 sweep operations of
+the slot above, and the latency is 2,020.
+
+The worst case is such a stack at the top of the band in symbol N whose four
+slots all move to a stack at the bottom for the back-to-back N+1. A slot
+starts N+1 only after it has finished N, so N+1's chain of windows starts
+about 1,940 cycles after N's last bin, takes about 1,600 cycles, and only
+then can N+1's output begin. This case gives 3,074 cycles and misses the
+limit, and no turn schedule can mend it, because every slot already runs
+once in eight cycles. A symbol that follows a delayed one also waits for
+the single-symbol buffer, since capture holds back until the earlier
 symbol's words have left, so a delay carries over into the next symbol.
+
+The figures above are the largest latencies of the bench's cases
+``workload``, ``stack_a``, ``stack_b``, ``stack_top`` and ``stack_move``, all
+in its run ``test=workload``. With more than four slots, eight stacked
+windows need about 2,700 cycles of dependent operations even in a plain
+symbol, so a build with more slots cannot meet the limit either.
 
 Known limits of the method
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The fixed kernel takes every carrier halfway between two tones. The model
 shows at least 7 dB of improvement on both halves of a window for carriers
-between a quarter and three quarters of a tone above the centre, but a
-carrier within about a quarter tone of a main tone can be made worse, by up
+between a quarter and three quarters of a tone above the centre, with the
+loading of the cases, in which a tone gets bits only where its decision
+distance covers twice the leakage, so the tones next to the carrier carry
+none. The figure does not hold when every tone carries bits, those next to
+the carrier included, because the slicer then takes part of the leakage for
+data. The improvement then falls to a few dB, and a single symbol can come
+out worse than with no excision. A carrier within about a quarter tone of a
+main tone can be made worse, by up
 to 18 dB in the first symbols, because the kernel then injects about 3,000
 LSB of false correction that the weight update, limited by the slicer's
 half spacing, cannot learn away. The two tones beside the carrier carry the

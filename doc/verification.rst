@@ -100,9 +100,10 @@ from the acceptance of bin 2,047:
 
 - bin x was accepted by (2047 - x) bin gaps before, and its word can be read
   8 cycles after its odd bin is in,
-- a slot gets a turn every 8 cycles, or every 16 in a weight-update symbol,
-  and an operation issues by one turn after it is ready and one turn after
-  the slot's previous operation,
+- a slot gets a turn every 8 cycles, in a weight-update symbol as well
+  (every 16 there if more than four slots are built), and an operation
+  issues by one turn after it is ready and one turn after the slot's
+  previous operation,
 - a slot uses five probe turns when new, three turns to choose its centre,
   eight acquisition turns, 64 sweep turns and an end turn, and turns on
   tones outside the band count as used,
@@ -115,9 +116,9 @@ from the acceptance of bin 2,047:
   operation of the symbol, which may take the output's macro.
 
 The bound is therefore loose where many slots run and close where one or
-two slots decide the latency. For example, a plain symbol with one slot at
-tone 2,020 gets 722 cycles and a weight-update symbol 1,298, so a symbol
-that runs at half rate when it should not exceeds its bound.
+two slots decide the latency. For example, a symbol with one kept slot at
+tone 2,020 gets 722 cycles, plain or weight-update, so a weight-update
+symbol in which a slot runs at half rate exceeds its bound.
 
 Cases
 -----
@@ -128,8 +129,9 @@ case                      what it shows
 ``workload``              sustained traffic at the real sample rate, symbols back to back
                           and spaced, four slots, a slot moved from the top of the band
                           to the bottom between back-to-back symbols (review R7); gives
-                          ``fft_frame_cycles``, ``excision_latency_cycles`` and the
-                          activity for power
+                          ``fft_frame_cycles`` and the activity for power; its run
+                          also runs the four stack cases below and prints
+                          ``excision_latency_cycles`` as the largest latency of all five
 ``phase_step``            a carrier whose phase steps 270 degrees a symbol; the residual
                           on both halves of the window (R1)
 ``sloped``                a received spectrum 40 dB down at the top, carriers at both ends (R2)
@@ -146,6 +148,15 @@ case                      what it shows
                           the shared tones before slot 0 has its first bins; the same
                           expected output, which differs from the result in ascending
                           order of centre
+``stack_a``               four new slots with centres about 12 tones apart, so that every
+                          window overlaps every other, in a weight-update symbol and then
+                          eleven more symbols back to back; every symbol within 2,600 cycles
+``stack_b``               the same with centres about 8 tones apart
+``stack_top``             the same at the top of the band, where every window clamps to
+                          tones 1,984 to 2,047
+``stack_move``            the ``stack_top`` stack in a weight-update symbol whose four slots
+                          all move to a stack at the bottom of the band for the
+                          back-to-back next symbol; the worst latency known, over the limit
 ``ranking``               detector only: five new carriers for four free slots, with
                           a tie between the third and the fifth, slots released three
                           frames after their carriers stop and given to the strongest

@@ -87,7 +87,7 @@ Survivors
 
 The four survivors of the "all" draw are equivalent. We proved three of them
 with SBY, each against the module it sits in, and the fourth is unproved.
-``formal/run.sh`` runs the proofs, about 20 seconds in all. Each proof binds
+``formal/run.sh`` runs the proofs, about 30 seconds in all. Each proof binds
 a checker into the original module that follows the mutated logic beside
 it, starts in reset, and asserts that everything that reads the mutated
 signal sees the same value. The macros are cut, so their read data are free
@@ -96,7 +96,7 @@ in every step. No sum in any proof is wider than 38 bits, so yices is used.
 ====================== ============================== ======================= ===================
 mutant                 what the proof shows           how                     result
 ====================== ============================== ======================= ===================
-``exc_unit.sv:773``    the issue decision ``c_go`` is k-induction, depth 14,  PASS, 5 s
+``exc_unit.sv:822``    the issue decision ``c_go`` is k-induction, depth 20,  PASS, 13 s
                        the same in every reachable    flops on the ungated
                        state                          ``clk`` cut
 ``tone_det.sv:526``    same bin in every rank step    k-induction, depth 6    PASS, 10 s
@@ -110,17 +110,20 @@ mutant                 what the proof shows           how                     re
                                                       states of the engine
 ====================== ============================== ======================= ===================
 
-``exc_unit.sv:773``, ``~wqa_word[0]`` stuck at 1, reserves macro 0 for every
-loop write of a weight-update frame, whichever macro the write goes to. The
-reservation blocks an issue one cycle after it, which in a weight-update
-frame is an odd cycle, and odd cycles issue nothing. With eight slots it
-would meet the first cycles of a plain frame after a weight-update frame, but
-with four slots every reservation falls in the idle half of its own frame.
-In the workload the mutated reservation differs from the original's in 308
-cycles, and in none of them is an operation waiting, as a monitor in a copy
-of the bench counted. The port traces of all ten runs are identical on the
-mutant. The same checker with eight slots fails its induction, as does one
-whose mutant reserves macro 0 for every plain loop write.
+``exc_unit.sv:822`` (line 773 before commit 54852ef), ``~wqa_word[0]``
+stuck at 1, reserves macro 0 for every loop write of a weight-update frame,
+whichever macro the write goes to. The reservation blocks an issue one cycle
+after it, which in a weight-update frame is an odd cycle, and odd cycles
+issue nothing. It could only meet an issue in the first cycles of a plain
+frame after a weight-update frame. With four slots and the turn schedule of
+54852ef the turns there are closed, because they come less than eight
+cycles after the same slot's last turn, so the mutant still changes no
+issue. The proof needs depth 20 on that schedule, where depth 14 sufficed
+before. The same checker with eight slots fails its induction, as does one
+whose mutant reserves macro 0 for every plain loop write. The mutant draw
+above was made on the RTL of release 1.1. On the RTL of 54852ef no mutant
+has been judged, because the run ``test=workload`` fails on the latency
+miss of case ``stack_move`` (``runs/latency.rst``).
 
 ``tone_det.sv:526``, the hold path of ``cand_bin[6]`` stuck at 0, was called
 "read only in the cycle after it is loaded" in the fourth run's record. That
