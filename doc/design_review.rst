@@ -309,10 +309,18 @@ verification plan's (*Verification plan*, section Cases).
        The latency of N+1 is 3,074 cycles. Every slot already runs once in
        eight cycles, so no turn schedule mends it.
      - high
-     - None yet. The mend is a second context for each slot, in which a new
-       slot's first symbol runs while the slot's old tone finishes the
-       symbol before, with its own amplitude and its own half of the weight
-       bank. It changes the architecture and needs its own review.
+     - None yet. The mend planned is a second context for each slot, in
+       which a new slot's first symbol runs while the slot's old tone
+       finishes the symbol before, with its own amplitude and its own half
+       of the weight bank. A check of that plan, by a cycle model of the
+       turns and a synthesis of the two units with eight slots in place of
+       four, found that it mends this case but adds about 6,200 cells,
+       which would move the starting utilization of the fixed outline from
+       54.1% to about 56.9%. It also needs a one-entry write buffer at the
+       weight bank, because weight writes of one symbol would block the
+       other symbol's reads for a whole sweep (2,510 to 2,909 cycles), and
+       an idle context must take its turns by the next symbol in which it
+       is active. The plan is therefore not built.
      - ``stack_move`` in the run ``test=workload``, which fails on it; the
        pending list
    * - T2

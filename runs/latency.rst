@@ -72,7 +72,9 @@ its bin 0. No turn schedule can shorten this, because every slot already
 runs once in eight cycles. The mend is a second context for each slot, so
 that a new slot's first symbol runs while the slot's old tone finishes the
 symbol before, with its own amplitude and its own half of the weight bank.
-It changes the architecture, needs its own review, and is not built. The
+It changes the architecture, and its check (*Design review*, T1) found
+that it would cost about 6,200 cells, which the fixed outline does not hold
+at 54% starting utilization, so it is not built. The
 miss stands in ``signoff/pending`` under the goal, together with the bench,
 coverage, mutant and gate-level rows that the failing run takes with it.
 
