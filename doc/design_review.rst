@@ -320,7 +320,10 @@ verification plan's (*Verification plan*, section Cases).
        weight bank, because weight writes of one symbol would block the
        other symbol's reads for a whole sweep (2,510 to 2,909 cycles), and
        an idle context must take its turns by the next symbol in which it
-       is active. The plan is therefore not built.
+       is active. A trial on a scratch copy with these changes (run ctx1 of
+       the latency record) passed the bench with 1,688 cycles in this case,
+       but its cells raise the starting utilization of the fixed outline
+       to 56.96%, so it is not taken into the design.
      - ``stack_move`` in the run ``test=workload``, which fails on it; the
        pending list
    * - T2

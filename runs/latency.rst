@@ -78,6 +78,44 @@ at 54% starting utilization, so it is not built. The
 miss stands in ``signoff/pending`` under the goal, together with the bench,
 coverage, mutant and gate-level rows that the failing run takes with it.
 
+Trial of two contexts (run ctx1, not landed)
+--------------------------------------------
+
+Run ``ctx1`` tried the mend on a scratch copy of commit af82562: exc_unit
+and dfb_unit with two contexts for each of the four slots, each with its own
+loop state, amplitude, error sum and 64 words of the weight bank (words
+c x 64 to c x 64 + 63), and a select bit for each slot that flips
+when the slot is new in a snapshot. Against the plan that was checked, it
+writes every loop result back eight cycles after issue, gives slot p cycles
+2p and 2p+1 of every eight (the even one to a context on a weight-update
+symbol, the odd one to a context on a plain symbol), and lets a trained
+operation read its weight a cycle early where a weight write takes its
+issue cycle. The ten bench runs passed, with these largest latencies:
+
+============== ============= =============
+case           lat1          ctx1
+============== ============= =============
+``workload``   1,232         694
+``stack_a``    1,542         1,534
+``stack_b``    1,636         1,636
+``stack_top``  2,020         2,020
+``stack_move`` 3,074         1,688
+============== ============= =============
+
+It is not taken into the design, for three reasons. The flow's synthesis
+and floorplan of ctx1 give 1,199,592 um2 of standard cells against
+1,102,059 um2 for commit 54852ef (run r5), so the outline fixed at 54%
+starting utilization would start at 56.96%, outside the floorplan check's
+half point (r5 starts at 54.26%). The check failed on it::
+
+    check_floorplan: FAIL starting utilization 56.96% is not 54%
+
+Its placement also has less slack: -0.232 ns of setup at the slow corner
+after global placement, against +0.038 ns for r5. Sign-off's mutant draw caught 25
+of 30 (bar 85%) and 17 of 20, with a probe register and the age
+saturation among the survivors. No bench case yet exercises the early
+weight read, whose loss costs latency but no bin.
+
 Not checked
 -----------
 

@@ -72,6 +72,10 @@ r4b0      5dc1808    B0 final  4        +0.163   0.0           +0.184/+0.029  - 
 r4b0 (so) 5dc1808    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.346
 r4c0      5dc1808    C0 final  4        +0.163   0.0           +0.184/+0.029  -          0     1.347
 r4c0 (so) 5dc1808    sign-off  4        +0.163   0.0           +0.184/+0.029  -          0     1.347
+r5-place  54852ef    placement 4        +0.038   0.0           -0.652/-0.258  -          -     -
+r5a0-grt  54852ef    global rt 4        -0.017   -0.0          -0.017/+0.002  0          -     1.336
+r5a0      54852ef    GDS       4        +0.169   0.0           +0.061/-0.006  0          0     1.339
+ctx1      scratch    placement 4        -0.232   -2.0          -0.647/-0.257  -          -     -
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -131,6 +135,16 @@ Run ``r1`` is ``make signoff`` from a clean checkout of commit 1c4cca0,
 the release run of 1.0. Its rows ``r1a0`` are A0 and ``r1b0`` are B0. A0's
 layout is run a6's and B0's is run b9's, byte for byte, and both levels'
 sign-off ended in SIGNOFF PASS (``release.rst``).
+
+Run ``r5`` is ``make signoff`` from a clean checkout of commit 54852ef,
+the first RTL with the turn schedule that passes idle weight-update turns
+to the partner slot. Its A0 closes setup with +0.169 ns at the slow corner
+but misses hold at the fast corner by 6 ps on one endpoint in the flow's
+own extraction, and its bench is that of 54852ef, without the stacked-window
+cases (``latency.rst``). Run ``ctx1`` is the trial of two contexts for each
+slot on a scratch copy, taken through placement with four threads. Its
+floorplan check failed on a starting utilization of 56.96%, so it is not
+in the design (``latency.rst``).
 
 Runs b10 to b12 ran with four threads beside r1, with changes to the
 ECO's routing that were committed only later, as the modes ``markers``

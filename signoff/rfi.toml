@@ -7,6 +7,12 @@ design = "design.json"
 # passed in 202 s.
 patience = 8
 
+# Activity for power comes from the workload case alone, the sustained
+# traffic at the real rate. The run test=workload also holds the
+# stacked-window cases and fails on the latency miss of stack_move.
+[power]
+workload = "+test=cases +cases=workload"
+
 [files]
 synth = "build/rfi/synth.v"
 odb = "build/rfi/final.odb"

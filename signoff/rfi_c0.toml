@@ -7,6 +7,12 @@ design = "eco/c0/design.json"
 # passed in 202 s.
 patience = 8
 
+# Activity for power comes from the workload case alone, the sustained
+# traffic at the real rate. The run test=workload also holds the
+# stacked-window cases and fails on the latency miss of stack_move.
+[power]
+workload = "+test=cases +cases=workload"
+
 # C0 is B0 with the core reset taken off two crossing registers. equiv
 # compares it with the synthesized netlist of the patched RTL, and rtl with
 # that RTL. [frozen] compares it with B0's final layout.

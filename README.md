@@ -21,15 +21,21 @@ A0's clk tree (`runs/clock_a0.png`) and B0's edit cells (`runs/edits_b0.png`)
 are drawn by `make handoff-notes` from release 1.1's layouts, and C0's
 (`runs/edits_c0.png`) from run c1's.
 
-**Status: release 1.1 (A0 and B0) is the signed-off release. C0 is
-signed off in run c1, but not yet in a release run.**
+**Status: release 1.1 (A0 and B0, RTL of commit f068e8c) is the
+signed-off release, and C0 is signed off in run c1. None of them meets the
+excision latency limit of 2,600 cycles when windows stack (errata below),
+so that target is missed and stands in `signoff/pending`. The RTL since
+commit 54852ef brings four stacked windows within the limit, but a stack
+that moves from the top of the band to the bottom between back-to-back
+symbols still takes 3,074 cycles. Layouts of that RTL are not signed off.**
 
 | stepping | status | run | commit |
 |---|---|---|---|
-| A0 | signed off, release 1.1 | r3 | 79a93fb |
-| B0 | signed off, release 1.1 | r3 | 79a93fb |
-| C0 | SIGNOFF PASS at `rfi_c0`, own checks and `make c0-compare` pass; not in a release yet | c1 | ccd3db0 |
+| A0 | signed off, release 1.1 (RTL of f068e8c); misses the latency limit with stacked windows | r3 | 79a93fb |
+| B0 | signed off, release 1.1 (RTL of f068e8c); misses the latency limit with stacked windows | r3 | 79a93fb |
+| C0 | SIGNOFF PASS at `rfi_c0` with the bench of that time, own checks and `make c0-compare` pass; not in a release; misses the latency limit with stacked windows | c1 | ccd3db0 |
 | A0, B0, C0 | release run of 1.2: `rfi` and `rfi_c0` pass, `rfi_b0` fails its `rtl` check under the run's load; not a release | r4 | 5dc1808 |
+| A0, B0, C0 | `make signoff` of the RTL with the new turn schedule, with that commit's bench (no stack cases): A0 routed with +0.169 ns of setup at the slow corner, and its sign-off fails on one hold endpoint at the fast corner (-0.006 ns); B0, C0 and their sign-offs had not finished when this status was written; not a release | r5 | 54852ef |
 
 Run `r3` is `make signoff` from a clean checkout of commit 79a93fb with an
 empty build folder. It rebuilt A0 from synthesis (run a6's layout byte for
@@ -39,30 +45,32 @@ locked limits compared. Every own check of both steppings passed, and so
 did the comparison of B0 with A0 (`make b0-compare`). B0's ECO releases no
 clock net to the router, so all 6,049 clock nets keep A0's wires and vias,
 and clk's insertion delay and skew are within 3 ps of A0's at every
-corner. The RTL is frozen at commit f068e8c and the outline is fixed by
-number. `runs/release.rst` records runs r3 and r1 (release 1.0, commit
+corner. `runs/release.rst` records runs r3 and r1 (release 1.0, commit
 db72f97), and `runs/closure_a0.rst` and `runs/b0.rst` the runs around
-them.
+them. Run `c1` is `make c0` and `make c0-signoff` at commit ccd3db0 on a
+copy of run r3's B0 (`runs/c0.rst`). Run `r4`, a clean `make signoff` of
+commit 5dc1808, rebuilt all three layouts byte for byte and passed `rfi`
+and `rfi_c0`, but `rfi_b0` failed its `rtl` check under the run's load
+(`runs/release.rst`, section Run r4).
 
-Run `c1` is `make c0` and `make c0-signoff` at commit ccd3db0 on a copy of
-run r3's B0 (`runs/c0.rst`). The ECO moved the `RESET_B` pins of 157
-registers to tie-high cells, removed six reset buffers, moved no cell and
-kept every clock wire, and `rfi_c0` gave SIGNOFF PASS with B0's limits.
-Run `c2` built C0 again from the same B0 and gave c1's layout byte for
-byte.
-Release 1.2 needs one clean `make signoff` that builds and signs off all
-three steppings. Run `r4` was that run, from a clean checkout of commit
-5dc1808. It rebuilt all three layouts byte for byte (A0 and B0 as in r3, C0
-as in c1) and gave SIGNOFF PASS at `rfi` and `rfi_c0`, and every own check
-of the three steppings passed, but `rfi_b0` ended in SIGNOFF FAIL on its
-`rtl` check alone. That check failed while the run asked for about 25
-threads on the 15 cores, and alone on the same files it passed 7 of 7 in
-202 s. So release 1.2 is not made and release 1.1 stays the release.
-Commit 5528b7a starts B0's sign-off only when A0's has ended and doubles
-the tools' time-outs (`patience` 8) for the next release run, which has not
-been made (`runs/release.rst`, section Run r4).
-Nothing is on the pending list, so the file `signoff/pending` does not
-exist.
+The bench's latency figure used to come from the workload alone (1,809
+cycles). Its run `test=workload` now also runs four cases of stacked
+windows and prints the largest latency of all (*Verification plan*,
+section Cases). On release 1.1's RTL the stack cases take up to 4,247
+cycles (run lat0). Commit 54852ef changes the excision unit's turn
+schedule so that with four slots every slot runs once in eight cycles in
+weight-update symbols as well, which brings three of the stack cases to
+2,020 cycles at most (run lat1). The fourth, `stack_move`, takes 3,074,
+because a slot starts a symbol only after finishing the one before. A
+trial of the mend, a second context for each slot (run ctx1), brought it
+to 1,688 cycles, but its cells raise the fixed outline's starting
+utilization to 56.96%, so it is not in the design (`runs/latency.rst`,
+*Design review*, T1). The run therefore fails, and
+while it does, sign-off measures no coverage, judges no mutant and runs no
+gate-level simulation. Those rows stand in `signoff/pending`, and so do the two bench goals,
+because sign-off takes no figure from a failing run. Power takes its
+activity from the workload case alone. Run `r5` is the first
+`make signoff` of the changed RTL (`runs/runs.rst`).
 
 ## Errata
 
@@ -70,9 +78,14 @@ exist.
 |---|---|---|---|
 | a table read that ends normally less than three `pclk` cycles after `rst_n` falls can return 0 in `TBL_DATA` | present | present | fixed |
 | a status read in the two `pclk` cycles before `IRQ_STATUS.CORE_RESET` is set can return the cleared or a torn snapshot | present | present | fixed |
+| four stacked windows in weight-update symbols take up to 3,964 cycles of excision latency against the limit of 2,600 | present | present | present |
+| a stack of four windows at the top of the band whose slots all move to the bottom between back-to-back symbols takes 4,247 cycles (3,074 on the RTL of 54852ef) | present | present | present |
 
 Software on A0 and B0 that finds `CORE_RESET` set after a read reads
-again (*RFI excision stage interface*, section Errata of A0 and B0).
+again (*RFI excision stage interface*, section Errata of A0 and B0). The
+first latency erratum is mended in the RTL since commit 54852ef, whose
+layouts are not signed off, and the second is open. Neither has a software
+workaround.
 
 ## Targets and results
 
@@ -87,7 +100,7 @@ limits.
 | target (the specification's) | limit | A0, run r3 | B0, run r3 | C0, run c1 | state |
 |---|---|---|---|---|---|
 | FFT frame time, `fft_frame_cycles` | at most 3,000 cycles | 2,616 | 2,616 (same RTL) | 2,616 (patched RTL) | met (bench workload) |
-| excision latency, `excision_latency_cycles` | at most 2,600 cycles | 1,809 | 1,809 (same RTL) | 1,809 (patched RTL) | met (bench workload) |
+| excision latency, `excision_latency_cycles` | at most 2,600 cycles | 4,247 over the stack cases (run lat0, release 1.1's RTL with the bench of 54852ef); 1,809 in the workload alone (sign-off, r3) | same RTL as A0 | same excision unit as A0 | missed; 3,074 on the RTL of 54852ef (run lat1, case `stack_move`), pending |
 | setup, slow corner, 0.26 ns uncertainty, 5% OCV | slack of 0 or more | +0.168 ns func, +18.595 ns shift (sign-off) | +0.163 ns func, +18.594 ns shift (sign-off) | +0.163 ns func, +18.594 ns shift (sign-off) | met |
 | setup, fast corner (B0 and C0) | slack of 0 or more | +3.505 ns (sign-off) | +3.505 ns (sign-off) | +3.505 ns (sign-off) | met |
 | hold, 40 ps uncertainty in A0, 60 ps in B0 and C0, every corner | slack of 0 or more | +0.066 ns slow, +0.038 ns typical, +0.020 ns fast (sign-off) | +0.184 ns slow, +0.100 ns typical, +0.029 ns fast (sign-off) | +0.184 ns slow, +0.100 ns typical, +0.029 ns fast (sign-off) | met |
