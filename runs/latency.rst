@@ -116,6 +116,18 @@ of 30 (bar 85%) and 17 of 20, with a probe register and the age
 saturation among the survivors. No bench case yet exercises the early
 weight read, whose loss costs latency but no bin.
 
+Power
+-----
+
+Power used to take its activity from the run ``test=workload``, which now
+fails, and sign-off's power check failed on it (``the workload
+test=workload fails on the final netlist``). It now takes the workload case
+alone (``[power]`` in the sign-off configurations). That check alone, on
+run r5's A0 with the configuration of commit eebb364, passed::
+
+    PASS  power        4 of 4 items passed, 610 s
+    figures: power_mw=56.157
+
 Not checked
 -----------
 
@@ -125,4 +137,9 @@ Not checked
   (*Design review*, T2).
 - While the run ``test=workload`` fails, sign-off measures no coverage,
   judges no mutant and runs no gate-level simulation, so those checks have
-  not been made on the RTL of 54852ef.
+  not been made on the RTL of 54852ef with the present bench. Run r5's
+  sign-off of A0, with the bench of 54852ef, drew mutants on that RTL and
+  caught 25 of 30, under the bar of 85%. Two survivors are in the turn
+  schedule: ``turn_wu`` stuck at 1, which with four slots still leaves every
+  slot one turn in eight cycles, and ``~wqa_word[0]`` stuck at 1, whose
+  proof passes. Better tests for them are still to be written.

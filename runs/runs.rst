@@ -141,7 +141,13 @@ the first RTL with the turn schedule that passes idle weight-update turns
 to the partner slot. Its A0 closes setup with +0.169 ns at the slow corner
 but misses hold at the fast corner by 6 ps on one endpoint in the flow's
 own extraction, and its bench is that of 54852ef, without the stacked-window
-cases (``latency.rst``). Run ``ctx1`` is the trial of two contexts for each
+cases (``latency.rst``). Sign-off of its A0 failed ``slack`` on that
+endpoint (``hold/func/fast_1p32V_m40C: -0.005809 ns``, ``u_exc/queue_data[4]``
+to ``u_sym_mem0`` ``A_DIN[4]``), ``mutants`` at 25 of 30, and ``rtl`` with
+the same 5 registers (``u_det.u_mac.result[33]`` to ``[37]``) and 10 macro
+clock pins as r4's B0. The ``rtl`` check alone on r5's files passed 7 of 7
+in 436 s, as it did for r4, so it fails only beside the other jobs of
+``make signoff``, and the cause is not known. Run ``ctx1`` is the trial of two contexts for each
 slot on a scratch copy, taken through placement with four threads. Its
 floorplan check failed on a starting utilization of 56.96%, so it is not
 in the design (``latency.rst``).
