@@ -35,7 +35,7 @@ symbols still takes 3,074 cycles. Layouts of that RTL are not signed off.**
 | B0 | signed off, release 1.1 (RTL of f068e8c); misses the latency limit with stacked windows | r3 | 79a93fb |
 | C0 | SIGNOFF PASS at `rfi_c0` with the bench of that time, own checks and `make c0-compare` pass; not in a release; misses the latency limit with stacked windows | c1 | ccd3db0 |
 | A0, B0, C0 | release run of 1.2: `rfi` and `rfi_c0` pass, `rfi_b0` fails its `rtl` check under the run's load; not a release | r4 | 5dc1808 |
-| A0, B0, C0 | `make signoff` of the RTL with the new turn schedule, with that commit's bench (no stack cases): A0 routed with +0.169 ns of setup at the slow corner, and its sign-off fails on one hold endpoint at the fast corner (-0.006 ns); B0, C0 and their sign-offs had not finished when this status was written; not a release | r5 | 54852ef |
+| A0, B0, C0 | `make signoff` of the RTL with the new turn schedule, with that commit's bench (no stack cases): A0 routed with +0.169 ns of setup at the slow corner, and its sign-off fails on one hold endpoint at the fast corner (-0.006 ns), on mutants (25 of 30) and on `rtl`, which passes alone on the same files; B0, C0 and their sign-offs had not finished when this status was written; not a release | r5 | 54852ef |
 
 Run `r3` is `make signoff` from a clean checkout of commit 79a93fb with an
 empty build folder. It rebuilt A0 from synthesis (run a6's layout byte for
