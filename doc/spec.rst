@@ -323,8 +323,9 @@ Operations of a slot
 
 For slot s with centre c, the window start is ws = clamp(c - 32, 0, 1984) and
 the window covers tones ws..ws+63. Weights live in ``u_wgt_mem`` at
-s * 64 + (x - ws). A slot that is not ``trained`` uses the leakage kernel in
-place of the weight bank::
+l * 64 + (x - ws), where l is the lane that serves the slot (section Loop
+timing). A slot that is not ``trained`` uses the leakage kernel in place of
+the weight bank::
 
     KERNEL(x) = (round(32767 * sinc(x - c - 0.5)), 0)    if 0 <= x - c + 32 <= 63
               = (0, 0)                                    otherwise
@@ -406,8 +407,8 @@ reading the values that the slots before it wrote. For the order, a new slot
 counts with its centre 4kb before the move, which cannot change the order
 because centres are at least 5 tones apart.
 
-The hardware interleaves the slots (section Loop timing) and enforces the
-order with an interlock: an operation of slot s on tone x waits
+The hardware interleaves the slots' lanes (section Loop timing) and enforces
+the order with an interlock: an operation of slot s on tone x waits
 until x has been captured and until every slot with a higher centre whose
 window covers x has written x back. A slot reads the word of two bins for its
 first bin, keeps it, and writes it back after its second, and no other slot
@@ -418,19 +419,40 @@ Loop timing
 ~~~~~~~~~~~
 
 The loop from A through the correction, the slicer and the amplitude update
-closes in eight stages, with each complex multiply in two, so a slot gets at
-most one operation every eight cycles. Turns are handed out in frames of 16
-cycles. In a plain frame slot s has phases s and s+8. A weight-update frame
-runs operations on even cycles only, so that the weight bank can be read on
-even cycles and written on odd ones. Its even phase 2j belongs to slot j and
-passes to slot j xor 4 when slot j does not exist, has nothing to do, or had
-a turn less than eight cycles before. A turn that would come less than eight
-cycles after the same slot's previous one stays closed, which happens only in
-the first frame after the kind of frame changes. A frame is a weight-update
-frame when any slot works on, or is about to start, a weight-update symbol.
+closes in eight stages, with each complex multiply in two, so one loop
+context gets at most one operation every eight cycles. The unit has a
+context for each slot, called a lane, which holds the slot's amplitude, error
+sum, hold registers, centre and progress. A lane works through one symbol at
+a time and starts the next one only when it has finished.
 
-With the four slots that are built, every slot therefore gets a turn every
-eight cycles in both kinds of symbol. With more slots, slots s and s+4 share
+A lane is not tied to one slot. When a lane starts a symbol, it serves the
+slot that it served in the symbol before if that slot continues (active and
+not new). Otherwise it takes the new slot with the highest centre that no
+other lane has taken in that symbol, or idles through the symbol if none is
+left. A continuing slot therefore keeps its lane, amplitude and weights, and
+a new slot starts on the first lane that comes free. The weights follow the
+lane, which is why they are addressed by lane. There are as many lanes as
+slots, and each continuing slot holds only the lane that served it before,
+so every new slot finds a lane. A symbol taken with ``EXC_EN`` = 0 leaves
+every lane with its slot, so that a slot kept across it finds its state.
+
+For example, a slot that ends symbol N at the top of the band and is moved
+to the bottom for N+1 is new in N+1. It does not wait for its own lane to
+finish N, because whichever lane finishes N first takes it.
+
+Turns are handed out in frames of 16 cycles. In a plain frame lane l has
+phases l and l+8. A weight-update frame runs operations on even cycles only,
+so that the weight bank can be read on even cycles and written on odd ones.
+Its even phase 2j belongs to lane j and passes to lane j xor 4 when lane j
+does not exist, has nothing to do, or had a turn less than eight cycles
+before. A turn that would come less than eight cycles after the same lane's
+previous one stays closed, which happens only in the first frame after the
+kind of frame changes. A frame is a weight-update frame when any lane works
+on a weight-update symbol, or is idle and waiting for one in which a slot is
+active.
+
+With the four lanes that are built, every lane therefore gets a turn every
+eight cycles in both kinds of symbol. With more slots, lanes l and l+4 share
 two turns in 16 cycles of a weight-update frame whenever both have work.
 
 Traffic on the symbol buffer is at most 0.5 capture writes, 0.5 loop reads,
@@ -444,39 +466,41 @@ Latency
 bin is accepted to the cycle in which its last corrected bin leaves with
 ``bin_out_ready`` high. The specification's limit is 2,600. A slot's work
 in a symbol is at most 78 operations (five probes, eight acquisition turns,
-64 sweep operations and the end turn), and with four slots each takes eight
-cycles in both kinds of symbol.
+64 sweep operations and the end turn), and with four lanes each takes eight
+cycles in both kinds of symbol, about 620 cycles in all.
 
-A single window is fast. The longest case for one slot is back-to-back
-symbols in which slot s ends symbol N at the top of the band and is moved to
-the bottom for N+1. Slot s starts N at its centre near tone 2,019 and
-finishes about 600 cycles after N's last bin. N+1's window at tones 0 to 63
-then takes another 600 cycles, and every bin of N+1 waits behind bin 0, so
-N+1's last bin leaves about 1,200 cycles after it arrived. The bench's
-workload measures 1,232.
+A single window is fast. A slot that ends symbol N near tone 2,019 finishes
+about 600 cycles after N's last bin, and if it moves to tones 0 to 63 for
+the back-to-back N+1, another lane serves it there, while N+1's bins are
+still arriving. The bench's workload measures 1,224.
 
 Stacked windows serialize, because a lower slot's probes and acquisition
 wait for the higher slot's sweep to pass its centre. Four windows whose
-centres are 8 to 12 tones apart give 1,542 to 1,636 cycles in every symbol
+centres are 8 to 12 tones apart give 1,556 to 1,642 cycles in every symbol
 of a back-to-back run. At the top of the band all four windows clamp to
 tones 1,984 to 2,047, each lower slot waits for about 48 sweep operations of
-the slot above, and the latency is 2,020.
+the slot above, and the latency is 2,022.
 
-The worst case is such a stack at the top of the band in symbol N whose four
-slots all move to a stack at the bottom for the back-to-back N+1. A slot
-starts N+1 only after it has finished N, so N+1's chain of windows starts
-about 1,940 cycles after N's last bin, takes about 1,600 cycles, and only
-then can N+1's output begin. This case gives 3,074 cycles and misses the
-limit, and no turn schedule can mend it, because every slot already runs
-once in eight cycles. A symbol that follows a delayed one also waits for
-the single-symbol buffer, since capture holds back until the earlier
-symbol's words have left, so a delay carries over into the next symbol.
+The worst case we know is such a stack at the top of the band in symbol N
+whose four slots all move to a stack at the bottom for the back-to-back
+N+1. The lanes come free from N one after another, 576, 1,019, 1,364 and
+1,615 cycles after N's last bin, and each takes the highest slot of
+N+1's stack that is left, which is the order in which N+1's stack must run.
+The lowest window of N+1, which covers its first output bins, starts on the
+last lane to come free and sweeps at one tone in eight cycles, and the rest
+of N+1 then leaves at one bin a cycle. This case gives 2,284 cycles. Before
+the lanes, a slot waited for its own old symbol, so N+1's whole stack started
+after the last of N, and the case took 3,074 cycles. A symbol that follows a
+delayed one also waits for the single-symbol buffer, since capture holds
+back until the earlier symbol's words have left, so a delay carries over
+into the next symbol.
 
 The figures above are the largest latencies of the bench's cases
 ``workload``, ``stack_a``, ``stack_b``, ``stack_top`` and ``stack_move``, all
-in its run ``test=workload``. With more than four slots, eight stacked
-windows need about 2,700 cycles of dependent operations even in a plain
-symbol, so a build with more slots cannot meet the limit either.
+in its run ``test=workload``. They are measured, not a proven bound. With
+more than four slots, eight stacked windows need about 2,700 cycles of
+dependent operations even in a plain symbol, so a build with more slots
+cannot meet the limit.
 
 Known limits of the method
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

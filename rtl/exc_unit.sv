@@ -1,10 +1,12 @@
 // Excision unit
 // Bins are captured two to a word into the symbol buffer, each slot's operations run through the
-// correcting multiply Z = Y - wA, and corrected bins leave in index order. Slot s issues in cycle
-// phase s of eight, and in the even phases 2s and 2s+8 of sixteen, the second shared with slot s+4,
-// while a weight-update symbol is in progress. An operation is issued only when its word has been
-// captured and every slot with a higher centre covering the word has written it back, which gives the
-// result of running the slots in descending order of centre.
+// correcting multiply Z = Y - wA, and corrected bins leave in index order. The loop state lives in
+// lanes, one per slot. A continuing slot keeps its lane, and a new slot takes the first lane that
+// finishes its previous symbol, so that a slot moved between back-to-back symbols does not wait for
+// its own old symbol. Lane l issues in cycle phase l of eight, and in the even phases 2l and 2l+8 of
+// sixteen, the second shared with lane l+4, while a weight-update symbol is in progress. An operation
+// is issued only when its word has been captured and every slot with a higher centre covering the
+// word has written it back, which gives the result of running the slots in descending order of centre.
 module exc_unit #(
   parameter int SLOTS = 8
 ) (
@@ -163,6 +165,7 @@ module exc_unit #(
 
   // Snapshots, one per symbol parity
   logic [1:0]                    snap_wu;
+  logic [1:0]                    snap_en;
   logic [1:0][3:0]               snap_mu_a;
   logic [1:0][3:0]               snap_mu_w;
   logic [1:0][15:0]              snap_err_thresh;
@@ -174,7 +177,6 @@ module exc_unit #(
   logic [1:0][SLOTS-1:0]         snap_new;
   logic [1:0][SLOTS-1:0][8:0]    snap_kb;
   logic [SLOTS-1:0]              prev_active;
-  logic [SLOTS-1:0][11:0]        centre;
   logic [SLOTS-1:0]              prev_gen;
   logic [SLOTS-1:0][8:0]         prev_bin;
   logic [5:0]                    wu_count;
@@ -216,9 +218,9 @@ module exc_unit #(
   end
 
   // Capture queues of whole words, one per macro, so that a write can go to whichever macro the
-  // loop leaves free
+  // loop leaves free. Words reach a macro in address order from 0, so the count of words written
+  // there is also the next write's address.
   logic [1:0][3:0][63:0] queue_data;
-  logic [1:0][3:0][8:0]  queue_addr;
   logic [1:0][1:0]       queue_head;
   logic [1:0][1:0]       queue_tail;
   logic [1:0][2:0]       queue_count;
@@ -252,7 +254,6 @@ module exc_unit #(
     always_ff @(posedge gated_clk) begin
       if (queue_push[m]) begin
         queue_data[m][queue_tail[m]] <= {in_bin, pair_bin};
-        queue_addr[m][queue_tail[m]] <= cap_pos[10:2];
       end
     end
   end
@@ -286,16 +287,34 @@ module exc_unit #(
     assign bin_moved[s] = prev_bin[s] != slot_bin[s];
   end
 
+  // Lane state. Lane_slot is the slot that the lane serves in its present
+  // symbol when lane_has is set, and whose amplitude and weights it holds
+  // when lane_owns is set.
+  logic [SLOTS-1:0][2:0]        lane_state;
+  logic [SLOTS-1:0][5:0]        lane_step;
+  logic [SLOTS-1:0][1:0]        lane_sym;
+  logic [SLOTS-1:0][6:0]        lane_koff;
+  logic [SLOTS-1:0][9:0]        lane_written;
+  logic [SLOTS-1:0][31:0]       lane_hold_y;
+  logic [SLOTS-1:0][31:0]       lane_hold_z;
+  logic [SLOTS-1:0][11:0]       lane_centre;
+  logic [SLOTS-1:0][7:0]        lane_age;
+  logic [SLOTS-1:0]             lane_trained;
+  logic [SLOTS-1:0][2:0]        lane_slot;
+  logic [SLOTS-1:0]             lane_has;
+  logic [SLOTS-1:0]             lane_owns;
+  logic [SLOTS-1:0][2:0]        slot_lane;
+
   // Reported centre: 4kb until a new slot has started a symbol. A slot taken
   // as new in a snapshot stays stale until its start turn, because its
-  // centre register moves only then.
+  // lane's centre register moves only then.
   logic [SLOTS-1:0] centre_pending;
   logic [SLOTS-1:0] centre_stale;
   logic [SLOTS-1:0] centre_started;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_status_centre
     assign centre_pending[s] = slot_active[s] & (~prev_active[s] | (prev_gen[s] ^ slot_gen[s]) | bin_moved[s]);
-    assign slot_centre[s] = (centre_pending[s] | centre_stale[s]) ? 12'({slot_bin[s], 2'b00}) : centre[s];
+    assign slot_centre[s] = (centre_pending[s] | centre_stale[s]) ? 12'({slot_bin[s], 2'b00}) : lane_centre[slot_lane[s]];
   end
 
   assign k_clamped = (cfg_k < 7'd2) ? 7'd2 : ((cfg_k > 7'd64) ? 7'd64 : cfg_k);
@@ -314,6 +333,7 @@ module exc_unit #(
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       snap_wu <= '0;
+      snap_en <= '0;
       snap_active <= '0;
       snap_new <= '0;
       prev_active <= '0;
@@ -323,6 +343,7 @@ module exc_unit #(
       snap_count <= '0;
     end else if (take_snapshot) begin
       snap_wu[snap_par] <= cfg_exc_en & (wu_count == 6'd0);
+      snap_en[snap_par] <= cfg_exc_en;
       snap_active[snap_par] <= active_taken;
       snap_new[snap_par] <= active_taken & (~prev_active | (prev_gen ^ slot_gen) | bin_moved);
       snap_count <= snap_count + 2'd1;
@@ -348,37 +369,30 @@ module exc_unit #(
     end
   end
 
-  // Slot state
-  logic [SLOTS-1:0][2:0]        slot_state;
-  logic [SLOTS-1:0][5:0]        slot_step;
-  logic [SLOTS-1:0][1:0]        slot_sym;
-  logic [SLOTS-1:0][6:0]        slot_koff;
-  logic [SLOTS-1:0][9:0]        slot_written;
+  // Window of each slot and symbol parity, for the interlock and the output
   logic [SLOTS-1:0][1:0][10:0]  slot_ws;
   logic [SLOTS-1:0][1:0]        slot_known;
   logic [SLOTS-1:0][1:0]        slot_done;
   logic [SLOTS-1:0][1:0]        slot_erase;
-  logic [SLOTS-1:0][31:0]       slot_hold_y;
-  logic [SLOTS-1:0][31:0]       slot_hold_z;
+  logic [1:0][SLOTS-1:0]        slot_taken;
 
   // Issue schedule
   logic [3:0] phase;
   logic       frame_wu;
   logic       frame_wu_next;
   logic       wu_demand;
-  logic [SLOTS-1:0] slot_wu_demand;
+  logic [SLOTS-1:0] lane_wu_demand;
 
-  // A slot wants weight-update frames while it works on, or is about to start, such a symbol
-  for (genvar s = 0; s < SLOTS; s++) begin : g_demand
+  // A lane wants weight-update frames while it works on, or may be about to start, such a symbol.
+  // Which slot an idle lane takes is decided only at its start turn, so any active slot counts.
+  for (genvar l = 0; l < SLOTS; l++) begin : g_demand
     logic [1:0] sym;
-    logic       next_active;
 
-    assign sym = slot_sym[s];
-    assign next_active = sym[0] ? snap_active[0][s] : snap_active[1][s];
-    assign slot_wu_demand[s] = (slot_state[s] != ST_IDLE) ? snap_wu[sym[0]] : ((sym != snap_latest) & snap_wu[~sym[0]] & next_active);
+    assign sym = lane_sym[l];
+    assign lane_wu_demand[l] = (lane_state[l] != ST_IDLE) ? snap_wu[sym[0]] : ((sym != snap_latest) & snap_wu[~sym[0]] & (|snap_active[~sym[0]]));
   end
 
-  assign wu_demand = |slot_wu_demand;
+  assign wu_demand = |lane_wu_demand;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,7 +413,7 @@ module exc_unit #(
   // Turn preparation, two cycles before the issue cycle
   logic [3:0]         turn_cycle;
   logic               turn_wu;
-  logic [2:0]         turn_slot;
+  logic [2:0]         turn_lane;
   logic               turn_open;
   logic [2:0]         t_state;
   logic [5:0]         t_step;
@@ -429,42 +443,42 @@ module exc_unit #(
   assign turn_wu = (phase >= 4'd14) ? frame_wu_next : frame_wu;
 
   // Turn owners
-  // Even phase 2j of a weight-update frame belongs to slot j, and passes to slot j xor 4 when slot j
-  // is missing, has nothing to do or had a turn less than eight cycles ago. With four slots or fewer
-  // every slot then issues once in eight cycles in weight-update symbols as well, which keeps stacked
-  // windows inside the latency limit. A turn within seven cycles of the slot's last one stays closed,
+  // Even phase 2j of a weight-update frame belongs to lane j, and passes to lane j xor 4 when lane j
+  // is missing, has nothing to do or had a turn less than eight cycles ago. With four lanes or fewer
+  // every lane then issues once in eight cycles in weight-update symbols as well, which keeps stacked
+  // windows inside the latency limit. A turn within seven cycles of the lane's last one stays closed,
   // because its loop closes in eight; this happens only where the frame kind changes.
-  logic [7:0]       slot_present;
-  logic [7:0]       slot_wants;
-  logic [7:0]       slot_recent;
+  logic [7:0]       lane_present;
+  logic [7:0]       lane_wants;
+  logic [7:0]       lane_recent;
   logic [7:1]       turn_hist_valid;
-  logic [7:1][2:0]  turn_hist_slot;
+  logic [7:1][2:0]  turn_hist_lane;
   logic [2:0]       wu_primary;
   logic [2:0]       wu_partner;
   logic             wu_primary_ok;
 
-  for (genvar s = 0; s < 8; s++) begin : g_turn_owner
+  for (genvar l = 0; l < 8; l++) begin : g_turn_owner
     logic [7:1] hit;
 
     for (genvar h = 1; h <= 7; h++) begin : g_hist
-      assign hit[h] = turn_hist_valid[h] & (turn_hist_slot[h] == 3'(s));
+      assign hit[h] = turn_hist_valid[h] & (turn_hist_lane[h] == 3'(l));
     end
 
-    assign slot_recent[s] = |hit;
-    if (s < SLOTS) begin : g_present
-      assign slot_present[s] = 1'b1;
-      assign slot_wants[s] = (slot_state[s] != ST_IDLE) | (slot_sym[s] != snap_latest);
+    assign lane_recent[l] = |hit;
+    if (l < SLOTS) begin : g_present
+      assign lane_present[l] = 1'b1;
+      assign lane_wants[l] = (lane_state[l] != ST_IDLE) | (lane_sym[l] != snap_latest);
     end else begin : g_missing
-      assign slot_present[s] = 1'b0;
-      assign slot_wants[s] = 1'b0;
+      assign lane_present[l] = 1'b0;
+      assign lane_wants[l] = 1'b0;
     end
   end
 
   assign wu_primary = turn_cycle[3:1];
   assign wu_partner = {~turn_cycle[3], turn_cycle[2:1]};
-  assign wu_primary_ok = slot_wants[wu_primary] & ~slot_recent[wu_primary];
-  assign turn_slot = ~turn_wu ? turn_cycle[2:0] : ((wu_primary_ok | ~slot_present[wu_partner]) ? wu_primary : wu_partner);
-  assign turn_open = (~turn_wu | ~turn_cycle[0]) & slot_present[turn_slot] & ~slot_recent[turn_slot];
+  assign wu_primary_ok = lane_wants[wu_primary] & ~lane_recent[wu_primary];
+  assign turn_lane = ~turn_wu ? turn_cycle[2:0] : ((wu_primary_ok | ~lane_present[wu_partner]) ? wu_primary : wu_partner);
+  assign turn_open = (~turn_wu | ~turn_cycle[0]) & lane_present[turn_lane] & ~lane_recent[turn_lane];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -475,19 +489,19 @@ module exc_unit #(
   end
 
   always_ff @(posedge gated_clk) begin
-    turn_hist_slot <= {turn_hist_slot[6:1], turn_slot};
+    turn_hist_lane <= {turn_hist_lane[6:1], turn_lane};
   end
 
-  assign t_state = slot_state[turn_slot];
-  assign t_step = slot_step[turn_slot];
-  assign t_sym = slot_sym[turn_slot];
+  assign t_state = lane_state[turn_lane];
+  assign t_step = lane_step[turn_lane];
+  assign t_sym = lane_sym[turn_lane];
   assign t_par = t_sym[0];
-  assign t_centre = centre[turn_slot];
-  assign t_koff = slot_koff[turn_slot];
-  assign t_ws_pair = slot_ws[turn_slot];
+  assign t_centre = lane_centre[turn_lane];
+  assign t_koff = lane_koff[turn_lane];
+  assign t_ws_pair = slot_ws[lane_slot[turn_lane]];
   assign t_ws = t_ws_pair[t_par];
   assign t_kb_row = snap_kb[t_par];
-  assign t_kb = t_kb_row[turn_slot];
+  assign t_kb = t_kb_row[lane_slot[turn_lane]];
 
   // Acquisition order c, c+1, c-1, c+2, c-2, c+3, c-3, c+4
   assign acq_offset = t_step[0] ? 4'(t_step[2:1]) + 4'sd1 : -4'(t_step[2:1]);
@@ -540,7 +554,7 @@ module exc_unit #(
   assign t_kvalid = (t_state != ST_SWEEP) | (sweep_kernel[7:6] == 2'b00);
 
   logic [2:0]  cand_kind;
-  logic [2:0]  cand_slot;
+  logic [2:0]  cand_lane;
   logic [10:0] cand_tone;
   logic [1:0]  cand_sym;
   logic [8:0]  cand_kb;
@@ -565,14 +579,14 @@ module exc_unit #(
   end
 
   always_ff @(posedge gated_clk) begin
-    cand_slot <= turn_slot;
+    cand_lane <= turn_lane;
     cand_tone <= t_tone[10:0];
     cand_sym <= t_sym;
     cand_kb <= t_kb;
     cand_first <= t_first;
     cand_last <= t_last;
     cand_read <= t_read;
-    cand_trained <= slot_trained[turn_slot];
+    cand_trained <= lane_trained[turn_lane];
     cand_wu_frame <= turn_wu;
     cand_woff <= t_woff;
     cand_kidx <= t_kidx;
@@ -607,6 +621,19 @@ module exc_unit #(
   assign c_active = snap_active[c_par];
   assign c_kb = snap_kb[c_par];
 
+  // A lane has written a word of slot s when it serves s in the candidate's symbol and has passed it
+  logic [SLOTS-1:0][SLOTS-1:0] c_lane_written;
+
+  for (genvar l = 0; l < SLOTS; l++) begin : g_lane_written
+    logic passed;
+
+    assign passed = lane_has[l] & (lane_sym[l] == cand_sym) & (c_word < lane_written[l]);
+
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      assign c_lane_written[s][l] = passed & (lane_slot[l] == 3'(s));
+    end
+  end
+
   for (genvar s = 0; s < SLOTS; s++) begin : g_block
     logic        higher;
     logic [10:0] ws;
@@ -622,7 +649,7 @@ module exc_unit #(
     assign higher = c_active[s] & (c_kb[s] > cand_kb);
     assign distance = {1'b0, c_word} - {1'b0, ws[10:1]};
     assign covered = ~distance[10] & (known ? (distance[9:0] <= 10'd31 + 10'(ws[0])) : (distance[9:0] <= 10'd33));
-    assign written = done | ((slot_sym[s] == cand_sym) & (c_word < slot_written[s]));
+    assign written = done | (|c_lane_written[s]);
     assign c_block[s] = higher & covered & ~written;
   end
 
@@ -647,24 +674,54 @@ module exc_unit #(
 
   assign c_issue = c_go & (cand_kind != K_START) & (cand_kind != K_SKIP) & (cand_kind != K_WAIT);
 
-  // Slot start
-  logic [1:0]  start_sym;
-  logic        start_par;
-  logic        start_active;
-  logic        start_new;
-  logic [SLOTS-1:0] start_active_row;
-  logic [SLOTS-1:0] start_new_row;
+  // Lane start. A lane whose slot continues into the next symbol serves it again. Any other lane
+  // takes the new slot with the highest centre that no lane has taken yet, or idles through the
+  // symbol. There are as many lanes as slots and a continuing slot holds only its own lane, so every
+  // new slot finds one. A symbol taken with the excision off changes no lane's slot.
+  logic [1:0]            start_sym;
+  logic                  start_par;
+  logic                  start_en;
+  logic [SLOTS-1:0]      start_active_row;
+  logic [SLOTS-1:0]      start_new_row;
   logic [SLOTS-1:0][8:0] start_kb;
-  logic [10:0] start_ws;
-  logic        start_go;
+  logic [2:0]            keep_slot;
+  logic                  keep;
+  logic [SLOTS-1:0]      pick_open;
+  logic                  pick_valid;
+  logic [2:0]            pick_slot;
+  logic [8:0]            pick_kb;
+  logic                  start_has;
+  logic                  start_new;
+  logic [2:0]            start_slot;
+  logic [10:0]           start_ws;
+  logic                  start_go;
 
   assign start_sym = cand_sym + 2'd1;
   assign start_par = start_sym[0];
+  assign start_en = snap_en[start_par];
   assign start_active_row = snap_active[start_par];
   assign start_new_row = snap_new[start_par];
-  assign start_active = start_active_row[cand_slot];
-  assign start_new = start_new_row[cand_slot];
   assign start_kb = snap_kb[start_par];
+  assign keep_slot = lane_slot[cand_lane];
+  assign keep = lane_owns[cand_lane] & start_active_row[keep_slot] & ~start_new_row[keep_slot];
+  assign pick_open = start_active_row & start_new_row & ~slot_taken[start_par];
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_slot = '0;
+    pick_kb = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (pick_open[s] && (!pick_valid || start_kb[s] > pick_kb)) begin
+        pick_valid = 1'b1;
+        pick_slot = 3'(s);
+        pick_kb = start_kb[s];
+      end
+    end
+  end
+
+  assign start_has = keep | pick_valid;
+  assign start_new = ~keep & pick_valid;
+  assign start_slot = keep ? keep_slot : pick_slot;
   assign start_ws = clamp_start(13'(cand_centre) - 13'sd32);
   assign start_go = c_go & (cand_kind == K_START);
 
@@ -676,7 +733,7 @@ module exc_unit #(
     c_state_next = ST_IDLE;
     c_step_next = 6'd0;
     case (cand_kind)
-      K_START: c_state_next = start_active ? (start_new ? ST_PROBE : ST_ACQ) : ST_IDLE;
+      K_START: c_state_next = start_has ? (start_new ? ST_PROBE : ST_ACQ) : ST_IDLE;
       K_WAIT: c_state_next = ST_ACQ;
       K_PROBE, K_SKIP: begin
         if (cand_state == ST_PROBE) begin
@@ -702,7 +759,7 @@ module exc_unit #(
   // Issue registers
   logic        iss_valid;
   logic [2:0]  iss_kind;
-  logic [2:0]  iss_slot;
+  logic [2:0]  iss_lane;
   logic [10:0] iss_tone;
   logic        iss_first;
   logic        iss_last;
@@ -720,13 +777,13 @@ module exc_unit #(
     end else begin
       iss_valid <= c_issue;
       op_valid <= c_issue;
-      amp_clear <= start_go & start_active & start_new;
+      amp_clear <= start_go & start_new;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     iss_kind <= cand_kind;
-    iss_slot <= cand_slot;
+    iss_lane <= cand_lane;
     iss_tone <= cand_tone;
     iss_first <= cand_first;
     iss_last <= cand_last;
@@ -738,7 +795,7 @@ module exc_unit #(
     op_probe <= cand_kind == K_PROBE;
     op_end <= cand_kind == K_END;
     op_sweep <= cand_kind == K_SWEEP;
-    op_slot <= cand_slot;
+    op_slot <= cand_lane;
     op_tone <= cand_tone;
     op_trained <= cand_trained;
     op_weight_update <= snap_wu[c_par];
@@ -747,7 +804,7 @@ module exc_unit #(
     op_kernel_valid <= cand_kvalid;
     op_mu_a_shift <= snap_mu_a[c_par];
     op_mu_w_shift <= snap_mu_w[c_par];
-    amp_clear_slot <= cand_slot;
+    amp_clear_slot <= cand_lane;
   end
 
   // Quiet bands of the issued tone
@@ -771,7 +828,7 @@ module exc_unit #(
   // Operation pipeline, entry n holds the operation issued n cycles ago
   logic [7:1]        pipe_valid;
   logic [7:1][2:0]   pipe_kind;
-  logic [7:1][2:0]   pipe_slot;
+  logic [7:1][2:0]   pipe_lane;
   logic [7:1][10:0]  pipe_tone;
   logic [7:1]        pipe_first;
   logic [7:1]        pipe_last;
@@ -793,7 +850,7 @@ module exc_unit #(
 
   always_ff @(posedge gated_clk) begin
     pipe_kind <= {pipe_kind[6:1], iss_kind};
-    pipe_slot <= {pipe_slot[6:1], iss_slot};
+    pipe_lane <= {pipe_lane[6:1], iss_lane};
     pipe_tone <= {pipe_tone[6:1], iss_tone};
     pipe_first <= {pipe_first[6:1], iss_first};
     pipe_last <= {pipe_last[6:1], iss_last};
@@ -810,11 +867,11 @@ module exc_unit #(
   logic        wqa_valid;
   logic        wqa_wu;
   logic [9:0]  wqa_word;
-  logic [2:0]  wqa_slot;
+  logic [2:0]  wqa_lane;
   logic [63:0] wqa_data;
   logic        wqb_valid;
   logic [9:0]  wqb_word;
-  logic [2:0]  wqb_slot;
+  logic [2:0]  wqb_lane;
   logic [63:0] wqb_data;
   logic        p7_write;
 
@@ -835,25 +892,25 @@ module exc_unit #(
   always_ff @(posedge gated_clk) begin
     wqa_wu <= pipe_wu_frame[7];
     wqa_word <= pipe_tone[7][10:1];
-    wqa_slot <= pipe_slot[7];
+    wqa_lane <= pipe_lane[7];
     if (pipe_tone[7][0]) begin
-      wqa_data <= {corr_im, corr_re, pipe_first[7] ? slot_hold_y[pipe_slot[7]] : slot_hold_z[pipe_slot[7]]};
+      wqa_data <= {corr_im, corr_re, pipe_first[7] ? lane_hold_y[pipe_lane[7]] : lane_hold_z[pipe_lane[7]]};
     end else begin
-      wqa_data <= {slot_hold_y[pipe_slot[7]], corr_im, corr_re};
+      wqa_data <= {lane_hold_y[pipe_lane[7]], corr_im, corr_re};
     end
     wqb_word <= wqa_word;
-    wqb_slot <= wqa_slot;
+    wqb_lane <= wqa_lane;
     wqb_data <= wqa_data;
   end
 
   logic        loop_write;
   logic [9:0]  loop_write_word;
-  logic [2:0]  loop_write_slot;
+  logic [2:0]  loop_write_lane;
   logic [63:0] loop_write_data;
 
   assign loop_write = (wqa_valid & ~wqa_wu) | wqb_valid;
   assign loop_write_word = wqb_valid ? wqb_word : wqa_word;
-  assign loop_write_slot = wqb_valid ? wqb_slot : wqa_slot;
+  assign loop_write_lane = wqb_valid ? wqb_lane : wqa_lane;
   assign loop_write_data = wqb_valid ? wqb_data : wqa_data;
 
   // Symbol buffer ports: loop first, then capture, then output
@@ -894,7 +951,7 @@ module exc_unit #(
       end else if (loop_write_m[m]) begin
         mem_addr[m] = loop_write_word[9:1];
       end else if (cap_here) begin
-        mem_addr[m] = queue_addr[m][queue_head[m]];
+        mem_addr[m] = cap_wr_seq[m][8:0];
       end else begin
         mem_addr[m] = out_rd_seq[9:1];
       end
@@ -932,7 +989,7 @@ module exc_unit #(
 
   always_ff @(posedge gated_clk) begin
     if (pipe_kind[2] == K_SWEEP & ~pipe_read[2]) begin
-      y_3 <= slot_hold_y[pipe_slot[2]];
+      y_3 <= lane_hold_y[pipe_lane[2]];
     end else if (pipe_tone[2][0]) begin
       y_3 <= loop_rdata[63:32];
     end else begin
@@ -949,12 +1006,12 @@ module exc_unit #(
   // Centre move: each probe measures m = |E.r| + |E.i| of its tone, and the pair m(x-1) + m(x)
   // is weighed against the best pair so far, kept with the previous m in the slot's hold registers
   logic        probe_valid_8;
-  logic [2:0]  probe_slot_8;
+  logic [2:0]  probe_lane_8;
   logic [10:0] probe_tone_8;
   logic [2:0]  probe_step_8;
   logic        probe_par_8;
   logic        probe_valid_9;
-  logic [2:0]  probe_slot_9;
+  logic [2:0]  probe_lane_9;
   logic [10:0] probe_tone_9;
   logic [2:0]  probe_step_9;
   logic        probe_par_9;
@@ -971,11 +1028,11 @@ module exc_unit #(
   end
 
   always_ff @(posedge gated_clk) begin
-    probe_slot_8 <= pipe_slot[7];
+    probe_lane_8 <= pipe_lane[7];
     probe_tone_8 <= pipe_tone[7];
     probe_step_8 <= pipe_step[7];
     probe_par_8 <= pipe_par[7];
-    probe_slot_9 <= probe_slot_8;
+    probe_lane_9 <= probe_lane_8;
     probe_tone_9 <= probe_tone_8;
     probe_step_9 <= probe_step_8;
     probe_par_9 <= probe_par_8;
@@ -996,8 +1053,8 @@ module exc_unit #(
   logic        move_decide;
   logic [11:0] move_centre;
 
-  assign probe_prev_word = slot_hold_y[probe_slot_9];
-  assign probe_best_word = slot_hold_z[probe_slot_9];
+  assign probe_prev_word = lane_hold_y[probe_lane_9];
+  assign probe_best_word = lane_hold_z[probe_lane_9];
   assign probe_prev = 17'(probe_prev_word);
   assign probe_best = 30'(probe_best_word);
   assign probe_pair = 18'(probe_prev) + 18'(probe_m_9);
@@ -1008,7 +1065,7 @@ module exc_unit #(
   assign move_centre = probe_take ? 12'(probe_tone_9 - 11'd1) : probe_best[29:18];
 
   logic        move_valid_10;
-  logic [2:0]  move_slot_10;
+  logic [2:0]  move_lane_10;
   logic        move_par_10;
   logic [11:0] move_centre_10;
 
@@ -1021,7 +1078,7 @@ module exc_unit #(
   end
 
   always_ff @(posedge gated_clk) begin
-    move_slot_10 <= probe_slot_9;
+    move_lane_10 <= probe_lane_9;
     move_par_10 <= probe_par_9;
     move_centre_10 <= move_centre;
   end
@@ -1034,14 +1091,14 @@ module exc_unit #(
 
   // End of a slot's symbol
   logic       end_done;
-  logic [2:0] end_slot;
+  logic [2:0] end_lane;
   logic       end_par;
   logic       end_erase;
 
   assign end_done = pipe_valid[3] & (pipe_kind[3] == K_END);
-  assign end_slot = pipe_slot[3];
+  assign end_lane = pipe_lane[3];
   assign end_par = pipe_par[3];
-  assign end_erase = (slot_age[end_slot] < snap_erase_age[end_par]) | ~slot_trained[end_slot] | (err_mean > 18'(snap_err_thresh[end_par]));
+  assign end_erase = (lane_age[end_lane] < snap_erase_age[end_par]) | ~lane_trained[end_lane] | (err_mean > 18'(snap_err_thresh[end_par]));
 
   // Correcting multiply w * A, first stage
   logic signed [25:0] ma_low;
@@ -1102,52 +1159,134 @@ module exc_unit #(
     corr_im <= sat16(zf_im_6);
   end
 
-  // Per-slot state updates
+  // Lane state updates
   logic       chk_here_any;
   logic       hold_z_sweep;
 
   assign chk_here_any = c_go & (cand_kind != K_NONE);
   assign hold_z_sweep = pipe_valid[7] & (pipe_kind[7] == K_SWEEP) & pipe_first[7] & ~pipe_last[7];
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+  for (genvar l = 0; l < SLOTS; l++) begin : g_lane
     logic chk_here;
     logic start_here;
-    logic start_fresh;
     logic end_here;
 
-    assign chk_here = chk_here_any & (cand_slot == 3'(s));
-    assign start_here = start_go & (cand_slot == 3'(s));
-    assign start_fresh = start_here & start_active & start_new;
-    assign end_here = end_done & (end_slot == 3'(s));
-    assign centre_started[s] = start_fresh;
+    assign chk_here = chk_here_any & (cand_lane == 3'(l));
+    assign start_here = start_go & (cand_lane == 3'(l));
+    assign end_here = end_done & (end_lane == 3'(l));
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        slot_state[s] <= ST_IDLE;
-        slot_step[s] <= '0;
-        slot_sym[s] <= 2'd3;
+        lane_state[l] <= ST_IDLE;
+        lane_step[l] <= '0;
+        lane_sym[l] <= 2'd3;
       end else if (chk_here) begin
-        slot_state[s] <= c_state_next;
-        slot_step[s] <= c_step_next;
+        lane_state[l] <= c_state_next;
+        lane_step[l] <= c_step_next;
         if (start_here) begin
-          slot_sym[s] <= start_sym;
+          lane_sym[l] <= start_sym;
         end
       end
     end
 
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        centre[s] <= '0;
-        slot_koff[s] <= '0;
+        lane_slot[l] <= '0;
+        lane_has[l] <= 1'b0;
+        lane_owns[l] <= 1'b0;
+      end else if (start_here) begin
+        lane_has[l] <= start_has;
+        if (start_en) begin
+          lane_owns[l] <= start_has;
+        end
+        if (start_has) begin
+          lane_slot[l] <= start_slot;
+        end
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_centre[l] <= '0;
+        lane_koff[l] <= '0;
       end else begin
-        if (start_fresh) begin
-          centre[s] <= 12'({start_kb[s], 2'b00});
-        end else if (move_decide & (probe_slot_9 == 3'(s))) begin
-          centre[s] <= move_centre;
+        if (start_here & start_new) begin
+          lane_centre[l] <= 12'({pick_kb, 2'b00});
+        end else if (move_decide & (probe_lane_9 == 3'(l))) begin
+          lane_centre[l] <= move_centre;
         end
-        if (move_valid_10 & (move_slot_10 == 3'(s))) begin
-          slot_koff[s] <= move_koff;
+        if (move_valid_10 & (move_lane_10 == 3'(l))) begin
+          lane_koff[l] <= move_koff;
         end
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_age[l] <= '0;
+        lane_trained[l] <= 1'b0;
+      end else if (start_here & start_new) begin
+        lane_age[l] <= '0;
+        lane_trained[l] <= 1'b0;
+      end else if (end_here) begin
+        lane_age[l] <= (lane_age[l] == 8'd255) ? 8'd255 : lane_age[l] + 8'd1;
+        lane_trained[l] <= lane_trained[l] | snap_wu[end_par];
+      end
+    end
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_written[l] <= '0;
+      end else if (start_here) begin
+        lane_written[l] <= '0;
+      end else if (loop_write & (loop_write_lane == 3'(l))) begin
+        lane_written[l] <= loop_write_word + 10'd1;
+      end
+    end
+
+    always_ff @(posedge gated_clk) begin
+      if (hold_y_write & (pipe_lane[2] == 3'(l))) begin
+        lane_hold_y[l] <= hold_y_value;
+      end else if (probe_valid_9 & (probe_lane_9 == 3'(l))) begin
+        lane_hold_y[l] <= 32'(probe_m_9);
+      end
+      if (probe_valid_9 & probe_take & (probe_lane_9 == 3'(l))) begin
+        lane_hold_z[l] <= {2'b00, 12'(probe_tone_9 - 11'd1), probe_pair};
+      end else if (hold_z_sweep & (pipe_lane[7] == 3'(l))) begin
+        lane_hold_z[l] <= {corr_im, corr_re};
+      end
+    end
+  end
+
+  // Slot updates from the lane that serves the slot. The end of an old symbol leaves the status alone
+  // once the slot has started again on another lane, because the status then belongs to the new one.
+  logic [2:0] end_slot;
+  logic [2:0] move_slot;
+  logic       end_status;
+  logic [7:0] end_age;
+  logic       end_trained;
+
+  assign end_slot = lane_slot[end_lane];
+  assign move_slot = lane_slot[move_lane_10];
+  assign end_status = slot_lane[end_slot] == end_lane;
+  assign end_age = (lane_age[end_lane] == 8'd255) ? 8'd255 : lane_age[end_lane] + 8'd1;
+  assign end_trained = lane_trained[end_lane] | snap_wu[end_par];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic start_here;
+    logic start_fresh;
+    logic end_here;
+
+    assign start_here = start_go & start_has & (start_slot == 3'(s));
+    assign start_fresh = start_here & start_new;
+    assign end_here = end_done & (end_slot == 3'(s));
+    assign centre_started[s] = start_fresh;
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        slot_lane[s] <= '0;
+      end else if (start_here) begin
+        slot_lane[s] <= cand_lane;
       end
     end
 
@@ -1159,24 +1298,24 @@ module exc_unit #(
       end else if (start_fresh) begin
         slot_age[s] <= '0;
         slot_trained[s] <= 1'b0;
-      end else if (end_here) begin
-        slot_age[s] <= (slot_age[s] == 8'd255) ? 8'd255 : slot_age[s] + 8'd1;
-        slot_trained[s] <= slot_trained[s] | snap_wu[end_par];
+      end else if (end_here & end_status) begin
+        slot_age[s] <= end_age;
+        slot_trained[s] <= end_trained;
         slot_erasing[s] <= end_erase;
       end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        slot_written[s] <= '0;
-      end else if (start_here) begin
-        slot_written[s] <= '0;
-      end else if (loop_write & (loop_write_slot == 3'(s))) begin
-        slot_written[s] <= loop_write_word + 10'd1;
-      end
-    end
-
     for (genvar p = 0; p < 2; p++) begin : g_par
+      always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          slot_taken[p][s] <= 1'b0;
+        end else if (take_snapshot & (snap_par == 1'(p))) begin
+          slot_taken[p][s] <= 1'b0;
+        end else if (start_fresh & (start_par == 1'(p))) begin
+          slot_taken[p][s] <= 1'b1;
+        end
+      end
+
       always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
           slot_ws[s][p] <= '0;
@@ -1189,10 +1328,10 @@ module exc_unit #(
           slot_done[s][p] <= ~active_taken[s];
           slot_erase[s][p] <= 1'b0;
         end else begin
-          if (start_here & start_active & ~start_new & (start_par == 1'(p))) begin
+          if (start_here & ~start_new & (start_par == 1'(p))) begin
             slot_ws[s][p] <= start_ws;
             slot_known[s][p] <= 1'b1;
-          end else if (move_valid_10 & (move_slot_10 == 3'(s)) & (move_par_10 == 1'(p))) begin
+          end else if (move_valid_10 & (move_slot == 3'(s)) & (move_par_10 == 1'(p))) begin
             slot_ws[s][p] <= move_ws;
             slot_known[s][p] <= 1'b1;
           end
@@ -1201,19 +1340,6 @@ module exc_unit #(
             slot_erase[s][p] <= end_erase;
           end
         end
-      end
-    end
-
-    always_ff @(posedge gated_clk) begin
-      if (hold_y_write & (pipe_slot[2] == 3'(s))) begin
-        slot_hold_y[s] <= hold_y_value;
-      end else if (probe_valid_9 & (probe_slot_9 == 3'(s))) begin
-        slot_hold_y[s] <= 32'(probe_m_9);
-      end
-      if (probe_valid_9 & probe_take & (probe_slot_9 == 3'(s))) begin
-        slot_hold_z[s] <= {2'b00, 12'(probe_tone_9 - 11'd1), probe_pair};
-      end else if (hold_z_sweep & (pipe_slot[7] == 3'(s))) begin
-        slot_hold_z[s] <= {corr_im, corr_re};
       end
     end
   end
@@ -1275,10 +1401,9 @@ module exc_unit #(
   // Reads in flight and the output word buffer
   logic [2:1]       fly_valid;
   logic [2:1]       fly_macro;
-  logic [2:1][9:0]  fly_word;
   logic [2:1][1:0]  fly_erase;
   logic [3:0][63:0] buf_data;
-  logic [3:0][9:0]  buf_word;
+  logic [9:0]       head_word;
   logic [3:0][1:0]  buf_erase;
   logic [1:0]       buf_head;
   logic [1:0]       buf_tail;
@@ -1291,6 +1416,8 @@ module exc_unit #(
   logic [63:0]      head_data;
   logic [1:0]       head_erase;
 
+  // Words leave in the order they were read, so the head holds the word after the last one taken
+  assign head_word = 10'(out_rd_seq - 11'(out_used));
   assign head_data = buf_data[buf_head];
   assign head_erase = buf_erase[buf_head];
   assign out_load = ~bin_out_valid | bin_out_ready;
@@ -1329,11 +1456,9 @@ module exc_unit #(
 
   always_ff @(posedge gated_clk) begin
     fly_macro <= {fly_macro[1], out_rd_seq[0]};
-    fly_word <= {fly_word[1], out_rd_seq[9:0]};
     fly_erase <= {fly_erase[1], out_erase};
     if (fly_valid[2]) begin
       buf_data[buf_tail] <= mem_rdata[fly_macro[2]];
-      buf_word[buf_tail] <= fly_word[2];
       buf_erase[buf_tail] <= fly_erase[2];
     end
   end
@@ -1348,7 +1473,7 @@ module exc_unit #(
     end else if (out_load) begin
       bin_out_valid <= buf_count != 3'd0;
       if (buf_count != 3'd0) begin
-        bin_out_index <= {1'b0, buf_word[buf_head], out_half};
+        bin_out_index <= {1'b0, head_word, out_half};
         bin_out_re <= out_half ? head_data[47:32] : head_data[15:0];
         bin_out_im <= out_half ? head_data[63:48] : head_data[31:16];
         bin_out_erasure <= head_erase[out_half];
@@ -1357,17 +1482,17 @@ module exc_unit #(
   end
 
   // Idle when nothing is captured, in flight, queued or pending for any slot
-  logic slots_idle;
+  logic lanes_idle;
 
   always_comb begin
-    slots_idle = 1'b1;
+    lanes_idle = 1'b1;
     for (int s = 0; s < SLOTS; s++) begin
-      if (slot_state[s] != ST_IDLE || slot_sym[s] != snap_latest) begin
-        slots_idle = 1'b0;
+      if (lane_state[s] != ST_IDLE || lane_sym[s] != snap_latest) begin
+        lanes_idle = 1'b0;
       end
     end
   end
 
-  assign unit_idle = slots_idle & (queue_count[0] == 3'd0) & (queue_count[1] == 3'd0) & (cap_pos[11:1] == out_sent_seq) & ~bin_out_valid & (cand_kind == K_NONE) & ~iss_valid & ~(|pipe_valid) & ~(|wgt_write_pipe) & ~wqa_valid & ~wqb_valid & ~probe_valid_8 & ~probe_valid_9 & ~move_valid_10 & ~ev_seq_err & ~amp_clear & (ready_next == bin_in_ready);
+  assign unit_idle = lanes_idle & (queue_count[0] == 3'd0) & (queue_count[1] == 3'd0) & (cap_pos[11:1] == out_sent_seq) & ~bin_out_valid & (cand_kind == K_NONE) & ~iss_valid & ~(|pipe_valid) & ~(|wgt_write_pipe) & ~wqa_valid & ~wqb_valid & ~probe_valid_8 & ~probe_valid_9 & ~move_valid_10 & ~ev_seq_err & ~amp_clear & (ready_next == bin_in_ready);
 
 endmodule
