@@ -8,7 +8,7 @@
 // is issued only when its word has been captured and every slot with a higher centre covering the
 // word has written it back, which gives the result of running the slots in descending order of centre.
 module exc_unit #(
-  parameter int SLOTS = 8
+  parameter int SLOTS = 4
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
@@ -78,6 +78,11 @@ module exc_unit #(
   input  logic signed [15:0]     err_im,
   input  logic [17:0]            err_mean
 );
+
+  // Only four slots keep every symbol within the latency limit, so other counts are refused
+  if (SLOTS != 4) begin : g_slots_refused
+    $fatal(1, "exc_unit: SLOTS is %0d, and only 4 is supported", SLOTS);
+  end
 
   // Slot states
   localparam logic [2:0] ST_IDLE  = 3'd0;
@@ -1258,17 +1263,22 @@ module exc_unit #(
     end
   end
 
-  // Slot updates from the lane that serves the slot. The end of an old symbol leaves the status alone
-  // once the slot has started again on another lane, because the status then belongs to the new one.
+  // Slot updates from the lane that serves the slot. Once the slot has started again on another lane,
+  // the end of its old symbol sets only ERASING, and only while the newer symbol has not ended, so
+  // that ERASING always tells the decision of the symbol that ended last.
   logic [2:0] end_slot;
   logic [2:0] move_slot;
   logic       end_status;
+  logic [2:0] end_newer_lane;
+  logic       end_newer_open;
   logic [7:0] end_age;
   logic       end_trained;
 
   assign end_slot = lane_slot[end_lane];
   assign move_slot = lane_slot[move_lane_10];
   assign end_status = slot_lane[end_slot] == end_lane;
+  assign end_newer_lane = slot_lane[end_slot];
+  assign end_newer_open = lane_has[end_newer_lane] & (lane_slot[end_newer_lane] == end_slot) & (lane_state[end_newer_lane] != ST_IDLE);
   assign end_age = (lane_age[end_lane] == 8'd255) ? 8'd255 : lane_age[end_lane] + 8'd1;
   assign end_trained = lane_trained[end_lane] | snap_wu[end_par];
 
@@ -1301,6 +1311,8 @@ module exc_unit #(
       end else if (end_here & end_status) begin
         slot_age[s] <= end_age;
         slot_trained[s] <= end_trained;
+        slot_erasing[s] <= end_erase;
+      end else if (end_here & end_newer_open) begin
         slot_erasing[s] <= end_erase;
       end
     end
@@ -1344,55 +1356,69 @@ module exc_unit #(
     end
   end
 
-  // Output: a word is read once it is captured and every slot covering it has finished
+  // Output: a word is read once it is captured and every slot covering it has finished. The check is
+  // made both for the word at the read pointer and for the one after it, and the read grant picks one,
+  // so that the late grant does not pass through the window compares. The erasure flags are taken in
+  // the read cycle itself, because every slot that covers the word has ended by then.
   logic [10:0]      out_next_seq;
-  logic             out_next_par;
-  logic [9:0]       out_next_word;
-  logic [9:0]       out_captured;
-  logic [SLOTS-1:0] out_block;
-  logic [SLOTS-1:0] out_erase_even;
-  logic [SLOTS-1:0] out_erase_odd;
+  logic [1:0]       out_ok_next;
   logic [1:0]       out_erase;
   logic [2:0]       out_used;
 
   assign out_next_seq = out_rd_seq + 11'(out_go);
-  assign out_next_par = out_next_seq[10];
-  assign out_next_word = out_next_seq[9:0];
-  assign out_captured = cap_wr_seq[out_next_seq[0]] - {out_next_par, out_next_word[9:1]};
 
-  logic [SLOTS-1:0] out_active;
+  for (genvar j = 0; j < 2; j++) begin : g_out_seq
+    logic [10:0]      seq;
+    logic             par;
+    logic [9:0]       word;
+    logic [9:0]       captured;
+    logic [SLOTS-1:0] active;
+    logic [SLOTS-1:0] block;
+    logic [SLOTS-1:0] erase_even;
+    logic [SLOTS-1:0] erase_odd;
 
-  assign out_active = snap_active[out_next_par];
+    assign seq = out_rd_seq + 11'(j);
+    assign par = seq[10];
+    assign word = seq[9:0];
+    assign captured = cap_wr_seq[seq[0]] - {par, word[9:1]};
+    assign active = snap_active[par];
 
-  for (genvar s = 0; s < SLOTS; s++) begin : g_out
-    logic [10:0] ws;
-    logic        known;
-    logic        done;
-    logic        erase;
-    logic [10:0] distance;
-    logic        covered;
+    for (genvar s = 0; s < SLOTS; s++) begin : g_out
+      logic [10:0] ws;
+      logic        known;
+      logic        done;
+      logic        erase;
+      logic [10:0] distance;
+      logic        covered;
 
-    assign ws = slot_ws[s][out_next_par];
-    assign known = slot_known[s][out_next_par];
-    assign done = slot_done[s][out_next_par];
-    assign erase = out_active[s] & slot_erase[s][out_next_par];
-    assign distance = {1'b0, out_next_word} - {1'b0, ws[10:1]};
-    assign covered = ~distance[10] & (known ? (distance[9:0] <= 10'd31 + 10'(ws[0])) : (distance[9:0] <= 10'd33));
-    assign out_block[s] = out_active[s] & ~done & covered;
-    assign out_erase_even[s] = erase & ~distance[10] & (ws[0] ? ((distance[9:0] >= 10'd1) & (distance[9:0] <= 10'd32)) : (distance[9:0] <= 10'd31));
-    assign out_erase_odd[s] = erase & ~distance[10] & (distance[9:0] <= 10'd31);
+      assign ws = slot_ws[s][par];
+      assign known = slot_known[s][par];
+      assign done = slot_done[s][par];
+      assign erase = active[s] & slot_erase[s][par];
+      assign distance = {1'b0, word} - {1'b0, ws[10:1]};
+      assign covered = ~distance[10] & (known ? (distance[9:0] <= 10'd31 + 10'(ws[0])) : (distance[9:0] <= 10'd33));
+      assign block[s] = active[s] & ~done & covered;
+      if (j == 0) begin : g_erase
+        assign erase_even[s] = erase & ~distance[10] & (ws[0] ? ((distance[9:0] >= 10'd1) & (distance[9:0] <= 10'd32)) : (distance[9:0] <= 10'd31));
+        assign erase_odd[s] = erase & ~distance[10] & (distance[9:0] <= 10'd31);
+      end else begin : g_no_erase
+        assign erase_even[s] = 1'b0;
+        assign erase_odd[s] = 1'b0;
+      end
+    end
+
+    assign out_ok_next[j] = (captured != 10'd0) & (captured <= 10'd512) & ~(|block);
+    if (j == 0) begin : g_erase_flags
+      assign out_erase = {|erase_odd, |erase_even};
+    end
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_ok <= 1'b0;
     end else begin
-      out_ok <= (out_captured != 10'd0) & (out_captured <= 10'd512) & ~(|out_block);
+      out_ok <= out_ok_next[out_go];
     end
-  end
-
-  always_ff @(posedge gated_clk) begin
-    out_erase <= {|out_erase_odd, |out_erase_even};
   end
 
   assign out_space = out_used < 3'd4;

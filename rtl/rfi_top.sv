@@ -39,6 +39,12 @@ module rfi_top #(
   output logic [7:0]  scan_out
 );
 
+  // Slot count
+  // The latency limit is met with four slots only, so the top refuses any other count.
+  if (SLOTS != 4) begin : g_slots_refused
+    $fatal(1, "rfi_top: SLOTS is %0d, and only 4 is supported", SLOTS);
+  end
+
   // Resets
   logic core_rst_n;
   logic apb_rst_n;
