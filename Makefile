@@ -141,12 +141,22 @@ $(BUILD)/5_3_repair.odb: $(BUILD)/route_repair.sha
 	$(RUN_OPENROAD) flow/route_repair.tcl 2>&1 | tee $(BUILD)/logs/5_3_repair.log
 	$(STAGE_LINES) $(BUILD)/logs/5_3_repair.log > $(BUILD)/5_3_repair.txt
 
-route: $(BUILD)/5_3_repair.odb
+# Hold on the extraction of the repaired routes, round by round, with each
+# extraction in a session of its own
+$(BUILD)/route_hold.sha: FORCE $(BUILD)/5_3_repair.odb flow/load.tcl flow/route_hold.tcl flow/extract.tcl flow/parasitics.tcl \
+  flow/clock_report.tcl flow/rfi_func.sdc
+	$(call stamp,)
+
+$(BUILD)/5_4_hold.odb: $(BUILD)/route_hold.sha
+	EXTRACT_COMMAND='$(RUN_OPENROAD) flow/extract.tcl' $(RUN_OPENROAD) flow/route_hold.tcl 2>&1 | tee $(BUILD)/logs/5_4_hold.log
+	$(STAGE_LINES) $(BUILD)/logs/5_4_hold.log > $(BUILD)/5_4_hold.txt
+
+route: $(BUILD)/5_4_hold.odb
 
 # Fill, final database and GDS. The technology file finds its LEFs from the
 # DEF's folder, so it is written beside the DEF. Streamed from elsewhere,
 # the GDS would lose its vias with only a warning.
-$(BUILD)/finish.sha: FORCE $(BUILD)/5_3_repair.odb flow/load.tcl flow/finish.tcl flow/parasitics.tcl flow/clock_report.tcl flow/rfi_func.sdc
+$(BUILD)/finish.sha: FORCE $(BUILD)/5_4_hold.odb flow/load.tcl flow/finish.tcl flow/parasitics.tcl flow/clock_report.tcl flow/rfi_func.sdc
 	$(call stamp,)
 
 $(BUILD)/final.odb: $(BUILD)/finish.sha

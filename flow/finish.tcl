@@ -2,7 +2,7 @@
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_report.tcl
 source [file dirname [info script]]/parasitics.tcl
-load_stage 5_3_repair.odb
+load_stage 5_4_hold.odb
 
 # Plain fill only, because IHP's decap cells break rule M1.b
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
