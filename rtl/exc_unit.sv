@@ -461,6 +461,10 @@ module exc_unit #(
   logic [2:0]       wu_primary;
   logic [2:0]       wu_partner;
   logic             wu_primary_ok;
+  logic [2:0]       sched_lane;
+  logic             sched_open;
+  logic [2:0]       cand_kind;
+  logic [2:0]       cand_lane;
 
   for (genvar l = 0; l < 8; l++) begin : g_turn_owner
     logic [7:1] hit;
@@ -482,20 +486,63 @@ module exc_unit #(
   assign wu_primary = turn_cycle[3:1];
   assign wu_partner = {~turn_cycle[3], turn_cycle[2:1]};
   assign wu_primary_ok = lane_wants[wu_primary] & ~lane_recent[wu_primary];
-  assign turn_lane = ~turn_wu ? turn_cycle[2:0] : ((wu_primary_ok | ~lane_present[wu_partner]) ? wu_primary : wu_partner);
-  assign turn_open = (~turn_wu | ~turn_cycle[0]) & lane_present[turn_lane] & ~lane_recent[turn_lane];
+  assign sched_lane = ~turn_wu ? turn_cycle[2:0] : ((wu_primary_ok | ~lane_present[wu_partner]) ? wu_primary : wu_partner);
+  assign sched_open = (~turn_wu | ~turn_cycle[0]) & lane_present[sched_lane] & ~lane_recent[sched_lane];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       turn_hist_valid <= '0;
     end else begin
-      turn_hist_valid <= {turn_hist_valid[6:1], turn_open};
+      turn_hist_valid <= {turn_hist_valid[6:1], sched_open};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    turn_hist_lane <= {turn_hist_lane[6:1], turn_lane};
+    turn_hist_lane <= {turn_hist_lane[6:1], sched_lane};
   end
+
+  // Starts in free cycles
+  // A lane that waits idle for its next symbol takes its start in a cycle that the schedule leaves
+  // closed, so that its first operation can go in its next turn of the schedule. The start comes at
+  // least five cycles after the lane's last turn, when the end of its previous symbol has updated
+  // the slot, and it stays out of the turn history, because it sends nothing round the loop. The
+  // choice is made a cycle ahead, so a lane whose start is prepared or checked in that cycle is left out.
+  logic [SLOTS-1:0] start_due;
+  logic             free_valid;
+  logic [2:0]       free_lane;
+  logic             free_go;
+
+  for (genvar l = 0; l < SLOTS; l++) begin : g_start_due
+    logic [3:1] hit;
+    logic       busy_now;
+
+    for (genvar h = 1; h <= 3; h++) begin : g_hist
+      assign hit[h] = turn_hist_valid[h] & (turn_hist_lane[h] == 3'(l));
+    end
+
+    assign busy_now = (sched_open & (sched_lane == 3'(l))) | (free_go & (free_lane == 3'(l))) | ((cand_kind == K_START) & (cand_lane == 3'(l)));
+    assign start_due[l] = (lane_state[l] == ST_IDLE) & (lane_sym[l] != snap_latest) & ~(|hit) & ~busy_now;
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+    end else begin
+      free_valid <= |start_due;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int l = SLOTS - 1; l >= 0; l--) begin
+      if (start_due[l]) begin
+        free_lane <= 3'(l);
+      end
+    end
+  end
+
+  assign free_go = ~sched_open & free_valid;
+  assign turn_lane = sched_open ? sched_lane : free_lane;
+  assign turn_open = sched_open | free_go;
 
   assign t_state = lane_state[turn_lane];
   assign t_step = lane_step[turn_lane];
@@ -535,7 +582,7 @@ module exc_unit #(
   always_comb begin
     t_kind = K_NONE;
     case (t_state)
-      ST_IDLE: t_kind = (t_sym != snap_latest) ? K_START : K_NONE;
+      ST_IDLE: t_kind = ((t_sym != snap_latest) & ~((cand_kind == K_START) & (cand_lane == turn_lane))) ? K_START : K_NONE;
       ST_PROBE: t_kind = t_outside ? K_SKIP : K_PROBE;
       ST_WAIT: t_kind = K_WAIT;
       ST_ACQ: t_kind = t_outside ? K_SKIP : K_ACQ;
@@ -558,8 +605,6 @@ module exc_unit #(
   assign t_kidx = (t_state == ST_SWEEP) ? sweep_kernel[5:0] : 6'(7'sd32 + 7'(acq_offset));
   assign t_kvalid = (t_state != ST_SWEEP) | (sweep_kernel[7:6] == 2'b00);
 
-  logic [2:0]  cand_kind;
-  logic [2:0]  cand_lane;
   logic [10:0] cand_tone;
   logic [1:0]  cand_sym;
   logic [8:0]  cand_kb;
@@ -1044,30 +1089,36 @@ module exc_unit #(
     probe_m_9 <= magnitude(err_re, err_im);
   end
 
-  // The probe state takes only the low bits of the hold registers
+  // The probe state lives in the lane's hold registers: the previous m in hold_y, and in hold_z the
+  // best centre so far with the best pair less the previous m. A new pair m(x-1) + m(x) beats the best
+  // when m(x) is above that difference, which keeps the adder off the path to the hold enables.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] probe_prev_word;
-  logic [31:0] probe_best_word;
+  logic [31:0]        probe_prev_word;
+  logic [31:0]        probe_best_word;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [16:0] probe_prev;
-  logic [29:0] probe_best;
-  logic [17:0] probe_pair;
-  logic        probe_pair_ok;
-  logic        probe_earlier;
-  logic        probe_take;
-  logic        move_decide;
-  logic [11:0] move_centre;
+  logic [16:0]        probe_prev;
+  logic signed [18:0] probe_margin;
+  logic [11:0]        probe_best_centre;
+  logic               probe_pair_ok;
+  logic               probe_earlier;
+  logic               probe_take;
+  logic signed [18:0] probe_margin_next;
+  logic [31:0]        probe_state_next;
+  logic               move_decide;
+  logic [11:0]        move_centre;
 
   assign probe_prev_word = lane_hold_y[probe_lane_9];
   assign probe_best_word = lane_hold_z[probe_lane_9];
   assign probe_prev = 17'(probe_prev_word);
-  assign probe_best = 30'(probe_best_word);
-  assign probe_pair = 18'(probe_prev) + 18'(probe_m_9);
+  assign probe_margin = probe_best_word[18:0];
+  assign probe_best_centre = probe_best_word[30:19];
   assign probe_pair_ok = (probe_step_9 != 3'd0) & (probe_tone_9 != 11'd0);
   assign probe_earlier = (probe_step_9 >= 3'd2) & (probe_tone_9 >= 11'd2);
-  assign probe_take = probe_pair_ok & (~probe_earlier | (probe_pair > probe_best[17:0]));
+  assign probe_take = probe_pair_ok & (~probe_earlier | ($signed({3'b000, probe_m_9}) > 20'(probe_margin)));
+  assign probe_margin_next = probe_take ? 19'(probe_prev) : 19'(probe_margin + 19'(probe_prev) - 19'(probe_m_9));
+  assign probe_state_next = {1'b0, probe_take ? 12'(probe_tone_9 - 11'd1) : probe_best_centre, probe_margin_next};
   assign move_decide = probe_valid_9 & (probe_step_9 == 3'd4);
-  assign move_centre = probe_take ? 12'(probe_tone_9 - 11'd1) : probe_best[29:18];
+  assign move_centre = probe_take ? 12'(probe_tone_9 - 11'd1) : probe_best_centre;
 
   logic        move_valid_10;
   logic [2:0]  move_lane_10;
@@ -1255,8 +1306,8 @@ module exc_unit #(
       end else if (probe_valid_9 & (probe_lane_9 == 3'(l))) begin
         lane_hold_y[l] <= 32'(probe_m_9);
       end
-      if (probe_valid_9 & probe_take & (probe_lane_9 == 3'(l))) begin
-        lane_hold_z[l] <= {2'b00, 12'(probe_tone_9 - 11'd1), probe_pair};
+      if (probe_valid_9 & (probe_lane_9 == 3'(l))) begin
+        lane_hold_z[l] <= probe_state_next;
       end else if (hold_z_sweep & (pipe_lane[7] == 3'(l))) begin
         lane_hold_z[l] <= {corr_im, corr_re};
       end
