@@ -24,7 +24,7 @@ class Carrier:
     """An AM carrier as it appears in the samples and, after equalization, in the main bins."""
 
     def __init__(self, freq, samples_level, bins_level, phase=0.0, depth=0.3, audio=1000.0,
-                 start=None, stop=None):
+                 start=None, stop=None, symbols=None):
         self.freq = freq
         self.samples_level = samples_level
         self.bins_level = bins_level
@@ -33,9 +33,11 @@ class Carrier:
         self.audio = audio
         self.start = start
         self.stop = stop
+        self.symbols = symbols
 
-    def on(self, sample):
-        return (self.start is None or sample >= self.start) and (self.stop is None or sample < self.stop)
+    def on(self, sample, symbol=None):
+        return ((self.start is None or sample >= self.start) and (self.stop is None or sample < self.stop)
+                and (self.symbols is None or symbol in self.symbols))
 
     def components(self):
         side = self.depth / 2
@@ -89,7 +91,7 @@ def leakage(carriers, symbol, sample):
     """Complex leakage of every carrier that is on at the symbol's time into the 2,048 tones."""
     total = np.zeros(model.SYMBOL_BINS, dtype=complex)
     for carrier in carriers:
-        if not carrier.on(sample):
+        if not carrier.on(sample, symbol):
             continue
         for freq, weight, phase in carrier.components():
             angle = phase + 2 * np.pi * freq * SYMBOL_SECONDS * symbol
@@ -126,7 +128,7 @@ def bit_loading(line_bits, carriers):
     return loads
 
 
-def make_symbol(loads, line_bits, carriers, symbol, sample, rng):
+def make_symbol(loads, line_bits, carriers, symbol, sample, rng, noise=None):
     clean = np.zeros(model.SYMBOL_BINS, dtype=complex)
     for x in range(model.SYMBOL_BINS):
         b = loads[x]
@@ -137,7 +139,7 @@ def make_symbol(loads, line_bits, carriers, symbol, sample, rng):
         re = model.level(int(rng.integers(0, 1 << bx)) * (1 << (15 - bx)) - 16384, bx)
         im = model.level(int(rng.integers(0, 1 << by)) * (1 << (15 - by)) - 16384, by) if by else 0
         clean[x] = complex(re, im)
-    sigma = np.array([bin_noise(b) for b in line_bits])
+    sigma = np.array([bin_noise(b) for b in line_bits]) if noise is None else np.full(model.SYMBOL_BINS, noise)
     clean += sigma * (rng.normal(size=model.SYMBOL_BINS) + 1j * rng.normal(size=model.SYMBOL_BINS)) / math.sqrt(2)
     interference = leakage(carriers, symbol, sample)
     total = clean + interference
@@ -242,7 +244,7 @@ class Case:
 
 def build(name, carriers, line_bits, plan, seed, rms=3000.0, slope_db=0.0, floor_rms=0.0,
           det=None, loop=None, erase=None, quiet=(), gap=1, backpressure=0, loads=None,
-          extra_samples=0, length_gap=None, summary=""):
+          extra_samples=0, length_gap=None, tones=None, noise=None, summary=""):
     rng = np.random.default_rng(seed)
     symbol_rng = np.random.default_rng(seed + 7919)
     if loads is None:
@@ -257,7 +259,10 @@ def build(name, carriers, line_bits, plan, seed, rms=3000.0, slope_db=0.0, floor
     estimate = 60000 + (16 if callable(plan) else len(plan)) * (model.SYMBOL_BINS * (length_gap or gap) + 6000)
     estimate += extra_samples
     count = int(estimate / CYCLES_PER_SAMPLE)
-    samples = make_samples(count, carriers, rms, slope_db, floor_rms, rng)
+    if tones is None:
+        samples = make_samples(count, carriers, rms, slope_db, floor_rms, rng)
+    else:
+        samples = tone_samples(tones, 0, count)
     changes = frame_changes(samples, writes, first)
     windows = forbidden(changes)
 
@@ -289,7 +294,7 @@ def build(name, carriers, line_bits, plan, seed, rms=3000.0, slope_db=0.0, floor
     bins = []
     for n, cycle in enumerate(cycles):
         sample = int((cycle - first) / CYCLES_PER_SAMPLE)
-        symbol_bins, clean, interference = make_symbol(loads, line_bits, carriers, n, sample, symbol_rng)
+        symbol_bins, clean, interference = make_symbol(loads, line_bits, carriers, n, sample, symbol_rng, noise)
         bins.append(symbol_bins)
         case.clean.append(clean)
         case.interference.append(interference)
@@ -769,6 +774,105 @@ def case_stack_move():
                          "symbol and the next, back to back")
 
 
+# Clamped stack dropped to the bottom
+# Four trained slots hold a stack at the top of the band, where every window clamps to tones 1,984
+# to 2,047, and one commit moves all four to a stack at the bottom between a plain symbol and the
+# weight-update symbol behind it. Every output bin of the later symbol waits for the windows at the
+# bottom, which start on lanes as they come free from the top. The samples hold carriers on the
+# detector bins alone, with no noise, and the bins of a symbol hold one carrier for each slot of its
+# table.
+DROP_TOP = (504, 506, 508, 510)
+DROP_TOP_TABLE = (504, 510, 506, 508)
+DROP_TOP_LEVEL = 0.1
+DROP_FIRST_ALONE = 2048
+DROP_BOTTOM = (12, 14, 16, 18)
+DROP_BOTTOM_LEVELS = (0.120, 0.128, 0.136, 0.144)
+DROP_BOTTOM_TABLE = (18, 16, 14, 12)
+DROP_BEFORE = 4
+DROP_AFTER = 3
+STACK_NOISE = 0.01 * 32768
+
+
+def stack_bins(bins, symbols):
+    return [Carrier(tone(4 * k + offset), 0.0, STACK_BIN_LEVEL, phase=math.pi * (i % 2), depth=0.0, symbols=symbols)
+            for i, (k, offset) in enumerate(zip(bins, STACK_OFFSETS))]
+
+
+def case_stack_drop():
+    seed = 121
+    loads = stack_loads(np.random.default_rng(seed))
+    det = det_cfg(1, 32, 1, 1, 255)
+    loop = loop_cfg(0, 0, 2)
+    writes = config_writes(det, loop, model.ERASE_CFG_RESET, loads)
+    first = config_cycles(writes)
+    top = [Tone(k, DROP_TOP_LEVEL * 32768, math.pi * (i % 2), start=0 if i == 0 else DROP_FIRST_ALONE)
+           for i, k in enumerate(DROP_TOP)]
+    start = settled(frame_changes(tone_samples(top, 0, 512 * 16), writes, first))
+
+    # The samples change on the first frame boundary after the fourth symbol. That leaves room for
+    # the plain symbol before the move to start a run of its own, which it must, because a symbol
+    # offered right behind another has its bin 0 known only to within the latency limit.
+    last_bin = start + DROP_BEFORE * model.SYMBOL_BINS - 1
+    change = 512 * math.ceil((last_bin - first) / CYCLES_PER_SAMPLE / 512)
+    for t in top:
+        t.stop = change
+    bottom = [Tone(k, level * 32768, math.pi * (i % 2), start=change)
+              for i, (k, level) in enumerate(zip(DROP_BOTTOM, DROP_BOTTOM_LEVELS))]
+
+    def plan(changes, _):
+        late = [c for c in changes if c > start]
+        if len(late) != 1:
+            raise RuntimeError("stack_drop table changes %s" % late)
+        head = [("at", start)] + ["b2b"] * DROP_BEFORE
+        return head + [("at", model.placement_window(late[0])[0] - 1)] + ["b2b"] * DROP_AFTER
+
+    split = DROP_BEFORE + 2
+    carriers = stack_bins(DROP_TOP, range(split)) + stack_bins(DROP_BOTTOM, range(split, split + DROP_AFTER))
+    return build("stack_drop", carriers, STACK_LINE, plan, seed=seed, det=det, loop=loop, erase=model.ERASE_CFG_RESET,
+                 loads=loads, tones=top + bottom, noise=STACK_NOISE,
+                 summary="four trained slots on windows clamped at 1,984, all moved to the bottom by one commit "
+                         "between a plain symbol and the weight-update symbol behind it")
+
+
+# Stack renewed and dropped
+# The top stack is new in a weight-update symbol and moves to the bottom for the next, back to back,
+# so the detector changes the whole table in two frames in a row. Each top carrier is on for the
+# middle 640 samples of one frame. In that frame the averages rise about 38% over 16 x MIN_POWER,
+# and the next frame sees little of the carriers and halves them to about 26% under it. Since no
+# frame holds the carriers whole, quadrature phases are needed to keep the four peaks apart. The
+# bottom carriers start a quarter frame into the next frame, so that they are resolved there and too
+# weak in the frame before. The windows at the bottom all clamp to tones 0 to 63.
+RENEW_TOP = (504, 506, 508, 510)
+RENEW_TOP_LEVELS = (0.082, 0.082, 0.081, 0.087)
+RENEW_BOTTOM = (2, 4, 6, 8)
+RENEW_BOTTOM_LEVEL = 0.12
+RENEW_FRAME = 2
+RENEW_EDGE = 192
+RENEW_BOTTOM_START = 512 * RENEW_FRAME + 768
+
+
+def case_stack_renew():
+    seed = 120
+    frame = 512 * RENEW_FRAME
+    top = [Tone(k, level * 32768, math.pi / 2 * i, start=frame + RENEW_EDGE, stop=frame + 1024 - RENEW_EDGE)
+           for i, (k, level) in enumerate(zip(RENEW_TOP, RENEW_TOP_LEVELS))]
+    bottom = [Tone(k, RENEW_BOTTOM_LEVEL * 32768, math.pi * (i % 2), start=RENEW_BOTTOM_START)
+              for i, k in enumerate(RENEW_BOTTOM)]
+
+    # The symbol on the top stack takes its bin 0 just ahead of the second commit window
+    def plan(changes, _):
+        if len(changes) != 2:
+            raise RuntimeError("stack_renew table changes %s" % changes)
+        return [("at", model.placement_window(changes[1])[0] - 1), "b2b"]
+
+    carriers = stack_bins(RENEW_TOP, range(1)) + stack_bins(RENEW_BOTTOM, range(1, 2))
+    return build("stack_renew", carriers, STACK_LINE, plan, seed=seed, det=det_cfg(1, 32, 1, 1, 255),
+                 loop=loop_cfg(0, 0, 2), erase=model.ERASE_CFG_RESET, loads=stack_loads(np.random.default_rng(seed)),
+                 tones=top + bottom, noise=STACK_NOISE,
+                 summary="four new slots at the top in a weight-update symbol, all moved to windows clamped at 0 "
+                         "for the next, back to back")
+
+
 CASES = {
     "workload": case_workload,
     "phase_step": case_phase_step,
@@ -790,6 +894,8 @@ CASES = {
                                     "four new slots 8 tones apart at the top of the band, every window at 1,984, "
                                     "twelve symbols back to back", STACK_TOP_LEVELS),
     "stack_move": case_stack_move,
+    "stack_drop": case_stack_drop,
+    "stack_renew": case_stack_renew,
 }
 
 
@@ -843,6 +949,8 @@ EXPECTED_BINS = {
     "stack_b": {453, 455, 457, 459},
     "stack_top": set(STACK_TOP),
     "stack_move": set(MOVE_TOP),
+    "stack_drop": set(DROP_TOP),
+    "stack_renew": set(RENEW_TOP),
 }
 
 
@@ -915,6 +1023,81 @@ def check_ranking(case, details):
                       % (order[:8], first["average"][320], thresh, config.min_power))
 
 
+def table_bins(table):
+    return tuple(kb if active else None for active, kb, _ in table)
+
+
+def check_stack_drop(case, details):
+    symbols = details["symbols"]
+    cycles = case.data["sym_cycles"]
+    top = table_bins(symbols[0]["table"])
+    bottom = DROP_BOTTOM_TABLE
+    assert top == DROP_TOP_TABLE, "stack_drop: top table %s" % (top,)
+    assert all(b == a + 1 for a, b in zip(cycles[:DROP_BEFORE], cycles[1:DROP_BEFORE + 1])), (
+        "stack_drop: the first %d symbols are not back to back" % (DROP_BEFORE + 1))
+
+    # One commit moves every slot, between back-to-back symbols
+    first_bin0 = symbols[0]["bin0"][0]
+    changed = [f for f in details["frames"] if f["changed"] and f["done"] + model.COMMIT_MIN > first_bin0]
+    assert len(changed) == 1 and table_bins(changed[0]["table"]) == bottom, (
+        "stack_drop: %d table changes after symbol 0" % len(changed))
+    moved = [n for n in range(len(symbols) - 1)
+             if table_bins(symbols[n]["table"]) == top and table_bins(symbols[n + 1]["table"]) == bottom]
+    assert len(moved) == 1, "stack_drop: no symbol with every slot moved from the top to the bottom"
+    n = moved[0]
+    before = symbols[n]["trace"]
+    after = symbols[n + 1]["trace"]
+    assert cycles[n + 1] == cycles[n] + 1 and symbols[n]["bin0"][0] == symbols[n]["bin0"][1]
+    assert symbols[n + 1]["bin0"][0] == symbols[n]["bin0"][0] + model.SYMBOL_BINS
+    assert not before["weight_update"] and not any(e["new"] for e in before["slots"]), (
+        "stack_drop: symbol %d is not a plain symbol with four kept slots" % n)
+    assert after["weight_update"] and len(after["slots"]) == model.SLOTS and all(e["new"] for e in after["slots"]), (
+        "stack_drop: symbol %d is not a weight-update symbol with four new slots" % (n + 1))
+    for symbol in symbols[:n + 1]:
+        starts = {model.window_start(e["centre"]) for e in symbol["trace"]["slots"]}
+        assert starts == {model.SYMBOL_BINS - model.WINDOW_TONES}, "stack_drop: top windows from %s" % sorted(starts)
+    updates = [later for later in symbols[n + 1:] if later["trace"]["weight_update"]
+               and table_bins(later["table"]) == bottom]
+    assert len(updates) >= 2, "stack_drop: %d weight-update symbols on the bottom stack" % len(updates)
+    case.notes.append("symbol %d plain, centres %s, symbol %d weight update, centres %s, frm_done at %d, bin 0 at %d "
+                      "and %d" % (n, [e["centre"] for e in before["slots"]], n + 1,
+                                  [e["centre"] for e in after["slots"]], changed[0]["done"], cycles[n],
+                                  symbols[n + 1]["bin0"][0]))
+
+
+def check_stack_renew(case, details):
+    symbols = details["symbols"]
+    cycles = case.data["sym_cycles"]
+    frames = details["frames"]
+
+    # Two whole-table changes in successive frames, from no slot to the top stack to the bottom stack
+    changed = [f for f in frames if f["changed"]]
+    assert len(changed) == 2 and changed[1]["frame"] == changed[0]["frame"] + 1, (
+        "stack_renew: table changes after frames %s" % [f["frame"] for f in changed])
+    empty = frames[changed[0]["frame"] - 1]["table"]
+    assert not any(active for active, _, _ in empty)
+    assert sorted(table_bins(changed[0]["table"])) == sorted(RENEW_TOP)
+    assert sorted(table_bins(changed[1]["table"])) == sorted(RENEW_BOTTOM)
+
+    # The top stack new in a weight-update symbol, every slot new again at the bottom in the next
+    assert len(symbols) == 2 and cycles[1] == cycles[0] + 1 and symbols[0]["bin0"][0] == symbols[0]["bin0"][1]
+    assert symbols[1]["bin0"][0] == symbols[0]["bin0"][0] + model.SYMBOL_BINS
+    before = symbols[0]["trace"]
+    after = symbols[1]["trace"]
+    assert before["weight_update"] and len(before["slots"]) == model.SLOTS and all(e["new"] for e in before["slots"])
+    assert len(after["slots"]) == model.SLOTS and all(e["new"] for e in after["slots"])
+    assert table_bins(symbols[0]["table"]) == table_bins(changed[0]["table"])
+    assert table_bins(symbols[1]["table"]) == table_bins(changed[1]["table"])
+    top_starts = {model.window_start(e["centre"]) for e in before["slots"]}
+    bottom_starts = {model.window_start(e["centre"]) for e in after["slots"]}
+    assert top_starts == {model.SYMBOL_BINS - model.WINDOW_TONES} and bottom_starts == {0}, (
+        "stack_renew: windows from %s and %s" % (sorted(top_starts), sorted(bottom_starts)))
+    case.notes.append("frames %d and %d change the table, frm_done at %d and %d, bin 0 at %d and %d, centres %s "
+                      "then %s" % (changed[0]["frame"], changed[1]["frame"], changed[0]["done"], changed[1]["done"],
+                                   cycles[0], symbols[1]["bin0"][0], [e["centre"] for e in before["slots"]],
+                                   [e["centre"] for e in after["slots"]]))
+
+
 def check_case(case, expected, details):
     name = case.name
     symbols = details["symbols"]
@@ -924,7 +1107,7 @@ def check_case(case, expected, details):
     first_bins = {kb for active, kb, _ in symbols[0]["table"] if active}
     assert first_bins == EXPECTED_BINS[name], "%s: slots at %s" % (name, sorted(first_bins))
     for symbol in symbols[1:]:
-        if name not in ("workload", "stack_move"):
+        if name not in ("workload", "stack_move", "stack_drop", "stack_renew"):
             assert symbol["table"] == symbols[0]["table"], "%s: table changes between symbols" % name
 
     if name in EXPECTED_CENTRES:
@@ -995,6 +1178,10 @@ def check_case(case, expected, details):
         case.notes.append("symbol %d, centres %s from %s, symbol %d, centres %s, frm_done at %d, bin 0 at %d and %d"
                           % (n, [e["centre"] for e in before["slots"]], sorted(starts), n + 1,
                              [e["centre"] for e in after["slots"]], change, cycles[n], symbols[n + 1]["bin0"][0]))
+    if name == "stack_drop":
+        check_stack_drop(case, details)
+    if name == "stack_renew":
+        check_stack_renew(case, details)
     if name == "workload":
         moved = None
         for n in range(1, len(symbols)):
