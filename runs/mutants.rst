@@ -22,6 +22,11 @@ fifth, four slots              26 of 30     17 of 20     the word of a table wri
                                                          interface's limits, with the loop
                                                          idle and running, and the reset
                                                          tests in the reset test record
+sixth, r5 (54852ef)            25 of 30     17 of 20     the turn schedule of 54852ef, with
+                                                         that commit's bench
+seventh, s5 (be4e83b)          24 of 30     16 of 20     the lanes, starts in free cycles and
+                                                         the stack cases of the run
+                                                         ``test=workload``
 ============================== ============ ============ =====================================
 
 The first run's survivors were mostly in the FFT and the detector, whose
@@ -96,7 +101,7 @@ in every step. No sum in any proof is wider than 38 bits, so yices is used.
 ====================== ============================== ======================= ===================
 mutant                 what the proof shows           how                     result
 ====================== ============================== ======================= ===================
-``exc_unit.sv:822``    the issue decision ``c_go`` is k-induction, depth 20,  PASS, 13 s
+``exc_unit.sv:929``    the issue decision ``c_go`` is k-induction, depth 20,  PASS, 10 s
                        the same in every reachable    flops on the ungated
                        state                          ``clk`` cut
 ``tone_det.sv:526``    same bin in every rank step    k-induction, depth 6    PASS, 10 s
@@ -110,7 +115,7 @@ mutant                 what the proof shows           how                     re
                                                       states of the engine
 ====================== ============================== ======================= ===================
 
-``exc_unit.sv:822`` (line 773 before commit 54852ef), ``~wqa_word[0]``
+``exc_unit.sv:929`` (line 822 at commit 54852ef, 773 before it), ``~wqa_word[0]``
 stuck at 1, reserves macro 0 for every loop write of a weight-update frame,
 whichever macro the write goes to. The reservation blocks an issue one cycle
 after it, which in a weight-update frame is an odd cycle, and odd cycles
@@ -120,10 +125,31 @@ frame after a weight-update frame. With four slots and the turn schedule of
 cycles after the same slot's last turn, so the mutant still changes no
 issue. The proof needs depth 20 on that schedule, where depth 14 sufficed
 before. The same checker with eight slots fails its induction, as does one
-whose mutant reserves macro 0 for every plain loop write. The mutant draw
-above was made on the RTL of release 1.1. On the RTL of 54852ef no mutant
-has been judged, because the run ``test=workload`` fails on the latency
-miss of case ``stack_move`` (``runs/latency.rst``).
+whose mutant reserves macro 0 for every plain loop write. Run r5's sign-off drew the sixth row on the RTL of 54852ef. Its new
+survivor was ``exc_unit.sv:429``, ``turn_wu`` stuck at 1, beside the four
+survivors of the table above. The seventh row is ``signoff run --only
+lock,design,bench,coverage,mutants`` on commit be4e83b (run s5), in which
+bench and coverage passed. There the same proof runs under the mutant's
+new line, 929, in the unit with lanes: ``sym_write_next`` is still read only
+by ``c_sym_ok``, and ``formal/run.sh`` passes all three proofs on be4e83b.
+On the RTL just before the starts in free cycles the least depth that
+closed the induction was 15, and the same proof on z3 passed too. Its bad
+inputs, a mutant model that reserves macro 0 for every plain loop write and
+one without ``c_capture_ok``, fail (induction and base case).
+
+Two survivors of the seventh draw have no proof and no test that can catch
+them. ``turn_wu`` stuck at 1 gives every frame the weight-update schedule,
+in which every lane still gets one turn in eight cycles. In all ten bench
+runs, with a monitor on every port, the bins, indices and erasure flags were
+the same, and only the cycles moved: symbol latencies by -8 to +6 cycles,
+the edges of ``bin_in_ready``, the number of bins that leave before a core
+reset, and status reads taken on the other side of a symbol's end. The
+specification leaves all of these free. ``u_fft.u_fft_bank0.en`` stuck at 1
+gave port traces identical in time and value in the same runs, since bank
+0's read register is used only two cycles after one of its own enabled
+reads, so it changes only power. ``exc_unit.sv:1354``, bit 2 of slot 1's
+``AGE`` stuck at 0, reaches the status registers, which the bench did not
+compare with the model after the stack cases.
 
 ``tone_det.sv:526``, the hold path of ``cand_bin[6]`` stuck at 0, was called
 "read only in the cycle after it is loaded" in the fourth run's record. That

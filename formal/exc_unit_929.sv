@@ -1,8 +1,9 @@
-// Mutant exc_unit.sv:822, '~wqa_word[0]' stuck at 1. In a weight-update frame it reserves macro 0
+// Mutant exc_unit.sv:929, '~wqa_word[0]' stuck at 1. In a weight-update frame it reserves macro 0
 // for every loop write, whatever macro the write goes to. The reservation is read by the issue
-// decision c_go alone, so the mutant is equivalent if the mutant's c_go equals the unit's own in
+// decision c_go alone, and the rest of that decision, the lane interlock c_blocked included, is
+// taken from the unit. The mutant is therefore equivalent if its c_go equals the unit's own in
 // every state that the unit reaches from reset.
-module exc_unit_822 (
+module exc_unit_929 (
   input logic             clk,
   input logic             rst_n,
   input logic             p7_write,
@@ -61,4 +62,4 @@ module exc_unit_822 (
 
 endmodule
 
-bind exc_unit exc_unit_822 u_mutant_822 (.*);
+bind exc_unit exc_unit_929 u_mutant_929 (.*);
