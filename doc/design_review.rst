@@ -19,8 +19,12 @@ requirement 3's latency limit. That check ran a randomized harness of the
 excision and decision-feedback units outside the repository (320 runs at 4 to
 8 slots with random pacing, frame kind changes and clock gate stops) and
 found no slot issuing twice within eight cycles, no port collision and no
-output that differs from the model. Cases named in the last column are the
-verification plan's (*Verification plan*, section Cases).
+output that differs from the model. L1 to L5 come from a check of the
+lanes that replaced the per-slot loop state (section Loop timing), made on
+the plan with a schedule model and on the RTL with the project's bench. F1
+onward come from a check of the starts in free cycles on the RTL. Cases
+named in the last column are the verification plan's (*Verification plan*,
+section Cases).
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +313,10 @@ verification plan's (*Verification plan*, section Cases).
        The latency of N+1 is 3,074 cycles. Every slot already runs once in
        eight cycles, so no turn schedule mends it.
      - high
-     - None yet. The mend planned is a second context for each slot, in
+     - The loop state moved into lanes, one per slot, and a new slot starts
+       on the first lane that comes free (section Loop timing), so N+1's
+       stack no longer waits for its own slots' ends of N. Before that, the
+       mend planned was a second context for each slot, in
        which a new slot's first symbol runs while the slot's old tone
        finishes the symbol before, with its own amplitude and its own half
        of the weight bank. A check of that plan, by a cycle model of the
@@ -324,8 +331,8 @@ verification plan's (*Verification plan*, section Cases).
        the latency record) passed the bench with 1,688 cycles in this case,
        but its cells raise the starting utilization of the fixed outline
        to 56.96%, so it is not taken into the design.
-     - ``stack_move`` in the run ``test=workload``, which fails on it; the
-       pending list
+     - ``stack_move`` in the run ``test=workload``: 3,074 cycles before the
+       lanes, 2,276 now
    * - T2
      - With eight slots, eight windows 8 tones apart overlap in a chain.
        Each lower slot waits for about 35 operations of the slot above, so
@@ -333,22 +340,68 @@ verification plan's (*Verification plan*, section Cases).
        and the harness gave 2,640 (middle of the band) to 3,016 cycles (top)
        for one symbol, and more in weight-update symbols.
      - high for a build with more slots; none as built
-     - The specification says that a build with more than four slots cannot
-       meet the latency limit (section Latency). The block is built with
-       four.
-     - none in the repository; the harness runs only
+     - The RTL refuses any ``SLOTS`` other than 4 at elaboration, and the
+       specification says why (section Latency).
+     - synthesis and the bench build, which stop on another value
    * - T3
      - With five to eight slots, a slot held by the interlock still has
        work, so it keeps the phase that it shares with slot s xor 4 and
        wastes it. Two overlapping windows took 1,464 cycles on slots 0 and 4
        against 834 on slots 0 and 1 in the harness.
      - medium for a build with more slots; none as built
-     - None, because such a build misses the limit anyway (T2).
-     - none in the repository; the harness runs only
+     - None, because such a build is refused (T2).
+     - synthesis and the bench build, which stop on another value
    * - T4
      - The equivalence proof of the surviving mutant ``~wqa_word[0]`` stuck
        at 1 failed its induction at depth 14 on the new schedule, and its
        line reference was stale.
      - low
-     - The proof runs at depth 20 under the mutant's new line (822).
+     - The proof runs at depth 20 under the mutant's present line (929).
      - ``formal/run.sh``, which passes
+   * - L1
+     - A symbol taken with ``EXC_EN`` = 0, then one with it set again. In
+       the plan a lane gave up its slot at the start of the disabled
+       symbol, so a continuing slot found no lane that held its state and
+       was served by none, and the unit stopped.
+     - high
+     - A symbol taken with the excision off changes no lane's slot, so a
+       slot kept across it finds its lane, amplitude and weights.
+     - the bench's run ``test=crossing``, which stopped on a literal model
+       of the plan and passes on the RTL
+   * - L2
+     - A top stack two detector bins apart, every window at tones 1,984 to
+       2,047, new in a weight-update symbol N and moved to bins 2 to 8 for
+       the back-to-back N+1. N+1's lowest window starts only when the lane
+       that ends N last comes free, and N+1 took 2,603 cycles on the RTL.
+     - high
+     - An idle lane takes its start in a cycle that the schedule leaves
+       closed, which brings the first operation of its next symbol 8 cycles
+       sooner (2,595 cycles), and ``SLOTS`` is fixed at 4. The margin is
+       small and the figure is measured, not proven.
+     - ``stack_renew`` and ``stack_drop`` in the run ``test=workload``
+   * - L3
+     - The lanes' registers add about 9,900 um2 of cells, against a fixed
+       outline that then starts near the floorplan check's limit of half a
+       point above 54%.
+     - medium
+     - Registers that the lanes made redundant were removed (the capture
+       queue's address and the output buffer's word numbers), and the
+       output and probe paths were restructured without new registers.
+       Run s5 starts at 54.49%.
+     - the floorplan check in CI
+   * - L4
+     - The window start and detector bin of a turn must be looked up through
+       the lane's slot, which adds a multiplexer to the turn preparation,
+       the unit's tightest path.
+     - medium
+     - The lookups go through ``lane_slot``. Placement of the RTL with them
+       was judged in runs s2 to s5.
+     - the bench's cases, and placement timing in the run table
+   * - L5
+     - A slot moved to another lane before its old symbol ends. The old
+       symbol's end did not update the status, so ``ERASING`` did not tell
+       the decision of the symbol that ended last.
+     - low
+     - That end sets ``ERASING`` alone, and only while the newer symbol
+       runs (*RFI excision stage interface*, section Status).
+     - none: the bench does not read ``ERASING`` in this case

@@ -449,14 +449,15 @@ the same files passed (*Releases*, section Run r4). So release 1.1 is still
 the release. The status at the head of the README is kept current, and this
 section follows it.
 
-The excision latency limit of 2,600 cycles is missed when windows stack.
-On the RTL of the delivered layouts four stacked windows in weight-update
-symbols take up to 3,964 cycles. The RTL since commit 54852ef brings those
-cases within the limit, but when the slots of a stack at the top of the
-band all move to the bottom between back-to-back symbols, the later symbol
-takes 3,074 cycles, and that RTL has no signed-off layout yet (*Excision
-latency with stacked windows*, the run record). The demapper's schedule
-must allow for these latencies until a mended release is delivered.
+The excision latency limit of 2,600 cycles is missed by the delivered
+layouts when windows stack: their RTL took up to 4,247 cycles in the
+bench's stacked-window cases (run lat0). The RTL since commit be4e83b keeps
+every bench case within the limit, the worst at 2,595 cycles when a stack of
+four windows at the top of the band moves to the bottom between
+back-to-back symbols, and is built with four slots only (*RFI excision stage
+specification*, section Latency). It has no signed-off layout yet, so the
+demapper's schedule must allow for the longer latency until a mended
+release is delivered.
 
 A0 and B0 leave two cases under a core reset to software, and both are
 their errata (*RFI excision stage interface*, section Errata of A0 and B0).

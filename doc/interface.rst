@@ -89,13 +89,14 @@ Bins out
 A corrected bin is offered with ``bin_out_valid`` and is held until
 ``bin_out_ready`` takes it. Bins leave in index order with their index.
 The last corrected bin of a symbol leaves at most 2,600 cycles after that
-symbol's last bin was accepted, as long as ``bin_out_ready`` stays high,
-with one known exception. When the slots of a stack of windows at the top
-of the band all move to a stack at the bottom between back-to-back symbols,
-the later symbol takes up to about 3,100 cycles (*RFI excision stage
-specification*, section Latency). Layouts of the RTL of commit f068e8c
-(release 1.1 and C0 of that RTL) also take up to about 4,000 cycles with
-four stacked windows in weight-update symbols.
+symbol's last bin was accepted, as long as ``bin_out_ready`` stays high. The
+worst case measured is 2,595 cycles, for a stack of four windows at the top
+of the band whose slots all move to the bottom between back-to-back symbols
+(*RFI excision stage specification*, section Latency). This holds for the
+RTL since commit be4e83b, which has no signed-off layout yet. The RTL of
+the delivered layouts (release 1.1, and C0 of the same RTL) took up to 4,247
+cycles in the bench's stacked-window cases of run lat0, and the two cases
+added since were not run on it.
 With ``EXC_EN`` clear in a symbol's snapshot the symbol leaves unchanged,
 with ``bin_out_erasure`` low. ``bin_out_valid`` is low during core reset,
 and bins in flight at a core reset are dropped. While ``bin_out_valid`` is
@@ -306,9 +307,11 @@ largest frame time since the core reset, from a frame's completion to its
 last butterfly write. ``SLOTs.CENTRE`` is the tone after the excision unit's
 centre move, or 4kb before it. ``TRAINED`` and ``AGE`` are the slot's state
 after the last symbol that it processed with ``EXC_EN`` set, and ``ERASING``
-tells whether that symbol erased its window. A slot assigned since then
-shows these values until its first processed symbol starts, which clears
-``AGE`` and ``TRAINED``, and ``ERASING`` changes when that symbol ends. The
+tells whether the last of its symbols to end erased its window. A slot
+assigned since then shows these values until its first processed symbol
+starts, which clears ``AGE`` and ``TRAINED``. A symbol of the slot's earlier
+assignment that ends after that start changes only ``ERASING``, and only
+while the new symbol runs. The
 fields other than ``ACTIVE`` of an inactive slot are undefined. The block is
 built with four slots, so
 ``SLOT4`` to ``SLOT7`` read 0.

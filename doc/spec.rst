@@ -232,8 +232,9 @@ both must be peaks.
 Slot manager
 ~~~~~~~~~~~~
 
-The slot table has ``SLOTS`` entries (parameter, 4 to 8, built with 4). Each
-holds ``active``, the detector bin ``kb`` (the centre is main tone 4 kb), a
+The slot table has ``SLOTS`` entries. The parameter must be 4, and the RTL
+stops elaboration for any other value, because with more slots stacked
+windows miss the latency limit (section Latency). Each entry holds ``active``, the detector bin ``kb`` (the centre is main tone 4 kb), a
 miss count and a generation bit that toggles on every new assignment. At the
 end of pass B:
 
@@ -440,6 +441,14 @@ For example, a slot that ends symbol N at the top of the band and is moved
 to the bottom for N+1 is new in N+1. It does not wait for its own lane to
 finish N, because whichever lane finishes N first takes it.
 
+A lane that is idle with its next symbol waiting takes its start in a cycle
+that the turn schedule below leaves closed, at least five cycles after its
+own last turn, so that the end of its previous symbol has updated the slot
+first. Its first operation then goes in its next turn of the schedule. If no
+such cycle comes in time, the start takes that turn instead, and the first
+operation goes in the turn after. A start sends nothing round the loop, so
+it does not count as a turn for the eight-cycle spacing.
+
 Turns are handed out in frames of 16 cycles. In a plain frame lane l has
 phases l and l+8. A weight-update frame runs operations on even cycles only,
 so that the weight bank can be read on even cycles and written on odd ones.
@@ -451,9 +460,9 @@ kind of frame changes. A frame is a weight-update frame when any lane works
 on a weight-update symbol, or is idle and waiting for one in which a slot is
 active.
 
-With the four lanes that are built, every lane therefore gets a turn every
-eight cycles in both kinds of symbol. With more slots, lanes l and l+4 share
-two turns in 16 cycles of a weight-update frame whenever both have work.
+With four lanes every lane therefore gets a turn every eight cycles in both
+kinds of symbol. In a plain frame phases 4 to 7 and 12 to 15 are free, and in
+a weight-update frame the odd phases, and these carry the starts.
 
 Traffic on the symbol buffer is at most 0.5 capture writes, 0.5 loop reads,
 0.5 loop writes and 0.5 output reads per cycle, spread over the two macros by
@@ -472,7 +481,7 @@ cycles in both kinds of symbol, about 620 cycles in all.
 A single window is fast. A slot that ends symbol N near tone 2,019 finishes
 about 600 cycles after N's last bin, and if it moves to tones 0 to 63 for
 the back-to-back N+1, another lane serves it there, while N+1's bins are
-still arriving. The bench's workload measures 1,224.
+still arriving. The bench's workload measures 1,216.
 
 Stacked windows serialize, because a lower slot's probes and acquisition
 wait for the higher slot's sweep to pass its centre. Four windows whose
@@ -481,26 +490,42 @@ of a back-to-back run. At the top of the band all four windows clamp to
 tones 1,984 to 2,047, each lower slot waits for about 48 sweep operations of
 the slot above, and the latency is 2,022.
 
-The worst case we know is such a stack at the top of the band in symbol N
-whose four slots all move to a stack at the bottom for the back-to-back
-N+1. The lanes come free from N one after another, 576, 1,019, 1,364 and
-1,615 cycles after N's last bin, and each takes the highest slot of
-N+1's stack that is left, which is the order in which N+1's stack must run.
-The lowest window of N+1, which covers its first output bins, starts on the
-last lane to come free and sweeps at one tone in eight cycles, and the rest
-of N+1 then leaves at one bin a cycle. This case gives 2,284 cycles. Before
-the lanes, a slot waited for its own old symbol, so N+1's whole stack started
-after the last of N, and the case took 3,074 cycles. A symbol that follows a
-delayed one also waits for the single-symbol buffer, since capture holds
-back until the earlier symbol's words have left, so a delay carries over
-into the next symbol.
+The worst cases move such a stack at the top of the band to a stack at the
+bottom between two back-to-back symbols N and N+1. The lanes come free from
+N one after another, and each takes the highest slot of N+1's stack that is
+left, which is the order in which N+1's stack must run anyway. The lowest
+window of N+1 covers its first output bins, so it decides the latency. It
+starts on the last lane to come free, about 1,960 cycles after N's last bin
+when N's four windows all clamp to tones 1,984 to 2,047, and needs about
+640 cycles for its start, probes, acquisition, sweep and end. The rest of
+N+1 then leaves at one bin a cycle. The measured latencies of N+1 are:
 
-The figures above are the largest latencies of the bench's cases
-``workload``, ``stack_a``, ``stack_b``, ``stack_top`` and ``stack_move``, all
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - case
+     - cycles
+   * - top stack two detector bins apart, new in a weight-update N, moved to
+       bins 2 to 8 (``stack_renew``)
+     - 2,595
+   * - the same stack kept through a plain N, moved to bins 12 to 18
+       (``stack_drop``)
+     - 2,432
+   * - stack at bins 501 to 510 in a weight-update N, moved to bins 12 to 21
+       (``stack_move``)
+     - 2,276
+
+The first case has 5 cycles to spare, because the lane's start takes a free
+cycle (section Loop timing). A symbol that follows a delayed one also waits
+for the single-symbol buffer, since capture holds back until the earlier
+symbol's words have left, so a delay carries over into the next symbol.
+
+The figures in this section are the largest latencies of the bench's cases
 in its run ``test=workload``. They are measured, not a proven bound. With
-more than four slots, eight stacked windows need about 2,700 cycles of
-dependent operations even in a plain symbol, so a build with more slots
-cannot meet the limit.
+more than four slots, lanes l and l+4 would share turns in weight-update
+frames, and eight stacked windows need more than 2,600 cycles of dependent
+operations even in a plain symbol, which is why ``SLOTS`` is fixed at 4.
 
 Known limits of the method
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -130,8 +130,8 @@ case                      what it shows
                           and spaced, four slots, a slot moved from the top of the band
                           to the bottom between back-to-back symbols (review R7); gives
                           ``fft_frame_cycles`` and the activity for power; its run
-                          also runs the four stack cases below and prints
-                          ``excision_latency_cycles`` as the largest latency of all five
+                          also runs the six stack cases below and prints
+                          ``excision_latency_cycles`` as the largest latency of all seven
 ``phase_step``            a carrier whose phase steps 270 degrees a symbol; the residual
                           on both halves of the window (R1)
 ``sloped``                a received spectrum 40 dB down at the top, carriers at both ends (R2)
@@ -156,7 +156,14 @@ case                      what it shows
                           tones 1,984 to 2,047
 ``stack_move``            the ``stack_top`` stack in a weight-update symbol whose four slots
                           all move to a stack at the bottom of the band for the
-                          back-to-back next symbol; the worst latency known, over the limit
+                          back-to-back next symbol
+``stack_drop``            a top stack two detector bins apart (504 to 510) kept through a
+                          plain symbol, whose four slots one commit moves to bins 18, 16,
+                          14 and 12 for the back-to-back weight-update symbol
+``stack_renew``           the same top stack new in a weight-update symbol and moved to
+                          bins 2 to 8 for the back-to-back next symbol, from two table
+                          changes one frame apart; the worst latency known, 5 cycles
+                          within the limit
 ``ranking``               detector only: five new carriers for four free slots, with
                           a tie between the third and the fifth, slots released three
                           frames after their carriers stop and given to the strongest

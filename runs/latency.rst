@@ -5,8 +5,8 @@ The bench's latency figure came from the workload alone, which has no
 stacked windows and gave 1,809 cycles. Four windows that all overlap, in
 weight-update symbols back to back, took up to 3,964 cycles on release
 1.1's RTL. This record covers the cases added for that, the change of the
-excision unit's turn schedule (commit 54852ef) and the case that still
-misses the limit.
+excision unit's turn schedule (commit 54852ef), and the moves of a stack
+between back-to-back symbols with the lanes that mend them.
 
 Bench runs
 ----------
@@ -60,23 +60,58 @@ cycles after the same slot's last one. With four slots every slot then runs
 once in eight cycles in both kinds of symbol (*RFI excision stage specification*, section Loop
 timing). This brought the three stack cases within the limit.
 
-What still misses
------------------
+The move between symbols
+------------------------
 
-``stack_move`` puts the ``stack_top`` stack in a weight-update symbol N and
-moves all four slots to a stack at the bottom of the band for the
-back-to-back N+1. A slot starts N+1 only after its end turn of N, and N+1's
-highest slot is the one that finished N last, so N+1's chain of windows
-starts about 1,940 cycles after N's last bin, and N+1's output waits behind
-its bin 0. No turn schedule can shorten this, because every slot already
-runs once in eight cycles. The mend is a second context for each slot, so
-that a new slot's first symbol runs while the slot's old tone finishes the
-symbol before, with its own amplitude and its own half of the weight bank.
-It changes the architecture, and its check (*Design review*, T1) found
-that it would cost about 6,200 cells, which the fixed outline does not hold
-at 54% starting utilization, so it is not built. The
-miss stands in ``signoff/pending`` under the goal, together with the bench,
-coverage, mutant and gate-level rows that the failing run takes with it.
+``stack_move`` puts a stack at the top of the band in a weight-update symbol N
+and moves all four slots to a stack at the bottom for the back-to-back N+1.
+At commit 54852ef a slot started N+1 only after its end turn of N, and N+1's
+highest slot was the one that finished N last, so N+1's chain of windows
+started about 1,940 cycles after N's last bin, and the case took 3,074
+cycles. The trial below of a second context for each slot did not fit the
+outline, so the loop state was moved into lanes instead (commits ade99fd and
+74ac325): a continuing slot keeps its lane, and a new slot takes the first
+lane that finishes its previous symbol (*RFI excision stage specification*,
+section Loop timing). Run ``lanes1`` (the ten bench runs of that RTL) passed
+with ``stack_move`` at 2,284 cycles.
+
+A review of the lanes found a harder move, now the bench's case
+``stack_renew``: a top stack two detector bins apart, every window at tones
+1,984 to 2,047, new in a weight-update symbol N, and moved to bins 2 to 8 for
+N+1, which takes the detector two whole-table changes one frame apart. A
+second case, ``stack_drop``, keeps the same top stack through a plain N and
+moves it to bins 12 to 18 by one commit. The cases and the latency of the
+moved symbol:
+
+=============== =================== =========== ===========
+case            RTL of 4f37a66      lanes       run s5
+=============== =================== =========== ===========
+``stack_move``  3,074               2,284       2,276
+``stack_drop``  3,374               2,440       2,432
+``stack_renew`` 2,785               2,603       2,595
+=============== =================== =========== ===========
+
+With lanes, N+1's lowest window, which holds back N+1's first output bins,
+starts on the lane that ends N last, about 1,960 cycles after N's last bin,
+and needs about 640 cycles of its own. A lane's start used to take its next
+turn after the end turn, 8 cycles, and the first operation the turn after
+that. Commit be4e83b lets an idle lane take its start in a cycle that the
+schedule leaves closed, at least five cycles after its end turn, which
+brought ``stack_renew`` under the limit by 5 cycles. Run s5 (the ten bench
+runs of be4e83b with the new cases) ended::
+
+    case stack_renew: latency of each symbol 2022 2595
+    FIGURE fft_frame_cycles 2616
+    FIGURE excision_latency_cycles 2595
+    BENCH PASS
+
+and every other run passed. The figure is measured on the bench's cases,
+not a proven bound, and its margin is small.
+
+Builds with more than four slots share turns between lanes l and l+4 in
+weight-update frames, and eight stacked windows need more than 2,600
+cycles of dependent operations in any symbol, so the RTL now refuses any
+``SLOTS`` other than 4.
 
 Trial of two contexts (run ctx1, not landed)
 --------------------------------------------
@@ -131,15 +166,6 @@ run r5's A0 with the configuration of commit eebb364, passed::
 Not checked
 -----------
 
-- Builds with more than four slots were not run in the project's bench.
-  By reasoning, and in a harness outside the repository, eight stacked
-  windows exceed the limit at eight slots whatever the schedule
-  (*Design review*, T2).
-- While the run ``test=workload`` fails, sign-off measures no coverage,
-  judges no mutant and runs no gate-level simulation, so those checks have
-  not been made on the RTL of 54852ef with the present bench. Run r5's
-  sign-off of A0, with the bench of 54852ef, drew mutants on that RTL and
-  caught 25 of 30, under the bar of 85%. Two survivors are in the turn
-  schedule: ``turn_wu`` stuck at 1, which with four slots still leaves every
-  slot one turn in eight cycles, and ``~wqa_word[0]`` stuck at 1, whose
-  proof passes. Better tests for them are still to be written.
+- No layout of be4e83b has been routed or signed off. Placement of the
+  lanes RTL (runs s2 to s5) is recorded in the run table.
+- The two contexts of run ctx1 were not carried on and are not in the tree.

@@ -76,6 +76,11 @@ r5-place  54852ef    placement 4        +0.038   0.0           -0.652/-0.258  - 
 r5a0-grt  54852ef    global rt 4        -0.017   -0.0          -0.017/+0.002  0          -     1.336
 r5a0      54852ef    GDS       4        +0.169   0.0           +0.061/-0.006  0          0     1.339
 ctx1      scratch    placement 4        -0.232   -2.0          -0.647/-0.257  -          -     -
+r6-grt    ade99fd    global rt 4        -0.120   -0.3          -0.049/-0.013  0          -     1.343
+s2        scratch    placement 4        -0.151   -2.4          -0.650/-0.258  -          -     -
+s3        74ac325    placement 4        -0.536   -35.9         -0.652/-0.258  -          -     -
+s4        scratch    placement 4        +0.275   0.0           -0.649/-0.257  -          -     -
+s5        be4e83b    placement 4        -0.052   -0.1          -0.647/-0.257  -          -     -
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -191,3 +196,21 @@ are A0, B0 and C0, whose layouts are r3's A0 and B0 and c1's C0 byte for
 byte. Sign-off passed ``rfi`` and ``rfi_c0``, and failed ``rfi_b0`` on its
 ``rtl`` check alone, which passed when run again alone on the same files,
 so release 1.2 was not made (``release.rst``, section Run r4).
+
+Runs r6 and s2 to s5 are of the excision unit with lanes. Run ``r6`` is
+``make NUM_CORES=8 signoff`` from a clean checkout of the first lanes RTL
+(its commit had the tree of ade99fd). A0 reached global route, where setup
+after repair was 0.120 ns short on the path from ``wqa_valid`` through the
+output's read grant to ``out_ok``, and the Makefile's rule stopped it
+before detailed routing. Runs s2 to s5 are ``make place`` of the changes
+that followed, each in a folder of its own. s2 took the read grant off the
+output's window compares (starting utilization 54.51%, over the floorplan
+check's half point), and s3 took the erasure flags in the read cycle
+instead (54.46%). Its worst path was then the probe compare, from
+``probe_lane_9`` through the lane's hold registers, an adder and a compare
+to the hold enables and the lane centre, which had read -0.151 ns in s2 and
+-0.536 ns in s3's placement. s4 compares the probe against a stored margin
+(+0.275 ns, 54.50%), and s5 adds the starts in free cycles (54.49%), whose
+worst path is the turn preparation into ``cand_kind`` at -0.052 ns, as in
+the first lanes placement (-0.041 ns). The latency figures of these RTLs
+are in ``latency.rst``.

@@ -24,10 +24,10 @@ are drawn by `make handoff-notes` from release 1.1's layouts, and C0's
 **Status: release 1.1 (A0 and B0, RTL of commit f068e8c) is the
 signed-off release, and C0 is signed off in run c1. None of them meets the
 excision latency limit of 2,600 cycles when windows stack (errata below),
-so that target is missed and stands in `signoff/pending`. The RTL since
-commit 54852ef brings four stacked windows within the limit, but a stack
-that moves from the top of the band to the bottom between back-to-back
-symbols still takes 3,074 cycles. Layouts of that RTL are not signed off.**
+so that target is missed in every delivered stepping. The RTL since commit
+be4e83b keeps every bench case within the limit, at 2,595 cycles at worst,
+and is built with four slots only. It has no layout yet that is signed
+off, so the mend is not delivered.**
 
 | stepping | status | run | commit |
 |---|---|---|---|
@@ -36,6 +36,7 @@ symbols still takes 3,074 cycles. Layouts of that RTL are not signed off.**
 | C0 | SIGNOFF PASS at `rfi_c0` with the bench of that time, own checks and `make c0-compare` pass; not in a release; misses the latency limit with stacked windows | c1 | ccd3db0 |
 | A0, B0, C0 | release run of 1.2: `rfi` and `rfi_c0` pass, `rfi_b0` fails its `rtl` check under the run's load; not a release | r4 | 5dc1808 |
 | A0, B0, C0 | `make signoff` of the RTL with the new turn schedule, with that commit's bench (no stack cases): A0 routed with +0.169 ns of setup at the slow corner, and its sign-off fails on one hold endpoint at the fast corner (-0.006 ns), on mutants (25 of 30) and on `rtl`, which passes alone on the same files; B0, C0 and their sign-offs had not finished when this status was written; not a release | r5 | 54852ef |
+| A0 | `make signoff` of the first lanes RTL: stopped before detailed routing, with setup 0.120 ns short at global route (`wqa_valid` to `out_ok`), which commit 74ac325 mends; not a release | r6 | ade99fd |
 
 Run `r3` is `make signoff` from a clean checkout of commit 79a93fb with an
 empty build folder. It rebuilt A0 from synthesis (run a6's layout byte for
@@ -53,24 +54,20 @@ commit 5dc1808, rebuilt all three layouts byte for byte and passed `rfi`
 and `rfi_c0`, but `rfi_b0` failed its `rtl` check under the run's load
 (`runs/release.rst`, section Run r4).
 
-The bench's latency figure used to come from the workload alone (1,809
-cycles). Its run `test=workload` now also runs four cases of stacked
+The bench's run `test=workload` runs the workload and six cases of stacked
 windows and prints the largest latency of all (*Verification plan*,
-section Cases). On release 1.1's RTL the stack cases take up to 4,247
-cycles (run lat0). Commit 54852ef changes the excision unit's turn
-schedule so that with four slots every slot runs once in eight cycles in
-weight-update symbols as well, which brings three of the stack cases to
-2,020 cycles at most (run lat1). The fourth, `stack_move`, takes 3,074,
-because a slot starts a symbol only after finishing the one before. A
-trial of the mend, a second context for each slot (run ctx1), brought it
-to 1,688 cycles, but its cells raise the fixed outline's starting
-utilization to 56.96%, so it is not in the design (`runs/latency.rst`,
-*Design review*, T1). The run therefore fails, and
-while it does, sign-off measures no coverage, judges no mutant and runs no
-gate-level simulation. Those rows stand in `signoff/pending`, and so do the two bench goals,
-because sign-off takes no figure from a failing run. Power takes its
-activity from the workload case alone. Run `r5` is the first
-`make signoff` of the changed RTL (`runs/runs.rst`).
+section Cases). On release 1.1's RTL the stack cases of that time took up
+to 4,247 cycles (run lat0). Commit 54852ef gave every slot one turn in
+eight cycles in weight-update symbols as well, which left 3,074 cycles
+when a stack at the top of the band moves to the bottom between
+back-to-back symbols (run lat1), because a slot started a symbol only after
+finishing the one before. The present excision unit keeps its loop state in
+lanes, one per slot, and a new slot starts on the first lane that comes
+free, with its start in a free cycle. With four slots, the only count that
+the RTL accepts, the stack cases take at most 2,595 cycles (case
+`stack_renew`, run s5) and the run passes (`runs/latency.rst`). Its layout
+was taken through placement only (runs s2 to s5), so the steppings of this
+RTL are still to be built and signed off.
 
 ## Errata
 
@@ -79,13 +76,12 @@ activity from the workload case alone. Run `r5` is the first
 | a table read that ends normally less than three `pclk` cycles after `rst_n` falls can return 0 in `TBL_DATA` | present | present | fixed |
 | a status read in the two `pclk` cycles before `IRQ_STATUS.CORE_RESET` is set can return the cleared or a torn snapshot | present | present | fixed |
 | four stacked windows in weight-update symbols take up to 3,964 cycles of excision latency against the limit of 2,600 | present | present | present |
-| a stack of four windows at the top of the band whose slots all move to the bottom between back-to-back symbols takes 4,247 cycles (3,074 on the RTL of 54852ef) | present | present | present |
+| a stack of four windows at the top of the band whose slots all move to the bottom between back-to-back symbols takes 4,247 cycles | present | present | present |
 
 Software on A0 and B0 that finds `CORE_RESET` set after a read reads
-again (*RFI excision stage interface*, section Errata of A0 and B0). The
-first latency erratum is mended in the RTL since commit 54852ef, whose
-layouts are not signed off, and the second is open. Neither has a software
-workaround.
+again (*RFI excision stage interface*, section Errata of A0 and B0). Both
+latency errata are mended in the RTL since commit be4e83b, which has no
+signed-off layout yet. Neither has a software workaround.
 
 ## Targets and results
 
@@ -100,7 +96,7 @@ limits.
 | target (the specification's) | limit | A0, run r3 | B0, run r3 | C0, run c1 | state |
 |---|---|---|---|---|---|
 | FFT frame time, `fft_frame_cycles` | at most 3,000 cycles | 2,616 | 2,616 (same RTL) | 2,616 (patched RTL) | met (bench workload) |
-| excision latency, `excision_latency_cycles` | at most 2,600 cycles | 4,247 over the stack cases (run lat0, release 1.1's RTL with the bench of 54852ef); 1,809 in the workload alone (sign-off, r3) | same RTL as A0 | same excision unit as A0 | missed; 3,074 on the RTL of 54852ef (run lat1, case `stack_move`), pending |
+| excision latency, `excision_latency_cycles` | at most 2,600 cycles | 4,247 over the stack cases (run lat0, release 1.1's RTL with the bench of 54852ef); 1,809 in the workload alone (sign-off, r3) | same RTL as A0 | same excision unit as A0 | missed in the delivered steppings; 2,595 on the RTL of be4e83b (run s5, case `stack_renew`), whose layout is not signed off |
 | setup, slow corner, 0.26 ns uncertainty, 5% OCV | slack of 0 or more | +0.168 ns func, +18.595 ns shift (sign-off) | +0.163 ns func, +18.594 ns shift (sign-off) | +0.163 ns func, +18.594 ns shift (sign-off) | met |
 | setup, fast corner (B0 and C0) | slack of 0 or more | +3.505 ns (sign-off) | +3.505 ns (sign-off) | +3.505 ns (sign-off) | met |
 | hold, 40 ps uncertainty in A0, 60 ps in B0 and C0, every corner | slack of 0 or more | +0.066 ns slow, +0.038 ns typical, +0.020 ns fast (sign-off) | +0.184 ns slow, +0.100 ns typical, +0.029 ns fast (sign-off) | +0.184 ns slow, +0.100 ns typical, +0.029 ns fast (sign-off) | met |
