@@ -297,7 +297,7 @@ def check_case_files():
             continue
         check(result == expected, "%s: case files reproduce expect.hex (%d bins)" % (name, len(expected)))
         check(model.state_of(details) == model.load_state(os.path.join(root, name)),
-              "%s: case files reproduce slots.hex, hist.hex and latency.hex" % name)
+              "%s: case files reproduce slots.hex, hist.hex, latency.hex and status.hex" % name)
 
 
 def main():

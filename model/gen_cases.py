@@ -336,6 +336,7 @@ def write_case(case, expected, details):
     emit("slots.hex", [slot_line(frame["table"]) for frame in details["frames"]])
     emit("hist.hex", ["%08x" % word for word in details["history"]])
     emit("latency.hex", ["%08x" % symbol["bound"] for symbol in details["symbols"]])
+    emit("status.hex", ["%08x%08x" % (mask, word) for mask, word in details["status"]])
 
 
 # Cases

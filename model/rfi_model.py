@@ -682,6 +682,34 @@ def latency_bound(record, gap):
     return out + operations
 
 
+# SLOTs register fields
+SLOT_ACTIVE = 1 << 12
+SLOT_TRAINED = 1 << 13
+SLOT_ERASING = 1 << 14
+SLOT_AGE_SHIFT = 16
+SLOT_MASK_INACTIVE = 0xFF009000
+SLOT_MASK_UNPROCESSED = 0xFF009FFF
+SLOT_MASK_ALL = 0xFFFFFFFF
+
+
+def slot_status(loop, table):
+    """(mask, word) of each SLOTs register once every symbol has left and the last frame's table stands.
+    A slot assigned after the last symbol shows 4kb and the fields of the last symbol that it processed,
+    which are unknown if there was none."""
+    processed = {entry["slot"] for record in loop.trace for entry in record["slots"]}
+    status = []
+    for s in range(loop.slots):
+        active, kb, _ = table[s]
+        if not active:
+            status.append((SLOT_MASK_INACTIVE, 0))
+            continue
+        centre = loop.centre[s] if loop.previous[s] == table[s] else 4 * kb
+        word = (SLOT_ACTIVE | centre | (SLOT_TRAINED if loop.trained[s] else 0)
+                | (SLOT_ERASING if loop.erasing[s] else 0) | (loop.age[s] << SLOT_AGE_SHIFT))
+        status.append((SLOT_MASK_ALL if s in processed else SLOT_MASK_UNPROCESSED, word))
+    return status
+
+
 def placement_window(done):
     """Cycles in which no symbol of a case may have its bin 0, for a table change at frm_done."""
     return (done + COMMIT_MIN - PLACEMENT_MARGIN, done + COMMIT_MAX + PLACEMENT_MARGIN)
@@ -746,8 +774,9 @@ def run(case, slots=SLOTS, descending=True):
         if n + 1 < len(symbols):
             alone = alone and offers[n + 1] > symbol["bin0"][1] + span + bounds[n]
         symbol["bound"] = bounds[n] if alone else 0
+    status = slot_status(loop, frames[-1]["table"] if frames else empty)
     return expected, {"frames": frames, "symbols": symbols, "loop": loop, "detector": detector,
-                      "history": detector.history()}
+                      "history": detector.history(), "status": status}
 
 
 # Case files
@@ -790,19 +819,21 @@ def load_case(directory):
 
 
 def load_state(directory):
-    """Slot tables after each frame, history words and latency bounds, as the case files give them."""
+    """Slot tables after each frame, history words, latency bounds and the final slot status, as the case
+    files give them."""
     tables = []
     for line in read_hex(os.path.join(directory, "slots.hex")):
         mask = int(line[:2], 16)
         tables.append([(bool(mask >> s & 1), int(line[2 + 3 * s:5 + 3 * s], 16)) for s in range(SLOTS)])
     history = [int(v, 16) for v in read_hex(os.path.join(directory, "hist.hex"))]
     bounds = [int(v, 16) for v in read_hex(os.path.join(directory, "latency.hex"))]
-    return tables, history, bounds
+    status = [(int(v[:8], 16), int(v[8:], 16)) for v in read_hex(os.path.join(directory, "status.hex"))]
+    return tables, history, bounds, status
 
 
 def state_of(details):
     tables = [[(active, kb if active else 0) for active, kb, _ in frame["table"]] for frame in details["frames"]]
-    return tables, details["history"], [symbol["bound"] for symbol in details["symbols"]]
+    return tables, details["history"], [symbol["bound"] for symbol in details["symbols"]], details["status"]
 
 
 if __name__ == "__main__":
@@ -815,7 +846,7 @@ if __name__ == "__main__":
             print("%s: FAIL at output %d" % (directory, mismatch))
             failed = True
         elif state_of(details) != load_state(directory):
-            print("%s: FAIL, slot tables, histories or latency bounds differ" % directory)
+            print("%s: FAIL, slot tables, histories, latency bounds or slot status differ" % directory)
             failed = True
         else:
             print("%s: PASS, %d bins, %d frames" % (directory, len(result), len(details["frames"])))

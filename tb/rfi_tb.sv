@@ -270,6 +270,7 @@ module rfi_tb;
   logic [104:0] slots_mem   [0:FRAME_MAX-1];
   logic [32:0]  hist_mem    [0:HIST_WORDS-1];
   logic [32:0]  bound_mem   [0:SYM_MAX-1];
+  logic [64:0]  status_mem  [0:7];
 
   string       case_root = "tests/cases/";
   string       case_name = "";
@@ -281,6 +282,7 @@ module rfi_tb;
   logic [15:0] case_backpressure = '0;
   int          case_expected = 0;
   int          case_frames = 0;
+  int          case_slots = 0;
   bit          case_loaded = 1'b0;
 
   task automatic load_case(input string name);
@@ -300,6 +302,7 @@ module rfi_tb;
     for (int i = 0; i < FRAME_MAX; i++) slots_mem[i] = {1'b1, 104'h0};
     for (int i = 0; i < HIST_WORDS; i++) hist_mem[i] = {1'b1, 32'h0};
     for (int i = 0; i < SYM_MAX; i++) bound_mem[i] = {1'b1, 32'h0};
+    for (int i = 0; i < 8; i++) status_mem[i] = {1'b1, 64'h0};
     $readmemh({dir, "params.hex"}, params_mem);
     $readmemh({dir, "cfg.hex"}, cfg_mem);
     $readmemh({dir, "samples.hex"}, sample_mem);
@@ -309,6 +312,7 @@ module rfi_tb;
     $readmemh({dir, "slots.hex"}, slots_mem);
     $readmemh({dir, "hist.hex"}, hist_mem);
     $readmemh({dir, "latency.hex"}, bound_mem);
+    $readmemh({dir, "status.hex"}, status_mem);
 
     for (int i = 0; i < 8; i++) begin
       if (params_mem[i][32]) begin
@@ -356,6 +360,9 @@ module rfi_tb;
     count = 0;
     while (count < SYM_MAX && !bound_mem[count][32]) count++;
     if (count != case_symbols) fail($sformatf("case %s: latency.hex has %0d symbols, params say %0d", name, count, case_symbols));
+    case_slots = 0;
+    while (case_slots < 8 && !status_mem[case_slots][64]) case_slots++;
+    if (case_slots == 0) fail($sformatf("case %s: status.hex has no slots", name));
     if (errors == errors_before) case_loaded = 1'b1;
     $display({"case %s: %0d samples from cycle %0d, %0d symbols, bin gap %0d, %0d writes, back-pressure seed %04h, ",
               "%0d output bins, %0d frames"},
@@ -1106,6 +1113,41 @@ module rfi_tb;
     wait (!slot_busy);
   endtask
 
+  function automatic string slot_difference(input logic [31:0] got, input logic [31:0] wanted, input logic [31:0] mask);
+    logic [31:0] differ;
+    string       text;
+    differ = (got ^ wanted) & mask;
+    text = "";
+    if (differ[11:0] != 0) text = {text, $sformatf(" CENTRE %0d, expected %0d;", got[11:0], wanted[11:0])};
+    if (differ[12]) text = {text, $sformatf(" ACTIVE %0d, expected %0d;", got[12], wanted[12])};
+    if (differ[13]) text = {text, $sformatf(" TRAINED %0d, expected %0d;", got[13], wanted[13])};
+    if (differ[14]) text = {text, $sformatf(" ERASING %0d, expected %0d;", got[14], wanted[14])};
+    if (differ[23:16] != 0) text = {text, $sformatf(" AGE %0d, expected %0d;", got[23:16], wanted[23:16])};
+    if ((differ & 32'hFF008000) != 0) text = {text, $sformatf(" unused bits %08h;", got & 32'hFF008000)};
+    return text;
+  endfunction
+
+  // Slot status after the last symbol
+  // Every symbol has left and the last frame's table stands, so one refresh later each SLOTs register
+  // shows the state in which the model's loop ended. The mask leaves out the fields of an inactive
+  // slot, and AGE, TRAINED and ERASING of a slot that never processed a symbol.
+  task automatic check_slot_status();
+    logic [31:0] slot;
+    logic [31:0] wanted;
+    logic [31:0] mask;
+    repeat (STATUS_CLK) @(posedge clk);
+    repeat (STATUS_PCLK) @(posedge pclk);
+    for (int s = 0; s < case_slots; s++) begin
+      mask = status_mem[s][63:32];
+      wanted = status_mem[s][31:0];
+      apb_read(REG_SLOT0 + 12'(4 * s), slot);
+      if ((slot & mask) != (wanted & mask)) begin
+        fail($sformatf("case %s: SLOT%0d reads %08h after the last symbol, expected %08h under mask %08h:%s", case_name,
+                       s, slot, wanted, mask, slot_difference(slot, wanted, mask)));
+      end
+    end
+  endtask
+
   // History words after the last frame, read through the table port
   task automatic check_history();
     logic [31:0] data;
@@ -1319,7 +1361,7 @@ module rfi_tb;
 
     if (quiet && data[IRQ_SLOTS]) fail($sformatf("case %s: IRQ_STATUS.SLOTS_CHANGED set on a quiet input", name));
 
-    // The last frame's table, then the histories it left
+    // The last frame's table, the slot status, then the histories
     wait_case_cycle(last_frame);
     wait (slot_finished);
     smp_on = 1'b0;
@@ -1327,6 +1369,8 @@ module rfi_tb;
     if (slot_skipped > 2) begin
       fail($sformatf("case %s: the slot table was not checked after %0d frames", name, slot_skipped));
     end
+    check_slot_status();
+    $display("case %s: status of %0d slots checked after the last symbol", name, case_slots);
     check_history();
     $display("case %s: slot table checked after %0d frames (%0d skipped around a reset), 512 history words checked",
              name, slot_checked, slot_skipped);
