@@ -100,7 +100,6 @@ module exc_unit #(
   localparam logic [2:0] K_SWEEP = 3'd4;
   localparam logic [2:0] K_END   = 3'd5;
   localparam logic [2:0] K_START = 3'd6;
-  localparam logic [2:0] K_SKIP  = 3'd7;
 
   function automatic logic [10:0] clamp_start(input logic signed [12:0] value);
     if (value < 13'sd0) begin
@@ -583,9 +582,9 @@ module exc_unit #(
     t_kind = K_NONE;
     case (t_state)
       ST_IDLE: t_kind = ((t_sym != snap_latest) & ~((cand_kind == K_START) & (cand_lane == turn_lane))) ? K_START : K_NONE;
-      ST_PROBE: t_kind = t_outside ? K_SKIP : K_PROBE;
+      ST_PROBE: t_kind = K_PROBE;
       ST_WAIT: t_kind = K_WAIT;
-      ST_ACQ: t_kind = t_outside ? K_SKIP : K_ACQ;
+      ST_ACQ: t_kind = K_ACQ;
       ST_SWEEP: t_kind = K_SWEEP;
       ST_END: t_kind = K_END;
       default: t_kind = K_NONE;
@@ -600,7 +599,7 @@ module exc_unit #(
 
   assign t_first = ~t_tone[0] | (t_step == 6'd0);
   assign t_last = t_tone[0] | (t_step == 6'd63);
-  assign t_read = (t_state == ST_SWEEP) ? t_first : ~t_outside;
+  assign t_read = (t_state == ST_SWEEP) ? t_first : 1'b1;
   assign t_woff = (t_state == ST_SWEEP) ? t_step : 6'(7'sd32 + 7'(acq_offset) - t_koff);
   assign t_kidx = (t_state == ST_SWEEP) ? sweep_kernel[5:0] : 6'(7'sd32 + 7'(acq_offset));
   assign t_kvalid = (t_state != ST_SWEEP) | (sweep_kernel[7:6] == 2'b00);
@@ -611,6 +610,7 @@ module exc_unit #(
   logic        cand_first;
   logic        cand_last;
   logic        cand_read;
+  logic        cand_outside;
   logic        cand_trained;
   logic        cand_wu_frame;
   logic [5:0]  cand_woff;
@@ -636,6 +636,7 @@ module exc_unit #(
     cand_first <= t_first;
     cand_last <= t_last;
     cand_read <= t_read;
+    cand_outside <= t_outside;
     cand_trained <= lane_trained[turn_lane];
     cand_wu_frame <= turn_wu;
     cand_woff <= t_woff;
@@ -653,6 +654,7 @@ module exc_unit #(
   logic             c_capture_ok;
   logic [SLOTS-1:0] c_block;
   logic             c_blocked;
+  logic             c_skip;
   logic [1:0]       sym_write_next;
   logic             wgt_write_next;
   logic             c_sym_ok;
@@ -704,10 +706,12 @@ module exc_unit #(
   end
 
   // An operation also waits a turn when a loop write takes its macro or the weight bank in its
-  // issue cycle, because the write cannot move.
+  // issue cycle, because the write cannot move. A probe or acquisition turn on a tone outside the
+  // band is used up here without an operation; sweep tones never lie outside.
   assign c_blocked = |c_block;
-  assign c_sym_ok = ~cand_read | (c_capture_ok & ~c_blocked & ~sym_write_next[c_word[0]]);
-  assign c_wgt_ok = ~cand_trained | ~wgt_write_next;
+  assign c_skip = cand_outside & ((cand_kind == K_PROBE) | (cand_kind == K_ACQ));
+  assign c_sym_ok = ~cand_read | c_skip | (c_capture_ok & ~c_blocked & ~sym_write_next[c_word[0]]);
+  assign c_wgt_ok = ~cand_trained | ~wgt_write_next | c_skip;
 
   always_comb begin
     case (cand_kind)
@@ -717,12 +721,11 @@ module exc_unit #(
       K_SWEEP: c_go = c_sym_ok & c_wgt_ok;
       K_END: c_go = 1'b1;
       K_START: c_go = 1'b1;
-      K_SKIP: c_go = 1'b1;
       default: c_go = 1'b0;
     endcase
   end
 
-  assign c_issue = c_go & (cand_kind != K_START) & (cand_kind != K_SKIP) & (cand_kind != K_WAIT);
+  assign c_issue = c_go & (cand_kind != K_START) & (cand_kind != K_WAIT) & ~c_skip;
 
   // Lane start. A lane whose slot continues into the next symbol serves it again. Any other lane
   // takes the new slot with the highest centre that no lane has taken yet, or idles through the
@@ -785,14 +788,9 @@ module exc_unit #(
     case (cand_kind)
       K_START: c_state_next = start_has ? (start_new ? ST_PROBE : ST_ACQ) : ST_IDLE;
       K_WAIT: c_state_next = ST_ACQ;
-      K_PROBE, K_SKIP: begin
-        if (cand_state == ST_PROBE) begin
-          c_state_next = (cand_step[2:0] == 3'd4) ? ST_WAIT : ST_PROBE;
-          c_step_next = (cand_step[2:0] == 3'd4) ? 6'd0 : cand_step + 6'd1;
-        end else begin
-          c_state_next = (cand_step[2:0] == 3'd7) ? ST_SWEEP : ST_ACQ;
-          c_step_next = (cand_step[2:0] == 3'd7) ? 6'd0 : cand_step + 6'd1;
-        end
+      K_PROBE: begin
+        c_state_next = (cand_step[2:0] == 3'd4) ? ST_WAIT : ST_PROBE;
+        c_step_next = (cand_step[2:0] == 3'd4) ? 6'd0 : cand_step + 6'd1;
       end
       K_ACQ: begin
         c_state_next = (cand_step[2:0] == 3'd7) ? ST_SWEEP : ST_ACQ;
@@ -1356,15 +1354,17 @@ module exc_unit #(
         slot_age[s] <= '0;
         slot_trained[s] <= 1'b0;
         slot_erasing[s] <= 1'b0;
-      end else if (start_fresh) begin
-        slot_age[s] <= '0;
-        slot_trained[s] <= 1'b0;
-      end else if (end_here & end_status) begin
-        slot_age[s] <= end_age;
-        slot_trained[s] <= end_trained;
-        slot_erasing[s] <= end_erase;
-      end else if (end_here & end_newer_open) begin
-        slot_erasing[s] <= end_erase;
+      end else begin
+        if (start_fresh) begin
+          slot_age[s] <= '0;
+          slot_trained[s] <= 1'b0;
+        end else if (end_here & end_status) begin
+          slot_age[s] <= end_age;
+          slot_trained[s] <= end_trained;
+        end
+        if (end_here & (end_status | end_newer_open)) begin
+          slot_erasing[s] <= end_erase;
+        end
       end
     end
 
