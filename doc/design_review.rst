@@ -405,3 +405,21 @@ section Cases).
      - That end sets ``ERASING`` alone, and only while the newer symbol
        runs (*RFI excision stage interface*, section Status).
      - none: the bench does not read ``ERASING`` in this case
+   * - F1
+     - A lane's start takes slot s as new in the same cycle in which another
+       lane's end of s's earlier symbol reaches the status update. The start
+       took precedence and the end's erasure decision was dropped, so
+       ``ERASING`` kept an older symbol's decision for about 2,600 cycles.
+       A unit bench outside the repository hit it at 3 of 20 such meetings
+       before the starts in free cycles, and more often with them.
+     - low
+     - ``ERASING`` is updated apart from ``AGE`` and ``TRAINED``, so the end
+       sets it whatever the start does in that cycle.
+     - none in the bench: it reads the status only after each case
+   * - F2
+     - A start in a free cycle just before the lane's own turn leaves that
+       turn unused, so the first operation comes 8 cycles later, as without
+       the change (10 of 223 free starts in the workload run).
+     - low
+     - None. The specification says so (section Loop timing).
+     - none

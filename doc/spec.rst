@@ -444,10 +444,12 @@ finish N, because whichever lane finishes N first takes it.
 A lane that is idle with its next symbol waiting takes its start in a cycle
 that the turn schedule below leaves closed, at least five cycles after its
 own last turn, so that the end of its previous symbol has updated the slot
-first. Its first operation then goes in its next turn of the schedule. If no
-such cycle comes in time, the start takes that turn instead, and the first
-operation goes in the turn after. A start sends nothing round the loop, so
-it does not count as a turn for the eight-cycle spacing.
+first. Its first operation then goes in its next turn of the schedule. If
+the start falls in the cycle just before that turn, or no such cycle comes
+in time, that turn goes unused or takes the start, and the first operation
+goes in the turn after. A start sends nothing round the loop, so it does not
+count as a turn for the eight-cycle spacing. A probe or acquisition turn on
+a tone outside the band is used up without an operation.
 
 Turns are handed out in frames of 16 cycles. In a plain frame lane l has
 phases l and l+8. A weight-update frame runs operations on even cycles only,

@@ -30,11 +30,17 @@ file             digits  line
 ``hist.hex``     8       a history word after the last frame, bin 0 first: c[k] in
                          bits 31:24, a[k] in bits 23:0
 ``latency.hex``  8       a bound on the symbol's ``excision_latency_cycles``, or 0
+``status.hex``   16      slots 0 to 3 in turn: a mask (8), then the expected value of
+                         ``SLOTs`` after the case's last symbol (8)
 ================ ======= ==============================================================
 
 In the active mask, bit s is slot s. ``slots.hex`` has a line for every frame
 of the samples, ``hist.hex`` always 512 lines and ``latency.hex`` a line for
-every symbol. A case may have no symbols, and its ``sym.hex``, ``bins.hex``,
+every symbol. After a case's last bin has left and one status refresh has
+passed, the bench reads ``SLOT0`` to ``SLOT3`` and compares the bits under
+each mask, which holds every field of an active slot, only ``ACTIVE`` and
+the unused bits of an inactive one, and leaves out ``AGE``, ``TRAINED`` and
+``ERASING`` of a slot that never processed a symbol. A case may have no symbols, and its ``sym.hex``, ``bins.hex``,
 ``expect.hex`` and ``latency.hex`` then hold only the comment.
 
 ``params.hex`` holds, in this order:
