@@ -101,7 +101,7 @@ in every step. No sum in any proof is wider than 38 bits, so yices is used.
 ====================== ============================== ======================= ===================
 mutant                 what the proof shows           how                     result
 ====================== ============================== ======================= ===================
-``exc_unit.sv:929``    the issue decision ``c_go`` is k-induction, depth 20,  PASS, 10 s
+``exc_unit.sv:927``    the issue decision ``c_go`` is k-induction, depth 20,  PASS, 10 s
                        the same in every reachable    flops on the ungated
                        state                          ``clk`` cut
 ``tone_det.sv:526``    same bin in every rank step    k-induction, depth 6    PASS, 10 s
@@ -115,7 +115,7 @@ mutant                 what the proof shows           how                     re
                                                       states of the engine
 ====================== ============================== ======================= ===================
 
-``exc_unit.sv:929`` (line 822 at commit 54852ef, 773 before it), ``~wqa_word[0]``
+``exc_unit.sv:927`` (line 822 at commit 54852ef, 773 before it), ``~wqa_word[0]``
 stuck at 1, reserves macro 0 for every loop write of a weight-update frame,
 whichever macro the write goes to. The reservation blocks an issue one cycle
 after it, which in a weight-update frame is an odd cycle, and odd cycles
@@ -130,8 +130,10 @@ survivor was ``exc_unit.sv:429``, ``turn_wu`` stuck at 1, beside the four
 survivors of the table above. The seventh row is ``signoff run --only
 lock,design,bench,coverage,mutants`` on commit be4e83b (run s5), in which
 bench and coverage passed. There the same proof runs under the mutant's
-new line, 929, in the unit with lanes: ``sym_write_next`` is still read only
-by ``c_sym_ok``, and ``formal/run.sh`` passes all three proofs on be4e83b.
+new line, 927, in the unit with lanes: ``sym_write_next`` is still read only
+by ``c_sym_ok``, and ``formal/run.sh`` passes all three proofs on be4e83b,
+and again after the check stage took over the out-of-band skip, with the
+mutant's model given the skip as the unit has it.
 On the RTL just before the starts in free cycles the least depth that
 closed the induction was 15, and the same proof on z3 passed too. Its bad
 inputs, a mutant model that reserves macro 0 for every plain loop write and

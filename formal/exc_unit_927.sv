@@ -1,9 +1,9 @@
-// Mutant exc_unit.sv:929, '~wqa_word[0]' stuck at 1. In a weight-update frame it reserves macro 0
+// Mutant exc_unit.sv:927, '~wqa_word[0]' stuck at 1. In a weight-update frame it reserves macro 0
 // for every loop write, whatever macro the write goes to. The reservation is read by the issue
 // decision c_go alone, and the rest of that decision, the lane interlock c_blocked included, is
 // taken from the unit. The mutant is therefore equivalent if its c_go equals the unit's own in
 // every state that the unit reaches from reset.
-module exc_unit_929 (
+module exc_unit_927 (
   input logic             clk,
   input logic             rst_n,
   input logic             p7_write,
@@ -15,6 +15,7 @@ module exc_unit_929 (
   input logic             cand_read,
   input logic             c_capture_ok,
   input logic             c_blocked,
+  input logic             c_skip,
   input logic [9:0]       c_word,
   input logic             c_wgt_ok,
   input logic [2:0]       cand_kind,
@@ -41,7 +42,7 @@ module exc_unit_929 (
 
   assign mutant_write_next[0] = (p7_write & ~pipe_wu_frame[7] & ~pipe_tone[7][1]) | (wqa_valid & wqa_wu);
   assign mutant_write_next[1] = sym_write_next[1];
-  assign mutant_sym_ok = ~cand_read | (c_capture_ok & ~c_blocked & ~mutant_write_next[c_word[0]]);
+  assign mutant_sym_ok = ~cand_read | c_skip | (c_capture_ok & ~c_blocked & ~mutant_write_next[c_word[0]]);
 
   always_comb begin
     case (cand_kind)
@@ -51,7 +52,6 @@ module exc_unit_929 (
       3'd4: mutant_go = mutant_sym_ok & c_wgt_ok;
       3'd5: mutant_go = 1'b1;
       3'd6: mutant_go = 1'b1;
-      3'd7: mutant_go = 1'b1;
       default: mutant_go = 1'b0;
     endcase
   end
@@ -62,4 +62,4 @@ module exc_unit_929 (
 
 endmodule
 
-bind exc_unit exc_unit_929 u_mutant_929 (.*);
+bind exc_unit exc_unit_927 u_mutant_927 (.*);
