@@ -27,6 +27,9 @@ sixth, r5 (54852ef)            25 of 30     17 of 20     the turn schedule of 54
 seventh, s5 (be4e83b)          24 of 30     16 of 20     the lanes, starts in free cycles and
                                                          the stack cases of the run
                                                          ``test=workload``
+eighth, s6 (a3cc3de)           24 of 30     15 of 20     the slot status compared after every
+                                                         case; the out-of-band skip decided
+                                                         at the check stage
 ============================== ============ ============ =====================================
 
 The first run's survivors were mostly in the FFT and the detector, whose
@@ -152,6 +155,17 @@ gave port traces identical in time and value in the same runs, since bank
 reads, so it changes only power. ``exc_unit.sv:1354``, bit 2 of slot 1's
 ``AGE`` stuck at 0, reaches the status registers, which the bench did not
 compare with the model after the stack cases.
+
+The eighth draw (run s6) catches the ``AGE`` mutant with the status check
+that now follows every case. Its new survivors are in the skip of a probe or
+acquisition turn on a tone outside the band: ``c_skip`` stuck at 0 in
+``c_sym_ok`` (``exc_unit.sv:713``), which lets such a turn wait for the
+capture of the word that its truncated tone names, and, in control logic,
+``cand_kind == K_PROBE`` stuck at 0 in ``c_skip`` (``exc_unit.sv:712``). A
+probe lies outside the band only for detector bin 0, which is never a
+candidate, so the second changes nothing that any input reaches. The first
+needs a slot at detector bin 1 whose centre moves to tone 2, which no case
+had.
 
 ``tone_det.sv:526``, the hold path of ``cand_bin[6]`` stuck at 0, was called
 "read only in the cycle after it is loaded" in the fourth run's record. That
