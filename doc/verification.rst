@@ -136,8 +136,8 @@ case                      what it shows
                           and spaced, four slots, a slot moved from the top of the band
                           to the bottom between back-to-back symbols (review R7); gives
                           ``fft_frame_cycles`` and the activity for power; its run
-                          also runs the six stack cases below and prints
-                          ``excision_latency_cycles`` as the largest latency of all seven
+                          also runs the six stack cases and ``band_low`` below and prints
+                          ``excision_latency_cycles`` as the largest latency of all eight
 ``phase_step``            a carrier whose phase steps 270 degrees a symbol; the residual
                           on both halves of the window (R1)
 ``sloped``                a received spectrum 40 dB down at the top, carriers at both ends (R2)
@@ -145,6 +145,9 @@ case                      what it shows
 ``cluster``               two carriers 21 tones apart (R4)
 ``band_edges``            centres near 2,046 and 1,982, and near 10 and 74 (R4)
 ``bin_edge``              a carrier at a detector bin's edge (R5)
+``band_low``              a slot at detector bin 1 whose centre moves to tone 2, so that
+                          its acquisition turn on tone -1 lies outside the band and is
+                          used up without an operation
 ``no_carrier``            quiet input after reset: no slot is assigned (R10)
 ``unloaded_centre``       every tone nearest a slot's centre has b = 0 outside any quiet band
 ``overlap_gap1``          three overlapping windows (centres 400, 412 and 424), the

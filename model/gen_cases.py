@@ -384,6 +384,21 @@ def case_band_edges():
                  summary="centres 10 and 74, 1,982 and 2,041, clamped windows sharing 22 and 30 tones")
 
 
+# Lowest detector bin
+# A carrier at tone 2.8 is 0.7 of a detector bin, so bin 0 holds it together with its mirror image
+# and averages about as high as bin 1. The phase steps 126 degrees a frame, and bin 1 is a peak in
+# one frame of two or three, so the detector averages over two frames, takes a slot on the first
+# peak and keeps it through four frames without one. The centre moves to tone 2, where the
+# acquisition turn on c-3 falls below the band.
+LOW_CARRIER = 2.8
+
+
+def case_band_low():
+    carriers = [Carrier(tone(LOW_CARRIER), 4000, 14000, depth=0.0)]
+    return build("band_low", carriers, FLAT, [0, 0, 0], seed=122, rms=1000.0, det=det_cfg(1, 192, 1, 4),
+                 summary="carrier at tone 2.8 on detector bin 1, centre at tone 2 and acquisition turn on tone -1")
+
+
 def case_bin_edge():
     carriers = [Carrier(783e3, 2500, 16000, phase=0.9)]
     return build("bin_edge", carriers, FLAT, [0, "b2b", "b2b"], seed=106,
@@ -881,6 +896,7 @@ CASES = {
     "quiet_band": case_quiet_band,
     "cluster": case_cluster,
     "band_edges": case_band_edges,
+    "band_low": case_band_low,
     "bin_edge": case_bin_edge,
     "no_carrier": case_no_carrier,
     "unloaded_centre": case_unloaded_centre,
@@ -940,6 +956,7 @@ EXPECTED_BINS = {
     "quiet_band": {412},
     "cluster": {58, 63},
     "band_edges": {3, 19, 496, 510},
+    "band_low": {1},
     "bin_edge": {45},
     "no_carrier": set(),
     "unloaded_centre": {91},
@@ -957,6 +974,7 @@ EXPECTED_BINS = {
 
 EXPECTED_CENTRES = {
     "band_edges": {10, 74, 1982, 2041},
+    "band_low": {2},
     "overlap_gap1": {400, 412, 424},
     "overlap_gap14": {400, 412, 424},
 }
@@ -1126,6 +1144,19 @@ def check_case(case, expected, details):
         assert differ, "%s: ascending order gives the same output" % name
         case.notes.append("%d output bins differ in ascending order of centre, first at symbol %d tone %d"
                           % (len(differ), differ[0] // model.SYMBOL_BINS, differ[0] % model.SYMBOL_BINS))
+    if name == "band_low":
+        first = symbols[0]["trace"]
+        assert first["weight_update"] and first["slots"][0]["new"], (
+            "band_low: symbol 0 is not a weight-update symbol with a new slot")
+        for n, symbol in enumerate(symbols):
+            assert len(symbol["trace"]["slots"]) == 1
+            entry = symbol["trace"]["slots"][0]
+            turns = [entry["centre"] + offset for offset in model.ACQUISITION_OFFSETS]
+            assert entry["kb"] == 1 and model.window_start(entry["centre"]) == 0 and min(turns) == -1, (
+                "band_low: symbol %d acquires on tones %s" % (n, turns))
+            assert symbol["bound"] > 0, "band_low: symbol %d has no latency bound" % n
+        case.notes.append("acquisition on tones %s, latency bounds %s"
+                          % (turns, [symbol["bound"] for symbol in symbols]))
     if name == "no_carrier":
         for n, symbol in enumerate(case.data["bins"]):
             out = expected[n * model.SYMBOL_BINS:(n + 1) * model.SYMBOL_BINS]

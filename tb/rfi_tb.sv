@@ -2246,7 +2246,7 @@ module rfi_tb;
     variant = $test$plusargs("apb_reset") ? RUN_APB_RESET : RUN_PLAIN;
     $display("test %s, clk %0d ps, pclk %0d ps", test, clk_period_ps, PCLK_PERIOD_PS);
 
-    if (test == "workload") add_cases("workload,stack_a,stack_b,stack_top,stack_move,stack_drop,stack_renew", RUN_PLAIN);
+    if (test == "workload") add_cases("workload,stack_a,stack_b,stack_top,stack_move,stack_drop,stack_renew,band_low", RUN_PLAIN);
     else if (test == "cases") add_cases(list, variant);
     else if (test == "core_reset") add_cases(list, RUN_CORE_RESET);
     else if (test == "overlap") add_cases("overlap_gap1,overlap_gap14", RUN_PLAIN);
