@@ -575,7 +575,27 @@ module exc_unit #(
   end
 
   assign t_tone = t_base + t_delta;
-  assign t_outside = t_tone[12] | t_tone[11];
+
+  // Tones outside the band
+  // Only probe and acquisition turns use this, so it is decided from the centre or detector bin and
+  // the step alone, without waiting for the carry of the tone adder. Sweep tones never lie outside.
+  logic probe_under;
+  logic probe_over;
+  logic acq_under;
+  logic acq_over;
+
+  assign probe_under = (t_kb == 9'd0) & (t_step[2:1] == 2'd0);
+  assign probe_over = (&t_kb) & t_step[2] & t_step[1];
+  assign acq_under = ~t_step[0] & (t_centre[10:2] == 9'd0) & (t_centre[1:0] < t_step[2:1]);
+  assign acq_over = t_step[0] & (&t_centre[10:2]) & ((3'(t_centre[1:0]) + 3'(t_step[2:1])) >= 3'd3);
+
+  always_comb begin
+    case (t_state)
+      ST_SWEEP: t_outside = 1'b0;
+      ST_ACQ: t_outside = t_centre[11] ? ~acq_under : (acq_under | acq_over);
+      default: t_outside = probe_under | probe_over;
+    endcase
+  end
   assign sweep_kernel = 8'(t_step) + 8'(t_koff);
 
   always_comb begin
@@ -759,24 +779,32 @@ module exc_unit #(
   assign keep = lane_owns[cand_lane] & start_active_row[keep_slot] & ~start_new_row[keep_slot];
   assign pick_open = start_active_row & start_new_row & ~slot_taken[start_par];
 
-  always_comb begin
-    pick_valid = 1'b0;
-    pick_slot = '0;
-    pick_kb = '0;
-    for (int s = 0; s < SLOTS; s++) begin
-      if (pick_open[s] && (!pick_valid || start_kb[s] > pick_kb)) begin
-        pick_valid = 1'b1;
-        pick_slot = 3'(s);
-        pick_kb = start_kb[s];
-      end
-    end
+  // Highest free new slot, ties to the lower slot. The slots are compared in pairs and then the pair
+  // winners, so that the choice takes two compare stages instead of a chain of three.
+  logic [1:0]      pair_valid;
+  logic [1:0][2:0] pair_slot;
+  logic [1:0][8:0] pair_kb;
+  logic            pick_upper;
+
+  for (genvar h = 0; h < 2; h++) begin : g_pick_pair
+    logic upper;
+
+    assign upper = pick_open[2 * h + 1] & (~pick_open[2 * h] | (start_kb[2 * h + 1] > start_kb[2 * h]));
+    assign pair_valid[h] = pick_open[2 * h] | pick_open[2 * h + 1];
+    assign pair_slot[h] = upper ? 3'(2 * h + 1) : 3'(2 * h);
+    assign pair_kb[h] = upper ? start_kb[2 * h + 1] : start_kb[2 * h];
   end
+
+  assign pick_upper = pair_valid[1] & (~pair_valid[0] | (pair_kb[1] > pair_kb[0]));
+  assign pick_valid = |pair_valid;
+  assign pick_slot = pick_upper ? pair_slot[1] : pair_slot[0];
+  assign pick_kb = pick_upper ? pair_kb[1] : pair_kb[0];
 
   assign start_has = keep | pick_valid;
   assign start_new = ~keep & pick_valid;
   assign start_slot = keep ? keep_slot : pick_slot;
   assign start_ws = clamp_start(13'(cand_centre) - 13'sd32);
-  assign start_go = c_go & (cand_kind == K_START);
+  assign start_go = cand_kind == K_START;
 
   // Next state of the slot whose turn it is
   logic [2:0] c_state_next;
