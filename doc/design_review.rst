@@ -356,7 +356,7 @@ section Cases).
        at 1 failed its induction at depth 14 on the new schedule, and its
        line reference was stale.
      - low
-     - The proof runs at depth 20 under the mutant's present line (927).
+     - The proof runs at depth 20 under the mutant's present line (955).
      - ``formal/run.sh``, which passes
    * - L1
      - A symbol taken with ``EXC_EN`` = 0, then one with it set again. In

@@ -7,7 +7,7 @@ out=$(cd "$out" && pwd)
 
 cd "$here"
 status=0
-for proof in exc_unit_927 tone_det_526 det_square_23; do
+for proof in exc_unit_955 tone_det_526 det_square_23; do
   rm -rf "$out/$proof"
   if sby -f -d "$out/$proof" "$proof.sby" > "$out/$proof.log" 2>&1; then
     echo "$proof: PASS"

@@ -30,6 +30,11 @@ seventh, s5 (be4e83b)          24 of 30     16 of 20     the lanes, starts in fr
 eighth, s6 (a3cc3de)           24 of 30     15 of 20     the slot status compared after every
                                                          case; the out-of-band skip decided
                                                          at the check stage
+ninth, ci3 (4950c17)           25 of 30     15 of 20     case ``band_low``, an acquisition
+                                                         turn outside the band
+tenth, s7 (6088cde)            25 of 30     15 of 20     the start pick in pairs and the
+                                                         outside test without the adder; the
+                                                         same draw under new line numbers
 ============================== ============ ============ =====================================
 
 The first run's survivors were mostly in the FFT and the detector, whose
@@ -104,7 +109,7 @@ in every step. No sum in any proof is wider than 38 bits, so yices is used.
 ====================== ============================== ======================= ===================
 mutant                 what the proof shows           how                     result
 ====================== ============================== ======================= ===================
-``exc_unit.sv:927``    the issue decision ``c_go`` is k-induction, depth 20,  PASS, 10 s
+``exc_unit.sv:955``    the issue decision ``c_go`` is k-induction, depth 20,  PASS, 10 s
                        the same in every reachable    flops on the ungated
                        state                          ``clk`` cut
 ``tone_det.sv:526``    same bin in every rank step    k-induction, depth 6    PASS, 10 s
@@ -118,7 +123,8 @@ mutant                 what the proof shows           how                     re
                                                       states of the engine
 ====================== ============================== ======================= ===================
 
-``exc_unit.sv:927`` (line 822 at commit 54852ef, 773 before it), ``~wqa_word[0]``
+``exc_unit.sv:955`` (line 927 at commit 4950c17, 822 at 54852ef, 773 before
+it), ``~wqa_word[0]``
 stuck at 1, reserves macro 0 for every loop write of a weight-update frame,
 whichever macro the write goes to. The reservation blocks an issue one cycle
 after it, which in a weight-update frame is an odd cycle, and odd cycles
@@ -166,6 +172,21 @@ probe lies outside the band only for detector bin 0, which is never a
 candidate, so the second changes nothing that any input reaches. The first
 needs a slot at detector bin 1 whose centre moves to tone 2, which no case
 had.
+
+The ninth draw came from the landing checks on commit 4950c17 (run ci3, a
+clean checkout through ``.ci/run``). Case ``band_low`` has a slot at
+detector bin 1 whose acquisition turn names tone -1, and it catches
+``c_skip`` stuck at 0 in ``c_sym_ok``. The tenth draw (run s7, commit
+6088cde) picks the same 30 and 20 mutants at the lines that the timing
+change moved, and gives the same result, 25 of 30 and 15 of 20. Its
+survivors are ``exc_unit.sv:447`` (``turn_wu``), ``tone_det.sv:526``,
+``det_square.sv:23``, ``rfi_sram_sp.sv:19`` and ``exc_unit.sv:955`` in the
+"all" draw, so the bar of 26 is still missed by one, and in control logic
+``exc_unit.sv:1601`` (``unit_idle``), ``exc_unit.sv:732`` (``cand_kind ==
+K_PROBE``), two FFT valid bits and the weight read on the end operation. ::
+
+    OPEN  mutants      1 of 2 items passed, 775 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
 
 ``tone_det.sv:526``, the hold path of ``cand_bin[6]`` stuck at 0, was called
 "read only in the cycle after it is loaded" in the fourth run's record. That

@@ -81,6 +81,8 @@ s2        scratch    placement 4        -0.151   -2.4          -0.650/-0.258  - 
 s3        74ac325    placement 4        -0.536   -35.9         -0.652/-0.258  -          -     -
 s4        scratch    placement 4        +0.275   0.0           -0.649/-0.257  -          -     -
 s5        be4e83b    placement 4        -0.052   -0.1          -0.647/-0.257  -          -     -
+s6        a3cc3de    placement 4        +0.101   0.0           -0.647/-0.257  -          -     -
+s6-grt    a3cc3de    global rt 4        -0.185   -4.1          +0.010/+0.012  0          -     1.379
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -214,3 +216,27 @@ to the hold enables and the lane centre, which had read -0.151 ns in s2 and
 worst path is the turn preparation into ``cand_kind`` at -0.052 ns, as in
 the first lanes placement (-0.041 ns). The latency figures of these RTLs
 are in ``latency.rst``.
+
+Run s6 took commit a3cc3de, which decides the out-of-band skip at the check
+stage, through global route. Placement met setup by 0.101 ns, but after the
+clock tree and global route setup at the slow corner was 1.035 ns short
+before repair and 0.185 ns short after it (TNS -4.1 ns), so detailed
+routing was not started. The repair added about 36,000 um2 of cells over
+r6's global route. The worst endpoint was ``cand_outside``, behind the
+turn choice, the lane multiplexers and the carry of the 13-bit tone adder,
+and its capture clock came 0.335 ns before the launch clock. Next came 45
+clock gate enables of ``slot_ws``, ``slot_known``, ``slot_age`` and
+``lane_centre``, up to 0.15 ns short, which waited for the chain of three
+9-bit compares that picks a new slot. ::
+
+    Startpoint: u_exc/phase[3]$_DFF_PN0_
+    Endpoint: u_exc/cand_outside$_DFF_P_
+                                        -0.185   slack (VIOLATED)
+    u_exc/_24650__clone_7/GATE (sg13g2_slgcp_1)   10.53   10.69   -0.15 (VIOLATED)
+    u_exc/slot_ws[45]$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)   10.56   10.66   -0.10 (VIOLATED)
+
+Commit 6088cde compares the slots in pairs and then the pair winners, and
+takes the outside test of probe and acquisition turns from the centre or
+detector bin and the step, without the adder. Both give the same result as
+before for every value, and the cell area grew by 207 um2 (starting
+utilization 54.48%).

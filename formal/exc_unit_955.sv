@@ -1,9 +1,9 @@
-// Mutant exc_unit.sv:927, '~wqa_word[0]' stuck at 1. In a weight-update frame it reserves macro 0
+// Mutant exc_unit.sv:955, '~wqa_word[0]' stuck at 1. In a weight-update frame it reserves macro 0
 // for every loop write, whatever macro the write goes to. The reservation is read by the issue
 // decision c_go alone, and the rest of that decision, the lane interlock c_blocked included, is
 // taken from the unit. The mutant is therefore equivalent if its c_go equals the unit's own in
 // every state that the unit reaches from reset.
-module exc_unit_927 (
+module exc_unit_955 (
   input logic             clk,
   input logic             rst_n,
   input logic             p7_write,
@@ -62,4 +62,4 @@ module exc_unit_927 (
 
 endmodule
 
-bind exc_unit exc_unit_927 u_mutant_927 (.*);
+bind exc_unit exc_unit_955 u_mutant_955 (.*);

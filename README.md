@@ -68,7 +68,7 @@ the RTL accepts, the stack cases take at most 2,595 cycles (case
 `stack_renew`, run s5) and the run passes (`runs/latency.rst`). Its layout
 was taken through placement only (runs s2 to s6), so the steppings of this
 RTL are still to be built and signed off. On this RTL sign-off's bench and
-coverage pass, and its mutant check catches 24 of 30 against 26 (run s6),
+coverage pass, and its mutant check catches 25 of 30 against 26 (run s7),
 which stands in `signoff/pending` with its survivors (`runs/mutants.rst`).
 
 ## Errata
@@ -115,7 +115,7 @@ limits.
 | netlist against RTL, and against synthesis | proved | rtl and equiv pass (sign-off) | rtl 7 of 7 and equiv 6 of 6 pass, equiv against A0's synthesized netlist (sign-off) | rtl 7 of 7 against the patched RTL and equiv 6 of 6 against its synthesized netlist (sign-off) | met |
 | ECO edits, frozen parts | B0: buffers and delay cells only, no flop, at most 3% of instances added or moved, clock tree frozen; C0: the reset change alone, with B0's clock tree, cells and places | - | 247 cells added (149 buffers, 89 delay cells, 9 antenna diodes), 36 resized, 18 moved: 0.31% of 86,029 (own comparison; sign-off's edit goal 0.298%); A0's 8,498 registers; logic, clock tree, pins, pin order and outline kept (sign-off frozen check); all 6,049 clock nets keep A0's wires, and clk's insertion delay and skew are within 3 ps of A0's at every corner (own comparison, 10 ps allowed) | C0's edits against B0: 157 tie-high cells added, 6 reset buffers removed, 0 moved or resized, 0.18% of 86,276 (own comparison; sign-off's edit goal 0.182%); B0's registers; clock tree, placement (the six buffers excepted), pins, pin order and outline kept (sign-off frozen check); all 6,049 clock nets keep B0's wires, and both clocks' insertion delay and skew equal B0's at every corner (own comparison, 10 ps allowed) | met |
 | size | about 32,000 cells (estimate) | 65,755 cells synthesized at four slots; 86,019 instances placed (sign-off) | 86,266 instances placed (sign-off) | 86,417 instances placed; 65,823 cells in the patched synthesis (sign-off) | over the estimate (runs/synth_cells.rst) |
-| mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | same RTL and bench | 26 of 30, 17 of 20 on the patched RTL and bench (sign-off) | met for the delivered steppings; 24 of 30 and 15 of 20 on the RTL of a3cc3de (run s6), pending (runs/mutants.rst) |
+| mutants | 85% of 30, 70% of 20 | 26 of 30, 17 of 20 | same RTL and bench | 26 of 30, 17 of 20 on the patched RTL and bench (sign-off) | met for the delivered steppings; 25 of 30 and 15 of 20 on the RTL of 6088cde (run s7), pending (runs/mutants.rst) |
 
 ## Layout of the repository
 
