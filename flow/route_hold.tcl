@@ -1,4 +1,4 @@
-# Hold on the extraction of the repaired routes
+# Setup and hold on the extraction of the repaired routes
 #
 # The route repair times the wires as they were before its own edits, and
 # its buffers and the nets that it routes again change the load of the
@@ -10,6 +10,11 @@
 # Each round here extracts the database as the final stage does, repairs
 # hold where the plan's 10 ps of margin is missing and routes the changed
 # nets again, until an extraction is clean.
+# Setup is repaired in the same rounds. In run r7 the route repair ended
+# with setup met on its own estimates, and the extraction of its routes
+# found -0.087 ns at the slow corner, on a chain of placement buffers
+# into u_exc/lane_centre whose new fanout buffers had been routed longer
+# than the repair assumed.
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/clock_report.tcl
 load_stage 5_3_repair.odb
@@ -47,6 +52,14 @@ proc read_extraction {title} {
   report_stage_timing $title
 }
 
+proc worst_setup {} {
+  set slack 1.0
+  foreach corner {slow fast} {
+    set slack [expr {min($slack, 1e9 * [sta::worst_slack_scene [sta::find_scene $corner] max])}]
+  }
+  return $slack
+}
+
 proc worst_hold {} {
   set slack 1.0
   foreach corner {slow fast} {
@@ -58,9 +71,9 @@ proc worst_hold {} {
 read_extraction "repaired"
 set hold_margin 0.010
 set rounds 0
-while {[worst_hold] < $hold_margin} {
+while {[worst_hold] < $hold_margin || [worst_setup] < 0} {
   if {$rounds == 3} {
-    error "hold: [format %.3f [worst_hold]] ns after $rounds rounds, short of $hold_margin ns"
+    error "hold: [format %.3f [worst_hold]] ns and setup [format %.3f [worst_setup]] ns after $rounds rounds"
   }
   incr rounds
 
@@ -70,10 +83,11 @@ while {[worst_hold] < $hold_margin} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
 
-  # Hold repair
-  # The repair aims 10 ps beyond the margin, for the routes of its own
-  # buffers, which it sees without wires.
+  # Setup and hold repair
+  # Both aim 20 ps beyond what they must meet, for the routes of their own
+  # buffers, which they see without wires.
   global_route -start_incremental
+  repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.02 -verbose
 
   # Legalization of the new cells only
@@ -123,6 +137,7 @@ while {[worst_hold] < $hold_margin} {
   read_extraction "hold round $rounds"
 }
 puts "hold: [format %.3f [worst_hold]] ns at the worst corner after $rounds rounds"
+puts "timing: setup [format %.3f [worst_setup]] ns at the worst corner after $rounds rounds"
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_hold_buffers
