@@ -1,6 +1,66 @@
 Releases
 ========
 
+Run r7 (first routed layout of the lanes RTL)
+---------------------------------------------
+
+Run ``r7`` is ``make NUM_CORES=8 signoff`` on a fresh clone of commit
+6088cde, the excision unit with lanes after the two timing changes that
+run s6's global route called for. It started at 14:57 UTC. A0 met setup at
+every stage up to detailed routing, which ended with 0 violations after
+two antenna rounds:
+
+========================= ========== ========== ===============
+stage                     setup slow TNS slow   hold slow/fast
+========================= ========== ========== ===============
+placement                 +0.242     0.0        -0.651/-0.258
+clock tree, repaired      +0.004     0.0        -0.009/+0.000
+global route, repaired    +0.024     0.0        +0.016/+0.012
+detailed route, extracted +0.042     0.0        -0.074/-0.067
+route repair, extracted   -0.087     -0.2       -0.010/-0.042
+hold stage (final)        -0.090     -0.2       +0.032/+0.020
+========================= ========== ========== ===============
+
+The route repair met setup on its own view of the wires, and the
+extraction of its edits found five endpoints short, all ``lane_centre``
+registers of ``u_exc``. The path runs from ``probe_lane_9`` through the
+centre move decision and a chain of four ``buf_1`` placement buffers and
+two fanout buffers that the repair had added, whose nets were routed anew
+and longer than it had assumed. Its capture clock came 0.32 ns before the
+launch clock. ::
+
+    Startpoint: u_exc/probe_lane_9[1]$_DFF_P_
+    Endpoint: u_exc/lane_centre[35]$_DFFE_PN0P_
+         7    0.08    0.51    0.51    8.67 ^ u_exc/place18517/X (sg13g2_buf_1)
+         4    0.14    0.36    0.36    9.79 v fanout29058/X (sg13g2_buf_2)
+                                     -0.09   slack (VIOLATED)
+
+The hold stage repaired hold alone, so A0's final database kept -0.090 ns
+at the slow corner. Its clock tree met the targets (clk at the slow corner
+from 2.162 to 2.463 ns, skew 0.300 ns, slew 0.275 ns) with 559 hold
+buffers at 0.67% of cell area. B0's estimate from it was 187 pins over
+0.8 ns and no hold endpoint under 60 ps, 0.21% of 89,065 instances if
+each takes one edit.
+
+Commit 41ff869 makes each round of the hold stage repair setup before
+hold. Run ``r7h`` ran that stage and the final stage on a copy of r7's
+repaired database, each invoked by hand with eight threads and the
+Makefile's settings. One upsized cell and one round of routing (3,474 nets
+routed again, 0 violations, no antenna round) gave::
+
+    timing: hold round 1
+    timing: slow       0.108         0.0     0.032         0.0
+    timing: fast       3.151         0.0     0.020         0.0
+
+The final stage on that database (fill, final extraction and the B0
+estimate) kept these figures, with clk at the slow corner from 2.163 to
+2.463 ns, skew 0.299 ns, 0 clock pins over 0.5 ns and 559 hold buffers
+at 0.67% of cell area. ``runs/layout_r7h.png`` is its layout. The GDS,
+the views and the sign-off of r7h were not run, so these are the flow's
+own figures on the final extraction, not sign-off's.
+
+R7_SIGNOFF
+
 Run r4 (release 1.2 not made)
 -----------------------------
 

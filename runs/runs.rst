@@ -83,6 +83,11 @@ s4        scratch    placement 4        +0.275   0.0           -0.649/-0.257  - 
 s5        be4e83b    placement 4        -0.052   -0.1          -0.647/-0.257  -          -     -
 s6        a3cc3de    placement 4        +0.101   0.0           -0.647/-0.257  -          -     -
 s6-grt    a3cc3de    global rt 4        -0.185   -4.1          +0.010/+0.012  0          -     1.379
+r7-place  6088cde    placement 4        +0.242   0.0           -0.651/-0.258  -          -     -
+r7-grt    6088cde    global rt 4        +0.024   0.0           +0.016/+0.012  0          -     1.368
+r7-route  6088cde    routed    4        +0.042   0.0           -0.074/-0.067  0          0     1.368
+r7        6088cde    final db  4        -0.090   -0.2          +0.032/+0.020  0          0     1.370
+r7h       41ff869    hold stg  4        +0.108   0.0           +0.032/+0.020  0          0     1.370
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``

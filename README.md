@@ -26,8 +26,11 @@ signed-off release, and C0 is signed off in run c1. None of them meets the
 excision latency limit of 2,600 cycles when windows stack (errata below),
 so that target is missed in every delivered stepping. The RTL since commit
 be4e83b keeps every bench case within the limit, at 2,595 cycles at worst,
-and is built with four slots only. It has no layout yet that is signed
-off, so the mend is not delivered.**
+and is built with four slots only. Its first routed layout (run r7,
+commit 6088cde) ended 0.090 ns short of setup at the slow corner, which the
+hold stage of commit 41ff869 repairs on the same database (run r7h,
++0.108 ns). No layout of it is signed off yet, so the mend is not
+delivered.**
 
 | stepping | status | run | commit |
 |---|---|---|---|
@@ -37,6 +40,8 @@ off, so the mend is not delivered.**
 | A0, B0, C0 | release run of 1.2: `rfi` and `rfi_c0` pass, `rfi_b0` fails its `rtl` check under the run's load; not a release | r4 | 5dc1808 |
 | A0, B0, C0 | `make signoff` of the RTL with the new turn schedule, with that commit's bench (no stack cases): A0 routed with +0.169 ns of setup at the slow corner, and its sign-off fails on one hold endpoint at the fast corner (-0.006 ns), on mutants (25 of 30) and on `rtl`, which passes alone on the same files; B0, C0 and their sign-offs had not finished when this status was written; not a release | r5 | 54852ef |
 | A0 | `make signoff` of the first lanes RTL: stopped before detailed routing, with setup 0.120 ns short at global route (`wqa_valid` to `out_ok`), which commit 74ac325 mends; not a release | r6 | ade99fd |
+| A0, B0, C0 | `make signoff` of the lanes RTL with the start pick in pairs: A0 routed with 0 violations, setup -0.090 ns at the slow corner after the route repair, hold +0.032 / +0.020 ns at slow / fast; A0's sign-off, B0 and C0 had not finished when this status was written; not a release | r7 | 6088cde |
+| A0 | the hold stage with setup repair, run on r7's repaired database: setup +0.108 ns, hold +0.032 / +0.020 ns on its extraction; not signed off | r7h | 41ff869 |
 
 Run `r3` is `make signoff` from a clean checkout of commit 79a93fb with an
 empty build folder. It rebuilt A0 from synthesis (run a6's layout byte for
@@ -65,9 +70,9 @@ finishing the one before. The present excision unit keeps its loop state in
 lanes, one per slot, and a new slot starts on the first lane that comes
 free, with its start in a free cycle. With four slots, the only count that
 the RTL accepts, the stack cases take at most 2,595 cycles (case
-`stack_renew`, run s5) and the run passes (`runs/latency.rst`). Its layout
-was taken through placement only (runs s2 to s6), so the steppings of this
-RTL are still to be built and signed off. On this RTL sign-off's bench and
+`stack_renew`, run s5) and the run passes (`runs/latency.rst`). Its first
+routed layout is run r7's (`runs/release.rst`, section Run r7), and the
+steppings of this RTL are still to be signed off. On this RTL sign-off's bench and
 coverage pass, and its mutant check catches 25 of 30 against 26 (run s7),
 which stands in `signoff/pending` with its survivors (`runs/mutants.rst`).
 
@@ -98,7 +103,7 @@ limits.
 | target (the specification's) | limit | A0, run r3 | B0, run r3 | C0, run c1 | state |
 |---|---|---|---|---|---|
 | FFT frame time, `fft_frame_cycles` | at most 3,000 cycles | 2,616 | 2,616 (same RTL) | 2,616 (patched RTL) | met (bench workload) |
-| excision latency, `excision_latency_cycles` | at most 2,600 cycles | 4,247 over the stack cases (run lat0, release 1.1's RTL with the bench of 54852ef); 1,809 in the workload alone (sign-off, r3) | same RTL as A0 | same excision unit as A0 | missed in the delivered steppings; 2,595 on the RTL of be4e83b (run s5, case `stack_renew`), whose layout is not signed off |
+| excision latency, `excision_latency_cycles` | at most 2,600 cycles | 4,247 over the stack cases (run lat0, release 1.1's RTL with the bench of 54852ef); 1,809 in the workload alone (sign-off, r3) | same RTL as A0 | same excision unit as A0 | missed in the delivered steppings; 2,595 on the RTL of 6088cde (sign-off bench goal, run s7; case `stack_renew`), whose layout is not signed off |
 | setup, slow corner, 0.26 ns uncertainty, 5% OCV | slack of 0 or more | +0.168 ns func, +18.595 ns shift (sign-off) | +0.163 ns func, +18.594 ns shift (sign-off) | +0.163 ns func, +18.594 ns shift (sign-off) | met |
 | setup, fast corner (B0 and C0) | slack of 0 or more | +3.505 ns (sign-off) | +3.505 ns (sign-off) | +3.505 ns (sign-off) | met |
 | hold, 40 ps uncertainty in A0, 60 ps in B0 and C0, every corner | slack of 0 or more | +0.066 ns slow, +0.038 ns typical, +0.020 ns fast (sign-off) | +0.184 ns slow, +0.100 ns typical, +0.029 ns fast (sign-off) | +0.184 ns slow, +0.100 ns typical, +0.029 ns fast (sign-off) | met |
