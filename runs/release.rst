@@ -59,7 +59,27 @@ at 0.67% of cell area. ``runs/layout_r7h.png`` is its layout. The GDS,
 the views and the sign-off of r7h were not run, so these are the flow's
 own figures on the final extraction, not sign-off's.
 
-R7_SIGNOFF
+A0's sign-off in r7 was still running (DRC, mutants, rtl, frozen and
+the rest had not reported) when this record was written, 4 h 50 min
+into the run, and B0's ECO was routing. Of the checks that had reported,
+``slack`` and ``electrical`` failed and every other passed: design,
+size, structure, antenna, placement, grid, crossings, bench, coverage,
+parasitics, corners, exceptions, clocks, sdc, constrained, routing, LVS
+14 of 14, power, IR, macros, equiv and gatesim 20 of 20. ::
+
+    FAIL  electrical   15 of 19 items passed, 840 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_dfb/u_bits_mem/g_512x16.u_macro/A_DOUT[4] 71.09 fF (at most 64)
+    FAIL  slack        38 of 39 items passed, 1093 s
+            fail setup/func/slow_1p08V_125C: -0.089908 ns (at least 0), u_exc/probe_lane_9[1]$_DFF_P_/Q to u_exc/lane_centre[35]$_DFFE_PN0P_/D; 5 of 21059 endpoints miss, by 0.2203 ns in all
+
+The setup miss is the one that r7h repairs. The capacitance miss is still
+in r7h's final database, by the flow's own report at the slow corner
+(70 fF against 64). That read-data output of ``u_bits_mem`` drives a
+``buf_4`` that the repair placed 263 um away, and its wire alone carries
+the load. The route repair gives a buffer of its own only to SRAM pins
+that its estimate shows within 10% of their limits, and this pin was not
+among them. It is the next fix, at the hold stage, where the extraction
+is read.
 
 Run r4 (release 1.2 not made)
 -----------------------------
