@@ -72,6 +72,12 @@ parasitics, corners, exceptions, clocks, sdc, constrained, routing, LVS
     FAIL  slack        38 of 39 items passed, 1093 s
             fail setup/func/slow_1p08V_125C: -0.089908 ns (at least 0), u_exc/probe_lane_9[1]$_DFF_P_/Q to u_exc/lane_centre[35]$_DFFE_PN0P_/D; 5 of 21059 endpoints miss, by 0.2203 ns in all
 
+It then failed ``rtl`` on the same 5 registers of ``u_det.u_mac`` and 10
+macro clock pins as r4's B0 and r5's A0, and ``signoff run --only rtl`` on
+r7's A0 files alone passed 7 of 7 in 321 s. The run was stopped there,
+before DRC, mutants and frozen had reported, so that the landing checks
+did not run beside it.
+
 The setup miss is the one that r7h repairs. The capacitance miss is still
 in r7h's final database, by the flow's own report at the slow corner
 (70 fF against 64). That read-data output of ``u_bits_mem`` drives a

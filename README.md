@@ -40,7 +40,7 @@ delivered.**
 | A0, B0, C0 | release run of 1.2: `rfi` and `rfi_c0` pass, `rfi_b0` fails its `rtl` check under the run's load; not a release | r4 | 5dc1808 |
 | A0, B0, C0 | `make signoff` of the RTL with the new turn schedule, with that commit's bench (no stack cases): A0 routed with +0.169 ns of setup at the slow corner, and its sign-off fails on one hold endpoint at the fast corner (-0.006 ns), on mutants (25 of 30) and on `rtl`, which passes alone on the same files; B0, C0 and their sign-offs had not finished when this status was written; not a release | r5 | 54852ef |
 | A0 | `make signoff` of the first lanes RTL: stopped before detailed routing, with setup 0.120 ns short at global route (`wqa_valid` to `out_ok`), which commit 74ac325 mends; not a release | r6 | ade99fd |
-| A0, B0, C0 | `make signoff` of the lanes RTL with the start pick in pairs: A0 routed with 0 violations, setup -0.090 ns at the slow corner after the route repair, hold +0.032 / +0.020 ns at slow / fast; A0's sign-off failed slack (that setup miss) and electrical (`u_bits_mem` `A_DOUT[4]` at 71.09 fF against 64) among the checks that had reported, and it, B0 and C0 had not finished when this status was written; not a release | r7 | 6088cde |
+| A0, B0, C0 | `make signoff` of the lanes RTL with the start pick in pairs: A0 routed with 0 violations, setup -0.090 ns at the slow corner after the route repair, hold +0.032 / +0.020 ns at slow / fast; A0's sign-off failed slack (that setup miss) and electrical (`u_bits_mem` `A_DOUT[4]` at 71.09 fF against 64) and `rtl` under load (7 of 7 alone); stopped before DRC, mutants, frozen, B0 and C0 ended; not a release | r7 | 6088cde |
 | A0 | the hold stage with setup repair, run on r7's repaired database: setup +0.108 ns, hold +0.032 / +0.020 ns on its extraction, and the same `A_DOUT[4]` load (70 fF, flow's own report); not signed off | r7h | 41ff869 |
 
 Run `r3` is `make signoff` from a clean checkout of commit 79a93fb with an
