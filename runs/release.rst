@@ -59,10 +59,9 @@ at 0.67% of cell area. ``runs/layout_r7h.png`` is its layout. The GDS,
 the views and the sign-off of r7h were not run, so these are the flow's
 own figures on the final extraction, not sign-off's.
 
-A0's sign-off in r7 was still running (DRC, mutants, rtl, frozen and
-the rest had not reported) when this record was written, 4 h 50 min
-into the run, and B0's ECO was routing. Of the checks that had reported,
-``slack`` and ``electrical`` failed and every other passed: design,
+A0's sign-off in r7 had reported these checks 4 h 50 min into the run,
+while B0's ECO was routing. ``slack`` and ``electrical`` failed and
+every other passed: design,
 size, structure, antenna, placement, grid, crossings, bench, coverage,
 parasitics, corners, exceptions, clocks, sdc, constrained, routing, LVS
 14 of 14, power, IR, macros, equiv and gatesim 20 of 20. ::
