@@ -68,12 +68,67 @@ proc worst_hold {} {
   return $slack
 }
 
+# SRAM pins near their limits on the extraction
+# In run r7 the route repair passed u_bits_mem's A_DOUT[4] on its own
+# estimate, and the extraction of the final routes gave that pin 71 fF
+# against the macro's 64 fF at the slow corner, on a 300 um wire to a
+# buffer. Read-data outputs over 90% of that limit, and data inputs over
+# the route repair's slew guard of 0.54 ns, get a buffer next to the pin.
+proc macro_pins_near_limits {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match macro_*_net_* [$net getName]]
+          || [string match *_CLK [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      set pin [get_pins [$iterm getName]]
+      if {[$iterm isOutputSignal]} {
+        set load [[get_nets -of_objects $pin] capacitance [sta::find_scene slow] max]
+        if {$load > 57.6e-15} {
+          lappend pins $iterm
+        }
+      } elseif {[$iterm isInputSignal] && [get_property $pin slew_max] > 0.54} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+set ::macro_load_buffers 0
+proc buffer_macro_pin {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  set loads [list [get_pins [$iterm getName]]]
+  if {[$iterm isOutputSignal]} {
+    set loads {}
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} {
+        lappend loads [get_pins [$other getName]]
+      }
+    }
+  }
+  set index $::macro_load_buffers
+  insert_buffer -net [get_nets [$net getName]] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+    -location $location -buffer_name macro_load_buffer_$index -net_name macro_load_net_$index
+  puts "route: [$iterm getName] buffered as macro_load_buffer_$index"
+  incr ::macro_load_buffers
+}
+
 read_extraction "repaired"
 set hold_margin 0.010
 set rounds 0
-while {[worst_hold] < $hold_margin || [worst_setup] < 0} {
+while {[worst_hold] < $hold_margin || [worst_setup] < 0 || [llength [macro_pins_near_limits]] > 0} {
   if {$rounds == 3} {
-    error "hold: [format %.3f [worst_hold]] ns and setup [format %.3f [worst_setup]] ns after $rounds rounds"
+    error "hold: [format %.3f [worst_hold]] ns, setup [format %.3f [worst_setup]] ns and\
+      [llength [macro_pins_near_limits]] SRAM pins near their limits after $rounds rounds"
   }
   incr rounds
 
@@ -87,6 +142,9 @@ while {[worst_hold] < $hold_margin || [worst_setup] < 0} {
   # Both aim 20 ps beyond what they must meet, for the routes of their own
   # buffers, which they see without wires.
   global_route -start_incremental
+  foreach iterm [macro_pins_near_limits] {
+    buffer_macro_pin $iterm
+  }
   repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.02 -verbose
 
@@ -138,6 +196,7 @@ while {[worst_hold] < $hold_margin || [worst_setup] < 0} {
 }
 puts "hold: [format %.3f [worst_hold]] ns at the worst corner after $rounds rounds"
 puts "timing: setup [format %.3f [worst_setup]] ns at the worst corner after $rounds rounds"
+puts "route: $::macro_load_buffers SRAM pins buffered in the hold rounds"
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_hold_buffers
