@@ -1,11 +1,12 @@
 include = "signoff/rfi.limits.toml"
 design = "eco/c0/design.json"
-# Every tool gets eight times its default time-out, because the flat design
-# holds 65,000 cells and make signoff runs two sign-offs and an ECO side by
-# side. At four, B0's rtl check in run r4 ended 3,701 s into its sign-off run,
-# on a second reading of the RTL, and failed; alone on the same files it
-# passed in 202 s.
-patience = 8
+# Every tool gets sixteen times its default time-out. The flat design holds
+# 65,000 cells, and sign-off runs its checks side by side in one process, so
+# the rtl and equiv checks share it with the rest while make signoff runs
+# an ECO beside. At eight, A0's rtl check in run r7 gave up its first
+# reading of the RTL after 62 minutes and failed on a second one, while
+# alone on the same files it passed in 321 s.
+patience = 16
 
 # Activity for power comes from the workload case alone, the sustained
 # traffic at the real rate. The run test=workload also holds the
