@@ -253,9 +253,13 @@ a0-signoff: $(BUILD)/handoff/rfi_top.lef
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# Own checks. Sign-off's rtl check runs first, on its own, because in whole
+# sign-off runs it has failed on layouts whose files it passes alone
+# (signoff/pending). The same goes for B0 and C0.
 own-checks:
 	@mkdir -p $(OWN_CHECKS)
 	status=0; \
+	$(SIGNOFF) run signoff/rfi.toml --only rtl --out $(OWN_CHECKS)/rtl || status=1; \
 	python3 scripts/scan_shift.py $(BUILD)/final.v $(OWN_CHECKS)/scan_shift || status=1; \
 	python3 scripts/four_state.py $(BUILD)/final.v $(OWN_CHECKS)/four_state || status=1; \
 	CHECK_ODB=$(BUILD)/final.odb CHECK_SPEF_SLOW=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \

@@ -144,6 +144,7 @@ c0-signoff: $(C0_BUILD)/final.gds
 c0-own-checks:
 	@mkdir -p $(C0_OWN_CHECKS)
 	status=0; \
+	$(SIGNOFF) run signoff/rfi_c0.toml --only rtl --out $(C0_OWN_CHECKS)/rtl || status=1; \
 	python3 scripts/scan_shift.py $(C0_BUILD)/final.v $(C0_OWN_CHECKS)/scan_shift || status=1; \
 	python3 scripts/four_state.py $(C0_BUILD)/final.v $(C0_OWN_CHECKS)/four_state || status=1; \
 	CHECK_ODB=$(C0_BUILD)/final.odb CHECK_SPEF_SLOW=$(C0_SIGNOFF_SPEF)/slow_1p08V_125C.spef \

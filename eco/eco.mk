@@ -127,6 +127,7 @@ b0-signoff: b0 $(B0_SIGNOFF_AFTER)
 b0-own-checks:
 	@mkdir -p $(B0_OWN_CHECKS)
 	status=0; \
+	$(SIGNOFF) run signoff/rfi_b0.toml --only rtl --out $(B0_OWN_CHECKS)/rtl || status=1; \
 	python3 scripts/scan_shift.py $(B0_BUILD)/final.v $(B0_OWN_CHECKS)/scan_shift || status=1; \
 	python3 scripts/four_state.py $(B0_BUILD)/final.v $(B0_OWN_CHECKS)/four_state || status=1; \
 	CHECK_ODB=$(B0_BUILD)/final.odb CHECK_SPEF_SLOW=$(B0_SIGNOFF_SPEF)/slow_1p08V_125C.spef \

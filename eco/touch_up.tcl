@@ -22,6 +22,34 @@ allow_buffers_only
 # smaller margin here, since its delays now come from routed wires.
 repair_design -slew_margin 5 -cap_margin 0
 buffer_weak_drivers 0.8 5
+
+# SRAM read-data outputs over 90% of the macros' 64 fF at the slow corner
+# get a buffer beside the pin. repair_design leaves a macro's output as it
+# is, and in run r8 the first step's routing gave u_bits_mem A_DOUT[0]
+# 67.3 fF, which failed B0's electrical check.
+set loaded_outputs 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set sta_net [get_nets [$net getName]]
+    if {[$sta_net capacitance [sta::find_scene slow] max] > 57.6e-15} {
+      lassign [$iterm getAvgXY] found x y
+      insert_buffer -net $sta_net -buffer_cell sg13g2_buf_4 \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name macro_load_b0_ -net_name macro_load_b0_net_
+      puts "b0: [$iterm getName] buffered beside the pin"
+      incr loaded_outputs
+    }
+  }
+}
+puts "b0: $loaded_outputs SRAM outputs over 57.6 fF buffered"
 repair_hold 0.02 0.1 hold_b0_late
 lassign [report_edits "touch-up" $places [instance_places $block]] added resized moved removed
 
