@@ -1,6 +1,86 @@
 Releases
 ========
 
+Run r8 (A0 of the lanes RTL signed off but for rtl)
+---------------------------------------------------
+
+Run ``r8`` is ``make NUM_CORES=8 signoff`` in run r7's checkout and build
+folder, moved to commit 52aadf2, whose hold stage buffers SRAM pins near
+their limits. The stamps of every stage up to the route repair were
+unchanged, so the run started at the hold stage at 21:13 UTC on r7's
+repaired database. At 21:28, before any sign-off had started, the checkout
+was moved to commit 3bb09ce, which changes only ``patience`` in the three
+sign-off configurations, and the make went on with it.
+
+The hold stage found the eight read-data outputs over 57.6 fF that the
+same search finds on r7h, buffered each beside its pin and ran one round::
+
+    route: u_dfb/u_bits_mem/g_512x16.u_macro/A_DOUT[4] buffered as macro_load_buffer_2
+    route: hold round 1, 3490 nets routed again, 0 violations, 0 antenna rounds
+    timing: slow       0.114         0.0     0.032         0.0
+    timing: fast       3.150         0.0     0.020         0.0
+
+A0's sign-off then passed every check but two. ``mutants`` is open on its
+pending row (25 of 30), and ``rtl`` failed as in r5 and r7::
+
+    PASS  electrical   19 of 19 items passed, 552 s
+    PASS  slack        39 of 39 items passed, 556 s
+    PASS  drc          3 of 3 items passed, 6957 s
+    FAIL  rtl          4 of 6 items passed, 3575 s
+    SIGNOFF FAIL rfi (not signed off): 26 passed; failed: rtl; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+=========================================== ====================================
+A0 of run r8 (sign-off unless noted)        figure
+=========================================== ====================================
+setup, slow / typical / fast                +0.114 / +2.420 / +3.150 ns
+hold, slow / typical / fast                 +0.032 / +0.022 / +0.020 ns
+shift mode, setup at slow                   +18.813 ns
+worst SRAM output load                      55.75 fF (at most 64), u_fft_bank0
+worst data slew                             0.539 ns at a u_bits_mem input (at most 0.595)
+IR drop, worse rail                         0.197% (VSS)
+DRC, LVS                                    0 markers (density not checked), 14 of 14
+clk at slow (own check)                     2.162 to 2.463 ns, skew 0.300 ns, slew 0.275 ns
+hold buffers (own check)                    559, 0.67% of cell area
+starting utilization, aspect (own check)    54.48%, 1.303
+cells placed                                89,063
+=========================================== ====================================
+
+The own checks of A0 (scan shift, four-state, clocks, outline and hold
+buffers, TopMetal2) all passed.
+
+The rtl check read the RTL at 21:59, read it again in another way at 22:49
+and failed on the same five bits of ``u_det.u_mac.result`` and ten macro
+clock pins as before. Doubling ``patience`` did not move it: the second
+reading came after 50 minutes instead of 62. ``signoff run signoff/rfi.toml
+--only rtl`` on r8's files, run alone at 00:23 while B0's sign-off and
+C0's ECO ran, passed::
+
+    PASS  rtl          7 of 7 items passed, 365 s
+
+The check has now failed in four whole runs (r4's B0, r5, r7 and r8) and
+passed alone on the same files each time it was tried. Commit b691192
+lists it in ``signoff/pending`` with a reason that starts with ``tool:``,
+and ``make own-checks`` (and B0's and C0's) runs the check alone as the
+stand-in.
+
+B0's ECO ran from A0's final database. Its sign-off failed ``electrical``
+on one pin::
+
+    FAIL  electrical   17 of 19 items passed, 732 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_dfb/u_bits_mem/g_512x16.u_macro/A_DOUT[0] 67.33 fF (at most 64)
+
+In A0 that output was within sign-off's worst SRAM load of 55.75 fF. B0's first step routed its edits near it,
+and the touch-up step saw the pin over its limit and left it, because
+repair_design does not buffer a macro's output. Commit b691192 makes the
+touch-up step buffer every SRAM output over 57.6 fF beside its pin. Run
+on a copy of r8's repair-step database, it buffered that pin alone::
+
+    b0: u_dfb/u_bits_mem/g_512x16.u_macro/A_DOUT[0] buffered beside the pin
+    b0: 1 SRAM outputs over 57.6 fF buffered
+
+B0 and C0 of that commit are not signed off. C0 starts from B0's final
+database, so r8's C0 carries the same pin.
+
 Run r7 (first routed layout of the lanes RTL)
 ---------------------------------------------
 

@@ -26,11 +26,12 @@ signed-off release, and C0 is signed off in run c1. None of them meets the
 excision latency limit of 2,600 cycles when windows stack (errata below),
 so that target is missed in every delivered stepping. The RTL since commit
 be4e83b keeps every bench case within the limit, at 2,595 cycles at worst,
-and is built with four slots only. Its first routed layout (run r7,
-commit 6088cde) ended 0.090 ns short of setup at the slow corner, which the
-hold stage of commit 41ff869 repairs on the same database (run r7h,
-+0.108 ns). No layout of it is signed off yet, so the mend is not
-delivered.**
+and is built with four slots only. Its A0 layout of run r8 (commit 3bb09ce)
+passes every sign-off check but `rtl`, which fails in the whole run and
+passes alone on the same files (a `tool:` row in `signoff/pending`), and
+the pending mutant score. Its B0 fails one SRAM output load, which commit
+b691192 mends in the ECO, and its C0 had not finished. No layout of it is
+signed off yet, so the mend is not delivered.**
 
 | stepping | status | run | commit |
 |---|---|---|---|
@@ -42,6 +43,7 @@ delivered.**
 | A0 | `make signoff` of the first lanes RTL: stopped before detailed routing, with setup 0.120 ns short at global route (`wqa_valid` to `out_ok`), which commit 74ac325 mends; not a release | r6 | ade99fd |
 | A0, B0, C0 | `make signoff` of the lanes RTL with the start pick in pairs: A0 routed with 0 violations, setup -0.090 ns at the slow corner after the route repair, hold +0.032 / +0.020 ns at slow / fast; A0's sign-off failed slack (that setup miss) and electrical (`u_bits_mem` `A_DOUT[4]` at 71.09 fF against 64) and `rtl` under load (7 of 7 alone); stopped before DRC, mutants, frozen, B0 and C0 ended; not a release | r7 | 6088cde |
 | A0 | the hold stage with setup repair, run on r7's repaired database: setup +0.108 ns, hold +0.032 / +0.020 ns on its extraction, and the same `A_DOUT[4]` load (70 fF, flow's own report); not signed off | r7h | 41ff869 |
+| A0, B0, C0 | `make signoff` in r7's build folder from the hold stage on, which now buffers SRAM outputs near their load limit: A0 setup +0.114 ns, hold +0.032 / +0.022 / +0.020 ns, 0 DRC markers, LVS 14 of 14, every check passed but `rtl` (7 of 7 alone) and mutants (pending); B0 failed `electrical` on `u_bits_mem` `A_DOUT[0]` (67.33 fF against 64); C0 had not finished when this status was written; not a release | r8 | 3bb09ce |
 
 Run `r3` is `make signoff` from a clean checkout of commit 79a93fb with an
 empty build folder. It rebuilt A0 from synthesis (run a6's layout byte for
@@ -70,9 +72,10 @@ finishing the one before. The present excision unit keeps its loop state in
 lanes, one per slot, and a new slot starts on the first lane that comes
 free, with its start in a free cycle. With four slots, the only count that
 the RTL accepts, the stack cases take at most 2,595 cycles (case
-`stack_renew`, run s5) and the run passes (`runs/latency.rst`). Its first
-routed layout is run r7's (`runs/release.rst`, section Run r7), and the
-steppings of this RTL are still to be signed off. On this RTL sign-off's bench and
+`stack_renew`, run s5) and the run passes (`runs/latency.rst`). Its latest
+layout is run r8's (`runs/release.rst`, section Run r8, and
+`runs/layout_r8.png`), and the steppings of this RTL are still to be
+signed off. On this RTL sign-off's bench and
 coverage pass, and its mutant check catches 25 of 30 against 26 (run s7),
 which stands in `signoff/pending` with its survivors (`runs/mutants.rst`).
 
@@ -156,7 +159,7 @@ Nothing of the PDK is copied into the repository.
 | `make handoff` | for each stepping, GDS, abstract LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and the SDC of each mode, in `build/rfi/handoff` (A0), `build/rfi_b0/handoff` (B0) and `build/rfi_c0/handoff` (C0) |
 | `make b0` | the B0 ECO on A0's final database: repair step (transitions and hold, one routing), touch-up step, finishing, figures of both modes and GDS, in `build/rfi_b0`; `B0_CLOCK_NETS` chooses which double-width clock nets its routing may route afresh (`none` by default) |
 | `make signoff` | A0 to GDS and its views beside the synthesis of C0's patched RTL, then A0's sign-off (`signoff run signoff/rfi.toml --record`) and own checks beside the B0 ECO, B0's sign-off (`signoff/rfi_b0.toml`) beside the C0 ECO, which starts once B0's final database exists, and C0's sign-off (`signoff/rfi_c0.toml`), each with its own checks and views, then `make b0-compare`, `make c0-compare` and `make handoff-notes` |
-| `make own-checks`, `make b0-own-checks`, `make c0-own-checks` | the project's own checks on a stepping's final layout: scan shift simulation, four-state simulation, clock-pin slew at every corner and mode with insertion delay and skew, outline and hold-buffer share, no TopMetal2 |
+| `make own-checks`, `make b0-own-checks`, `make c0-own-checks` | the project's own checks on a stepping's final layout: sign-off's `rtl` check run alone (it stands in for the same check of the whole run, which fails there on files that it passes alone; `signoff/pending`), scan shift simulation, four-state simulation, clock-pin slew at every corner and mode with insertion delay and skew, outline and hold-buffer share, no TopMetal2 |
 | `make b0-compare` | B0 against A0: only buffers, delay cells and antenna diodes added or resized, A0's registers, every clock net with A0's pins and wires, and each clock's insertion delay and skew within 10 ps of A0's |
 | `make c0-sources` | copies of `rtl/` and `tb/` with the patches of `eco/c0/` applied, in `build/rfi_c0/src` |
 | `make c0-bench` | C0's bench on those copies (`signoff run signoff/rfi_c0.toml --only lock,design,bench`) |
