@@ -78,6 +78,16 @@ on a copy of r8's repair-step database, it buffered that pin alone::
     b0: u_dfb/u_bits_mem/g_512x16.u_macro/A_DOUT[0] buffered beside the pin
     b0: 1 SRAM outputs over 57.6 fF buffered
 
+B0's ``routing`` check failed too, on two Metal2 spacing markers that the
+ECO's router had not reported (its last pass ended with 0 violations)::
+
+    FAIL  routing      5 of 6 items passed, 2515 s
+            fail rules/Metal_Spacing/Metal2: 2 in .../rfi_b0/routing/violations.txt: clknet_leaf_810_clktrunk_net_424772 and u_dfb/net23230 at 1178.210 444.548 um, clknet_leaf_872_clktrunk_net_424772 and u_exc/u_sym_mem0/net19098 at 987.170 233.100 um
+
+Both lie between a held clock leaf wire and a data net. The second data net
+carries a hold cell of B0's first step and an antenna diode, and the
+first has no edit cell of its own. The cause is not found yet.
+
 B0 and C0 of that commit are not signed off. C0 starts from B0's final
 database, so r8's C0 carries the same pin.
 
