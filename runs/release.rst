@@ -88,6 +88,21 @@ Both lie between a held clock leaf wire and a data net. The second data net
 carries a hold cell of B0's first step and an antenna diode, and the
 first has no edit cell of its own. The cause is not found yet.
 
+B0's rtl check failed as A0's did, on the same five bits and ten clock
+pins, 3,903 s into its run.
+
+C0's ECO removed five core reset buffers that were left without a load
+(``u_apb/place21412``, ``place21518``, ``place21519``, ``place21527`` and
+``place21617``), and its sign-off's ``frozen`` check failed because
+``signoff/rfi_c0.toml`` still excepted the six that release 1.1's layout
+had::
+
+    FAIL  frozen       4 of 6 items passed, 766 s
+            fail placement: 5 changes: u_apb.place21412 (removed), u_apb.place21518 (removed), u_apb.place21519 (removed), u_apb.place21527 (removed), u_apb.place21617 (removed)
+
+The except list now names r8's five. C0 also carries B0's
+``A_DOUT[0]`` load, which its ``electrical`` check failed as B0's did.
+
 B0 and C0 of that commit are not signed off. C0 starts from B0's final
 database, so r8's C0 carries the same pin.
 

@@ -25,8 +25,8 @@ gds = "build/rfi_c0/final.gds"
 [frozen]
 start = "build/rfi_b0/final.odb"
 keep = ["clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_apb.place21843", "u_apb.place21844", "u_apb.place21861", "u_apb.place21868", "u_apb.place21924", "u_apb.place22018"]
-reason = "C0 is a functional ECO on B0's final layout: the clock tree, every placed cell, the macros and the pins stay as in B0, except the six core reset buffers that drove only the registers whose reset C0 removes, which are left without a load and taken out"
+except = ["u_apb.place21412", "u_apb.place21518", "u_apb.place21519", "u_apb.place21527", "u_apb.place21617"]
+reason = "C0 is a functional ECO on B0's final layout: the clock tree, every placed cell, the macros and the pins stay as in B0, except the core reset buffers (five in the layout of run r8) that drove only the registers whose reset C0 removes, which are left without a load and taken out"
 
 # The edit adds one tie-high cell for each of the 157 registers that lose
 # the core reset, removes the reset buffers left without a load, and moves
