@@ -89,7 +89,8 @@ carries a hold cell of B0's first step and an antenna diode, and the
 first has no edit cell of its own. The cause is not found yet.
 
 B0's rtl check failed as A0's did, on the same five bits and ten clock
-pins, 3,903 s into its run.
+pins, 3,903 s into its run, and ``signoff run signoff/rfi_b0.toml --only
+rtl`` on B0's files then passed 7 of 7 in 430 s.
 
 C0's ECO removed five core reset buffers that were left without a load
 (``u_apb/place21412``, ``place21518``, ``place21519``, ``place21527`` and
