@@ -73,7 +73,9 @@ In A0 that output was within sign-off's worst SRAM load of 55.75 fF. B0's first 
 and the touch-up step saw the pin over its limit and left it, because
 repair_design does not buffer a macro's output. Commit b691192 makes the
 touch-up step buffer every SRAM output over 57.6 fF beside its pin. Run
-on a copy of r8's repair-step database, it buffered that pin alone::
+on a copy of r8's repair-step database, it buffered that pin alone (that
+trial's routing, on two threads, was stopped before it ended, so its
+wires and the pin's final load were not seen)::
 
     b0: u_dfb/u_bits_mem/g_512x16.u_macro/A_DOUT[0] buffered beside the pin
     b0: 1 SRAM outputs over 57.6 fF buffered
@@ -102,7 +104,20 @@ had::
             fail placement: 5 changes: u_apb.place21412 (removed), u_apb.place21518 (removed), u_apb.place21519 (removed), u_apb.place21527 (removed), u_apb.place21617 (removed)
 
 The except list now names r8's five. C0 also carries B0's
-``A_DOUT[0]`` load, which its ``electrical`` check failed as B0's did.
+``A_DOUT[0]`` load and its two routing markers, on which C0's
+``electrical`` and ``routing`` checks failed as B0's did. C0's ``rtl``
+check passed in its whole run (7 of 7, 2,825 s).
+
+B0's sign-off ended at 02:05::
+
+    FAIL  drc          3 of 4 items passed, 7367 s
+            fail rule/M2.b: 3 of '5.17. M2.b: Min. Metal2 space or notch: 0.21 μm.' at (987.17, 233.10) in rfi_top, (1178.21, 444.55) in rfi_top, (1178.21, 444.55) in rfi_top
+    SIGNOFF FAIL rfi_b0 (not signed off): 24 passed; failed: rtl, routing, drc, electrical; open: mutants; not applicable: lock, rebuilt, levels, faults, record
+
+The DRC markers are the two routing markers. Every other check of B0
+passed, among them slack, frozen, equiv, LVS, IR and gatesim. C0's
+sign-off was stopped at 02:20, before its DRC and mutants had ended, so that
+the landing checks run on a quiet machine.
 
 B0 and C0 of that commit are not signed off. C0 starts from B0's final
 database, so r8's C0 carries the same pin.
