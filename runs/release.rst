@@ -1,6 +1,57 @@
 Releases
 ========
 
+Run r9 (A0 of the lanes RTL rebuilt from a clean clone)
+-------------------------------------------------------
+
+Run ``r9`` is ``make NUM_CORES=8 HANDOFF_RUN=r9 signoff`` on a fresh clone
+of commit 00858de with an empty build folder, on a machine whose build
+folders of runs r7 and r8 were gone. It started at 08:07 UTC. A0 was
+synthesized at 08:12, placed at 08:20, its clock tree was built at 08:30,
+global routing ended at 08:43, detailed routing at 10:28, the route repair
+at 11:27 and the hold stage at 12:02. The final database was written at
+12:04 and the GDS at 12:08, 4 h 1 min into the run.
+
+A0 repeats run r8's figures. Each figure of the flow that the records of r7
+and r8 give matched at the same stage::
+
+    timing: repaired                       (global route)
+    timing: slow       0.024         0.0     0.016         0.0
+    route: hold round 1, 3490 nets routed again, 0 violations, 0 antenna rounds
+    timing: slow       0.114         0.0     0.032         0.0
+    timing: fast       3.150         0.0     0.020         0.0
+    clock: clk   slow     7847     2.162     2.276     2.463     0.300      0.275  0 pins over 0.50
+    hold: 559 hold buffers, 9121 um2 of 1370008 um2 standard cell area (0.67%)
+    b0: 187 pins over 0.8 ns, 0 hold endpoints under 60 ps, 89073 instances (0.21% if each takes one edit)
+
+The hold stage buffered eight SRAM read-data outputs, as r8's did
+(``u_bits_mem`` ``A_DOUT[7]``, ``[5]`` and ``[4]``, ``u_wgt_mem``
+``A_DOUT[23]``, ``u_fft_bank2`` ``A_DOUT[6]`` and ``[4]``, ``u_fft_bank3``
+``A_DOUT[17]`` and ``[12]``).
+
+A0's sign-off and B0's ECO started at 12:08. B0's first step repaired 187
+transitions with 177 buffers and 40 resized cells, added 83 hold cells and
+moved 48 edit cells off A0's clock wires before routing.
+
+Its first detailed route ended with 0 router violations. The antenna check
+then found 9 nets, the repair inserted 13 diodes, and 11 clock nets lost
+their recorded wires in the repair, none of them the two leaf nets of r8's
+markers::
+
+    b0: 11 clock nets without their recorded wires after antenna repair (first u_dfb/u_clock_gate/u_cell_clone_net_496)
+
+The step wrote them back before the antenna round's detailed route, which
+stood at 194 violations in its first iterations when the run was stopped.
+The data net of r8's second marker (``u_exc/u_sym_mem0/net19098``) carries
+the hold cell ``hold_b0_82`` before ``u_sym_mem0`` ``A_DIN[62]``, which
+this step adds again, so the antenna rounds of the first step are the
+next place to look for the cause of those markers.
+
+The run was stopped at 13:08, when the session had to end, so neither
+A0's nor B0's sign-off has a verdict from r9, and C0 was not built. With
+A0 at four hours, its sign-off at about two (r8) and B0 and C0 after it, a
+clean ``make signoff`` of this design needs about seven hours.
+
 Run r8 (A0 of the lanes RTL signed off but for rtl)
 ---------------------------------------------------
 

@@ -89,6 +89,7 @@ r7-route  6088cde    routed    4        +0.042   0.0           -0.074/-0.067  0 
 r7        6088cde    final db  4        -0.090   -0.2          +0.032/+0.020  0          0     1.370
 r7h       41ff869    hold stg  4        +0.108   0.0           +0.032/+0.020  0          0     1.370
 r8        3bb09ce    signoff   4        +0.114   0.0           +0.032/+0.020  0          0     1.371
+r9        00858de    final db  4        +0.114   0.0           +0.032/+0.020  0          0     1.370
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
 The run ``place8`` ran with six threads. Records: ``synth_cells.rst``
@@ -100,7 +101,7 @@ clock tree, with insertion delay about 4 ns against 3.0), ``clock_tree.rst``
 ``own_checks.rst`` (the own checks seen to fail), ``rtl_pairing.rst``
 (the synthesis trials behind a3), ``closure_a0.rst`` (a3, its sign-off
 and worst paths, a4 and a5), ``b0.rst`` (the B0 runs b1 to b9),
-``release.rst`` (r1, r3, r4, r7 and r8).
+``release.rst`` (r1, r3, r4, r7, r8 and r9).
 
 Run ``a6`` is ``make signoff`` from a clean checkout and an empty build
 folder, and its sign-off of A0 ended in SIGNOFF PASS. Its A0 layout is

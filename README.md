@@ -31,7 +31,9 @@ passes every sign-off check but `rtl`, which fails in the whole run and
 passes alone on the same files (a `tool:` row in `signoff/pending`), and
 the pending mutant score. Its B0 fails one SRAM output load, which commit
 b691192 mends in the ECO, and two routing markers beside clock wires,
-whose cause is open, and its C0 has the same two misses. No layout of it is
+whose cause is open, and its C0 has the same two misses. Run r9 rebuilt
+that A0 layout from a clean clone of commit 00858de, with r8's figures at
+every stage, and was stopped before its sign-offs ended. No layout of it is
 signed off yet, so the mend is not delivered.**
 
 | stepping | status | run | commit |
@@ -45,6 +47,7 @@ signed off yet, so the mend is not delivered.**
 | A0, B0, C0 | `make signoff` of the lanes RTL with the start pick in pairs: A0 routed with 0 violations, setup -0.090 ns at the slow corner after the route repair, hold +0.032 / +0.020 ns at slow / fast; A0's sign-off failed slack (that setup miss) and electrical (`u_bits_mem` `A_DOUT[4]` at 71.09 fF against 64) and `rtl` under load (7 of 7 alone); stopped before DRC, mutants, frozen, B0 and C0 ended; not a release | r7 | 6088cde |
 | A0 | the hold stage with setup repair, run on r7's repaired database: setup +0.108 ns, hold +0.032 / +0.020 ns on its extraction, and the same `A_DOUT[4]` load (70 fF, flow's own report); not signed off | r7h | 41ff869 |
 | A0, B0, C0 | `make signoff` in r7's build folder from the hold stage on, which now buffers SRAM outputs near their load limit: A0 setup +0.114 ns, hold +0.032 / +0.022 / +0.020 ns, 0 DRC markers, LVS 14 of 14, every check passed but `rtl` (7 of 7 alone) and mutants (pending); B0 failed `electrical` on `u_bits_mem` `A_DOUT[0]` (67.33 fF against 64), `routing` and `drc` on two Metal2 spacing markers beside held clock wires, and `rtl` as A0's (7 of 7 alone); C0 failed `frozen` on exceptions that still named release 1.1's reset buffers, and `electrical` and `routing` as B0, and its sign-off was stopped before DRC and mutants ended; not a release | r8 | 3bb09ce |
+| A0, B0 | `make signoff` from a clean clone and an empty build folder: A0 is r8's layout again (setup +0.114 ns, hold +0.032 / +0.020 ns at slow / fast, clk skew 0.300 ns, 559 hold buffers at 0.67%, flow's own figures), with its final database 4 h into the run; B0's ECO was in its first step's antenna round; stopped when the session ended, before any sign-off verdict; not a release | r9 | 00858de |
 
 Run `r3` is `make signoff` from a clean checkout of commit 79a93fb with an
 empty build folder. It rebuilt A0 from synthesis (run a6's layout byte for
