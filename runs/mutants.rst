@@ -216,3 +216,48 @@ set-aside analysis would take, had it finished.
 The control survivors are the same as in the fourth run and the bar is met:
 two FFT pipeline valid bits stuck at 1 (registers loaded when nobody samples
 them) and a weight read on the end operation.
+
+FFT bank activity
+-----------------
+
+We tried to catch ``rfi_sram_sp.sv:19`` with a check in a copy of the bench
+that counted, for each FFT bank, the ``clk`` cycles with the wrapper's
+``en`` high. By the schedule in the specification (section FFT engine,
+Schedule), every bank takes 256 accesses in each of stages 2 to 9. The pair
+that stage 1 writes also takes that stage's writes, 256 a bank, and the
+detector's reads, at most 512 a bank, because the detector may read both
+Z[k] and Z[512-k] for every k. A bank therefore takes at most 2,816 accesses in a
+frame and 4,864 in any two, and the copy held each bank's count since the
+last core reset to that figure for the frames that the samples had
+completed. The RTL reads each pair of bins once, 257 reads a bank.
+
+======================================== ==================
+RTL under the copy                       bench runs passed
+======================================== ==================
+as it is                                 10 of 10
+bank 0's ``en`` tied to 1 in ``fft_eng`` 0 of 10
+bank 0's ``A_MEN`` alone tied to 1       10 of 10
+======================================== ==================
+
+With ``en`` tied to 1 every run failed in the first cycle after a core
+reset::
+
+    ERROR 117.383 ns [case workload]: FFT bank 0 enabled in 1 cycles, over the 0 that 0 frames allow
+
+The check cannot stand in the bench, however. Sign-off's design check fails
+on its references into ``dut``, and the mutant check builds the bench
+against a flattened netlist whose nets are renamed, where it does not
+build. Nor would it see the mutant. In that netlist the mutant is an OR of
+the wrapper's ``en`` with the mutant's switch at the macro's ``A_MEN`` pin,
+so ``en`` itself is unchanged, and the copy with ``A_MEN`` alone tied to 1
+passed all ten runs. ::
+
+    FAIL  design       13 of 14 items passed, 3 s
+            fail bench/inside: 4 places where the bench reaches inside the design: tb/rfi_tb.sv:642 dut.u_fft, ...
+    ERROR mutants      0 of 1 items passed, 33 s
+            error run: the bench does not build: %Error: tb/rfi_tb.sv:642:25: Can't find definition of 'u_fft' in dotted scope/variable: 'dut.u_fft'
+
+Nothing at the ports shows the mutant, so it stays a survivor under the
+pending row for the "all" draw. The RTL and the bench are as in run s7, so
+that run's figures, 25 of 30 and 15 of 20, still stand. The mutant check was
+not run again.
