@@ -154,6 +154,7 @@ c0-own-checks:
 	CHECK_ODB=$(C0_BUILD)/final.odb CHECK_FLOORPLAN_ODB=$(A0_FLOORPLAN) \
 	  $(RUN_OPENROAD) scripts/check_layout.tcl || status=1; \
 	$${PYTHON_EXE:-python3} scripts/check_topmetal.py $(C0_BUILD)/final.gds || status=1; \
+	$(ROUTE_MARKERS_LEFT) $(C0_BUILD)/logs/3_finish.log || status=1; \
 	exit $$status
 
 # C0's ECO and sign-off as soon as B0's final database exists, beside A0's

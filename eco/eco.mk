@@ -12,6 +12,11 @@ B0_OPENROAD = BUILD=$(B0_BUILD) B0_SDC_FUNC=$(B0_SDC_FUNC) B0_SDC_SHIFT=$(B0_SDC
   B0_HOLD_DATA_NETS=$(B0_HOLD_DATA_NETS) $(RUN_OPENROAD)
 B0_STEP_INPUTS = eco/load.tcl eco/reroute.tcl eco/edits.tcl eco/wire_type.tcl eco/rfi_b0_func.sdc flow/rfi_func.sdc
 B0_LINES = grep -hE '^(b0|extract|route|hold|clock): '
+# The finishing step's router check of the written database must end with
+# no marker. A log without that line fails too.
+ROUTE_MARKERS_LEFT = awk '/markers in the router.s check/ { left = $$2 } \
+  END { if (left == "") { print FILENAME ": no router check"; exit 1 } \
+  if (left > 0) { print FILENAME ": " left " router markers left"; exit 1 } }'
 
 .PHONY: b0 b0-handoff b0-signoff b0-own-checks b0-compare
 
@@ -137,6 +142,7 @@ b0-own-checks:
 	CHECK_ODB=$(B0_BUILD)/final.odb CHECK_FLOORPLAN_ODB=$(A0_FLOORPLAN) \
 	  $(RUN_OPENROAD) scripts/check_layout.tcl || status=1; \
 	$${PYTHON_EXE:-python3} scripts/check_topmetal.py $(B0_BUILD)/final.gds || status=1; \
+	$(ROUTE_MARKERS_LEFT) $(B0_BUILD)/logs/3_finish.log || status=1; \
 	exit $$status
 
 # B0 against A0: edits, registers, and the clock figures of both own checks

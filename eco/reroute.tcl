@@ -520,15 +520,43 @@ proc release_double_width_all {block} {
   return [release_double_width $block $names]
 }
 
-# Antenna rounds. The repair has dropped the wires of clock nets that it
-# did not repair (runs b8 and b11), with no router marker. With
-# restore_first the recorded wires go back in before the round's detailed
-# route, so that no data wire takes their place; otherwise they go back in
-# after the last round and the router clears what they then meet.
+# Antenna repair with every placed cell locked. The repair legalizes the
+# whole block after placing its diodes, and in runs b8, b11 and r9 that
+# moved cells beside them, so the nets on their pins, clock nets among
+# them, lost their wires. Locked, only the diodes are placed.
+proc repair_antennas_locked {block} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set before [instance_places $block]
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved {}
+  dict for {name place} [instance_places $block] {
+    if {[dict exists $before $name] && [dict get $before $name] ne $place} {
+      lappend moved $name
+    }
+  }
+  puts "b0: antenna repair moved [llength $moved] cells[expr {[llength $moved] ? " (first [lindex $moved 0])" : ""}]"
+  if {[llength $moved]} {
+    error "b0: the antenna repair moved locked cells"
+  }
+}
+
+# Antenna rounds. With restore_first any recorded clock wires that are
+# lost go back in before the round's detailed route, so that no data wire
+# takes their place; otherwise they go back in after the last round and
+# the router clears what they then meet.
 proc antenna_rounds {block reports restore_first} {
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    repair_antennas_locked $block
     report_lost_clock_wires $block "antenna repair"
     if {$restore_first} {
       restore_clock_wires $block
