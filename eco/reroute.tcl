@@ -521,9 +521,10 @@ proc release_double_width_all {block} {
 }
 
 # Antenna repair with every placed cell locked. The repair legalizes the
-# whole block after placing its diodes, and in runs b8, b11 and r9 that
-# moved cells beside them, so the nets on their pins, clock nets among
-# them, lost their wires. Locked, only the diodes are placed.
+# whole block after placing its diodes, which could move any cell beside
+# them; locked, only the diodes are placed. It still drops the wires of
+# clock nets that it does not repair (11 in runs r9 and r10, with no cell
+# moved in r10), which antenna_rounds writes back.
 proc repair_antennas_locked {block} {
   set locked {}
   foreach inst [$block getInsts] {
