@@ -1,6 +1,115 @@
 Releases
 ========
 
+Run r10 (A0 open only on mutants, B0's two routing markers again)
+-----------------------------------------------------------------
+
+Run ``r10`` is a clean clone of commit d4f3e15 with an empty build folder.
+The stages up to global routing ran with ``make NUM_CORES=8`` (15:23 to
+15:57 UTC), the detailed route, route repair, hold and finishing stages
+with ``NUM_CORES=12`` (15:57 to 18:18), and the rest with ``make
+NUM_CORES=8 HANDOFF_RUN=r10 signoff`` from 18:18, in the same folder, on
+commit 64f08c7, which changes only B0's and C0's ECO scripts. A0 was
+finished 2 h 55 min after synthesis started, against 4 h 1 min in r9.
+
+Every A0 figure came out as in r7, r8 and r9 at the same stage, so the
+router gives the same layout at 12 threads as at 8::
+
+    timing: slow       0.042         0.0    -0.074        -0.1     (detailed route, extracted)
+    route: hold round 1, 3490 nets routed again, 0 violations, 0 antenna rounds
+    timing: slow       0.114         0.0     0.032         0.0
+    timing: fast       3.150         0.0     0.020         0.0
+    hold: 559 hold buffers, 9121 um2 of 1370008 um2 standard cell area (0.67%)
+    b0: 187 pins over 0.8 ns, 0 hold endpoints under 60 ps, 89073 instances (0.21% if each takes one edit)
+
+A0's sign-off ended OPEN, with every check passed but ``mutants``, whose
+pending row stands (25 of 30 against 26). Its ``rtl`` check passed in the
+whole run this time, beside B0's ECO, as it had in r3 and in r8's C0::
+
+    PASS  rtl          7 of 7 items passed, 3032 s
+    OPEN  mutants      1 of 2 items passed, 4464 s
+    PASS  drc          3 of 3 items passed, 7095 s
+    SIGNOFF OPEN rfi (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+A0's sign-off figures (``signoff run --record`` in the run's folder; the
+committed ``runs/signoff.csv`` keeps release 1.1's)::
+
+    setup_slack_ns 0.114483, hold_slack_ns 0.020359, power_mw 62.8694, cell_area_um2 1.37104e+06,
+    synth_cells 68112, wire_length_um 3.87449e+06, bench_excision_latency_cycles 2595
+
+While the check ran, a stack dump of the sign-off process showed its
+register-matching search waiting for Python's interpreter lock while the
+``lvs`` check compared shapes in another thread of the same process. The
+search stops after a fixed 30 minutes of wall time for each of its two
+efforts, which ``patience`` does not scale. Alone it ends in about
+5 minutes (a run on A0's global-route database under a load of 11 passed in
+308 s). So the check's outcome in a whole run depends on how much of the
+interpreter the other checks leave it, which explains the failures of r4,
+r5, r7 and r8 and this pass. The ``rtl`` row in ``signoff/pending`` keeps
+its ``tool:`` reason with this cause.
+
+B0's ECO (commit 64f08c7). The antenna repair now runs with every placed
+cell locked, and it moved no cell. It still dropped the recorded wires of
+the same 11 clock nets as in r9, which the step wrote back before the
+antenna round's detailed route, so moved cells are not the cause of those
+drops::
+
+    b0: antenna repair moved 0 cells
+    b0: 11 clock nets without their recorded wires after antenna repair (first u_dfb/u_clock_gate/u_cell_clone_net_496)
+    b0: 0 clock nets without their recorded wires after the antenna round's detailed route
+    b0: 545 changed nets routed, every clock net held, 48 edit cells moved off clock wires and 0 off markers, 0 router violations, 1 antenna rounds
+
+The touch-up step buffered ``u_bits_mem`` ``A_DOUT[0]``, the pin of r8's
+load failure, and sign-off's electrical check on B0's final database
+(``signoff run signoff/rfi_b0.toml --only routing,electrical``, its own
+``--out``) passed::
+
+    b0: u_dfb/u_bits_mem/g_512x16.u_macro/A_DOUT[0] buffered beside the pin
+    PASS  electrical   19 of 19 items passed, 560 s
+
+The finishing step now reads the database in a session of its own and
+runs the router's check on it. On A0's routed database that check gives
+473 markers, 471 of them Metal2 spacing of a clock net against itself,
+which sign-off's routing and DRC checks do not report (r8), so only
+markers between two nets count. On B0's touch-up database it found none::
+
+    route: 0 markers in the router's check of 2_touch_up.odb, 475 more of one net alone
+
+Sign-off's routing check on B0's final database failed on the same two
+Metal2 spacing markers as in r8, at the same places, so neither the locked
+antenna repair nor the touch-up changed them::
+
+    FAIL  routing      5 of 6 items passed, 1066 s
+            fail rules/Metal_Spacing/Metal2: 2 in .../b0_probe/routing/violations.txt: clknet_leaf_810_clktrunk_net_424772 and u_dfb/net23230 at 1178.210 444.548 um, clknet_leaf_872_clktrunk_net_424772 and u_exc/u_sym_mem0/net19098 at 987.170 233.100 um
+
+The finishing step's check did not see them, so it does not yet see what
+sign-off sees. Run on B0's final database in boxes of 16 um around the two
+places, the router's check found nothing either, whether the database was
+read directly (clock wires ROUTED), with its guides removed, or through
+its DEF, and in a box of 300 by 260 um around both it found only markers
+of a clock net against itself. Sign-off's routing
+check reads the same router checker, but from a database whose wires and
+guides it has removed and whose nets it has read back from its own DEF,
+on a gcell grid of its own, and that reading finds the markers. Which of
+these differences shows them is still open, and so are the cause and mend
+of the markers, and a check of the ECO's that fails on them.
+
+========================== ================= =================
+B0 of run r10 (own report)  before the ECO    final
+========================== ================= =================
+data pins over 0.8 ns       187               0
+setup, slow / fast          +0.114 / +3.150   +0.082 / +3.156 ns
+hold at 60 ps, slow / typ   \-                +0.161 / +0.082 ns
+hold at 60 ps, fast         \-                +0.023 ns
+hold buffers                559 (0.67%)       648 (0.76%)
+edits                       \-                284 added, 41 resized, 27 moved: 311 of 89,073 (0.35%)
+========================== ================= =================
+
+A0's own checks (``make own-checks``) had started and not ended when the
+run was stopped, and B0's full sign-off, which waits for A0's in ``make
+signoff``, and C0's ECO and sign-off had not ended either. r10 gives no
+verdict for B0 or C0 beyond the two checks above.
+
 Run r9 (A0 of the lanes RTL rebuilt from a clean clone)
 -------------------------------------------------------
 

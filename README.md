@@ -21,67 +21,38 @@ A0's clk tree (`runs/clock_a0.png`) and B0's edit cells (`runs/edits_b0.png`)
 are drawn by `make handoff-notes` from release 1.1's layouts, and C0's
 (`runs/edits_c0.png`) from run c1's.
 
-**Status: release 1.1 (A0 and B0, RTL of commit f068e8c) is the
-signed-off release, and C0 is signed off in run c1. None of them meets the
-excision latency limit of 2,600 cycles when windows stack (errata below),
-so that target is missed in every delivered stepping. The RTL since commit
-be4e83b keeps every bench case within the limit, at 2,595 cycles at worst,
-and is built with four slots only. Its A0 layout of run r8 (commit 3bb09ce)
-passes every sign-off check but `rtl`, which fails in the whole run and
-passes alone on the same files (a `tool:` row in `signoff/pending`), and
-the pending mutant score. Its B0 fails one SRAM output load, which commit
-b691192 mends in the ECO, and two routing markers beside clock wires,
-whose cause is open, and its C0 has the same two misses. Run r9 rebuilt
-that A0 layout from a clean clone of commit 00858de, with r8's figures at
-every stage, and was stopped before its sign-offs ended. No layout of it is
-signed off yet, so the mend is not delivered.**
+**Status: release 1.1 (A0 and B0 of the RTL of commit f068e8c, run r3 at
+commit 79a93fb) is the signed-off release, and C0 is signed off in run c1
+(commit ccd3db0). All three miss the excision latency limit of 2,600 cycles
+when windows stack (errata below). The present RTL meets that limit on the
+bench, at 2,595 cycles at worst, and no layout of it is signed off, so the
+mend is not delivered.**
 
-| stepping | status | run | commit |
-|---|---|---|---|
-| A0 | signed off, release 1.1 (RTL of f068e8c); misses the latency limit with stacked windows | r3 | 79a93fb |
-| B0 | signed off, release 1.1 (RTL of f068e8c); misses the latency limit with stacked windows | r3 | 79a93fb |
-| C0 | SIGNOFF PASS at `rfi_c0` with the bench of that time, own checks and `make c0-compare` pass; not in a release; misses the latency limit with stacked windows | c1 | ccd3db0 |
-| A0, B0, C0 | release run of 1.2: `rfi` and `rfi_c0` pass, `rfi_b0` fails its `rtl` check under the run's load; not a release | r4 | 5dc1808 |
-| A0, B0, C0 | `make signoff` of the RTL with the new turn schedule, with that commit's bench (no stack cases): A0 routed with +0.169 ns of setup at the slow corner, and its sign-off fails on one hold endpoint at the fast corner (-0.006 ns), on mutants (25 of 30) and on `rtl`, which passes alone on the same files; B0, C0 and their sign-offs had not finished when this status was written; not a release | r5 | 54852ef |
-| A0 | `make signoff` of the first lanes RTL: stopped before detailed routing, with setup 0.120 ns short at global route (`wqa_valid` to `out_ok`), which commit 74ac325 mends; not a release | r6 | ade99fd |
-| A0, B0, C0 | `make signoff` of the lanes RTL with the start pick in pairs: A0 routed with 0 violations, setup -0.090 ns at the slow corner after the route repair, hold +0.032 / +0.020 ns at slow / fast; A0's sign-off failed slack (that setup miss) and electrical (`u_bits_mem` `A_DOUT[4]` at 71.09 fF against 64) and `rtl` under load (7 of 7 alone); stopped before DRC, mutants, frozen, B0 and C0 ended; not a release | r7 | 6088cde |
-| A0 | the hold stage with setup repair, run on r7's repaired database: setup +0.108 ns, hold +0.032 / +0.020 ns on its extraction, and the same `A_DOUT[4]` load (70 fF, flow's own report); not signed off | r7h | 41ff869 |
-| A0, B0, C0 | `make signoff` in r7's build folder from the hold stage on, which now buffers SRAM outputs near their load limit: A0 setup +0.114 ns, hold +0.032 / +0.022 / +0.020 ns, 0 DRC markers, LVS 14 of 14, every check passed but `rtl` (7 of 7 alone) and mutants (pending); B0 failed `electrical` on `u_bits_mem` `A_DOUT[0]` (67.33 fF against 64), `routing` and `drc` on two Metal2 spacing markers beside held clock wires, and `rtl` as A0's (7 of 7 alone); C0 failed `frozen` on exceptions that still named release 1.1's reset buffers, and `electrical` and `routing` as B0, and its sign-off was stopped before DRC and mutants ended; not a release | r8 | 3bb09ce |
-| A0, B0 | `make signoff` from a clean clone and an empty build folder: A0 is r8's layout again (setup +0.114 ns, hold +0.032 / +0.020 ns at slow / fast, clk skew 0.300 ns, 559 hold buffers at 0.67%, flow's own figures), with its final database 4 h into the run; B0's ECO was in its first step's antenna round; stopped when the session ended, before any sign-off verdict; not a release | r9 | 00858de |
+| stepping | RTL | status | run | commit |
+|---|---|---|---|---|
+| A0 | f068e8c | signed off, release 1.1; misses the latency limit with stacked windows | r3 | 79a93fb |
+| B0 | f068e8c | signed off, release 1.1; misses the latency limit with stacked windows | r3 | 79a93fb |
+| C0 | f068e8c with the C0 patches | SIGNOFF PASS at `rfi_c0`, not in a release; misses the latency limit with stacked windows | c1 | ccd3db0 |
+| A0 | 6088cde | last finished layout; SIGNOFF OPEN: every check passed (setup +0.114 ns, hold +0.020 ns, 0 DRC markers, LVS 14 of 14, rtl 7 of 7) but mutants, 25 of 30 against 26 (pending); not signed off | r10 | 64f08c7 |
+| B0 | 6088cde | ECO finished: setup +0.082 ns, hold +0.023 ns at fast, 0 pins over 0.8 ns, 311 of 89,073 instances added or moved (own report); sign-off's electrical check passes, its routing check fails on two Metal2 spacing markers beside held clock wires (cause open); full sign-off not run; not signed off | r10 | 64f08c7 |
+| C0 | 6088cde with the C0 patches | ECO not finished in r10 (r8's C0 failed frozen, electrical and routing); not signed off | r10 | 64f08c7 |
 
-Run `r3` is `make signoff` from a clean checkout of commit 79a93fb with an
-empty build folder. It rebuilt A0 from synthesis (run a6's layout byte for
-byte) and B0 by the ECO in `eco/` (run b15's layout byte for byte), and
-sign-off ended in SIGNOFF PASS for both `rfi` and `rfi_b0`, with the
-locked limits compared. Every own check of both steppings passed, and so
-did the comparison of B0 with A0 (`make b0-compare`). B0's ECO releases no
-clock net to the router, so all 6,049 clock nets keep A0's wires and vias,
-and clk's insertion delay and skew are within 3 ps of A0's at every
-corner. `runs/release.rst` records runs r3 and r1 (release 1.0, commit
-db72f97), and `runs/closure_a0.rst` and `runs/b0.rst` the runs around
-them. Run `c1` is `make c0` and `make c0-signoff` at commit ccd3db0 on a
-copy of run r3's B0 (`runs/c0.rst`). Run `r4`, a clean `make signoff` of
-commit 5dc1808, rebuilt all three layouts byte for byte and passed `rfi`
-and `rfi_c0`, but `rfi_b0` failed its `rtl` check under the run's load
-(`runs/release.rst`, section Run r4).
+Run r3 rebuilt A0 and B0 from a clean checkout with an empty build folder,
+and sign-off ended in SIGNOFF PASS for `rfi` and `rfi_b0` with the locked
+limits compared (`runs/release.rst`). Run c1 is `make c0` and
+`make c0-signoff` on a copy of r3's B0 (`runs/c0.rst`). The runs of the
+present RTL are listed in `runs/runs.rst` and recorded in
+`runs/release.rst`, the latest first.
 
-The bench's run `test=workload` runs the workload and six cases of stacked
-windows and prints the largest latency of all (*Verification plan*,
-section Cases). On release 1.1's RTL the stack cases of that time took up
-to 4,247 cycles (run lat0). Commit 54852ef gave every slot one turn in
-eight cycles in weight-update symbols as well, which left 3,074 cycles
-when a stack at the top of the band moves to the bottom between
-back-to-back symbols (run lat1), because a slot started a symbol only after
-finishing the one before. The present excision unit keeps its loop state in
-lanes, one per slot, and a new slot starts on the first lane that comes
-free, with its start in a free cycle. With four slots, the only count that
-the RTL accepts, the stack cases take at most 2,595 cycles (case
-`stack_renew`, run s5) and the run passes (`runs/latency.rst`). Its latest
-layout is run r8's (`runs/release.rst`, section Run r8, and
-`runs/layout_r8.png`), and the steppings of this RTL are still to be
-signed off. On this RTL sign-off's bench and
-coverage pass, and its mutant check catches 25 of 30 against 26 (run s7),
-which stands in `signoff/pending` with its survivors (`runs/mutants.rst`).
+The present excision unit keeps its loop state in one lane per slot, and a
+new slot starts on the first lane that comes free, in a free schedule
+cycle. It accepts four slots only. The bench's run `test=workload` runs the
+workload and six cases of stacked windows and prints the largest latency of
+all (*Verification plan*, section Cases), 2,595 cycles (case
+`stack_renew`, run s5, `runs/latency.rst`). On the present RTL sign-off's
+bench and coverage pass, and its mutant check catches 25 of 30 against 26
+(run s7), which stands in `signoff/pending` with its survivors
+(`runs/mutants.rst`).
 
 ## Errata
 
@@ -161,9 +132,9 @@ Nothing of the PDK is copied into the repository.
 | `make bench` | the testbench runs alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the last one whose inputs changed; `route` includes the repair on the routed wires |
 | `make handoff` | for each stepping, GDS, abstract LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and the SDC of each mode, in `build/rfi/handoff` (A0), `build/rfi_b0/handoff` (B0) and `build/rfi_c0/handoff` (C0) |
-| `make b0` | the B0 ECO on A0's final database: repair step (transitions and hold, one routing), touch-up step, finishing, figures of both modes and GDS, in `build/rfi_b0`; `B0_CLOCK_NETS` chooses which double-width clock nets its routing may route afresh (`none` by default) |
+| `make b0` | the B0 ECO on A0's final database: repair step (transitions and hold, one routing), touch-up step, finishing with the router's check of the written database (markers between two nets are routed again once), figures of both modes and GDS, in `build/rfi_b0`; `B0_CLOCK_NETS` chooses which double-width clock nets its routing may route afresh (`none` by default) |
 | `make signoff` | A0 to GDS and its views beside the synthesis of C0's patched RTL, then A0's sign-off (`signoff run signoff/rfi.toml --record`) and own checks beside the B0 ECO, B0's sign-off (`signoff/rfi_b0.toml`) beside the C0 ECO, which starts once B0's final database exists, and C0's sign-off (`signoff/rfi_c0.toml`), each with its own checks and views, then `make b0-compare`, `make c0-compare` and `make handoff-notes` |
-| `make own-checks`, `make b0-own-checks`, `make c0-own-checks` | the project's own checks on a stepping's final layout: sign-off's `rtl` check run alone (it stands in for the same check of the whole run, which fails there on files that it passes alone; `signoff/pending`), scan shift simulation, four-state simulation, clock-pin slew at every corner and mode with insertion delay and skew, outline and hold-buffer share, no TopMetal2 |
+| `make own-checks`, `make b0-own-checks`, `make c0-own-checks` | the project's own checks on a stepping's final layout: sign-off's `rtl` check run alone (it stands in for the same check of the whole run, which fails there on files that it passes alone; `signoff/pending`), scan shift simulation, four-state simulation, clock-pin slew at every corner and mode with insertion delay and skew, outline and hold-buffer share, no TopMetal2, and for B0 and C0 no router marker left by the finishing step's check |
 | `make b0-compare` | B0 against A0: only buffers, delay cells and antenna diodes added or resized, A0's registers, every clock net with A0's pins and wires, and each clock's insertion delay and skew within 10 ps of A0's |
 | `make c0-sources` | copies of `rtl/` and `tb/` with the patches of `eco/c0/` applied, in `build/rfi_c0/src` |
 | `make c0-bench` | C0's bench on those copies (`signoff run signoff/rfi_c0.toml --only lock,design,bench`) |
