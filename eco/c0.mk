@@ -82,7 +82,7 @@ $(C0_BUILD)/1_edit.odb: $(C0_BUILD)/edit.sha
 	$(C0_OPENROAD) eco/c0_edit.tcl 2>&1 | tee $(C0_BUILD)/logs/1_edit.log
 
 # Fill, final database, DEF, netlist and the extraction of each corner
-$(C0_BUILD)/finish.sha: FORCE $(C0_BUILD)/1_edit.odb eco/finish.tcl eco/wire_type.tcl flow/parasitics.tcl
+$(C0_BUILD)/finish.sha: FORCE $(C0_BUILD)/1_edit.odb eco/finish.tcl eco/wire_type.tcl eco/wire_form.tcl eco/reroute.tcl flow/parasitics.tcl
 	$(call stamp,)
 
 $(C0_BUILD)/final.odb: $(C0_BUILD)/finish.sha

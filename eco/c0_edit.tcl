@@ -172,4 +172,6 @@ lassign [report_edits "C0 edit step" $places [instance_places $block]] added res
 if {$resized || $moved} {
   error "c0: the edit resized $resized and moved $moved of B0's cells"
 }
+# Nets that the router left as they were get their own wires back
+original_wires $block
 write_db $build/1_edit.odb

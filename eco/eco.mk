@@ -10,7 +10,7 @@ B0_HOLD_DATA_NETS ?= 0
 B0_ROUTING = $(B0_CLOCK_NETS) $(B0_HOLD_DATA_NETS)
 B0_OPENROAD = BUILD=$(B0_BUILD) B0_SDC_FUNC=$(B0_SDC_FUNC) B0_SDC_SHIFT=$(B0_SDC_SHIFT) B0_CLOCK_NETS=$(B0_CLOCK_NETS) \
   B0_HOLD_DATA_NETS=$(B0_HOLD_DATA_NETS) $(RUN_OPENROAD)
-B0_STEP_INPUTS = eco/load.tcl eco/reroute.tcl eco/edits.tcl eco/wire_type.tcl eco/rfi_b0_func.sdc flow/rfi_func.sdc
+B0_STEP_INPUTS = eco/load.tcl eco/reroute.tcl eco/edits.tcl eco/wire_type.tcl eco/wire_form.tcl eco/rfi_b0_func.sdc flow/rfi_func.sdc
 B0_LINES = grep -hE '^(b0|extract|route|hold|clock): '
 # The finishing step's router check of the written database must end with
 # no marker. A log without that line fails too.
@@ -69,7 +69,7 @@ $(B0_BUILD)/2_touch_up.odb: $(B0_BUILD)/touch_up.sha
 	$(B0_OPENROAD) eco/touch_up.tcl 2>&1 | tee $(B0_BUILD)/logs/2_touch_up.log
 
 # Fill, final database, DEF, netlist and the extraction of each corner
-$(B0_BUILD)/finish.sha: FORCE $(B0_BUILD)/2_touch_up.odb eco/finish.tcl eco/wire_type.tcl flow/parasitics.tcl
+$(B0_BUILD)/finish.sha: FORCE $(B0_BUILD)/2_touch_up.odb eco/finish.tcl eco/wire_type.tcl eco/wire_form.tcl eco/reroute.tcl flow/parasitics.tcl
 	$(call stamp,)
 
 $(B0_BUILD)/final.odb: $(B0_BUILD)/finish.sha

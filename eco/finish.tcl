@@ -13,49 +13,49 @@ if {[info exists ::env(ECO_FINISH_START)]} {
 read_db $build/$start
 set block [ord::get_db_block]
 
-# The router's own check on the written wires, in a session of its own.
-# In run r8 the ECO session's last pass ended with 0 violations, yet B0's
-# sign-off found two Metal2 spacing markers between held clock wires and
-# data nets, so the check reads the database afresh. Read that way, A0's
-# routed clock wires give some 470 markers of a net against itself (run
-# r10), which sign-off's routing and DRC checks do not see, so only
-# markers between two nets count. Data nets in such a marker are routed
-# again once, with the clock wires FIXED, and what is left is reported.
+# The router's check of the written wires, with every clock wire ROUTED,
+# since the check passes over FIXED wires, and every wire in the form
+# that the router reads correctly (eco/wire_form.tcl). Data nets in a
+# marker are routed again once, with the clock wires FIXED, and what is
+# left is reported; make b0-own-checks fails on any marker left.
 source [file dirname [info script]]/reroute.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 file mkdir $build/reports
 set check_report $build/reports/finish_drc.rpt
 
-proc markers_between_nets {report title} {
-  set between {}
-  set single 0
-  foreach marker [router_markers $report] {
-    if {[llength [lsort -unique [lindex $marker 5]]] > 1} {
-      lappend between $marker
-    } else {
-      incr single
+proc report_router_check {report title} {
+  set markers [router_markers $report]
+  set between 0
+  foreach marker $markers {
+    lassign $marker layer x0 y0 x1 y1 nets
+    if {[llength [lsort -unique $nets]] > 1} {
+      incr between
     }
   }
-  puts "route: [llength $between] markers in the router's check $title, $single more of one net alone"
-  foreach marker $between {
+  puts "route: [llength $markers] markers in the router's check $title, $between of them between nets"
+  foreach marker [lrange $markers 0 19] {
     lassign $marker layer x0 y0 x1 y1 nets
     puts "route: marker on $layer at $x0 $y0 - $x1 $y1, nets $nets"
   }
-  return $between
+  return [llength $markers]
 }
 
+set_clock_wires $block ROUTED
+readable_wires $block
 drt::check_drc -output_file $check_report
-set markers [markers_between_nets $check_report "of $start"]
-if {[llength $markers]} {
+if {[report_router_check $check_report "of $start"]} {
   set_clock_wires $block FIXED
   start_edits
   set torn [tear_up_marker_nets $block $check_report]
   global_route -end_incremental -congestion_report_file $build/reports/finish_congestion.rpt
-  detailed_route -output_drc $build/reports/finish_route_drc.rpt -verbose 1 -droute_end_iter 64
+  route_details $block -output_drc $build/reports/finish_route_drc.rpt -verbose 1 -droute_end_iter 64
   puts "route: $torn data nets in the markers routed again, [detailed_route_num_drvs] router violations"
+  set_clock_wires $block ROUTED
+  readable_wires $block
   drt::check_drc -output_file $check_report
-  markers_between_nets $check_report "after the new route"
+  report_router_check $check_report "after the new route"
 }
+original_wires $block
 set_clock_wires $block ROUTED
 
 # Plain fill, as in A0. The database is written before the extraction,

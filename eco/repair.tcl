@@ -39,4 +39,6 @@ report_b0_timing "after the edits, on the estimate of the new nets"
 legalize_edits $block $places
 route_edits $block $before $places $build/reports
 report_edits "repair step" $places [instance_places $block]
+# Nets that the router left as they were get their own wires back
+original_wires $block
 write_db $build/1_repair.odb

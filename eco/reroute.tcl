@@ -1,5 +1,14 @@
 # Placement and routing of a B0 step's edits, leaving every other cell and wire as it is
 source [file dirname [info script]]/wire_type.tcl
+source [file dirname [info script]]/wire_form.tcl
+
+# The detailed router, on every wire written in the form that it reads
+# correctly (eco/wire_form.tcl). It writes every routed net back in its
+# own form; nets held FIXED keep the form until original_wires.
+proc route_details {block args} {
+  readable_wires $block
+  detailed_route {*}$args
+}
 
 # Pins of every signal net, with their cells' masters and places
 proc net_pins {block} {
@@ -202,7 +211,7 @@ proc move_edits_off_clock_markers {block places reports reach} {
   }
   legalize_edits $block $places
   tear_up_changed $block $before $reports
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+  route_details $block -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
   return [llength $moving]
 }
 
@@ -562,12 +571,12 @@ proc antenna_rounds {block reports restore_first} {
     if {$restore_first} {
       restore_clock_wires $block
     }
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    route_details $block -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
     report_lost_clock_wires $block "the antenna round's detailed route"
     incr rounds
   }
   if {[restore_clock_wires $block]} {
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    route_details $block -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
     if {[report_lost_clock_wires $block "their restoring"]} {
       error "b0: clock nets lost their wires again"
     }
@@ -593,13 +602,16 @@ proc antenna_rounds {block reports restore_first} {
 #   markers  those within 2 um, then 10 um, of a marker left by the first
 #            pass (run b10)
 #
-# The router reads A0's double-width wires back wrongly. As ROUTED they
-# gave spacing markers of their own (run b5), and held as FIXED they left
-# shorts with data nets routed beside them that no number of iterations
-# cleared (runs b4, b6, b7 and b10). Those shorts came from edit cells
-# with a pin under a double-width wire, which mode none moves away first.
-# Routing them all afresh also clears them, but moved clk's earliest pin
-# by 12 ps in b9. Each released clock net is named in the log.
+# The router read A0's wires back wrongly where they were written as the
+# extraction orders them (eco/wire_form.tcl), and took the double-width
+# wires at the default width: as ROUTED they gave spacing markers of their
+# own (run b5), and held as FIXED they left shorts with data nets routed
+# beside them (runs b4, b6, b7 and b10). Every detailed route now reads
+# the wires in the form that it reads correctly (route_details). Those
+# shorts came from edit cells with a pin under a double-width wire, which
+# mode none moves away first. Routing every double-width net afresh also
+# cleared them, but moved clk's earliest pin by 12 ps in b9. Each released
+# clock net is named in the log.
 proc route_edits {block before places reports} {
   set mode none
   if {[info exists ::env(B0_CLOCK_NETS)] && $::env(B0_CLOCK_NETS) ne ""} {
@@ -621,7 +633,7 @@ proc route_edits_all {block before places reports} {
   set changed [tear_up_changed $block $before $reports]
   report_lost_clock_wires $block "the global route"
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
+  route_details $block -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
   report_lost_clock_wires $block "the first detailed route"
 
   set moved 0
@@ -644,7 +656,7 @@ proc route_edits_all {block before places reports} {
         }
       }
     }
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    route_details $block -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
   }
 
   # The iteration limit stays set between calls (run b6), so each call gives its own
@@ -663,7 +675,7 @@ proc route_edits_near {block before places reports} {
   set changed [tear_up_changed $block $before $reports]
   report_lost_clock_wires $block "the global route"
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
+  route_details $block -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
   report_lost_clock_wires $block "the first detailed route"
 
   if {[detailed_route_num_drvs] > 0} {
@@ -672,12 +684,12 @@ proc route_edits_near {block before places reports} {
     puts "b0: [detailed_route_num_drvs] router violations, $torn data nets in them torn up,\
       [llength $names] double-width clock nets within 10 um"
     incr double [release_double_width $block $names]
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    route_details $block -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
     report_lost_clock_wires $block "the detailed route near the markers"
   }
   if {[detailed_route_num_drvs] > 0} {
     incr double [release_double_width_all $block]
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    route_details $block -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
     report_lost_clock_wires $block "the detailed route of every double-width net"
   }
 
@@ -693,7 +705,7 @@ proc route_edits_markers {block before places reports} {
   set changed [tear_up_changed $block $before $reports]
   report_lost_clock_wires $block "the global route"
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
+  route_details $block -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
   report_lost_clock_wires $block "the first detailed route"
 
   set double 0
@@ -704,7 +716,7 @@ proc route_edits_markers {block before places reports} {
     set names [double_width_nets_near $block [marker_boxes $block $reports/route_drc.rpt] $reach]
     puts "b0: [detailed_route_num_drvs] router violations, [llength $names] double-width clock nets within $reach um"
     incr double [release_double_width $block $names]
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    route_details $block -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
     report_lost_clock_wires $block "the detailed route of the released nets"
   }
 
@@ -727,7 +739,7 @@ proc route_edits_none {block before places reports} {
   set changed [tear_up_changed $block $before $reports]
   report_lost_clock_wires $block "the global route"
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-  detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
+  route_details $block -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 30
   report_lost_clock_wires $block "the first detailed route"
 
   set shifted 0
@@ -740,7 +752,7 @@ proc route_edits_none {block before places reports} {
   if {[detailed_route_num_drvs] > 0} {
     set torn [tear_up_marker_nets $block $reports/route_drc.rpt]
     puts "b0: [detailed_route_num_drvs] router violations, $torn data nets in them torn up"
-    detailed_route -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
+    route_details $block -output_drc $reports/route_drc.rpt -verbose 1 -droute_end_iter 64
     report_lost_clock_wires $block "the detailed route of the torn nets"
   }
 

@@ -61,4 +61,6 @@ if {$added + $resized + $moved + $removed} {
 } else {
   puts "b0: touch-up step: nothing to repair, no routing"
 }
+# Nets that the router left as they were get their own wires back
+original_wires $block
 write_db $build/2_touch_up.odb
