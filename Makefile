@@ -271,6 +271,14 @@ own-checks:
 	$${PYTHON_EXE:-python3} scripts/check_topmetal.py $(BUILD)/final.gds || status=1; \
 	exit $$status
 
+# The finishing step's router check alone, on a routed database
+# (make router-check CHECK_ODB=...)
+CHECK_ODB ?= $(B0_BUILD)/final.odb
+.PHONY: router-check
+router-check:
+	CHECK_ODB=$(abspath $(CHECK_ODB)) CHECK_REPORT=$(abspath $(CHECK_ODB:.odb=))_router_check.rpt \
+	  $(RUN_OPENROAD) scripts/router_check.tcl
+
 # Checks of the placed design
 check-floorplan: $(BUILD)/3_place.odb
 	$(RUN_OPENROAD) scripts/check_floorplan.tcl

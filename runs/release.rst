@@ -1,6 +1,85 @@
 Releases
 ========
 
+Run r11 (B0's two routing markers found by the ECO's own check; the mended ECO leaves clock markers)
+----------------------------------------------------------------------------------------------------
+
+Run ``r11`` is a clean clone of commit 2e27aac with an empty build folder,
+whose ECO scripts were then changed as commit e5bb240 has them (its
+makefiles differ from the run's only in listing ``eco/wire_form.tcl`` and
+``eco/reroute.tcl`` among the ECO stages' inputs, and in the target
+``router-check`` of the commit after it). A0 was built up to
+global routing with ``make NUM_CORES=8`` (09:49 to 10:25 UTC) and to its
+GDS with ``NUM_CORES=12`` (10:25 to 12:40). Its figures equal r10's at every
+stage::
+
+    timing: slow       0.114         0.0     0.032         0.0
+    timing: fast       3.150         0.0     0.020         0.0
+    hold: 559 hold buffers, 9121 um2 of 1370008 um2 standard cell area (0.67%)
+    b0: 187 pins over 0.8 ns, 0 hold endpoints under 60 ps, 89073 instances (0.21% if each takes one edit)
+
+Two B0 ECOs then ran side by side on that A0 from 12:40: the mended one
+(e5bb240's scripts, ``NUM_CORES=8``, in ``build/rfi_b0``) and commit
+2e27aac's (``NUM_CORES=6``, in a folder of its own), the latter as a bad
+input for the mended check.
+
+2e27aac's B0 ended at 14:38. Its finishing step's check, which read the
+clock wires FIXED and the wires as the extraction writes them, reported::
+
+    route: 0 markers in the router's check of 2_touch_up.odb, 475 more of one net alone
+
+``make router-check CHECK_ODB=`` that B0's ``final.odb`` (the mended check
+alone, e5bb240's scripts) failed on both of sign-off's places of run r10
+and of the field report, and on one more marker of one net::
+
+    route: marker on Metal2 at 883.1350 1509.8350 - 883.3350 1510.0200, nets {u_fft/read_odd_word\[2\]}
+    route: marker on Metal2 at 987.0800 232.9550 - 987.2600 233.2450, nets u_exc/u_sym_mem0/net19098 clknet_leaf_872_clktrunk_net_424772
+    route: marker on Metal2 at 987.0800 233.0000 - 987.2600 233.2000, nets u_exc/u_sym_mem0/net19098 clknet_leaf_872_clktrunk_net_424772
+    route: marker on Metal2 at 1178.1200 444.5150 - 1178.3000 444.5800, nets u_dfb/net23230 clknet_leaf_810_clktrunk_net_424772
+    route: 4 markers in the router's check of /var/cache/rfi-old/b0/final.odb, 3 of them between nets
+
+The marker of ``u_fft/read_odd_word[2]`` is a Min Width marker of a data
+net, which sign-off's routing check did not report in r10; it was not
+looked into.
+
+The mended B0's repair step wrote 2,816 nets in the router's form (clock
+and data nets whose wires were not in it already; 7,273 clock nets are held
+FIXED), with 18,704 patches for wide segments, and its first detailed
+route went from 2,155 violations to none by its fourth iteration. Its edits equal r10's: 273 cells
+added, 40 resized and 26 moved in the repair step, 11 added and 1 resized
+in the touch-up step. Its finishing step's check of the touch-up
+database, with the clock wires ROUTED and every wire in the router's form,
+found one of the two places and the Min Width marker::
+
+    route: 3 markers in the router's check of 2_touch_up.odb, 2 of them between nets
+    route: marker on Metal2 at 883.1350 1509.8350 - 883.3350 1510.0200, nets {u_fft/read_odd_word\[2\]}
+    route: marker on Metal2 at 986.7750 232.1150 - 986.9850 232.4050, nets u_exc/u_sym_mem0/net19098 clknet_leaf_872_clktrunk_net_424772
+    route: marker on Metal2 at 986.7800 232.1150 - 986.9800 232.8300, nets u_exc/u_sym_mem0/net19098 clknet_leaf_872_clktrunk_net_424772
+
+So routing in the router's form removed the marker of
+``clknet_leaf_810`` but not that of ``clknet_leaf_872`` and
+``u_exc/u_sym_mem0/net19098``; why is open. The step then tore up the two
+data nets and routed again with the clock wires FIXED. That route started
+from 2,431 violations, still had 2,421 after three iterations, and ended
+with none. The check after it found no marker between nets, but seven
+Metal Spacing markers of single clock nets, and it had to write 3,379 nets
+in the router's form again, 563 more than before the route, so wires that
+had been in that form changed during the reroute; why is open::
+
+    route: 2 data nets in the markers routed again, 0 router violations
+    route: 3379 nets written in the router's form, 27561 patches for wide segments
+    route: 7 markers in the router's check after the new route, 0 of them between nets
+    route: marker on Metal3 at 257.0000 810.9150 - 257.1350 811.1250, nets clknet_leaf_233_clktrunk_net_424772
+    route: 3379 nets given their own wires back, 0 written anew by the router or torn up
+
+Where a net's wire has changed since it was written in the router's form,
+``readable_wires`` drops the wire that it kept and keeps the changed one,
+so for those nets the last line gives back the router's form of the first
+check, not A0's own wire. The finishing step wrote B0's final database at
+15:06 UTC and the GDS at 15:08; the run was stopped at 15:22, in the
+figures' report, for the landing. ``make b0-own-checks`` would fail on the
+seven markers. No sign-off check ran on this B0, and no C0 was made. The four items stay in ``signoff/pending``.
+
 Run r10 (A0 open only on mutants, B0's two routing markers again)
 -----------------------------------------------------------------
 

@@ -34,8 +34,8 @@ mend is not delivered.**
 | B0 | f068e8c | signed off, release 1.1; misses the latency limit with stacked windows | r3 | 79a93fb |
 | C0 | f068e8c with the C0 patches | SIGNOFF PASS at `rfi_c0`, not in a release; misses the latency limit with stacked windows | c1 | ccd3db0 |
 | A0 | 6088cde | last finished layout; SIGNOFF OPEN: every check passed (setup +0.114 ns, hold +0.020 ns, 0 DRC markers, LVS 14 of 14, rtl 7 of 7) but mutants, 25 of 30 against 26 (pending); not signed off | r10 | 64f08c7 |
-| B0 | 6088cde | ECO finished: setup +0.082 ns, hold +0.023 ns at fast, 0 pins over 0.8 ns, 311 of 89,073 instances added or moved (own report); sign-off's electrical check passes, its routing check fails on two Metal2 spacing markers beside held clock wires (cause open); full sign-off not run; not signed off | r10 | 64f08c7 |
-| C0 | 6088cde with the C0 patches | ECO not finished in r10 (r8's C0 failed frozen, electrical and routing); not signed off | r10 | 64f08c7 |
+| B0 | 6088cde | ECO of r10 finished: setup +0.082 ns, hold +0.023 ns at fast, 0 pins over 0.8 ns, 311 of 89,073 instances added or moved (own report); sign-off's electrical check passes; its routing check fails on 2 Metal2 spacing markers and the DRC deck on 3 M2.b markers at the same two places (`signoff/pending`), data wires that the ECO routed beside clock wires which the router read on the wrong layer. The ECO of e5bb240 routes and checks with every wire in the form that the router reads correctly; its check finds both places in a B0 made by r10's ECO (run r11), and r11's B0 of the mended ECO leaves 7 markers of single clock nets in that check and has not been through sign-off; not signed off | r10, r11 | 64f08c7, e5bb240 |
+| C0 | 6088cde with the C0 patches | no finished C0 of this RTL in a recorded run (r8's failed frozen, electrical and routing; r10's and r11's ECOs did not finish); a C0 made on r10's B0 keeps B0's two Metal2 spacing markers (`signoff/pending`); not signed off | r8, r10, r11 | 64f08c7, e5bb240 |
 
 Run r3 rebuilt A0 and B0 from a clean checkout with an empty build folder,
 and sign-off ended in SIGNOFF PASS for `rfi` and `rfi_b0` with the locked
@@ -135,6 +135,7 @@ Nothing of the PDK is copied into the repository.
 | `make b0` | the B0 ECO on A0's final database: repair step (transitions and hold, one routing), touch-up step, finishing with the router's check of the written database, read with every clock wire ROUTED and every wire in the form that the router reads correctly (`eco/wire_form.tcl`; data nets in a marker are routed again once), figures of both modes and GDS, in `build/rfi_b0`; `B0_CLOCK_NETS` chooses which double-width clock nets its routing may route afresh (`none` by default) |
 | `make signoff` | A0 to GDS and its views beside the synthesis of C0's patched RTL, then A0's sign-off (`signoff run signoff/rfi.toml --record`) and own checks beside the B0 ECO, B0's sign-off (`signoff/rfi_b0.toml`) beside the C0 ECO, which starts once B0's final database exists, and C0's sign-off (`signoff/rfi_c0.toml`), each with its own checks and views, then `make b0-compare`, `make c0-compare` and `make handoff-notes` |
 | `make own-checks`, `make b0-own-checks`, `make c0-own-checks` | the project's own checks on a stepping's final layout: sign-off's `rtl` check run alone (it stands in for the same check of the whole run, which fails there on files that it passes alone; `signoff/pending`), scan shift simulation, four-state simulation, clock-pin slew at every corner and mode with insertion delay and skew, outline and hold-buffer share, no TopMetal2, and for B0 and C0 no router marker left by the finishing step's check |
+| `make router-check CHECK_ODB=...` | the finishing step's router check alone on a routed database (B0's final database by default): every clock wire ROUTED, every wire in the form that the router reads correctly; fails on any marker, and writes the router's report beside the database |
 | `make b0-compare` | B0 against A0: only buffers, delay cells and antenna diodes added or resized, A0's registers, every clock net with A0's pins and wires, and each clock's insertion delay and skew within 10 ps of A0's |
 | `make c0-sources` | copies of `rtl/` and `tb/` with the patches of `eco/c0/` applied, in `build/rfi_c0/src` |
 | `make c0-bench` | C0's bench on those copies (`signoff run signoff/rfi_c0.toml --only lock,design,bench`) |
