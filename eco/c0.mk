@@ -81,12 +81,22 @@ $(C0_BUILD)/1_edit.odb: $(C0_BUILD)/edit.sha
 	@mkdir -p $(C0_BUILD)/logs $(C0_BUILD)/reports
 	$(C0_OPENROAD) eco/c0_edit.tcl 2>&1 | tee $(C0_BUILD)/logs/1_edit.log
 
+# The router's check of the edit, in a session of its own
+$(C0_BUILD)/reports/edit_check.rpt: $(C0_BUILD)/1_edit.odb scripts/router_check.tcl eco/wire_type.tcl \
+  eco/wire_form.tcl eco/reroute.tcl
+	@mkdir -p $(@D)
+	CHECK_ODB=$< CHECK_REPORT=$@.new CHECK_LIST=1 $(C0_OPENROAD) scripts/router_check.tcl 2>&1 | \
+	  tee $(C0_BUILD)/logs/3_check.log
+	mv $@.new $@
+
 # Fill, final database, DEF, netlist and the extraction of each corner
-$(C0_BUILD)/finish.sha: FORCE $(C0_BUILD)/1_edit.odb eco/finish.tcl eco/wire_type.tcl eco/wire_form.tcl eco/reroute.tcl flow/parasitics.tcl
+$(C0_BUILD)/finish.sha: FORCE $(C0_BUILD)/1_edit.odb $(C0_BUILD)/reports/edit_check.rpt eco/finish.tcl \
+  eco/wire_type.tcl eco/wire_form.tcl eco/reroute.tcl flow/parasitics.tcl
 	$(call stamp,)
 
 $(C0_BUILD)/final.odb: $(C0_BUILD)/finish.sha
-	ECO_FINISH_START=1_edit.odb $(C0_OPENROAD) eco/finish.tcl 2>&1 | tee $(C0_BUILD)/logs/3_finish.log
+	ECO_FINISH_START=1_edit.odb FINISH_CHECK=$(C0_BUILD)/reports/edit_check.rpt $(C0_OPENROAD) eco/finish.tcl 2>&1 | \
+	  tee $(C0_BUILD)/logs/3_finish.log
 
 $(C0_BUILD)/final.def $(C0_BUILD)/final.v $(C0_BUILD)/final.spef $(C0_BUILD)/final_slow.spef \
   $(C0_BUILD)/final_fast.spef: $(C0_BUILD)/final.odb
@@ -154,7 +164,7 @@ c0-own-checks:
 	CHECK_ODB=$(C0_BUILD)/final.odb CHECK_FLOORPLAN_ODB=$(A0_FLOORPLAN) \
 	  $(RUN_OPENROAD) scripts/check_layout.tcl || status=1; \
 	$${PYTHON_EXE:-python3} scripts/check_topmetal.py $(C0_BUILD)/final.gds || status=1; \
-	$(ROUTE_MARKERS_LEFT) $(C0_BUILD)/logs/3_finish.log || status=1; \
+	$(MAKE) --no-print-directory router-check CHECK_ODB=$(C0_BUILD)/final.odb || status=1; \
 	exit $$status
 
 # C0's ECO and sign-off as soon as B0's final database exists, beside A0's

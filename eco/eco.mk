@@ -12,12 +12,6 @@ B0_OPENROAD = BUILD=$(B0_BUILD) B0_SDC_FUNC=$(B0_SDC_FUNC) B0_SDC_SHIFT=$(B0_SDC
   B0_HOLD_DATA_NETS=$(B0_HOLD_DATA_NETS) $(RUN_OPENROAD)
 B0_STEP_INPUTS = eco/load.tcl eco/reroute.tcl eco/edits.tcl eco/wire_type.tcl eco/wire_form.tcl eco/rfi_b0_func.sdc flow/rfi_func.sdc
 B0_LINES = grep -hE '^(b0|extract|route|hold|clock): '
-# The finishing step's router check of the written database must end with
-# no marker. A log without that line fails too.
-ROUTE_MARKERS_LEFT = awk '/markers in the router.s check/ { left = $$2 } \
-  END { if (left == "") { print FILENAME ": no router check"; exit 1 } \
-  if (left > 0) { print FILENAME ": " left " router markers left"; exit 1 } }'
-
 .PHONY: b0 b0-handoff b0-signoff b0-own-checks b0-compare
 
 # A0's final database and parasitics, copied whenever their content changes.
@@ -68,12 +62,23 @@ $(B0_BUILD)/touch_up.sha: FORCE $(B0_BUILD)/1_repair.odb $(B0_BUILD)/1_repair.sp
 $(B0_BUILD)/2_touch_up.odb: $(B0_BUILD)/touch_up.sha
 	$(B0_OPENROAD) eco/touch_up.tcl 2>&1 | tee $(B0_BUILD)/logs/2_touch_up.log
 
+# The router's check of step 2, in a session of its own: the router keeps
+# the design that it first reads for the rest of a session
+$(B0_BUILD)/reports/touch_up_check.rpt: $(B0_BUILD)/2_touch_up.odb scripts/router_check.tcl eco/wire_type.tcl \
+  eco/wire_form.tcl eco/reroute.tcl
+	@mkdir -p $(@D)
+	CHECK_ODB=$< CHECK_REPORT=$@.new CHECK_LIST=1 $(B0_OPENROAD) scripts/router_check.tcl 2>&1 | \
+	  tee $(B0_BUILD)/logs/3_check.log
+	mv $@.new $@
+
 # Fill, final database, DEF, netlist and the extraction of each corner
-$(B0_BUILD)/finish.sha: FORCE $(B0_BUILD)/2_touch_up.odb eco/finish.tcl eco/wire_type.tcl eco/wire_form.tcl eco/reroute.tcl flow/parasitics.tcl
+$(B0_BUILD)/finish.sha: FORCE $(B0_BUILD)/2_touch_up.odb $(B0_BUILD)/reports/touch_up_check.rpt eco/finish.tcl \
+  eco/wire_type.tcl eco/wire_form.tcl eco/reroute.tcl flow/parasitics.tcl
 	$(call stamp,)
 
 $(B0_BUILD)/final.odb: $(B0_BUILD)/finish.sha
-	$(B0_OPENROAD) eco/finish.tcl 2>&1 | tee $(B0_BUILD)/logs/3_finish.log
+	FINISH_CHECK=$(B0_BUILD)/reports/touch_up_check.rpt $(B0_OPENROAD) eco/finish.tcl 2>&1 | \
+	  tee $(B0_BUILD)/logs/3_finish.log
 
 $(B0_BUILD)/final.def $(B0_BUILD)/final.v $(B0_BUILD)/final.spef $(B0_BUILD)/final_slow.spef \
   $(B0_BUILD)/final_fast.spef: $(B0_BUILD)/final.odb
@@ -142,7 +147,7 @@ b0-own-checks:
 	CHECK_ODB=$(B0_BUILD)/final.odb CHECK_FLOORPLAN_ODB=$(A0_FLOORPLAN) \
 	  $(RUN_OPENROAD) scripts/check_layout.tcl || status=1; \
 	$${PYTHON_EXE:-python3} scripts/check_topmetal.py $(B0_BUILD)/final.gds || status=1; \
-	$(ROUTE_MARKERS_LEFT) $(B0_BUILD)/logs/3_finish.log || status=1; \
+	$(MAKE) --no-print-directory router-check CHECK_ODB=$(B0_BUILD)/final.odb || status=1; \
 	exit $$status
 
 # B0 against A0: edits, registers, and the clock figures of both own checks

@@ -13,47 +13,44 @@ if {[info exists ::env(ECO_FINISH_START)]} {
 read_db $build/$start
 set block [ord::get_db_block]
 
-# The router's check of the written wires, with every clock wire ROUTED,
-# since the check passes over FIXED wires, and every wire in the form
-# that the router reads correctly (eco/wire_form.tcl). Data nets in a
-# marker are routed again once, with the clock wires FIXED, and what is
-# left is reported; make b0-own-checks fails on any marker left.
+# The router keeps the design that it first reads for the rest of a
+# session and sees no wire written after that, so the router's check of
+# the step's database runs in a session of its own (FINISH_CHECK). Data
+# nets in its markers are routed again here, with the clock wires FIXED,
+# and make router-check judges the final database.
 source [file dirname [info script]]/reroute.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 file mkdir $build/reports
-set check_report $build/reports/finish_drc.rpt
 
-proc report_router_check {report title} {
-  set markers [router_markers $report]
-  set between 0
-  foreach marker $markers {
-    lassign $marker layer x0 y0 x1 y1 nets
-    if {[llength [lsort -unique $nets]] > 1} {
-      incr between
+set markers [router_markers $::env(FINISH_CHECK)]
+set between 0
+set data_nets {}
+foreach marker $markers {
+  lassign $marker layer x0 y0 x1 y1 nets
+  if {[llength [lsort -unique $nets]] > 1} {
+    incr between
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      lappend data_nets $name
     }
   }
-  puts "route: [llength $markers] markers in the router's check $title, $between of them between nets"
-  foreach marker [lrange $markers 0 19] {
-    lassign $marker layer x0 y0 x1 y1 nets
-    puts "route: marker on $layer at $x0 $y0 - $x1 $y1, nets $nets"
-  }
-  return [llength $markers]
+  puts "route: marker on $layer at $x0 $y0 - $x1 $y1, nets $nets"
 }
+puts "route: [llength $markers] markers in the router's check of $start, $between of them between nets"
 
-set_clock_wires $block ROUTED
-readable_wires $block
-drt::check_drc -output_file $check_report
-if {[report_router_check $check_report "of $start"]} {
-  set_clock_wires $block FIXED
+set_clock_wires $block FIXED
+if {[llength $data_nets]} {
   start_edits
-  set torn [tear_up_marker_nets $block $check_report]
+  set torn [tear_up_marker_nets $block $::env(FINISH_CHECK)]
   global_route -end_incremental -congestion_report_file $build/reports/finish_congestion.rpt
   route_details $block -output_drc $build/reports/finish_route_drc.rpt -verbose 1 -droute_end_iter 64
   puts "route: $torn data nets in the markers routed again, [detailed_route_num_drvs] router violations"
-  set_clock_wires $block ROUTED
-  readable_wires $block
-  drt::check_drc -output_file $check_report
-  report_router_check $check_report "after the new route"
+  report_lost_clock_wires $block "the finishing route"
+  restore_clock_wires $block
+} else {
+  puts "route: no data net in the markers, no routing"
 }
 original_wires $block
 set_clock_wires $block ROUTED

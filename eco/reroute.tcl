@@ -534,7 +534,12 @@ proc release_double_width_all {block} {
 # them; locked, only the diodes are placed. It still drops the wires of
 # clock nets that it does not repair (11 in runs r9 and r10, with no cell
 # moved in r10), which antenna_rounds writes back.
-proc repair_antennas_locked {block} {
+#
+# The repair puts a diode beside the pin that it protects, which may lie
+# under a clock wire. The router reaches such a pin only through that wire
+# while the clock wires are held, so a new diode there moves off it, as
+# the edit cells do, and its net is routed again.
+proc repair_antennas_locked {block reports} {
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -557,6 +562,11 @@ proc repair_antennas_locked {block} {
   if {[llength $moved]} {
     error "b0: the antenna repair moved locked cells"
   }
+
+  set pins [net_pins $block]
+  global_route -start_incremental
+  move_edits_off_clock_wires $block $before 0.5
+  tear_up_changed $block $pins $reports
 }
 
 # Antenna rounds. With restore_first any recorded clock wires that are
@@ -566,7 +576,7 @@ proc repair_antennas_locked {block} {
 proc antenna_rounds {block reports restore_first} {
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
-    repair_antennas_locked $block
+    repair_antennas_locked $block $reports
     report_lost_clock_wires $block "antenna repair"
     if {$restore_first} {
       restore_clock_wires $block

@@ -3,6 +3,8 @@
 # (eco/wire_form.tcl). Fails if the check leaves a marker.
 #   CHECK_ODB     the database
 #   CHECK_REPORT  the router's report
+#   CHECK_LIST    1: list the markers for the finishing step's reroute and
+#                 do not fail on them
 set eco [file dirname [info script]]/../eco
 source $eco/reroute.tcl
 read_db $::env(CHECK_ODB)
@@ -21,6 +23,6 @@ foreach marker $markers {
   puts "route: marker on $layer at $x0 $y0 - $x1 $y1, nets $nets"
 }
 puts "route: [llength $markers] markers in the router's check of $::env(CHECK_ODB), $between of them between nets"
-if {[llength $markers]} {
+if {[llength $markers] && !([info exists ::env(CHECK_LIST)] && $::env(CHECK_LIST) eq "1")} {
   error "router check: [llength $markers] markers"
 }
