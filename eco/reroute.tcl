@@ -436,6 +436,10 @@ proc move_edits_off_clock_wires {block places reach} {
     }
     lassign $site x y orient
     puts "b0: [$inst getName] moved from [$inst getLocation] to $x $y, off a clock wire"
+    # The antenna repair places its diodes FIRM, which cannot move
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
     $inst setOrient $orient
     $inst setLocation $x $y
     incr moved

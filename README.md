@@ -132,10 +132,10 @@ Nothing of the PDK is copied into the repository.
 | `make bench` | the testbench runs alone |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | the flow stages, each from the last one whose inputs changed; `route` includes the repair on the routed wires |
 | `make handoff` | for each stepping, GDS, abstract LEF, Liberty at the slow, fast and typical corners, netlist, SPEF of each corner and the SDC of each mode, in `build/rfi/handoff` (A0), `build/rfi_b0/handoff` (B0) and `build/rfi_c0/handoff` (C0) |
-| `make b0` | the B0 ECO on A0's final database: repair step (transitions and hold, one routing), touch-up step, finishing with the router's check of the written database, read with every clock wire ROUTED and every wire in the form that the router reads correctly (`eco/wire_form.tcl`; data nets in a marker are routed again once), figures of both modes and GDS, in `build/rfi_b0`; `B0_CLOCK_NETS` chooses which double-width clock nets its routing may route afresh (`none` by default) |
+| `make b0` | the B0 ECO on A0's final database: repair step (transitions and hold, one routing), touch-up step, the router's check of the touch-up database in a session of its own, read with every clock wire ROUTED and every wire in the form that the router reads correctly (`eco/wire_form.tcl`), finishing (data nets in the check's markers routed again once with every clock wire held, fill, extraction), figures of both modes and GDS, in `build/rfi_b0`; `B0_CLOCK_NETS` chooses which double-width clock nets its routing may route afresh (`none` by default) |
 | `make signoff` | A0 to GDS and its views beside the synthesis of C0's patched RTL, then A0's sign-off (`signoff run signoff/rfi.toml --record`) and own checks beside the B0 ECO, B0's sign-off (`signoff/rfi_b0.toml`) beside the C0 ECO, which starts once B0's final database exists, and C0's sign-off (`signoff/rfi_c0.toml`), each with its own checks and views, then `make b0-compare`, `make c0-compare` and `make handoff-notes` |
-| `make own-checks`, `make b0-own-checks`, `make c0-own-checks` | the project's own checks on a stepping's final layout: sign-off's `rtl` check run alone (it stands in for the same check of the whole run, which fails there on files that it passes alone; `signoff/pending`), scan shift simulation, four-state simulation, clock-pin slew at every corner and mode with insertion delay and skew, outline and hold-buffer share, no TopMetal2, and for B0 and C0 no router marker left by the finishing step's check |
-| `make router-check CHECK_ODB=...` | the finishing step's router check alone on a routed database (B0's final database by default): every clock wire ROUTED, every wire in the form that the router reads correctly; fails on any marker, and writes the router's report beside the database |
+| `make own-checks`, `make b0-own-checks`, `make c0-own-checks` | the project's own checks on a stepping's final layout: sign-off's `rtl` check run alone (it stands in for the same check of the whole run, which fails there on files that it passes alone; `signoff/pending`), scan shift simulation, four-state simulation, clock-pin slew at every corner and mode with insertion delay and skew, outline and hold-buffer share, no TopMetal2, and for B0 and C0 no marker in the router's check of the final database (`make router-check`) |
+| `make router-check CHECK_ODB=...` | the router's check of a routed database (B0's final database by default) in a session of its own: every clock wire ROUTED, every wire in the form that the router reads correctly; fails on any marker, and writes the router's report beside the database |
 | `make b0-compare` | B0 against A0: only buffers, delay cells and antenna diodes added or resized, A0's registers, every clock net with A0's pins and wires, and each clock's insertion delay and skew within 10 ps of A0's |
 | `make c0-sources` | copies of `rtl/` and `tb/` with the patches of `eco/c0/` applied, in `build/rfi_c0/src` |
 | `make c0-bench` | C0's bench on those copies (`signoff run signoff/rfi_c0.toml --only lock,design,bench`) |
