@@ -1,6 +1,88 @@
 Releases
 ========
 
+Run r12 (B0 with no router marker, antenna diodes off the clock wiring)
+------------------------------------------------------------------------
+
+Run ``r12`` built B0 and C0 with the ECO scripts of commit 326d69b on run
+r11's A0 (r11's build folder, whose A0 inputs are the same in 326d69b), B0
+with ``make NUM_CORES=8`` (16:38 to 18:12 UTC) and C0 at its fixed four
+threads (18:41 to 19:36), each in a clean clone with a build folder of its
+own. C0's patched synthesis ran again in that folder.
+
+Two causes were found on r11's databases. The marker between
+``clknet_leaf_872`` and ``u_exc/u_sym_mem0/net19098`` in r11's touch-up
+database is a via stack of the data net on the clock's Metal2 wire at
+986.7 232.1 um. It reaches the pin of ``ANTENNA_192``, a diode that the
+repair step's antenna repair had placed under that wire after the edit
+cells had moved off the clock wiring. With the clock wires FIXED the router
+reached the pin only through the wire and reported nothing::
+
+    probe: clknet_leaf_872_clktrunk_net_424772 ... Metal2   986.680 224.920 987.080 237.800
+    probe: u_exc/u_sym_mem0/net19098 ...           via:Via1_YY 986.775 232.115 986.985 232.405
+
+The finishing step had run the router's check and then the reroute in one
+session. The router keeps the design that it first reads for the rest of a
+session (the reroute's log has no ``Reading design``), so the reroute saw
+the clock wires ROUTED, as the check had read them, and rerouted them: the
+wire shapes of 3,174 of the 7,273 clock nets in r11's final database
+differ from A0's, against none in its touch-up database.
+
+Commit ab80d46 moves every new antenna diode off A0's Metal2 clock wiring
+before its net is routed again (326d69b lets it move a FIRM diode), runs
+the router's check of the last ECO step in a session of its own, routes
+the data nets in its markers in the finishing step as that session's
+first router command, and judges the final database with ``make
+router-check``. In r12's repair step::
+
+    b0: antenna repair moved 0 cells
+    b0: ANTENNA_192 moved from 986400 230580 to 981120 230580, off a clock wire
+    b0: 545 changed nets routed, every clock net held, 48 edit cells moved off clock wires and 0 off markers, 0 router violations, 1 antenna rounds
+
+The check of the touch-up database found one marker, the Min Width marker
+of ``u_fft/read_odd_word[2]`` that r11 reported. It lies in A0's own wire:
+``make router-check`` on r11's A0 ``final.odb`` gives it too, and
+sign-off's routing check passed A0 with it in r10. The finishing step
+routed that net again, and the check of the final database is clean::
+
+    route: 1 markers in the router's check of .../rfi_b0/2_touch_up.odb, 0 of them between nets
+    route: 1 data nets in the markers routed again, 0 router violations
+    b0: 0 clock nets without their recorded wires after the finishing route
+    route: 0 markers in the router's check of .../rfi_b0/final.odb, 0 of them between nets
+
+B0's edits equal r10's and r11's: 273 cells added (13 of them diodes), 40
+resized and 26 moved in the repair step, 11 added and 1 resized in the
+touch-up step. A one-off comparison of the wire shapes of every clock net
+(a probe script, not a committed check) found all 7,273 as in A0's final
+database, in B0's and in C0's. ``net19098`` now reaches the moved diode at
+x = 981.5 um, and ``u_dfb/net23230`` runs 2.1 um from ``clknet_leaf_810``.
+
+B0's sign-off (``signoff run signoff/rfi_b0.toml -j 6`` in the run's
+clone, without ``--record``, 18:39 to 20:22) passed every check but four.
+``routing`` and ``drc`` found nothing under their pending rows of r10's
+two places, so those rows are removed; ``mutants`` stays open on its row;
+``record`` compared the figures with ``runs/signoff.csv``, which holds
+release 1.1's (``make signoff`` runs it with ``--record``). ``rtl`` passed
+in the whole run::
+
+    FAIL  routing      6 of 7 items passed, 1460 s
+            fail pending/rules/Metal_Spacing/Metal2: nothing fails under the pending row rfi_b0:routing:rules/Metal_Spacing/Metal2: remove the row
+    PASS  lvs          14 of 14 items passed, 2422 s
+    PASS  rtl          7 of 7 items passed, 3070 s
+    FAIL  drc          3 of 4 items passed, 6128 s
+            fail pending/rule/M2.b: nothing fails under the pending row rfi_b0:drc:rule/M2.b: remove the row
+    SIGNOFF FAIL rfi_b0 (not signed off): 27 passed; failed: routing, drc, record; open: mutants; not applicable: rebuilt, levels, faults
+
+========================== ================= ===========================
+B0 of run r12 (sign-off)    A0 (r10 sign-off) B0
+========================== ================= ===========================
+setup, slow / fast          +0.114 / +3.150   +0.082 / +3.156 ns
+hold, slow / typ / fast     \- (40 ps)        +0.161 / +0.082 / +0.023 ns (60 ps)
+data transition, 0.8 ns     187 pins over     electrical passes, 19 of 19
+edits (sign-off's goal)     \-                0.335% of instances
+routing, DRC, LVS           pass              pass (pending rows removed), LVS 14 of 14
+========================== ================= ===========================
+
 Run r11 (B0's two routing markers found by the ECO's own check; the mended ECO leaves clock markers)
 ----------------------------------------------------------------------------------------------------
 

@@ -93,9 +93,10 @@ r9        00858de    final db  4        +0.114   0.0           +0.032/+0.020  0 
 r10       64f08c7    final db  4        +0.114   0.0           +0.032/+0.020  0          0     1.370
 r10b0     64f08c7    B0 final  4        +0.082   0.0           +0.161/+0.023  -          0     1.374
 r11       e5bb240    final db  4        +0.114   0.0           +0.032/+0.020  0          0     1.370
+r12b0     326d69b    signoff   4        +0.082   0.0           +0.161/+0.023  -          0     1.375
 ========= ========== ========= ======== ======== ============= ============== ========== ===== ==========
 
-The run ``place8`` ran with six threads. Run ``r10`` ran its detailed route, route repair, hold and finishing stages with twelve threads, and its figures equal those of r7 to r9 at every stage; so did r11's. Run r11's B0 (mended ECO) was not finished to its figures or sign-off (``release.rst``). Records: ``synth_cells.rst``
+The run ``place8`` ran with six threads. Run ``r10`` ran its detailed route, route repair, hold and finishing stages with twelve threads, and its figures equal those of r7 to r9 at every stage; so did r11's. Run r11's B0 (mended ECO) was not finished to its figures or sign-off (``release.rst``). Run r12's B0 row gives sign-off's figures of the B0 that r12 made on r11's A0 (``release.rst``). Records: ``synth_cells.rst``
 (synth8, synth4 and the slot count), ``place_trial.rst`` (place8, place4),
 ``mutants.rst`` (the mutant runs), ``cts_first.rst`` (grt8, after the
 clock tree, with insertion delay about 4 ns against 3.0), ``clock_tree.rst``
