@@ -83,6 +83,28 @@ edits (sign-off's goal)     \-                0.335% of instances
 routing, DRC, LVS           pass              pass (pending rows removed), LVS 14 of 14
 ========================== ================= ===========================
 
+C0's ECO on r12's B0 added 157 tie-high cells and removed 5 reset buffers,
+routed 194 changed nets with every clock wire held, and its check of the
+edit database found no marker, so the finishing step routed nothing.
+``make router-check`` on C0's final database found no marker. C0's
+sign-off (``signoff run signoff/rfi_c0.toml -j 6``, 19:42 to 21:27, no
+``--record``) ended like B0's: ``routing`` and ``drc`` found nothing under
+the rows for r10's places, ``mutants`` stays open on its row, and
+``record`` compared with release 1.1's figures. Setup is +0.082 ns slow and
++3.156 ns fast, hold +0.161 / +0.082 / +0.023 ns, and sign-off's edit goal
+0.176%::
+
+    FAIL  drc          3 of 4 items passed, 6372 s
+            fail pending/rule/M2.b: nothing fails under the pending row rfi_c0:drc:rule/M2.b: remove the row
+    SIGNOFF FAIL rfi_c0 (not signed off): 27 passed; failed: routing, drc, record; open: mutants; not applicable: rebuilt, levels, faults
+
+With the rows removed, ``signoff run --only routing`` passes on B0 (605 s)
+and on C0 (614 s). The DRC deck was not run again without its rows. The
+four pending rows for run r10's two places are removed, and ``make
+signoff`` of this commit has not been run from a clean checkout; B0's
+``make b0-own-checks`` and ``make b0-compare`` and C0's own checks were not
+run in r12 beyond ``make router-check``.
+
 Run r11 (B0's two routing markers found by the ECO's own check; the mended ECO leaves clock markers)
 ----------------------------------------------------------------------------------------------------
 

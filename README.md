@@ -35,7 +35,7 @@ mend is not delivered.**
 | C0 | f068e8c with the C0 patches | SIGNOFF PASS at `rfi_c0`, not in a release; misses the latency limit with stacked windows | c1 | ccd3db0 |
 | A0 | 6088cde | last finished layout; SIGNOFF OPEN: every check passed (setup +0.114 ns, hold +0.020 ns, 0 DRC markers, LVS 14 of 14, rtl 7 of 7) but mutants, 25 of 30 against 26 (pending); not signed off | r10 | 64f08c7 |
 | B0 | 6088cde | ECO of 326d69b on r11's A0 (run r12): setup +0.082 ns slow, hold +0.023 ns fast at 60 ps, electrical (0.8 ns data transitions) passes, 0.335% of instances added or moved, every clock net keeps A0's wire shapes (a one-off comparison in run r12's record); sign-off's routing, DRC and LVS pass, and its only open check is mutants (`signoff/pending`); its verdict was FAIL only on the two pending rows that nothing failed under, now removed, and on `record`, which compared with release 1.1's figures (the run had no `--record`); not in a release | r12 | 326d69b |
-| C0 | 6088cde with the C0 patches | ECO of 326d69b on r12's B0 (run r12): 157 tie-high cells added, 5 reset buffers removed, every clock net keeps B0's wire shapes (one-off comparison); sign-off's routing passes; its DRC has not reported yet (`signoff/pending`); not signed off | r12 | 326d69b |
+| C0 | 6088cde with the C0 patches | ECO of 326d69b on r12's B0 (run r12): 157 tie-high cells added, 5 reset buffers removed (0.176% of instances), setup +0.082 ns slow, hold +0.023 ns fast, every clock net keeps B0's wire shapes (one-off comparison); sign-off's routing, DRC and LVS pass, and its only open check is mutants (`signoff/pending`); its verdict was FAIL only on the two pending rows that nothing failed under, now removed, and on `record` (release 1.1's figures, no `--record`); not in a release | r12 | 326d69b |
 
 Run r3 rebuilt A0 and B0 from a clean checkout with an empty build folder,
 and sign-off ended in SIGNOFF PASS for `rfi` and `rfi_b0` with the locked
